@@ -360,11 +360,22 @@ Accuracy
 
 The reference model computes the exact coverage of each path with rational
 arithmetic beside the bit-accurate result, and checks the difference on every
-generated case. Each piece's ends are rounded down to X11 (an error below
-1/2048 pixel), its slope to 14 bits and each contribution to C12. For a pixel
-that n pieces of a row cut, the bit-accurate sum lies within ``3n + 1`` C12 of
-the exact winding-weighted area, and alpha within ``1 + n`` of the exactly
-rounded alpha. A pixel that no piece cuts is exact.
+generated case. The roundings of one cutting piece add up as follows, in X11
+units along the row:
+
+* the record's clipped ends are rounded down (less than 1),
+* x at a row boundary is rounded down from the line through those ends
+  (less than 1 more),
+* ``x1`` is built from ``s``, itself rounded down (less than 1 more),
+* ``gm`` is rounded down (less than 1/4 across one pixel).
+
+The line that a lane uses therefore lies less than 3.25 units left of the
+exact edge. One unit over a full row is 2 C12, and the lane rounds once more
+by at most 1/2 C12, so one cutting piece is off by less than 7 C12. For a
+pixel that n pieces of a row cut, the bit-accurate sum lies within ``7n`` C12
+of the exact winding-weighted area, and alpha within ``1 + n`` of the exactly
+rounded alpha. A pixel that no piece cuts is exact. The generated cases reach
+5.9 C12 for one piece (sub-case X1 of the directed case).
 
 Reset
 -----
@@ -408,3 +419,387 @@ stages, sorter prefetch, configuration) are clocked through ``clock_gate`` on
 ``sky130_fd_sc_hd__sdlclkp``, whose test enable is ``scan_en``. Scan is mux-D,
 inserted by the flow after floorplanning, in 8 chains of about equal length.
 In ``test_mode`` the reset synchronizer is bypassed.
+
+Floorplan
+---------
+
+Data moves from west to east, and so does the floorplan. The edge stream
+enters on the west edge beside the edge-sort buffer, the active-edge list sits
+in the middle with no macro in it, and the coverage row buffer and the lanes
+fill the east end beside resolve and the compositor pins. The sort and CRB
+regions each leave a channel along the core's centre line. The two channels
+line up and meet the list region, so the main data path and the clock trunk
+run straight from the west pins to the east pins without passing a macro.
+
+Outline
+~~~~~~~
+
+The starting utilization is the standard-cell area of the scan-inserted
+netlist over the core area that rows can use, which is the core less the
+macros and their 10 um halos. It is 45%, and the aspect ratio is about 3:1.
+
+Until RTL freeze we estimate the cell area from the inter-unit records in
+``rast_pkg``. A list
+entry holds about 190 bits and an entry of the walker's row copy about 100,
+which at the planned depth gives about 6,900 flops. The pipelines of the other
+units add about 1,500.
+
+==============================  ===============================================  ===========
+Step                            Arithmetic                                       um2
+==============================  ===============================================  ===========
+Scan flops                      8,400 x 26.3 (``sdfxtp_1``)                      221,000
+Other cells                     30,600 x 6.5 (average of a datapath mix)         199,000
+Cell area                                                                        420,000
+Row area at 45%                 420,000 / 0.45                                   933,000
+Macros                          4 x 683.10 x 416.54 + 4 x 479.78 x 397.50        1,901,000
+Halos                           4 x (703.10 x 436.54 - 683.10 x 416.54)          161,000
+                                + 4 x (499.78 x 417.50 - 479.78 x 397.50)
+Core                            933,000 + 1,901,000 + 161,000                    2,995,000
+==============================  ===============================================  ===========
+
+At 3:1 the height is sqrt(2,995,000 / 3) = 999 um. We round it up to 368 rows
+of 2.72 um (1,000.96 um) and the width up to 6,522 sites of 0.46 um
+(3,000.12 um). The utilization is then 420,000 / (3,003,000 - 1,901,000 -
+161,000) = 44.6%. All of these figures are an estimate. At RTL freeze the
+measured area of the scan-inserted netlist replaces the cell area above, and
+the outline is worked out again in the same way.
+
+Regions
+~~~~~~~
+
+Positions are in um from the core's lower left corner.
+
+=============  ====================  =========  ===============================================
+Region         x                     Width      Contents
+=============  ====================  =========  ===============================================
+Sort           0 to 1,446.20         1,446.20   edge-sort buffer, ``seg_input``, ``edge_setup``,
+                                                ``edge_sort`` and the stepping terms
+List           1,446.20 to 1,926.20  480.00     ``active_list`` and ``band_walker``, full
+                                                height, no macros
+Lanes and CRB  1,926.20 to 3,000.12  1,073.92   CRB macros, ``coverage_lane`` x4,
+                                                ``accumulator``, ``resolve``
+=============  ====================  =========  ===============================================
+
+The sort region is two macro columns, the 60 um gap between them and a halo on
+each outer side: 10 + 683.10 + 60 + 683.10 + 10 = 1,446.20 um.
+
+The list region holds the list (about 15,000 cells) and the walker with its row
+copy. Most of those cells are flops and come to about 240,000 um2, and 480 um
+of full height puts the region at about 50%, the densest in the block. It gets
+no macro because every entry compares with the incoming edge and with its
+neighbour and feeds all four lanes, and that bus needs the whole height to
+spread.
+
+The CRB region takes the rest. Its west halo, two macro columns and the 60 um
+middle channel take 10 + 479.78 + 60 + 479.78 = 1,029.56 um, which leaves an
+east channel of 44.36 um.
+
+Macros
+~~~~~~
+
+In R0 a macro has the pins of its read-write port (port 0) on its left and
+bottom edges and those of its read port (port 1) on its right and top edges.
+The power ring is met4 on the left and right sides and met3 on the top and
+bottom.
+
+===================================  ===========  ==================
+Macro                                Orientation  Lower left (x, y)
+===================================  ===========  ==================
+Bank A, low word (north-west)        MY           10.00, 574.42
+Bank A, high word (north-east)       R0           753.10, 574.42
+Bank B, low word (south-west)        R180         10.00, 10.00
+Bank B, high word (south-east)       MX           753.10, 10.00
+CRB 0 (``g_crb[0]``, north-west)     R0           1,936.20, 553.46
+CRB 1 (``g_crb[1]``, south-west)     MX           1,936.20, 50.00
+CRB 2 (``g_crb[2]``, north-east)     R0           2,475.98, 553.46
+CRB 3 (``g_crb[3]``, south-east)     MX           2,475.98, 50.00
+===================================  ===========  ==================
+
+The edge-sort buffer uses port 0 only. Bank A stands along the north edge and
+bank B, mirrored, along the south edge. Both banks then show their bottom-edge
+data pins to the centre channel. The west column is mirrored as well, so both
+columns show their left-edge address and control pins to the 60 um gap between
+them. The low word sits in the west column and the high word, which holds the
+sort key, in the east column nearer the sorter and the list. The
+unused port faces the outer edges, where the 10 um halo carries its ties and
+its clock pin.
+
+The CRB uses both ports, so every CRB macro needs a channel on every side. The
+north row stands in R0 and the south row in MX. The write data pins then face
+the centre channel, where the lanes and the accumulator sit, and the read data
+pins face the north and south channels, where the read data is registered
+beside the macro and sent east to resolve. Macro k holds the pixels with
+x mod 4 = k. Lanes 0 and 1 therefore sit in the west half of the centre
+channel and lanes 2 and 3 in the east half. The CRB macros stand 50 um from
+the north and south edges rather than 10, because the read registers need rows
+on that side and the met5 straps must cross those rows (see `Power grid and IR
+drop`_). The CRB centre channel (y = 447.50 to 553.46) then lies within the
+height of the sort centre channel (y = 426.54 to 574.42), and both contain the
+centre line.
+
+Channels
+~~~~~~~~
+
+=========================  ==========================  ======================================
+Channel                    Size (um, macro to macro    Use
+                           or macro to core edge)
+=========================  ==========================  ======================================
+Sort centre channel        1,446 x 148                 stream input, edge setup, sorter,
+                                                       stepping terms, clock trunk
+Sort gap                   60 x full height            port 0 address and control pins
+Sort outer bands           10 (halo only)              ties and clock of the unused port
+CRB centre channel         1,074 x 106                 lanes, accumulator, CRB write pins,
+                                                       clock trunk
+CRB middle channel         60 x full height            port 1 side pins of the west column,
+                                                       port 0 side pins of the east column
+CRB north and south        50                          read registers, read data to resolve
+CRB east channel           44                          resolve, output register, east pins
+=========================  ==========================  ======================================
+
+The sort region comes to about 45% and the CRB region to about 32%
+(estimates). Placement density near the sorter and near resolve is held 10
+points below their region's, which leaves room for the two ECOs' cells beside
+the logic they change. The placer and the congestion map decide how far the
+lanes spread from the centre channel into the middle and edge channels. The
+list-to-lane bus is registered once in each region, and the lane-to-macro
+paths stay inside the CRB region.
+
+Pins
+~~~~
+
+Signal pins are on met3, on the west and east edges only, spread over the
+height of the centre channels. The clock pin is at the middle of the west edge.
+The west edge carries 78 pins (clock, reset, the edge stream, ``scan_en``,
+``test_mode`` and ``scan_in``) and the east edge 58 (the compositor link and
+``scan_out``). At two met3 tracks (1.36 um) per pin they need 106 um and 79 um
+of the 148 um and 106 um available. The north and south edges carry no signal
+pins because they abut the neighbours. The supply pins are the met5 straps of
+`Power grid and IR drop`_. The scan chains run from ``scan_in`` on the west
+edge to ``scan_out`` on the east edge, stitched by placement.
+
+Timing budget
+-------------
+
+Every figure here is at the slow corner (ss, 1.60 V, 100 C) in functional mode
+unless it says otherwise. A full adder or a 4-to-1 multiplexer takes about
+1.2 ns at this corner.
+
+=======================================  ================  ==========================================
+Item                                     ns                Basis
+=======================================  ================  ==========================================
+Period                                   11.36
+Setup uncertainty                        0.35
+Skew and clock-path OCV                  0.35              0.25 skew aim and 0.10 of OCV, see
+                                                           `Clock tree`_
+Scan flop clock-to-output and setup      1.16              ``sdfxtp_1``, 1.40 for ``sdfrtp_1``
+Left for logic, wire and data OCV        9.50              11.36 - 0.35 - 0.35 - 1.16
+5% OCV on the data path                  0.45              9.50 - 9.50 / 1.05
+Logic and wire in one stage              9.05              8.82 from an ``sdfrtp_1``
+=======================================  ================  ==========================================
+
+We size every stage at seven levels of full adders or 4-to-1 multiplexers
+(8.4 ns), which leaves about 0.6 ns for wire. Placed timing, with scan flops,
+clock gates, OCV and uncertainty, must be within 5% of the period (WNS no worse
+than -0.57 ns) before routing starts.
+
+Hold is checked at the fast corner (ff, 1.95 V, -40 C) with 50 ps of
+uncertainty, in both modes. The ports have minimum delays of 0, which makes the
+port registers the main hold risk, and repair adds delay on the input side
+there. Scan chains are stitched by placement, so neighbours on a chain mostly
+share a leaf of the clock tree.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The macros launch read data on the falling edge of their clock. Their Liberty,
+which exists for the typical corner only, gives 0.34 to 0.53 ns from that edge
+depending on the load, and we add 10% because the model is typical only. With
+the worst value the data is at the macro's pins 5.68 + 0.58 = 6.26 ns after the
+rising edge. The register beside the macro then has 11.36 - 6.26 - 0.35 - 0.35
+= 4.40 ns, from which its setup is taken. These figures rest on the
+typical-only model and are estimates. The margin is large on purpose. The macro
+could be several times slower at the slow corner than its model says and still
+meet timing, because the wrappers register the read data right beside the
+macro and nothing else shares that half cycle. The address, data and mask
+inputs need about 0.1 ns of setup (typical) and get a full cycle from their
+registers.
+
+Ports
+~~~~~
+
+The interface document gives each port's budget outside the block. What is
+left inside counts from the mean clock arrival at the registers. A port
+register whose clock comes early or late therefore moves its share, and the
+clock tree keeps the port registers near the mean.
+
+============================  ===============================  ==============================================
+Interface                     Left inside (ns)                 What runs there
+============================  ===============================  ==============================================
+Edge stream inputs            11.36 - 4.5 - 0.35 = 6.51        at most a load-enable multiplexer into the
+                                                               input skid buffer at the west edge
+``seg_ready``                 6.51                             clock-to-output of its flop and the wire
+``pix_ready``                 11.36 - 5.7 - 0.35 = 5.31        a buffer tree to about 150 load enables (the
+                                                               output register and both skid entries) and one
+                                                               multiplexer, about 2.2 ns
+``pix_valid``, ``pix_data``   5.31                             clock-to-output of their flops and the wire
+Scan ports (func)             0.6 x 11.36 - 0.35 = 6.47        the first and last flop of each chain
+Every port (shift)            0.7 x 40 - 0.35 = 27.65          scan flop to scan flop and the chain ends
+============================  ===============================  ==============================================
+
+Loops
+~~~~~
+
+Some loops cannot be pipelined, because the next step needs the result of this
+one. Each must close in one cycle within the stage budget.
+
+* Each list operation (retire, step, one compare-and-swap pass, one insert)
+  changes the whole list in one cycle. A step is an add with the remainder
+  carry in every entry, and an insert compares the incoming left end with every
+  entry and shifts the entries to its right.
+* The sorter's compare and advance takes one record per cycle. The compare
+  picks the run whose head goes out, and the next compare needs that run's new
+  head from the prefetch register. This loop keeps 1.5 ns of setup slack for
+  the tie-break ECO.
+* The band walker picks the next two cutting pieces of a quad and marks them
+  issued, once per pass.
+* The accumulator adds the passes of a quad, one 16-bit add per cycle.
+* The handshake state of both links, of the descriptor queue and of the row
+  interlock.
+
+Resolve registers alpha one stage ahead of its output register, and that stage
+keeps 2.5 ns of slack for the threshold ECO.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the west edge. A buffered trunk runs east
+along the core's centre line (y = 500.48 um) through the sort centre channel,
+the list region and the CRB centre channel without crossing a macro. Taps
+along the trunk feed one local tree per region.
+
+=====================  ===================================================================
+Tap                    Sinks
+=====================  ===================================================================
+Sort, west             ``seg_input``, ``edge_setup``, ``clk0`` of the low-word macros
+Sort, east             ``edge_sort``, the stepping terms, ``clk0`` of the high-word macros
+List                   ``active_list`` and ``band_walker``, as an H-tree over the full
+                       height of the region
+CRB centre             lanes, accumulator, ``clk0`` of the four CRB macros
+CRB north and south    ``clk1`` of the four CRB macros and their read registers, reached
+                       through the middle and east channels
+East                   ``resolve``, the output register and its skid buffer
+=====================  ===================================================================
+
+Each SRAM clock pin is balanced with the registers of its port, ``clk0`` with
+the registers that drive the address and write data, and ``clk1`` with the
+read registers beside it. The sort macros never use port 1, but their wrapper
+connects ``clk1``. Those four pins load the tree without timing any path, so
+they are fed from the nearest leaf at the outer edge and left out of the
+balancing. Register groups with an enable hang off clock gates
+(``sky130_fd_sc_hd__sdlclkp``) at the root of each group, and the tree balances
+the gated leaves with the rest.
+
+We aim at 0.25 ns of skew over all sinks at the slow corner. Two sinks in
+neighbouring regions share the trunk only up to their taps, and about 1 ns of
+each of their clock paths is their own. 5% OCV on those 2 ns adds 0.10 ns,
+which together with the skew makes up the 0.35 ns row of the stage budget.
+
+The insertion delay is to be measured. We expect about 3.5 ns at the slow
+corner, an estimate from about ten trunk segments of 300 um at 0.25 ns each
+and four levels of local tree. Because the port budgets count from the mean
+arrival, the port registers at both ends are balanced to it like every other
+sink. Skew
+and insertion delay are measured by our own script on the routed design. Shift
+mode uses the same tree at its own period.
+
+Power grid and IR drop
+----------------------
+
+The grid has three layers. The rows have their met1 rails. Vertical met4
+straps over the rows tie the rails together, and horizontal met5 straps run the
+whole length of the block, over the macros too. The met5 straps are the block's
+supply pins (``VPWR`` and ``VGND``) and carry the chip's grid. Signals use met1
+to met4 only.
+
+=======  ==========  ===========  ===========================  =======================================
+Layer    Direction   Width (um)   Pitch of one net (um)        Extent
+=======  ==========  ===========  ===========================  =======================================
+met1     horizontal  0.48         5.44 (every other row        every row
+                                  boundary)
+met4     vertical    1.2          60 (the nets alternate       over the rows, stopping at a macro's
+                                  every 30), and a pair in     halo
+                                  each narrow channel
+met5     horizontal  3.2          25 (the nets alternate       the whole block
+                                  every 12.5)
+=======  ==========  ===========  ===========================  =======================================
+
+The pitches come from the floorplan, not from IR drop. Every stretch of rows
+between macros must reach both nets on both strap layers, and a strap reaches
+rows only where it crosses them outside the halos. The met5 straps cross every
+horizontal band of rows. The narrowest band is the 40 um of rows in each CRB
+north and south channel, and it always holds a whole met5 strap of each net,
+since the pitch and the width together take 25 + 3.2 = 28.2 um.
+
+For met4 a uniform pitch that did the same in the narrowest vertical channel,
+the 34.36 um of rows in the CRB east channel, would take about 12% of the met4
+tracks in the list region. We use a pitch of 60 um instead and add one pair
+centred in each vertical channel narrower than that, which are the sort gap,
+the CRB middle channel and the CRB east channel. A met4 strap must land a via4
+(a 0.8 um cut with 0.19 um of met4 around it), which makes 1.18 um its least
+width, and we use 1.2 um. The straps then take about 6% of the met4 tracks in
+the list region. Where a met4 strap meets the top or bottom edge of a macro it
+stops at the halo, which keeps the macro's met4 pins free to be reached.
+
+The met5 straps are 3.2 um wide, which fits two via4 cuts across.
+
+Each SRAM macro has its own ring (``vccd1``, ``vssd1``). Every met5 strap that
+crosses a met4 side of the ring drops a via4 there, which gives each macro 15
+or 16 crossings per side and net, with two cuts in each.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of the supply per rail, which is 54 mV at the typical corner
+(1.80 V), with 5 mW taken for each SRAM macro. We count from the met5 straps,
+since they are the supply pins. For the standard cells we assume
+100 mW/mm2, four times the average density of the logic in the power estimate
+below. For a macro the drop depends on where its current enters the ring, and
+we bound it by the case in which all of it enters at the middle of a met3 side,
+which only the ring's corners feed.
+
+=====================================  =======================================================  ===========
+Path                                   Arithmetic                                               Drop (mV)
+=====================================  =======================================================  ===========
+met1 rail between met4 straps          0.30 uA/um x 0.26 ohm/um x 60\ :sup:`2` / 8              0.04
+Via stack from met1 to met4            18 uA x about 5 ohm                                      0.09
+met4 strap between met5 straps         3.3 uA/um x 0.039 ohm/um x 25\ :sup:`2` / 8              0.01
+via4, two cuts                         83 uA x 0.19 ohm                                         0.02
+SRAM, current spread along the ring    2.78 mA x 18.2 ohm / 8                                   6.3
+SRAM, current at the middle of a side  2.78 mA x 18.2 ohm / 4                                   12.6
+=====================================  =======================================================  ===========
+
+The rail current is the current of 5.44 um of rows, the strap current that of
+60 um, and the macro current is 5 mW at 1.80 V. A met3 side of a 512-word macro
+is 674 um long and 1.74 um wide, 18.2 ohm end to end. The block's own drop is
+therefore at most about 13 mV, with the SRAM figures as estimates, and the
+rest of the limit is left to the chip's grid, whose drop adds to ours.
+
+Block power
+~~~~~~~~~~~
+
+This first estimate is at the typical corner and the functional clock. The
+power of the workload run on the routed netlist replaces it.
+
+==========================  ===========================================================  ====
+Part                        Basis                                                        mW
+==========================  ===========================================================  ====
+SRAM macros                 8 x 5 mW                                                     40
+Clock and ungated flops     about 2,000 sinks clocked every cycle at about 6 uW each     12
+                            (clock pin energy from the Liberty, pin and wire charge,
+                            a share of the tree)
+Gated flops                 about 6,500 flops, enabled about one cycle in ten            3
+Logic                       about 39,000 nets toggling 0.15 times per cycle at about     8
+                            15 fJ each
+Leakage                     negligible at the typical corner                             0
+Total                                                                                    63
+==========================  ===========================================================  ====

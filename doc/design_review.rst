@@ -1,0 +1,181 @@
+Design review
+=============
+
+The architecture was reviewed once before any design work. Three readers who
+had no part in it got only the requirements and the architecture note. One
+looked for faults in ordinary operation, one at limits, errors and mode
+changes, and one recomputed the budgets. Each worked concrete cases through the
+plan and reported only faults it could show with a failing case. Every finding
+was checked against the plan, and the plan was changed. These are D1 to D12. A
+later review of the specification reported the three cases S1 to S3. The fixes
+below are stated as the specification now has them, and bench runs are named by
+their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - Two full-tile paths back to back. Each took 512 lane cycles, then 512
+       more while resolve read and cleared its quads on the same two CRB
+       ports, which is 2.0 pixels per cycle. The throughput figure, counted
+       over lane cycles only, still showed about 3.9.
+     - high
+     - A touched map of one bit per quad replaces clearing. The accumulator
+       writes each quad without reading, resolve reads only touched words on
+       the read port, and the row interlock lets the next path write row r
+       only after resolve has read it. The figure counts covered pixels from
+       the first accepted packet to the last output beat, every stall
+       included.
+     - ``test=workload`` (``coverage_pixels_per_cycle`` against the goal of
+       the section *Throughput*) and ``test=directed``, sub-case D1
+   * - D2
+     - A needle 6 degrees off horizontal (9.5 pixels per row) cuts ten pixels
+       in one row. Pixel 44's coverage (0.474) needs the y where the edge
+       crosses x = 44 and x = 45, a division per cut pixel, and the record
+       had no room for dy/dx.
+     - high
+     - The slope is derived after the sort, on the way into the list, as a
+       mantissa and exponent, and travels with each piece to the lanes. The
+       lane table needs no division. The section *Accuracy* states the error
+       bound against exact area.
+     - ``test=directed``, sub-case D2, and the exact-area check that the case
+       generator runs on every generated path
+   * - D3
+     - Entry E1 has x = 10 at y = 2.0 and slope +4. A triangle with its apex
+       at (11, 2.5) brings E2 (vertical) and E3 (slope +1). Compared at the
+       row top the order came out [E1, E3, E2], but at y = 2.5 it is
+       [E2, E3, E1], so the bands carried wrong windings.
+     - high
+     - No x is compared at a height the edge does not reach. Each piece is
+       taken between its top and bottom in the row, with its ends there, and
+       adds its exact area, and the sum does not depend on the order.
+       The list keeps the pieces in order of their left ends.
+     - ``test=directed``, sub-case D3
+   * - D4
+     - A 256-pixel-wide fill with a vertex on each side in every row split
+       each row into three intervals, and each walked all 64 quads. That is
+       1,536 lane cycles for 2,048 pixels, 1.33 pixels per cycle, reported as
+       4.0.
+     - high
+     - The list hands each row to the walker once. The walker issues only the
+       quads with a cutting piece or a non-zero span term, in ascending order,
+       and the span term carries the interior. No interior is walked twice.
+     - ``test=workload`` (wasted issue cycles lower the figure)
+   * - D5
+     - Band A covers quad 1 (pixels 5 and 6) at t0, band B quads 0 and 1 at
+       t1 and t2, all in word 0. At t2 the youngest bypass match was t1,
+       whose half 1 had been read before A's sum was written, so A's 0.4 of
+       coverage was lost.
+     - medium
+     - The read-modify-write is gone. A quad is issued once per row of a
+       path, its passes are back to back and summed in the accumulator, and
+       the sum is written once with the byte mask of its half. There is no
+       bypass, and the two quads of a word cannot interfere.
+     - ``test=directed``, sub-case D5
+   * - D6
+     - A rectangle from x = 200 to 300 in a tile at origin 0. Pixels 256 to
+       299 aliased onto pixels 0 to 43 with alpha 255, or, with the right
+       edge merely dropped, pixels 200 to 255 got nothing.
+     - high
+     - Edge setup drops an edge only when both its clipped x values are at or
+       right of the tile's right side. Edges left of the tile are kept, and
+       the lane table gives a pixel right of them the full height, exactly as
+       a vertical edge on x = 0 would. A piece that crosses the right side is
+       kept, and only the tile's quads are walked.
+     - ``test=directed``, sub-case D6
+   * - D7
+     - Nine loops in one direction over a pixel sum to 9.0, saturate at
+       7.9998 and fold to alpha 0 under even-odd, where 255 is right.
+     - medium
+     - No sum saturates. Every sum wraps modulo 2^16 under both rules, which
+       keeps the parity for even-odd (see also S3).
+     - ``test=directed``, sub-case D7
+   * - D8
+     - The end-of-path of the last path of tile T is accepted, and the tile
+       packet of T+1 (other fill rule and clip) follows in the next cycle.
+       The last path of T was resolved thousands of cycles later with T+1's
+       rule and clip.
+     - high
+     - The fill rule, the clip rectangle and the error flag are copied into a
+       path descriptor when the end-of-path packet is accepted, and travel
+       with the path to resolve in a queue. The stream stalls on an
+       end-of-path packet while the queue is full.
+     - ``test=directed``, sub-case D8
+   * - D9
+     - ``pix_valid`` is high with beat B0 and the compositor drops
+       ``pix_ready``. A boundary flop still held the last cycle's ready, so
+       B0 was either replaced by B1 or sent twice.
+     - high
+     - Outputs come from flops, and ``pix_ready`` is the load enable of the
+       output register and its two-entry skid buffer, one multiplexer level
+       from the port.
+     - ``test=directed +stall`` (``pix_ready`` dropped at every offset of a
+       beat) and ``test=random_b +seed=2 +stall``
+   * - D10
+     - With 24 edges in the list, a vertex where edge E ends and E' begins at
+       the same y. Taking the insert first dropped E'.
+     - medium
+     - At each row the list retires first, then steps, restores the order and
+       inserts. The depth bounds the edges that touch one row, and an edge
+       that finds the list full is dropped and flags overflow.
+     - ``test=overflow`` (exactly ``AEL_DEPTH`` and ``AEL_DEPTH`` + 1 edges
+       in one row, with the vertex mid-row and on a row boundary)
+   * - D11
+     - ``sdfxtp_1`` costs 1.16 ns and ``sdfrtp_1`` 1.40 ns at the slow
+       corner, against 0.8 in the plan, and skew and clock-path OCV add 0.35.
+       A loop sized to eight levels lands at -0.61 ns, and the threshold ECO
+       needs about 2.0 ns of slack, not 1.5.
+     - medium
+     - The stage budget of the section *Timing budget* counts both and leaves
+       about 9.0 ns of logic, seven levels. Resolve registers alpha one stage
+       ahead of its output register, and that stage keeps 2.5 ns of slack.
+     - placed and routed timing reports under ``runs/`` for the list
+       operations, the sorter loop and resolve's last stage
+   * - D12
+     - Choosing the earliest of 24 bottoms, the incoming top, the row
+       boundary and a crossing y took about 11.8 ns of logic, and the crossing
+       y alone needed four dependent divide steps (about 14 ns).
+     - high
+     - The list works one row at a time, with no event search and no crossing
+       division. Crossing pieces each add their area, and a
+       compare-and-swap pass restores the order. Each list operation takes one
+       cycle, and the list region is 480 um wide.
+     - placed timing report of the list at the slow corner and the
+       global-route congestion map of the list region, under ``runs/``
+   * - S1
+     - Row-top ordering. Tile origin 0, path (10,0) (42,1/8) (300,1/8)
+       (300,7/8) (180,7/8) (212,1) (300,1) (300,0). Edges B from (10,0) to
+       (42,1/8) and A from (180,7/8) to (212,1) both have slope 256.
+       Projected to the row top, A is at -44 and B at 10, so A came first,
+       the running sum was 0 up to A, and pixels 44 to 179 were skipped where
+       they should get coverage 1/8.
+     - high
+     - Handled. The list orders, and the walker classifies, by each piece's
+       own left and right ends in the row, not by x at the row top.
+     - ``test=directed``, the row-top ordering sub-case
+   * - S2
+     - Record precision. The segment (0,15/16) to (1920,1) has a slope of
+       30,720 pixels per row. In the tile at x = 1024 its row-top x is about
+       -29,800, and with 4 fraction bits each for x and slope such an edge
+       moves 0.22 pixel after seven rows.
+     - high
+     - Handled. The record stores x at both clipped ends with 11 fraction
+       bits, and the slope is derived after the sort. The list's stepping
+       keeps x at every row boundary exact to the floor.
+     - ``test=directed``, the sub-case with that segment in the tile at
+       x = 1024, and ``test=random_a +seed=1`` (vertices outside the tile)
+   * - S3
+     - Saturation per pass. Eleven identical rectangles from x = 0 to 101 in
+       one direction under non-zero. Pixel 102's first pass adds 11 - 2 = 9,
+       saturates just under 8, and the other nine right edges subtract 9 and
+       leave about -1, alpha 255 where 0 is right.
+     - medium
+     - Handled. Sums wrap modulo 2^16 and no pass saturates. Non-zero is
+       exact for a winding of up to 15 either way.
+     - ``test=directed``, the eleven-rectangle sub-case
