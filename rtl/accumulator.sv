@@ -1,0 +1,76 @@
+// Sums the lane passes of a quad and writes the sum into the coverage row buffer
+module accumulator
+  import rast_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // From the lanes
+  input  pass_tag_t        in_tag,
+  input  logic [3:0][15:0] in_value,
+
+  // Coverage row buffer, port 0
+  output logic             crb_wr_en,
+  output logic [7:0]       crb_wr_addr,
+  output logic [3:0]       crb_wr_mask,
+  output logic [3:0][31:0] crb_wr_data,
+
+  // To resolve
+  output logic             written_valid,
+  output logic [2:0]       written_row,
+  output logic [5:0]       written_quad,
+  output logic             row_done_valid,
+  output logic [2:0]       row_done_row,
+  output logic             row_done_ovf
+);
+
+  logic             pass_valid;
+  logic             accumulate;
+  logic [3:0][15:0] sum;
+  logic [2:0]       tag_row;
+  logic [5:0]       tag_quad;
+
+  assign pass_valid = in_tag.valid & ~in_tag.row_end;
+  assign accumulate = pass_valid & ~in_tag.first;
+
+  // Lane sums, modulo 2^16
+  // A cycle without a pass loads the lane value instead of adding it, which
+  // keeps an idle sum from counting up. This relies on the passes of a quad
+  // arriving back to back.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      sum[lane] <= accumulate ? sum[lane] + in_value[lane] : in_value[lane];
+    end
+    tag_row      <= in_tag.row;
+    tag_quad     <= in_tag.quad;
+    row_done_ovf <= in_tag.path_ovf;
+  end
+
+  // Write strobe and row end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crb_wr_en      <= 1'b0;
+      row_done_valid <= 1'b0;
+    end else begin
+      crb_wr_en      <= pass_valid & in_tag.last;
+      row_done_valid <= in_tag.valid & in_tag.row_end;
+    end
+  end
+
+  // Buffer write, one half of the word
+  assign crb_wr_addr = {tag_row, tag_quad[5:1]};
+  assign crb_wr_mask = tag_quad[0] ? 4'b1100 : 4'b0011;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign crb_wr_data[lane] = {sum[lane], sum[lane]};
+  end
+
+  // Reports to resolve
+  // Resolve never sees a row end before the row's last write, because the
+  // marker follows the last pass and both leave here one cycle later.
+  assign written_valid = crb_wr_en;
+  assign written_row   = tag_row;
+  assign written_quad  = tag_quad;
+  assign row_done_row  = tag_row;
+
+endmodule

@@ -1,0 +1,653 @@
+// Band walker
+//
+// The walker issues each pixel row of pieces to the lanes as passes, quad by
+// quad in ascending order. It outlines the row that the list presents before
+// taking it (the list holds the row until row_ready), so the finder can list
+// the row's quads while the previous row's passes are still leaving. The
+// expander turns each listed quad into its passes and the span quads after it,
+// and two stages later each pass picks its cutting pieces from the row copy.
+module band_walker
+  import rast_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   row_valid,
+  output logic                   row_ready,
+  input  piece_t [AEL_DEPTH-1:0] row_pieces,
+  input  logic [2:0]             row_index,
+  input  logic                   row_ovf,
+
+  input  logic                   release_valid,
+  input  logic [2:0]             release_row,
+
+  output pass_t                  pass
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int GROUP       = 8;
+  localparam int GROUPS      = (AEL_DEPTH + GROUP - 1) / GROUP;
+  localparam int COUNT_BITS  = $clog2(AEL_DEPTH + 1);
+  localparam int PASS_BITS   = $clog2((AEL_DEPTH + 1) / 2);
+
+  // What the finder needs of a piece
+  typedef struct packed {
+    logic              valid;
+    logic [6:0]        first_quad;
+    logic [6:0]        closed_quad;
+    logic signed [5:0] height;
+  } outline_t;
+
+  // What a slot needs of a piece
+  typedef struct packed {
+    logic               up;
+    logic [4:0]         h;
+    logic signed [23:0] xl;
+    logic [26:0]        s;
+    logic [13:0]        gm;
+    logic [4:0]         ge;
+  } copy_t;
+
+  typedef struct packed {
+    logic [2:0]           row;
+    logic                 ovf;
+    logic [5:0]           quad;
+    logic [6:0]           next_quad;
+    logic [AEL_DEPTH-1:0] cut;
+    logic [AEL_DEPTH-1:0] closed;
+  } found_t;
+
+  typedef struct packed {
+    logic [2:0]             row;
+    logic                   ovf;
+    logic [5:0]             quad;
+    logic [6:0]             next_quad;
+    logic [AEL_DEPTH-1:0]   cut;
+    logic [COUNT_BITS-1:0]  count;
+    logic [GROUPS-1:0][7:0] span_part;
+  } counted_t;
+
+  typedef struct packed {
+    logic [2:0]           row;
+    logic                 ovf;
+    logic                 row_last;
+    logic [5:0]           quad;
+    logic                 has_pass;
+    logic [PASS_BITS-1:0] last_pass;
+    logic                 has_gap;
+    logic [5:0]           gap_last;
+    logic [7:0]           span;
+    logic [AEL_DEPTH-1:0] cut;
+  } entry_t;
+
+  // Pass tag less its valid, which travels in reset flops
+  typedef struct packed {
+    logic       first;
+    logic       last;
+    logic       row_end;
+    logic [2:0] row;
+    logic [5:0] quad;
+    logic       path_ovf;
+  } label_t;
+
+  typedef struct packed {
+    label_t               label;
+    logic [7:0]           span;
+    logic [AEL_DEPTH-1:0] cut;
+  } issue_t;
+
+  typedef struct packed {
+    label_t               label;
+    logic [7:0]           span;
+    logic [AEL_DEPTH-1:0] pick0;
+    logic [AEL_DEPTH-1:0] pick1;
+  } select_t;
+
+  typedef struct packed {
+    logic  valid;
+    copy_t piece;
+  } gathered_t;
+
+  typedef struct packed {
+    label_t    label;
+    logic [7:0] span;
+    gathered_t slot0;
+    gathered_t slot1;
+  } gather_t;
+
+  typedef struct packed {
+    label_t     label;
+    logic [7:0] span;
+    slot_t      slot0;
+    slot_t      slot1;
+  } out_t;
+
+  typedef enum logic [1:0] {
+    WALK_PASSES,
+    WALK_GAP,
+    WALK_MARKER
+  } walk_t;
+
+  function automatic logic [6:0] clamp_quad(input logic signed [11:0] quad);
+    if (quad < 12'sd0) begin
+      return 7'd0;
+    end else if (quad > 12'sd64) begin
+      return 7'd64;
+    end else begin
+      return quad[6:0];
+    end
+  endfunction
+
+  // x1 = xl + floor(h * s / 16), worked in 1/16 units to keep one carry chain
+  function automatic slot_t reach(input gathered_t gathered);
+    slot_t result;
+    result.valid = gathered.valid;
+    result.up    = gathered.piece.up;
+    result.h     = gathered.piece.h;
+    result.x0    = gathered.piece.xl;
+    result.x1    = 24'(({gathered.piece.xl, 4'b0}
+                        + 28'(gathered.piece.h) * 28'(gathered.piece.s)) >> 4);
+    result.gm    = gathered.piece.gm;
+    result.ge    = gathered.piece.ge;
+    return result;
+  endfunction
+
+  logic peeked;
+  logic taken;
+  logic outline_valid;
+  logic peek;
+  logic take;
+
+  // Row handshake
+  //
+  // We outline a row as soon as the list presents it and take it only when
+  // the copy is free, which is once the previous row's marker has been
+  // expanded. No pass of that row can then be left ahead of the copy's reader.
+  assign peek      = row_valid && !peeked && !outline_valid;
+  assign row_ready = peeked && !taken;
+  assign take      = row_valid && row_ready;
+
+  // Row outline
+  outline_t [AEL_DEPTH-1:0] outline_next;
+
+  always_comb begin
+    for (int i = 0; i < AEL_DEPTH; i++) begin
+      outline_next[i].valid       = row_pieces[i].valid;
+      outline_next[i].first_quad  = clamp_quad(12'(row_pieces[i].xl >>> 13));
+      outline_next[i].closed_quad = clamp_quad(12'(row_pieces[i].xr >>> 13)
+                                               + 12'(row_pieces[i].xr[12:0] != 13'd0));
+      outline_next[i].height      = row_pieces[i].up ? -$signed({1'b0, row_pieces[i].h})
+                                                     : $signed({1'b0, row_pieces[i].h});
+    end
+  end
+
+  logic                     outline_clk;
+  outline_t [AEL_DEPTH-1:0] outline;
+  logic [2:0]               outline_row;
+  logic                     outline_ovf;
+
+  clock_gate u_outline_gate (
+    .clk         (clk),
+    .enable      (peek),
+    .test_enable (scan_en),
+    .gclk        (outline_clk)
+  );
+
+  always_ff @(posedge outline_clk) begin
+    outline     <= outline_next;
+    outline_row <= row_index;
+    outline_ovf <= row_ovf && row_index == 3'd7;
+  end
+
+  // Row copy
+  logic                  copy_clk;
+  copy_t [AEL_DEPTH-1:0] copy;
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    for (int i = 0; i < AEL_DEPTH; i++) begin
+      copy[i].up <= row_pieces[i].up;
+      copy[i].h  <= row_pieces[i].h;
+      copy[i].xl <= row_pieces[i].xl;
+      copy[i].s  <= row_pieces[i].s;
+      copy[i].gm <= row_pieces[i].gm;
+      copy[i].ge <= row_pieces[i].ge;
+    end
+  end
+
+  // Finder
+  logic [5:0]           find_quad;
+  logic                 find_issue;
+  logic [AEL_DEPTH-1:0] cut_now;
+  logic [AEL_DEPTH-1:0] closed_now;
+  logic [AEL_DEPTH-1:0] start_now;
+  logic [AEL_DEPTH-1:0] first_start;
+  logic [6:0]           start_quad;
+  logic [6:0]           next_quad;
+  logic [2:0]           outstanding;
+  logic                 found_valid;
+  logic                 counted_valid;
+  logic [2:0]           queue_count;
+
+  always_comb begin
+    for (int i = 0; i < AEL_DEPTH; i++) begin
+      cut_now[i]    = outline[i].valid && outline[i].first_quad <= 7'(find_quad)
+                      && 7'(find_quad) < outline[i].closed_quad;
+      closed_now[i] = outline[i].valid && outline[i].closed_quad <= 7'(find_quad);
+      start_now[i]  = outline[i].valid && outline[i].first_quad > 7'(find_quad);
+    end
+
+    // Valid pieces come first and in xl order, so the pieces that start to
+    // the right form one run and its first member starts nearest.
+    first_start = start_now & ~{start_now[AEL_DEPTH-2:0], 1'b0};
+    start_quad  = '0;
+    for (int i = 0; i < AEL_DEPTH; i++) begin
+      start_quad = start_quad | ({7{first_start[i]}} & outline[i].first_quad);
+    end
+    if (start_now == '0) begin
+      start_quad = 7'd64;
+    end
+
+    next_quad = (cut_now != '0) ? 7'(find_quad) + 7'd1 : start_quad;
+  end
+
+  // Every entry in flight holds a queue place, so the queue never overflows
+  assign outstanding = 3'(found_valid) + 3'(counted_valid) + queue_count;
+  assign find_issue  = outline_valid && outstanding < 3'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peeked        <= 1'b0;
+      outline_valid <= 1'b0;
+      find_quad     <= '0;
+    end else begin
+      if (peek) begin
+        peeked <= 1'b1;
+      end else if (take) begin
+        peeked <= 1'b0;
+      end
+
+      if (peek) begin
+        outline_valid <= 1'b1;
+      end else if (find_issue && next_quad[6]) begin
+        outline_valid <= 1'b0;
+      end
+
+      if (find_issue) begin
+        find_quad <= next_quad[6] ? 6'd0 : next_quad[5:0];
+      end
+    end
+  end
+
+  // Found quad
+  logic   found_clk;
+  found_t found;
+
+  clock_gate u_found_gate (
+    .clk         (clk),
+    .enable      (find_issue),
+    .test_enable (scan_en),
+    .gclk        (found_clk)
+  );
+
+  always_ff @(posedge found_clk) begin
+    found.row       <= outline_row;
+    found.ovf       <= outline_ovf;
+    found.quad      <= find_quad;
+    found.next_quad <= next_quad;
+    found.cut       <= cut_now;
+    found.closed    <= closed_now;
+  end
+
+  // Count and partial span
+  //
+  // The heights are read from the outline one cycle after the finder used it.
+  // A new outline loads two cycles after the finder's last quad at the
+  // earliest, so they still belong to this row.
+  counted_t counted_next;
+
+  always_comb begin
+    counted_next.row       = found.row;
+    counted_next.ovf       = found.ovf;
+    counted_next.quad      = found.quad;
+    counted_next.next_quad = found.next_quad;
+    counted_next.cut       = found.cut;
+
+    counted_next.count = '0;
+    for (int i = 0; i < AEL_DEPTH; i++) begin
+      counted_next.count = counted_next.count + COUNT_BITS'(found.cut[i]);
+    end
+
+    for (int group = 0; group < GROUPS; group++) begin
+      counted_next.span_part[group] = '0;
+      for (int member = 0; member < GROUP; member++) begin
+        if (group * GROUP + member < AEL_DEPTH) begin
+          counted_next.span_part[group] = counted_next.span_part[group]
+            + ({8{found.closed[group * GROUP + member]}} & 8'(outline[group * GROUP + member].height));
+        end
+      end
+    end
+  end
+
+  logic     counted_clk;
+  counted_t counted;
+
+  clock_gate u_counted_gate (
+    .clk         (clk),
+    .enable      (found_valid),
+    .test_enable (scan_en),
+    .gclk        (counted_clk)
+  );
+
+  always_ff @(posedge counted_clk) begin
+    counted <= counted_next;
+  end
+
+  // Queue entry
+  entry_t     entry_next;
+  logic [7:0] span_sum;
+  logic       queue_push;
+
+  always_comb begin
+    span_sum = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      span_sum = span_sum + counted.span_part[group];
+    end
+
+    entry_next.row       = counted.row;
+    entry_next.ovf       = counted.ovf;
+    entry_next.row_last  = counted.next_quad[6];
+    entry_next.quad      = counted.quad;
+    entry_next.has_pass  = counted.count != '0 || span_sum != '0;
+    entry_next.last_pass = (counted.count == '0) ? '0 : PASS_BITS'((counted.count - 1'b1) >> 1);
+    entry_next.has_gap   = span_sum != '0 && counted.next_quad > 7'(counted.quad) + 7'd1;
+    entry_next.gap_last  = 6'(counted.next_quad - 7'd1);
+    entry_next.span      = span_sum;
+    entry_next.cut       = counted.cut;
+  end
+
+  // A quad with nothing to issue is dropped here unless it closes the row
+  assign queue_push = counted_valid && (entry_next.has_pass || entry_next.row_last);
+
+  // Entry queue
+  entry_t     queue [QUEUE_DEPTH];
+  logic [1:0] queue_write;
+  logic [1:0] queue_read;
+  logic       queue_pop;
+  entry_t     head;
+
+  for (genvar place = 0; place < QUEUE_DEPTH; place++) begin : g_queue
+    logic   place_clk;
+    entry_t stored;
+
+    clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_write == 2'(place)),
+      .test_enable (scan_en),
+      .gclk        (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      stored <= entry_next;
+    end
+
+    assign queue[place] = stored;
+  end
+
+  assign head = queue[queue_read];
+
+  // Expander
+  walk_t                walk;
+  logic [PASS_BITS-1:0] pass_index;
+  logic [5:0]           gap_quad;
+  logic                 row_start;
+  logic [7:0]           row_busy;
+  logic                 head_valid;
+  logic                 row_open;
+  logic                 emit;
+  logic                 marker;
+  logic                 final_pass;
+  logic                 gap_end;
+  issue_t               issue_next;
+
+  always_comb begin
+    head_valid = queue_count != '0;
+
+    // Interlock: a row starts once resolve has read the same row of the
+    // previous path and the row is taken or is being taken now.
+    row_open = !row_start || (!row_busy[head.row] && (taken || peeked));
+    emit     = head_valid && row_open;
+
+    marker     = walk == WALK_MARKER || (walk == WALK_PASSES && !head.has_pass);
+    final_pass = pass_index == head.last_pass;
+    gap_end    = gap_quad == head.gap_last;
+
+    queue_pop = emit && (marker
+                         || (walk == WALK_PASSES && final_pass && !head.has_gap && !head.row_last)
+                         || (walk == WALK_GAP && gap_end && !head.row_last));
+
+    issue_next.label.first    = !marker && (walk == WALK_GAP || pass_index == '0);
+    issue_next.label.last     = !marker && (walk == WALK_GAP || final_pass);
+    issue_next.label.row_end  = marker;
+    issue_next.label.row      = head.row;
+    issue_next.label.quad     = marker ? 6'd0 : (walk == WALK_GAP) ? gap_quad : head.quad;
+    issue_next.label.path_ovf = marker && head.ovf;
+    issue_next.span           = (walk == WALK_GAP || (!marker && pass_index == '0)) ? head.span : 8'd0;
+    issue_next.cut            = marker ? '0 : (walk == WALK_GAP) ? '0 : head.cut;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk       <= WALK_PASSES;
+      pass_index <= '0;
+      gap_quad   <= '0;
+      row_start  <= 1'b1;
+      taken      <= 1'b0;
+    end else begin
+      if (emit) begin
+        row_start <= marker;
+      end
+
+      if (emit && marker) begin
+        taken <= 1'b0;
+      end else if (take) begin
+        taken <= 1'b1;
+      end
+
+      if (emit) begin
+        if (marker) begin
+          walk       <= WALK_PASSES;
+          pass_index <= '0;
+        end else if (walk == WALK_PASSES) begin
+          if (!final_pass) begin
+            pass_index <= pass_index + 1'b1;
+          end else begin
+            pass_index <= '0;
+            if (head.has_gap) begin
+              walk     <= WALK_GAP;
+              gap_quad <= head.quad + 6'd1;
+            end else if (head.row_last) begin
+              walk <= WALK_MARKER;
+            end
+          end
+        end else begin
+          if (!gap_end) begin
+            gap_quad <= gap_quad + 6'd1;
+          end else if (head.row_last) begin
+            walk <= WALK_MARKER;
+          end else begin
+            walk <= WALK_PASSES;
+          end
+        end
+      end
+    end
+  end
+
+  // Row interlock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_busy <= '0;
+    end else begin
+      for (int row = 0; row < 8; row++) begin
+        if (emit && marker && head.row == 3'(row)) begin
+          row_busy[row] <= 1'b1;
+        end else if (release_valid && release_row == 3'(row)) begin
+          row_busy[row] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Queue pointers and stage valids
+  logic issue_valid;
+  logic select_valid;
+  logic gather_valid;
+  logic out_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write   <= '0;
+      queue_read    <= '0;
+      queue_count   <= '0;
+      found_valid   <= 1'b0;
+      counted_valid <= 1'b0;
+      issue_valid   <= 1'b0;
+      select_valid  <= 1'b0;
+      gather_valid  <= 1'b0;
+      out_valid     <= 1'b0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      queue_count   <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      found_valid   <= find_issue;
+      counted_valid <= found_valid;
+      issue_valid   <= emit;
+      select_valid  <= issue_valid;
+      gather_valid  <= select_valid;
+      out_valid     <= gather_valid;
+    end
+  end
+
+  // Issued pass or marker
+  logic   issue_clk;
+  issue_t issue;
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gclk        (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue <= issue_next;
+  end
+
+  // Pick two cutting pieces per pass
+  //
+  // Passes of one quad leave the expander back to back, so each later pass
+  // takes the lowest two pieces that the pass before it left over.
+  logic [AEL_DEPTH-1:0] remaining;
+  logic [AEL_DEPTH-1:0] source;
+  logic [AEL_DEPTH-1:0] pick0;
+  logic [AEL_DEPTH-1:0] rest;
+  logic [AEL_DEPTH-1:0] pick1;
+
+  always_comb begin
+    source = (issue.label.first || issue.label.row_end) ? issue.cut : remaining;
+    pick0  = source & (~source + 1'b1);
+    rest   = source & ~pick0;
+    pick1  = rest & (~rest + 1'b1);
+  end
+
+  logic    select_clk;
+  select_t select;
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gclk        (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    remaining    <= rest & ~pick1;
+    select.label <= issue.label;
+    select.span  <= issue.span;
+    select.pick0 <= pick0;
+    select.pick1 <= pick1;
+  end
+
+  // Gather the picked pieces from the copy
+  gather_t gather_next;
+
+  always_comb begin
+    gather_next.label       = select.label;
+    gather_next.span        = select.span;
+    gather_next.slot0.valid = select.pick0 != '0;
+    gather_next.slot1.valid = select.pick1 != '0;
+    gather_next.slot0.piece = '0;
+    gather_next.slot1.piece = '0;
+    for (int i = 0; i < AEL_DEPTH; i++) begin
+      gather_next.slot0.piece = gather_next.slot0.piece | ({$bits(copy_t){select.pick0[i]}} & copy[i]);
+      gather_next.slot1.piece = gather_next.slot1.piece | ({$bits(copy_t){select.pick1[i]}} & copy[i]);
+    end
+  end
+
+  logic    gather_clk;
+  gather_t gather;
+
+  clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (select_valid),
+    .test_enable (scan_en),
+    .gclk        (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    gather <= gather_next;
+  end
+
+  // Far ends, then out to the lanes
+  logic out_clk;
+  out_t out;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (gather_valid),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out.label <= gather.label;
+    out.span  <= gather.span;
+    out.slot0 <= reach(gather.slot0);
+    out.slot1 <= reach(gather.slot1);
+  end
+
+  always_comb begin
+    pass.tag.valid    = out_valid;
+    pass.tag.first    = out.label.first;
+    pass.tag.last     = out.label.last;
+    pass.tag.row_end  = out.label.row_end;
+    pass.tag.row      = out.label.row;
+    pass.tag.quad     = out.label.quad;
+    pass.tag.path_ovf = out.label.path_ovf;
+    pass.span         = {out.span, 8'd0};
+    pass.slot0        = out.slot0;
+    pass.slot1        = out.slot1;
+  end
+
+endmodule

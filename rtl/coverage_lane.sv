@@ -1,0 +1,295 @@
+// Coverage lane
+//
+// Lane LANE adds what one pass contributes to pixel 4q+LANE: the span term and,
+// for each cutting piece, w times its area right of the piece. The first stage
+// picks the case and the multiplicand, the next two form gm times a square or a
+// distance, and the fourth rounds it by shifting. The last stage adds everything
+// modulo 2^16, so every pass takes five cycles.
+module coverage_lane
+  import rast_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  pass_t       in_pass,
+
+  output pass_tag_t   out_tag,
+  output logic [15:0] out_value
+);
+
+  // Pass tag less its valid, which travels in reset flops
+  typedef struct packed {
+    logic       first;
+    logic       last;
+    logic       row_end;
+    logic [2:0] row;
+    logic [5:0] quad;
+    logic       path_ovf;
+  } label_t;
+
+  // What is left to multiply once the case is known. A factor of zero means
+  // the piece adds no rounded product.
+  typedef struct packed {
+    logic [23:0] operand;
+    logic        square;
+    logic [13:0] factor;
+    logic [4:0]  shift;
+    logic        negate;
+  } request_t;
+
+  // The full strip 256h counts with this sign, or not at all when it is zero
+  typedef struct packed {
+    request_t          request;
+    logic signed [5:0] height;
+  } cased_t;
+
+  typedef struct packed {
+    logic [23:0] multiplicand;
+    logic [13:0] factor;
+    logic [4:0]  shift;
+    logic        negate;
+  } squared_t;
+
+  typedef struct packed {
+    logic [21:0] low;
+    logic [21:0] middle;
+    logic [21:0] high;
+    logic [4:0]  shift;
+    logic        negate;
+  } product_t;
+
+  // Product shifted right by s - 1, so that its rounded value is (q + 1) / 2
+  typedef struct packed {
+    logic [16:0] quotient;
+    logic        negate;
+  } shifted_t;
+
+  // Cases and what each one multiplies
+  //
+  //   1  x1 <= K                full strip
+  //   2  x0 >= K + 2048         nothing
+  //   3  both ends inside       64h * (2K + 4096 - x0 - x1), shift 0
+  //   4  leaves on the right    gm * a^2 with a = K + 2048 - x0, shift ge
+  //   5  enters on the left     full strip less gm * e^2 with e = x1 - K, shift ge
+  //   6  crosses the pixel      gm * (K + 1024 - x0), shift ge - 12
+  //
+  // The shift counts from product bit 9, which is s - 1 = E + 10 for cases 4
+  // and 5 and s - 1 = E - 2 for case 6. Case 3 folds its shift of 4 into the
+  // factor of 64. Case 6 needs a slope below one, so E is at least 14 there.
+  function automatic cased_t decide(input slot_t slot, input logic [7:0] pixel);
+    cased_t             result;
+    logic signed [24:0] near;
+    logic signed [24:0] far;
+    logic               full;
+    logic               beyond;
+    logic               starts_inside;
+    logic               ends_inside;
+    logic               contained;
+    logic               enters;
+    logic               leaves;
+    logic               crosses;
+
+    near = 25'(slot.x0) - $signed({6'd0, pixel, 11'd0});
+    far  = 25'(slot.x1) - $signed({6'd0, pixel, 11'd0});
+
+    full          = far <= 25'sd0;
+    beyond        = near >= 25'sd2048;
+    starts_inside = near >= 25'sd0;
+    ends_inside   = far <= 25'sd2048;
+    contained     = !full && !beyond && starts_inside && ends_inside;
+    leaves        = !full && !beyond && starts_inside && !ends_inside;
+    enters        = !full && !beyond && !starts_inside && ends_inside;
+    crosses       = !full && !beyond && !starts_inside && !ends_inside;
+
+    if (contained) begin
+      result.request.operand = 24'(25'sd4096 - near - far);
+    end else if (leaves) begin
+      result.request.operand = 24'(25'sd2048 - near);
+    end else if (enters) begin
+      result.request.operand = 24'(far);
+    end else begin
+      result.request.operand = 24'(25'sd1024 - near);
+    end
+
+    result.request.square = leaves || enters;
+
+    if (!slot.valid || full || beyond) begin
+      result.request.factor = '0;
+    end else if (contained) begin
+      result.request.factor = {3'd0, slot.h, 6'd0};
+    end else begin
+      result.request.factor = slot.gm;
+    end
+
+    if (contained) begin
+      result.request.shift = 5'd0;
+    end else if (crosses) begin
+      result.request.shift = slot.ge - 5'd12;
+    end else begin
+      result.request.shift = slot.ge;
+    end
+
+    result.request.negate = slot.valid && !full && !beyond && (slot.up ^ enters);
+
+    if (slot.valid && (full || enters)) begin
+      result.height = slot.up ? -$signed({1'b0, slot.h}) : $signed({1'b0, slot.h});
+    end else begin
+      result.height = '0;
+    end
+
+    return result;
+  endfunction
+
+  // Square with each cross term once: a_i 2^2i (1 + 4 (a >> (i + 1)))
+  function automatic logic [23:0] square_of(input logic [11:0] value);
+    logic [23:0] total;
+    total = '0;
+    for (int i = 0; i < 12; i++) begin
+      total = total + ({24{value[i]}} & (24'({value >> (i + 1), 2'b01}) << (2 * i)));
+    end
+    return total;
+  endfunction
+
+  function automatic squared_t square_stage(input request_t request);
+    squared_t result;
+    result.multiplicand = request.square ? square_of(request.operand[11:0]) : request.operand;
+    result.factor       = request.factor;
+    result.shift        = request.shift;
+    result.negate       = request.negate;
+    return result;
+  endfunction
+
+  // The 14 x 24 product is split by multiplicand byte to fit one stage
+  function automatic product_t product_stage(input squared_t squared);
+    product_t result;
+    result.low    = 22'(squared.factor) * 22'(squared.multiplicand[7:0]);
+    result.middle = 22'(squared.factor) * 22'(squared.multiplicand[15:8]);
+    result.high   = 22'(squared.factor) * 22'(squared.multiplicand[23:16]);
+    result.shift  = squared.shift;
+    result.negate = squared.negate;
+    return result;
+  endfunction
+
+  function automatic shifted_t shift_stage(input product_t product);
+    shifted_t    result;
+    logic [28:0] upper;
+    upper = 29'((38'(product.low) + (38'(product.middle) << 8) + (38'(product.high) << 16)) >> 9);
+    result.quotient = 17'(upper >> product.shift);
+    result.negate   = product.negate;
+    return result;
+  endfunction
+
+  // w * round(P, s) = (q[16:1] + q[0]) with both parts inverted for w = -1
+  function automatic logic [15:0] signed_area(input shifted_t shifted);
+    return (shifted.quotient[16:1] ^ {16{shifted.negate}})
+           + 16'(shifted.quotient[0] ^ shifted.negate);
+  endfunction
+
+  logic [7:0] pixel;
+
+  assign pixel = {in_pass.tag.quad, 2'(LANE)};
+
+  // Stage valids
+  logic [5:1] valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[4:1], in_pass.tag.valid};
+    end
+  end
+
+  logic [5:1] stage_clk;
+  logic [5:1] stage_enable;
+
+  assign stage_enable = {valid[4:1], in_pass.tag.valid};
+
+  for (genvar stage = 1; stage <= 5; stage++) begin : g_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[stage]),
+      .test_enable (scan_en),
+      .gclk        (stage_clk[stage])
+    );
+  end
+
+  // Case
+  label_t      label1;
+  logic [15:0] span1;
+  cased_t      cased0;
+  cased_t      cased1;
+
+  always_ff @(posedge stage_clk[1]) begin
+    label1.first    <= in_pass.tag.first;
+    label1.last     <= in_pass.tag.last;
+    label1.row_end  <= in_pass.tag.row_end;
+    label1.row      <= in_pass.tag.row;
+    label1.quad     <= in_pass.tag.quad;
+    label1.path_ovf <= in_pass.tag.path_ovf;
+    span1           <= in_pass.span;
+    cased0          <= decide(in_pass.slot0, pixel);
+    cased1          <= decide(in_pass.slot1, pixel);
+  end
+
+  // Square, and the span with the full strips
+  label_t      label2;
+  logic [15:0] base2;
+  squared_t    squared0;
+  squared_t    squared1;
+
+  always_ff @(posedge stage_clk[2]) begin
+    label2   <= label1;
+    base2    <= span1 + {8'(cased0.height) + 8'(cased1.height), 8'd0};
+    squared0 <= square_stage(cased0.request);
+    squared1 <= square_stage(cased1.request);
+  end
+
+  // Product
+  label_t      label3;
+  logic [15:0] base3;
+  product_t    product0;
+  product_t    product1;
+
+  always_ff @(posedge stage_clk[3]) begin
+    label3   <= label2;
+    base3    <= base2;
+    product0 <= product_stage(squared0);
+    product1 <= product_stage(squared1);
+  end
+
+  // Rounding shift
+  label_t      label4;
+  logic [15:0] base4;
+  shifted_t    shifted0;
+  shifted_t    shifted1;
+
+  always_ff @(posedge stage_clk[4]) begin
+    label4   <= label3;
+    base4    <= base3;
+    shifted0 <= shift_stage(product0);
+    shifted1 <= shift_stage(product1);
+  end
+
+  // Lane value
+  label_t label5;
+
+  always_ff @(posedge stage_clk[5]) begin
+    label5    <= label4;
+    out_value <= base4 + signed_area(shifted0) + signed_area(shifted1);
+  end
+
+  always_comb begin
+    out_tag.valid    = valid[5];
+    out_tag.first    = label5.first;
+    out_tag.last     = label5.last;
+    out_tag.row_end  = label5.row_end;
+    out_tag.row      = label5.row;
+    out_tag.quad     = label5.quad;
+    out_tag.path_ovf = label5.path_ovf;
+  end
+
+endmodule
