@@ -207,7 +207,8 @@ per row and carrying one more whenever the remainder reaches ``dy``.
 Active-edge list
 ----------------
 
-The list holds up to ``AEL_DEPTH`` edges (24 in this revision). It works one
+The list holds up to ``AEL_DEPTH`` edges (16 in this revision, see
+`List depth`_). It works one
 row at a time, rows 0 to 7 of each path in turn, and produces every row, even
 one without edges.
 
@@ -262,8 +263,10 @@ and the next two. For each cutting piece the walker sends
   that starts at ``xl`` with the edge's slope,
 * ``h``, w and the slope ``gm``, ``ge``.
 
-Before the first pass of row r of a path the walker waits until resolve has
-read row r of the previous path (the row interlock).
+The row's last pass carries the row-end flag, and a row without any pass
+sends the flag alone, so consecutive rows need no spare cycle. Before the
+first pass of row r of a path the walker waits until resolve has read row r of
+the previous path (the row interlock).
 
 Coverage of a piece
 -------------------
@@ -320,7 +323,7 @@ two's complement value with 12 fraction bits, covering -8 to just under 8).
 Wrapping keeps the parity that the even-odd rule needs, and the non-zero rule
 reads the wrapped value correctly while the winding stays within +-15. A
 closed path never winds more than ``AEL_DEPTH / 2`` times inside one row,
-which is 12 at a depth of 24.
+which is 8 at a depth of 16.
 
 Resolve
 -------

@@ -315,6 +315,35 @@ def directed(depth):
     stream.segment((50, 2), (10, 2))
     stream.end()
 
+    # Each bowtie's two edges cross in row 3, so the list swaps seven neighbour
+    # pairs in one step, the last of them at entries 12 and 13.
+    stream.label("L1 seven bowties side by side, fourteen edges crossing in one row")
+    for even_odd in (False, True):
+        stream.tile(300, 200, even_odd)
+        stream.clip()
+        for index in range(7):
+            left = 6 + 35 * index
+            stream.polygon([(left, 0.5), (left + 24.25, 7.5), (left, 7.5), (left + 24.25, 0.5)])
+        stream.end()
+
+    # About 800 pixels per row over whole rows, starting far left of the tile
+    # and cutting into it, so the far end x1 of a piece is summed across zero.
+    stream.label("L2 shallow edges over whole rows, entering from far left of the tile")
+    stream.tile(1000, 200, False)
+    stream.clip()
+    stream.polygon([(-700, 0), (900, 2), (-700, 2)])
+    stream.end()
+    stream.polygon([(-950.5, 3), (650.25, 5), (650.25, 7.5), (-950.5, 5.25)])
+    stream.end()
+    stream.polygon([(-300, 0.5), (1300, 2.5), (-300, 2.5)])
+    stream.polygon([(-500, 4.25), (1100, 6.25), (-500, 6.25)])
+    stream.end()
+    stream.polygon([(-300, 0.5), (1300, 2.5), (-300, 2.5)])
+    stream.polygon([(-320.5, 0.5), (1279.5, 2.5), (-320.5, 2.5)])
+    stream.polygon([(-500, 4.25), (1100, 6.25), (-500, 6.25)])
+    stream.polygon([(-530.25, 4.25), (1069.75, 6.25), (-530.25, 6.25)])
+    stream.end()
+
     return stream
 
 

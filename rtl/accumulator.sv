@@ -30,7 +30,8 @@ module accumulator
   logic [2:0]       tag_row;
   logic [5:0]       tag_quad;
 
-  assign pass_valid = in_tag.valid & ~in_tag.row_end;
+  // A row end without the last flag is a marker alone, with no coverage
+  assign pass_valid = in_tag.valid & ~(in_tag.row_end & ~in_tag.last);
   assign accumulate = pass_valid & ~in_tag.first;
 
   // Lane sums, modulo 2^16
@@ -67,7 +68,8 @@ module accumulator
 
   // Reports to resolve
   // Resolve never sees a row end before the row's last write, because the
-  // marker follows the last pass and both leave here one cycle later.
+  // row end comes with the last pass or after it, and both leave here one
+  // cycle later.
   assign written_valid = crb_wr_en;
   assign written_row   = tag_row;
   assign written_quad  = tag_quad;

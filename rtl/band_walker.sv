@@ -31,7 +31,9 @@ module band_walker
   localparam int COUNT_BITS  = $clog2(AEL_DEPTH + 1);
   localparam int PASS_BITS   = $clog2((AEL_DEPTH + 1) / 2);
 
-  // What the finder needs of a piece
+  // What the finder needs of a piece. The piece cuts quads first_quad to
+  // closed_quad - 1 and is closed from closed_quad on. Quad 64 stands for
+  // anything right of the tile.
   typedef struct packed {
     logic              valid;
     logic [6:0]        first_quad;
@@ -104,16 +106,23 @@ module band_walker
     logic [AEL_DEPTH-1:0] pick1;
   } select_t;
 
+  // A picked piece, with its far end still in carry-save form (1/16 units)
   typedef struct packed {
-    logic  valid;
-    copy_t piece;
+    logic               valid;
+    logic               up;
+    logic [4:0]         h;
+    logic signed [23:0] xl;
+    logic [13:0]        gm;
+    logic [4:0]         ge;
+    logic [27:0]        far_sum;
+    logic [27:0]        far_carry;
   } gathered_t;
 
   typedef struct packed {
-    label_t    label;
+    label_t     label;
     logic [7:0] span;
-    gathered_t slot0;
-    gathered_t slot1;
+    gathered_t  slot0;
+    gathered_t  slot1;
   } gather_t;
 
   typedef struct packed {
@@ -123,10 +132,9 @@ module band_walker
     slot_t      slot1;
   } out_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     WALK_PASSES,
-    WALK_GAP,
-    WALK_MARKER
+    WALK_GAP
   } walk_t;
 
   function automatic logic [6:0] clamp_quad(input logic signed [11:0] quad);
@@ -139,17 +147,67 @@ module band_walker
     end
   endfunction
 
-  // x1 = xl + floor(h * s / 16), worked in 1/16 units to keep one carry chain
-  function automatic slot_t reach(input gathered_t gathered);
+  function automatic logic [1:0][27:0] carry_save(input logic [27:0] a, input logic [27:0] b,
+                                                   input logic [27:0] c);
+    logic [1:0][27:0] result;
+    result[1] = a ^ b ^ c;
+    result[0] = {(a[26:0] & b[26:0]) | (a[26:0] & c[26:0]) | (b[26:0] & c[26:0]), 1'b0};
+    return result;
+  endfunction
+
+  // The far end x1 = xl + floor(h * s / 16) is summed in 1/16 pixel units.
+  // The six rows go down to two here and the carry chain is left to the out
+  // stage, which keeps both stages short.
+  function automatic gathered_t gathered(input logic valid, input copy_t piece);
+    gathered_t        result;
+    logic [5:0][27:0] rows;
+    logic [1:0][27:0] first;
+    logic [1:0][27:0] second;
+    logic [1:0][27:0] third;
+    logic [1:0][27:0] last;
+
+    rows[5] = {piece.xl, 4'b0};
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      rows[bit_index] = {28{piece.h[bit_index]}} & (28'(piece.s) << bit_index);
+    end
+    first  = carry_save(rows[0], rows[1], rows[2]);
+    second = carry_save(rows[3], rows[4], rows[5]);
+    third  = carry_save(first[1], first[0], second[1]);
+    last   = carry_save(third[1], third[0], second[0]);
+
+    result.valid     = valid;
+    result.up        = piece.up;
+    result.h         = piece.h;
+    result.xl        = piece.xl;
+    result.gm        = piece.gm;
+    result.ge        = piece.ge;
+    result.far_sum   = last[1];
+    result.far_carry = last[0];
+    return result;
+  endfunction
+
+  function automatic slot_t reach(input gathered_t piece);
     slot_t result;
-    result.valid = gathered.valid;
-    result.up    = gathered.piece.up;
-    result.h     = gathered.piece.h;
-    result.x0    = gathered.piece.xl;
-    result.x1    = 24'(({gathered.piece.xl, 4'b0}
-                        + 28'(gathered.piece.h) * 28'(gathered.piece.s)) >> 4);
-    result.gm    = gathered.piece.gm;
-    result.ge    = gathered.piece.ge;
+    result.valid = piece.valid;
+    result.up    = piece.up;
+    result.h     = piece.h;
+    result.x0    = piece.xl;
+    result.x1    = 24'((piece.far_sum + piece.far_carry) >> 4);
+    result.gm    = piece.gm;
+    result.ge    = piece.ge;
+    return result;
+  endfunction
+
+  // Written as an OR chain rather than x & -x, since synthesis balances OR chains
+  // but tends to map an incrementer as a ripple carry
+  function automatic logic [AEL_DEPTH-1:0] lowest_one(input logic [AEL_DEPTH-1:0] bits);
+    logic [AEL_DEPTH-1:0] result;
+    logic                 below;
+    below = 1'b0;
+    for (int i = 0; i < AEL_DEPTH; i++) begin
+      result[i] = bits[i] && !below;
+      below     = below || bits[i];
+    end
     return result;
   endfunction
 
@@ -161,9 +219,10 @@ module band_walker
 
   // Row handshake
   //
-  // We outline a row as soon as the list presents it and take it only when
-  // the copy is free, which is once the previous row's marker has been
-  // expanded. No pass of that row can then be left ahead of the copy's reader.
+  // We outline a row as soon as the list presents it, but take it into the
+  // copy only in the second cycle after the expander has issued the previous
+  // row's last pass. That pass is then in the select stage, and the gather
+  // reads the old copy for it in that same cycle.
   assign peek      = row_valid && !peeked && !outline_valid;
   assign row_ready = peeked && !taken;
   assign take      = row_valid && row_ready;
@@ -309,8 +368,8 @@ module band_walker
   // Count and partial span
   //
   // The heights are read from the outline one cycle after the finder used it.
-  // A new outline loads two cycles after the finder's last quad at the
-  // earliest, so they still belong to this row.
+  // A new outline is written at the end of that cycle at the earliest, so the
+  // heights still belong to this row.
   counted_t counted_next;
 
   always_comb begin
@@ -413,8 +472,10 @@ module band_walker
   logic                 row_open;
   logic                 emit;
   logic                 marker;
+  logic                 row_finish;
   logic                 final_pass;
   logic                 gap_end;
+  logic                 finished;
   issue_t               issue_next;
 
   always_comb begin
@@ -425,20 +486,26 @@ module band_walker
     row_open = !row_start || (!row_busy[head.row] && (taken || peeked));
     emit     = head_valid && row_open;
 
-    marker     = walk == WALK_MARKER || (walk == WALK_PASSES && !head.has_pass);
+    marker     = walk == WALK_PASSES && !head.has_pass;
     final_pass = pass_index == head.last_pass;
     gap_end    = gap_quad == head.gap_last;
 
+    // The row's last pass carries the row end, and a row without passes sends
+    // it alone, so rows follow each other without a spare cycle.
+    row_finish = marker
+                 || (walk == WALK_PASSES && final_pass && !head.has_gap && head.row_last)
+                 || (walk == WALK_GAP && gap_end && head.row_last);
+
     queue_pop = emit && (marker
-                         || (walk == WALK_PASSES && final_pass && !head.has_gap && !head.row_last)
-                         || (walk == WALK_GAP && gap_end && !head.row_last));
+                         || (walk == WALK_PASSES && final_pass && !head.has_gap)
+                         || (walk == WALK_GAP && gap_end));
 
     issue_next.label.first    = !marker && (walk == WALK_GAP || pass_index == '0);
     issue_next.label.last     = !marker && (walk == WALK_GAP || final_pass);
-    issue_next.label.row_end  = marker;
+    issue_next.label.row_end  = row_finish;
     issue_next.label.row      = head.row;
     issue_next.label.quad     = marker ? 6'd0 : (walk == WALK_GAP) ? gap_quad : head.quad;
-    issue_next.label.path_ovf = marker && head.ovf;
+    issue_next.label.path_ovf = row_finish && head.ovf;
     issue_next.span           = (walk == WALK_GAP || (!marker && pass_index == '0)) ? head.span : 8'd0;
     issue_next.cut            = marker ? '0 : (walk == WALK_GAP) ? '0 : head.cut;
   end
@@ -450,19 +517,22 @@ module band_walker
       gap_quad   <= '0;
       row_start  <= 1'b1;
       taken      <= 1'b0;
+      finished   <= 1'b0;
     end else begin
+      finished <= emit && row_finish;
+
       if (emit) begin
-        row_start <= marker;
+        row_start <= row_finish;
       end
 
-      if (emit && marker) begin
+      if (finished) begin
         taken <= 1'b0;
       end else if (take) begin
         taken <= 1'b1;
       end
 
       if (emit) begin
-        if (marker) begin
+        if (row_finish) begin
           walk       <= WALK_PASSES;
           pass_index <= '0;
         end else if (walk == WALK_PASSES) begin
@@ -473,15 +543,11 @@ module band_walker
             if (head.has_gap) begin
               walk     <= WALK_GAP;
               gap_quad <= head.quad + 6'd1;
-            end else if (head.row_last) begin
-              walk <= WALK_MARKER;
             end
           end
         end else begin
           if (!gap_end) begin
             gap_quad <= gap_quad + 6'd1;
-          end else if (head.row_last) begin
-            walk <= WALK_MARKER;
           end else begin
             walk <= WALK_PASSES;
           end
@@ -496,7 +562,7 @@ module band_walker
       row_busy <= '0;
     end else begin
       for (int row = 0; row < 8; row++) begin
-        if (emit && marker && head.row == 3'(row)) begin
+        if (emit && row_finish && head.row == 3'(row)) begin
           row_busy[row] <= 1'b1;
         end else if (release_valid && release_row == 3'(row)) begin
           row_busy[row] <= 1'b0;
@@ -565,10 +631,10 @@ module band_walker
   logic [AEL_DEPTH-1:0] pick1;
 
   always_comb begin
-    source = (issue.label.first || issue.label.row_end) ? issue.cut : remaining;
-    pick0  = source & (~source + 1'b1);
+    source = (issue.label.first || (issue.label.row_end && !issue.label.last)) ? issue.cut : remaining;
+    pick0  = lowest_one(source);
     rest   = source & ~pick0;
-    pick1  = rest & (~rest + 1'b1);
+    pick1  = lowest_one(rest);
   end
 
   logic    select_clk;
@@ -591,18 +657,20 @@ module band_walker
 
   // Gather the picked pieces from the copy
   gather_t gather_next;
+  copy_t   picked0;
+  copy_t   picked1;
 
   always_comb begin
-    gather_next.label       = select.label;
-    gather_next.span        = select.span;
-    gather_next.slot0.valid = select.pick0 != '0;
-    gather_next.slot1.valid = select.pick1 != '0;
-    gather_next.slot0.piece = '0;
-    gather_next.slot1.piece = '0;
+    picked0 = '0;
+    picked1 = '0;
     for (int i = 0; i < AEL_DEPTH; i++) begin
-      gather_next.slot0.piece = gather_next.slot0.piece | ({$bits(copy_t){select.pick0[i]}} & copy[i]);
-      gather_next.slot1.piece = gather_next.slot1.piece | ({$bits(copy_t){select.pick1[i]}} & copy[i]);
+      picked0 = picked0 | ({$bits(copy_t){select.pick0[i]}} & copy[i]);
+      picked1 = picked1 | ({$bits(copy_t){select.pick1[i]}} & copy[i]);
     end
+    gather_next.label = select.label;
+    gather_next.span  = select.span;
+    gather_next.slot0 = gathered(select.pick0 != '0, picked0);
+    gather_next.slot1 = gathered(select.pick1 != '0, picked1);
   end
 
   logic    gather_clk;

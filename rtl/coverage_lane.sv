@@ -2,9 +2,9 @@
 //
 // Lane LANE adds what one pass contributes to pixel 4q+LANE: the span term and,
 // for each cutting piece, w times its area right of the piece. The first stage
-// picks the case and the multiplicand, the next two form gm times a square or a
-// distance, and the fourth rounds it by shifting. The last stage adds everything
-// modulo 2^16, so every pass takes five cycles.
+// picks the case and the multiplicand, the second squares it where needed, the
+// third forms gm times it in carry-save form and the fourth adds that up and
+// shifts it for rounding. The last stage sums modulo 2^16, five cycles in all.
 module coverage_lane
   import rast_pkg::*;
 #(
@@ -53,10 +53,10 @@ module coverage_lane
     logic        negate;
   } squared_t;
 
+  // The product gm' * M in carry-save form
   typedef struct packed {
-    logic [21:0] low;
-    logic [21:0] middle;
-    logic [21:0] high;
+    logic [37:0] sum;
+    logic [37:0] carry;
     logic [4:0]  shift;
     logic        negate;
   } product_t;
@@ -162,12 +162,51 @@ module coverage_lane
     return result;
   endfunction
 
-  // The 14 x 24 product is split by multiplicand byte to fit one stage
+  function automatic logic [1:0][37:0] carry_save(input logic [37:0] a, input logic [37:0] b,
+                                                   input logic [37:0] c);
+    logic [1:0][37:0] result;
+    result[1] = a ^ b ^ c;
+    result[0] = {(a[36:0] & b[36:0]) | (a[36:0] & c[36:0]) | (b[36:0] & c[36:0]), 1'b0};
+    return result;
+  endfunction
+
+  // The 14 rows of gm' * M go down to two in six carry-save levels. We keep
+  // the carry chain out of this stage because it is the lane's longest.
   function automatic product_t product_stage(input squared_t squared);
-    product_t result;
-    result.low    = 22'(squared.factor) * 22'(squared.multiplicand[7:0]);
-    result.middle = 22'(squared.factor) * 22'(squared.multiplicand[15:8]);
-    result.high   = 22'(squared.factor) * 22'(squared.multiplicand[23:16]);
+    product_t          result;
+    logic [13:0][37:0] rows;
+    logic [7:0][37:0]  level1;
+    logic [5:0][37:0]  level2;
+    logic [3:0][37:0]  level3;
+    logic [1:0][37:0]  level4;
+    logic [1:0][37:0]  level5;
+    logic [1:0][37:0]  level6;
+
+    for (int row = 0; row < 14; row++) begin
+      rows[row] = {38{squared.factor[row]}} & (38'(squared.multiplicand) << row);
+    end
+
+    // 14 to 10
+    for (int group = 0; group < 4; group++) begin
+      level1[2 * group +: 2] = carry_save(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+    end
+
+    // 10 to 7
+    level2[1:0] = carry_save(level1[0], level1[1], level1[2]);
+    level2[3:2] = carry_save(level1[3], level1[4], level1[5]);
+    level2[5:4] = carry_save(level1[6], level1[7], rows[12]);
+
+    // 7 to 5
+    level3[1:0] = carry_save(level2[0], level2[1], level2[2]);
+    level3[3:2] = carry_save(level2[3], level2[4], level2[5]);
+
+    // 5 to 4, 4 to 3, 3 to 2
+    level4 = carry_save(level3[0], level3[1], level3[2]);
+    level5 = carry_save(level4[0], level4[1], level3[3]);
+    level6 = carry_save(level5[0], level5[1], rows[13]);
+
+    result.sum    = level6[1];
+    result.carry  = level6[0];
     result.shift  = squared.shift;
     result.negate = squared.negate;
     return result;
@@ -176,7 +215,7 @@ module coverage_lane
   function automatic shifted_t shift_stage(input product_t product);
     shifted_t    result;
     logic [28:0] upper;
-    upper = 29'((38'(product.low) + (38'(product.middle) << 8) + (38'(product.high) << 16)) >> 9);
+    upper = 29'((product.sum + product.carry) >> 9);
     result.quotient = 17'(upper >> product.shift);
     result.negate   = product.negate;
     return result;

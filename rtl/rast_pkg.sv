@@ -2,7 +2,7 @@
 package rast_pkg;
 
   // Active-edge list depth, set from the first synthesis count
-  localparam int AEL_DEPTH = 24;
+  localparam int AEL_DEPTH = 16;
 
   // Stream opcodes in seg_data[63:62]
   localparam logic [1:0] OP_SEGMENT  = 2'd0;
