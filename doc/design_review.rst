@@ -177,5 +177,8 @@ their plusargs.
        leave about -1, alpha 255 where 0 is right.
      - medium
      - Handled. Sums wrap modulo 2^16 and no pass saturates. Non-zero is
-       exact for a winding of up to 15 either way.
-     - ``test=directed``, the eleven-rectangle sub-case
+       exact for a winding of up to 15 either way. At the list depth of 16
+       the case's 22 edges overflow the list, which the path's end beat
+       flags. The wrap itself is tested in sub-case D7, whose loops at
+       windings 9 and 12 leave the tile on one side so that their edges fit.
+     - ``test=directed``, sub-cases R3 (overflow flagged) and D7

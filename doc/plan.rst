@@ -240,6 +240,18 @@ Pieces of the same row can cross. Each piece contributes its own exact area,
 so a crossing needs no split of the band between them, and the swap pass only
 restores the order that the band walker relies on.
 
+List depth
+----------
+
+``AEL_DEPTH`` bounds how many edges may touch one pixel row. It was set from
+the first synthesis of the whole RTL (Yosys, generic synthesis mapped to the
+typical library), which counted 75,400 cells at a depth of 24 against the
+planned 39,000. The list alone was 28,000 cells (about 1,165 per entry), the
+four exact-area lanes 24,300 and the band walker 9,900. At a depth of 16 the
+count is 65,500, the nearest to the plan that the accepted range of 16 to 32
+allows, so the depth is 16. A closed path then winds at most eight times in a
+row, well inside the wrapping range of the accumulator.
+
 Band walker
 -----------
 

@@ -1,0 +1,82 @@
+# Felting-RAST implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+TOP     := rast_top
+BUILD   := build/$(TOP)
+KIT     := build/kit
+THREADS ?= 8
+export THREADS
+
+# Yosys's abc hangs when TERM is unset and TMPDIR is long
+export TMPDIR := /tmp
+export TERM ?= dumb
+
+SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_KIT  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT_VIEWS := $(foreach m,$(SRAMS),$(KIT)/$(m).lib $(KIT)/$(m).lef)
+
+RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SETTINGS := flow/settings.tcl flow/common.tcl
+SDC      := constraints/$(TOP).sdc
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+PLACED := $(BUILD)/5_repair.odb
+
+.PHONY: synth floorplan place ci-flow ci check-floorplan early kit clean
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(PLACED)
+kit: $(KIT_VIEWS)
+
+# Run-time copies of the SRAM views
+# The Liberty loses its 0.04 ns pin slew limit, which no driver meets (the SDC holds
+# those pins instead). The LEF gains a gate area on every input so that antenna repair
+# sees the nets into the macros.
+$(KIT)/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+$(KIT)/%.lef: $(SRAM_KIT)/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# Synthesis
+$(BUILD)/synth.v: design.json $(RTL) flow/synth.tcl flow/abc_delay.script flow/settings.tcl
+	@mkdir -p $(@D)
+	yosys -c flow/synth.tcl -l $(BUILD)/synth.log > /dev/null
+	cat $(BUILD)/synth_cells.txt
+	grep "Chip area" $(BUILD)/synth_stat.txt
+
+# OpenROAD stages, each from the database of the stage before
+$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(KIT_VIEWS) flow/floorplan.tcl $(SETTINGS) $(SDC)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
+
+$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl $(SETTINGS)
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/3_scan.log
+
+$(BUILD)/4_global_place.odb: $(BUILD)/3_scan.odb flow/global_place.tcl $(SETTINGS) $(SDC)
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/4_global_place.log
+
+$(BUILD)/5_repair.odb: $(BUILD)/4_global_place.odb flow/repair.tcl $(SETTINGS) $(SDC)
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD)/5_repair.log
+
+# Checks on the placed design
+check-floorplan: $(PLACED)
+	$(OPENROAD) -db $(PLACED) scripts/check_floorplan.tcl
+
+early: $(PLACED)
+	signoff run signoff/$(TOP).toml --early $(PLACED)
+
+ci-flow: place check-floorplan
+
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) ci-flow
+	$(MAKE) early
+
+clean:
+	rm -rf $(BUILD) $(KIT)

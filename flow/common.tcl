@@ -1,0 +1,249 @@
+# Session set-up shared by the OpenROAD stages
+source flow/settings.tcl
+
+set top rast_top
+set out build/$top
+set kit_views build/kit
+set cell_views $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+# Same technology and cell LEFs as the sign-off checks read, so that the database and
+# the checks agree on layers, vias and sites.
+set platform_lef $::env(FLOW_HOME)/platforms/sky130hd/lef
+
+if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+}
+
+# Instance names as the RTL gives them: the database escapes the brackets of flat names
+proc plain_name {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc has_prefix {name prefix} {
+    return [expr {[string first $prefix [plain_name $name]] == 0}]
+}
+
+# Corners
+# The SRAMs have a typical view only, read at both corners. OpenSTA warns that the
+# library already exists when it is read the second time, and still links it there.
+proc read_libraries {} {
+    global cell_views kit_views sram_masters dont_use
+    define_corners slow fast
+    read_liberty -corner slow $cell_views/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+    read_liberty -corner fast $cell_views/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+    foreach master $sram_masters {
+        read_liberty -corner slow $kit_views/$master.lib
+        read_liberty -corner fast $kit_views/$master.lib
+    }
+    foreach pattern $dont_use {
+        set_dont_use [get_lib_cells */$pattern]
+    }
+}
+
+# Parasitic estimates before routing
+proc set_wire_parasitics {} {
+    global layer_rc signal_rc_layers clock_rc_layers
+    foreach {layer resistance capacitance} $layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    set_wire_rc -signal -layers $signal_rc_layers
+    set_wire_rc -clock -layers $clock_rc_layers
+}
+
+# Constraints
+# Every STA warning while the SDC is read stops the flow, so that a name that matches
+# nothing is an error and not a silently dropped constraint.
+proc read_constraints {} {
+    global flow_mode
+    set ::SIGNOFF_MODE $flow_mode
+    utl::teeStringBegin
+    set failed [catch {read_sdc constraints/rast_top.sdc} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        error "constraints: $message"
+    }
+    set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $log]
+    if {[llength $warnings]} {
+        error "constraints: [llength $warnings] warnings while reading the SDC:\n[join $warnings \n]"
+    }
+}
+
+proc check_constrained {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock -generated_clocks
+    set log [utl::teeStringEnd]
+    if {[string trim $log] ne ""} {
+        error "check_setup found problems:\n$log"
+    }
+}
+
+# Macros
+# A macro must lie inside the core, on the manufacturing grid and clear of every other
+# macro's halo.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set problems {}
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![$inst isPlaced]} {
+            lappend problems "$name is not placed"
+            continue
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            lappend problems "$name at ($x, $y) is off the manufacturing grid"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend problems "$name lies outside the core"
+        }
+        foreach other $macros {
+            if {$other eq $inst} continue
+            set halo [$other getHalo]
+            set keepout [$other getBBox]
+            set x1 [$keepout xMin]
+            set y1 [$keepout yMin]
+            set x2 [$keepout xMax]
+            set y2 [$keepout yMax]
+            if {$halo ne "NULL"} {
+                set x1 [expr {$x1 - [$halo xMin]}]
+                set y1 [expr {$y1 - [$halo yMin]}]
+                set x2 [expr {$x2 + [$halo xMax]}]
+                set y2 [expr {$y2 + [$halo yMax]}]
+            }
+            if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                lappend problems "$name overlaps [$other getName] or its halo"
+            }
+        }
+    }
+    if {[llength $problems]} {
+        error "illegal macro placement:\n[join $problems \n]"
+    }
+    puts "Macros: [llength $macros] placed legally"
+}
+
+# Supplies
+# check_power_grid finds breaks in the grid. The query finds supply pins that global_connect
+# missed, such as those of cells added since the last connection.
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set problems {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+            } elseif {[$net getSigType] ne $type} {
+                lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName]"
+            }
+        }
+    }
+    if {[llength $problems]} {
+        error "[llength $problems] supply pins are not on their supply net:\n[join [lrange $problems 0 20] \n]"
+    }
+    foreach net {VPWR VGND} {
+        check_power_grid -net $net -error_file $::out/power_grid_$net.rpt
+    }
+}
+
+# Stage end
+# The checks run before the database is written. A stage that fails them leaves its
+# database as STAGE_failed.odb for inspection, and make sees no output.
+proc finish_stage {stage checks} {
+    global out
+    if {[catch {uplevel 1 $checks} message]} {
+        write_db $out/${stage}_failed.odb
+        error $message
+    }
+    file delete $out/${stage}_failed.odb
+    write_db $out/$stage.odb
+}
+
+# ECO room
+# Padding of p sites on cells of mean width w lowers their density from d to
+# d w / (w + p), so p = w (d / (d - drop) - 1). Detailed placement forgets padding
+# between sessions, so every stage that legalizes sets it again.
+proc set_eco_padding {} {
+    global eco_units eco_density_drop place_density site_width
+    set cells {}
+    set width 0
+    foreach prefix $eco_units {
+        foreach cell [get_cells -quiet ${prefix}*] {
+            set master [[sta::sta_to_db_inst $cell] getMaster]
+            if {[$master getType] ne "CORE"} continue
+            lappend cells $cell
+            set width [expr {$width + [ord::dbu_to_microns [$master getWidth]]}]
+        }
+    }
+    if {![llength $cells]} {
+        error "no cells match the ECO units $eco_units"
+    }
+    set mean [expr {$width / [llength $cells] / $site_width}]
+    set sites [expr {$mean * ($place_density / ($place_density - $eco_density_drop) - 1)}]
+    set left [expr {int(floor($sites / 2.0))}]
+    set right [expr {int(round($sites)) - $left}]
+    set_placement_padding -instances $cells -left $left -right $right
+    puts [format "ECO room: %d cells of mean width %.1f sites padded by %d + %d sites" [llength $cells] $mean $left $right]
+}
+
+# Worst paths by unit
+# A unit is the first level of the flat name (u_active_list, g_lane[2], ...), or "port".
+proc unit_of {pin} {
+    if {![regexp {^([^./]+(?:\[\d+\])?)[./]} $pin -> unit]} {
+        return port
+    }
+    return $unit
+}
+
+proc report_unit_paths {file} {
+    set channel [open $file w]
+    foreach scene {slow fast} {
+        sta::redirect_string_begin
+        report_checks -path_delay max -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -format summary
+        set text [sta::redirect_string_end]
+        set worst {}
+        set count {}
+        set lines {}
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+) \(\S+\)\s+(\S+) \(\S+\)\s+(-?[0-9.]+)} $line -> from to slack]} continue
+            set key "[unit_of $from] -> [unit_of $to]"
+            if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+                dict set worst $key $slack
+            }
+            if {$slack < 0} {
+                dict incr count $key
+            }
+            lappend lines [format "%8.3f  %s -> %s" $slack $from $to]
+        }
+        puts $channel "Scene $scene: worst setup slack by unit pair (of the 1000 worst endpoints)"
+        puts $channel [format "%-44s %9s %9s" "units" "worst ns" "failing"]
+        foreach key [lsort -real -index 1 [lmap key [dict keys $worst] {list $key [dict get $worst $key]}]] {
+            lassign $key name slack
+            set failing [expr {[dict exists $count $name] ? [dict get $count $name] : 0}]
+            puts $channel [format "%-44s %9.3f %9d" $name $slack $failing]
+        }
+        puts $channel "\nScene $scene: 20 worst endpoints"
+        puts $channel [join [lrange [lsort -real -index 0 $lines] 0 19] \n]
+        puts $channel ""
+        if {$scene eq "slow"} {
+            puts "Worst paths at the slow corner by unit:"
+            foreach key [lrange [lsort -real -index 1 [lmap key [dict keys $worst] {list $key [dict get $worst $key]}]] 0 9] {
+                puts [format "  %-44s %9.3f" {*}$key]
+            }
+        }
+    }
+    sta::redirect_file_append_begin $file
+    report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew capacitance fanout} -digits 3
+    sta::redirect_file_end
+    close $channel
+}

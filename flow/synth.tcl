@@ -1,0 +1,93 @@
+# Synthesis of rast_top to sky130_fd_sc_hd, run by yosys -c from the repository root
+yosys -import
+package require json
+
+source flow/settings.tcl
+
+set channel [open design.json]
+set design [json::json2dict [read $channel]]
+close $channel
+set top [dict get $design top]
+set period_ps [expr {round(1000 * [dict get [lindex [dict get $design clocks] 0] period_ns])}]
+
+set out build/$top
+file mkdir $out
+
+# Kit cells and macros
+set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -lib -overwrite $cell_lib
+foreach macro [dict get $design macros] {
+    read_liberty -lib -overwrite $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/${macro}_TT_1p8V_25C.lib
+}
+
+# Elaborate
+# Arrays become flops, since every real memory of the block is a macro. Left to infer
+# memories, Yosys cannot map the queues whose entries have clock gates of their own.
+read_slang --top $top --no-implicit-memories {*}[dict get $design files]
+hierarchy -check -top $top
+setattr -set keep 1 t:sky130_fd_sc_hd__sdlclkp_* t:sky130_sram_*
+
+# Generic synthesis
+# Carries use the Kogge-Stone map in place of Yosys's default Brent-Kung, for fewer
+# levels. No full-adder cells are extracted, because a chain of sky130 fa cells is the
+# slowest adder at the slow corner.
+synth -top $top -flatten -noabc -booth -latches error -extra-map +/choices/kogge-stone.v
+select -assert-none {t:$_DLATCH*} {t:$_SR*} {t:$mem*}
+
+# Register names
+# Each flop is named after the wire it drives, so that names survive into the netlist
+# and the equivalence checks can pair registers by name.
+splitnets
+yosys rename -wire {t:$_*DFF*}
+opt_clean -purge
+
+# Flops
+set dont_use_args {}
+foreach pattern $synth_dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty $cell_lib {*}$dont_use_args
+opt
+
+# Logic, mapped for delay at the slow corner
+set constraints $out/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell $abc_driver_cell"
+puts $channel "set_load $abc_load_ff"
+close $channel
+abc -liberty $cell_lib {*}$dont_use_args -D $period_ps -constr $constraints -script flow/abc_delay.script
+setundef -zero
+splitnets
+opt_clean -purge
+
+# Constants
+hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+opt_clean -purge
+
+# Checks and reports
+check -assert -mapped
+tee -o $out/synth_check.txt check
+tee -o $out/synth_stat.txt stat -liberty $cell_lib
+
+proc count {args} {
+    set text [tee -q -s result.string select -count {*}$args]
+    regexp {(\d+) objects} $text -> number
+    return $number
+}
+set total [count t:*]
+set groups [list \
+    flops        [count t:sky130_fd_sc_hd__df*] \
+    clock_gates  [count t:sky130_fd_sc_hd__sdlclkp_*] \
+    macros       [count t:sky130_sram_*] \
+    buffers      [count t:sky130_fd_sc_hd__buf_* t:sky130_fd_sc_hd__clkbuf_* t:sky130_fd_sc_hd__bufbuf_*] \
+    ties         [count t:sky130_fd_sc_hd__conb_*] \
+]
+set channel [open $out/synth_cells.txt w]
+puts $channel [format "%-28s %8d" "cells" $total]
+foreach {group number} $groups {
+    puts $channel [format "%-28s %8d" $group $number]
+}
+puts $channel [format "%-28s %8d" "cells less buffers and ties" [expr {$total - [dict get $groups buffers] - [dict get $groups ties]}]]
+close $channel
+
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v

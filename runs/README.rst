@@ -1,0 +1,26 @@
+Runs
+====
+
+Each run that decided something, with the stage it reached. Timing is the
+functional mode at ss_100C_1v60 with 5% derates (10% on the SRAMs), 0.35 ns
+setup uncertainty and scan flops, from the flow's own estimate before routing.
+Hold, overflow and DRC are given once a run reaches the stage that measures
+them.
+
+======  =======  ====================  ========  ======  ========  ========  ========  ======  ==========
+Run     Commit   Stage reached         WNS (ns)  TNS     Hold      Overflow  DRC       Cells   Area (um2)
+======  =======  ====================  ========  ======  ========  ========  ========  ======  ==========
+c1      7071efd  Yosys count, AEL 24   n/a       n/a     n/a       n/a       n/a       75,422  n/a
+c2      737aea1  Yosys count, AEL 16   n/a       n/a     n/a       n/a       n/a       65,506  n/a
+b1      7071efd  bench                 n/a       n/a     n/a       n/a       n/a       n/a     n/a
+b3      737aea1  bench and mutants     n/a       n/a     n/a       n/a       n/a       n/a     n/a
+r1      737aea1  placed and repaired   -0.32     -0.96   not run   not run   not run   97,232  701,070
+======  =======  ====================  ========  ======  ========  ========  ========  ======  ==========
+
+Cells of r1 are those of the synthesized netlist; its area is the standard-cell
+area after scan insertion, which sets the outline.
+
+Records:
+
+* ``r1.rst``: the first placed run of the whole design, and how the list depth
+  and the row-end flag were settled before it.

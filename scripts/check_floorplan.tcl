@@ -1,0 +1,343 @@
+# Floorplan and scan targets of a placed rast_top database, from the repository root:
+#   openroad -exit -no_init -db build/rast_top/5_repair.odb scripts/check_floorplan.tcl
+source flow/settings.tcl
+
+set failures 0
+proc verdict {passed item detail} {
+    global failures
+    puts [format "%-5s %-14s %s" [expr {$passed ? "pass" : "FAIL"}] $item $detail]
+    if {!$passed} {
+        incr failures
+    }
+}
+
+proc finish {} {
+    global failures
+    if {$failures} {
+        puts "check_floorplan: $failures failed"
+        exit 1
+    }
+    puts "check_floorplan: all passed"
+    exit 0
+}
+
+proc plain_name {name} {
+    return [string map {\\ {}} $name]
+}
+
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    verdict 0 database "no database was loaded (give it with -db)"
+    finish
+}
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set halo [ord::microns_to_dbu $macro_halo]
+
+# Utilization at the floorplan
+# Scan-inserted cell area, recorded by the scan stage, over the area that rows can use.
+set recorded [odb::dbDoubleProperty_find $block scan_netlist_area]
+set rows_area 0.0
+foreach row [$block getRows] {
+    set site [$row getSite]
+    set rows_area [expr {$rows_area + [$row getSiteCount] * [ord::dbu_to_microns [$site getWidth]] * [ord::dbu_to_microns [$site getHeight]]}]
+}
+if {$recorded eq "NULL" || $rows_area == 0} {
+    verdict 0 utilization "no recorded scan netlist area or no rows"
+} else {
+    set utilization [expr {[$recorded getValue] / $rows_area}]
+    verdict [expr {abs($utilization - $target_utilization) <= 0.01}] utilization \
+        [format "%.1f%% (%.0f um2 of cells over %.0f um2 of rows), target %.0f%% within 1 point" \
+            [expr {100 * $utilization}] [$recorded getValue] $rows_area [expr {100 * $target_utilization}]]
+}
+
+# Halos
+# Every macro carries a halo of at least macro_halo on each side, and no row enters it.
+set problems {}
+foreach inst $macros {
+    set box [$inst getHalo]
+    if {$box eq "NULL"} {
+        lappend problems "[plain_name [$inst getName]] has no halo"
+        continue
+    }
+    foreach side [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        if {$side < $halo} {
+            lappend problems "[plain_name [$inst getName]] has a halo side of [ord::dbu_to_microns $side] um"
+        }
+    }
+    set keepout [$inst getBBox]
+    set x1 [expr {[$keepout xMin] - $halo}]
+    set y1 [expr {[$keepout yMin] - $halo}]
+    set x2 [expr {[$keepout xMax] + $halo}]
+    set y2 [expr {[$keepout yMax] + $halo}]
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox xMin] < $x2 && [$rbox xMax] > $x1 && [$rbox yMin] < $y2 && [$rbox yMax] > $y1} {
+            lappend problems "row [$row getName] enters the halo of [plain_name [$inst getName]]"
+            break
+        }
+    }
+}
+verdict [expr {[llength $macros] > 0 && ![llength $problems]}] halos \
+    [expr {[llength $problems] ? [join $problems "; "] : "[llength $macros] macros, $macro_halo um each side"}]
+
+# Macro places and orientations
+set problems {}
+foreach {prefix x y orient} $macro_places {
+    set matches [lmap inst $macros {expr {[string first $prefix [plain_name [$inst getName]]] == 0 ? $inst : [continue]}}]
+    if {[llength $matches] != 1} {
+        lappend problems "$prefix matches [llength $matches] macros"
+        continue
+    }
+    set inst [lindex $matches 0]
+    set want_x [ord::microns_to_dbu [expr {$core_margin_x + $site_width * floor($x / $site_width + 1e-6)}]]
+    set want_y [ord::microns_to_dbu [expr {$core_margin_y + $y}]]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orient} {
+        lappend problems "$prefix is [$inst getOrient], planned $orient"
+    }
+    if {[$box xMin] != $want_x || [$box yMin] != $want_y} {
+        lappend problems "$prefix is at ([ord::dbu_to_microns [$box xMin]], [ord::dbu_to_microns [$box yMin]])"
+    }
+}
+verdict [expr {![llength $problems]}] macros \
+    [expr {[llength $problems] ? [join $problems "; "] : "[expr {[llength $macro_places] / 4}] macros in place and orientation"}]
+
+# Pin sides
+# Signal pins lie on the west or east edge as the port table gives, on the pin layer.
+set problems {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set want {}
+    foreach pattern $west_pins {
+        if {[string match $pattern $name]} { set want west }
+    }
+    foreach pattern $east_pins {
+        if {[string match $pattern $name]} { set want east }
+    }
+    set pins [$bterm getBPins]
+    if {$want eq {} || ![llength $pins]} {
+        lappend problems "$name has no side or no pin"
+        continue
+    }
+    foreach bpin $pins {
+        foreach box [$bpin getBoxes] {
+            set side {}
+            if {[$box xMin] == [$die xMin]} { set side west }
+            if {[$box xMax] == [$die xMax]} { set side east }
+            if {[$box yMin] == [$die yMin]} { set side south }
+            if {[$box yMax] == [$die yMax]} { set side north }
+            if {$side ne $want} {
+                lappend problems "$name is on the [expr {$side eq {} ? "inside" : $side}] edge, planned $want"
+            }
+            if {[[$box getTechLayer] getName] ne $pin_layer} {
+                lappend problems "$name is on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+    incr counted
+}
+verdict [expr {$counted > 0 && ![llength $problems]}] pins \
+    [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "$counted signal pins on their sides"}]
+
+# Scan chains
+# Each chain runs from scan_in[i] through SCD pins, past buffers and inverters that repair
+# may insert, to scan_out[i]. Every scan flop is in exactly one chain, the chains are of
+# nearly equal length, and the synchronizer's first stage feeds its second.
+proc is_buffer {inst} {
+    return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]
+}
+
+proc reached {net} {
+    set sinks {}
+    set ports {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend sinks $inst
+            } elseif {[is_buffer $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [list $sinks $ports]
+}
+
+set scan_flops [lmap inst [$block getInsts] {expr {[string first $scan_flop_prefix [[$inst getMaster] getName]] == 0 ? $inst : [continue]}}]
+set problems {}
+set lengths {}
+set chained {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        lappend problems "scan_in\[$chain\] is missing or open"
+        lappend lengths 0
+        continue
+    }
+    set net [$input getNet]
+    set members {}
+    while 1 {
+        lassign [reached $net] sinks ports
+        if {[llength $sinks] == 0} break
+        if {[llength $sinks] > 1} {
+            lappend problems "chain $chain forks after [llength $members] flops"
+            break
+        }
+        set flop [lindex $sinks 0]
+        if {[dict exists $chained $flop]} {
+            lappend problems "chain $chain reaches [plain_name [$flop getName]] twice"
+            break
+        }
+        dict set chained $flop $chain
+        lappend members $flop
+        set net [[$flop findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            lappend problems "chain $chain stops at the open Q of [plain_name [$flop getName]]"
+            break
+        }
+    }
+    if {"scan_out\[$chain\]" ni $ports} {
+        lappend problems "chain $chain does not end on scan_out\[$chain\]"
+    }
+    lappend lengths [llength $members]
+    if {[llength $members]} {
+        set last [plain_name [[lindex $members end] getName]]
+        if {[string first [lindex $synchronizer_stages 0] $last] == 0} {
+            lappend problems "chain $chain ends on the synchronizer's first stage"
+        }
+    }
+    for {set index 0} {$index < [llength $members]} {incr index} {
+        if {[string first [lindex $synchronizer_stages 0] [plain_name [[lindex $members $index] getName]]] == 0} {
+            set next [lindex $members [expr {$index + 1}]]
+            if {$next eq {} || [string first [lindex $synchronizer_stages 1] [plain_name [$next getName]]] != 0} {
+                lappend problems "the synchronizer's first stage does not feed its second in chain $chain"
+            }
+        }
+    }
+}
+set unchained [expr {[llength $scan_flops] - [dict size $chained]}]
+if {$unchained} {
+    lappend problems "$unchained scan flops are in no chain"
+}
+set mean [expr {double([tcl::mathop::+ {*}$lengths]) / $scan_chains}]
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+set allowed [expr {max(2, int(0.01 * $mean))}]
+if {$spread > $allowed} {
+    lappend problems "lengths differ by $spread flops (allowed $allowed)"
+}
+verdict [expr {[llength $lengths] == $scan_chains && $mean > 0 && ![llength $problems]}] "scan chains" \
+    [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "$scan_chains chains of [join $lengths {, }] flops"}]
+
+# Scan enable
+set problems {}
+foreach inst $scan_flops {
+    set net [[$inst findITerm SCE] getNet]
+    set found 0
+    for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
+        if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] scan_en] >= 0} {
+            set found 1
+            break
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq {} || ![is_buffer $driver]} break
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    if {!$found} {
+        lappend problems [plain_name [$inst getName]]
+    }
+}
+verdict [expr {[llength $scan_flops] && ![llength $problems]}] "scan enable" \
+    [expr {[llength $problems] ? "[llength $problems] SCE pins not driven from scan_en, such as [lindex $problems 0]" : "[llength $scan_flops] SCE pins from scan_en"}]
+
+# Routing layers
+# Signals use met1 to met4; met5 carries only the supply straps.
+set problems {}
+lassign [split $signal_layers -] bottom_layer top_layer
+if {$top_layer ne "met4" || $bottom_layer ne "met1"} {
+    lappend problems "settings route signals on $signal_layers"
+}
+set top_level [[$tech findLayer met4] getRoutingLevel]
+set recorded_top [$block getMaxRoutingLayer]
+if {$recorded_top != $top_level} {
+    lappend problems "the database routes signals up to level $recorded_top"
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                lappend problems "pin [$bterm getName] is on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+proc wire_layers {wire} {
+    set layers {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+            lappend layers [[$decoder getLayer] getName]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+            lappend layers [[[$decoder getVia] getTopLayer] getName]
+        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            lappend layers [[[$decoder getTechVia] getTopLayer] getName]
+        }
+    }
+    return [lsort -unique $layers]
+}
+
+set straps 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
+            if {[$net getSigType] ni {POWER GROUND}} {
+                lappend problems "[$net getName] has special wiring on met5"
+            } else {
+                incr straps
+            }
+        }
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach layer [wire_layers $wire] {
+            if {[[$tech findLayer $layer] getRoutingLevel] > $top_level} {
+                lappend problems "[$net getName] is routed on $layer"
+            }
+        }
+    }
+}
+if {!$straps} {
+    lappend problems "no supply straps on met5"
+}
+verdict [expr {![llength $problems]}] "routing layers" \
+    [expr {[llength $problems] ? [join [lrange [lsort -unique $problems] 0 9] "; "] : "signals on $signal_layers, $straps supply straps on met5"}]
+
+finish

@@ -1,0 +1,50 @@
+# rast_top sign-off, as implemented
+include = "signoff/rast_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rast_top/synth.v"
+odb = "build/rast_top/final.odb"
+gds = "build/rast_top/final.gds"
+
+# Modes, both from the one SDC (SIGNOFF_MODE selects)
+[[mode]]
+name = "func"
+sdc = ["constraints/rast_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rast_top.sdc"]
+
+# SRAMs, with the run-time LEFs that give their inputs a gate area for antenna repair
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "The SRAM views limit these pins to 0.04 ns of slew, which no kit driver meets. OpenSTA sets slew limits on designs, ports and clocks only, so the SDC holds them to the design limit of 1.5 ns"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Mux-D scan is inserted after the floorplan and stitched after global placement; test_mode only bypasses the reset synchronizer"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "Asynchronous reset, released through the two stages of reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "In test_mode the tester drives the reset of every register directly, bypassing the synchronizer, and holds it high while shifting"
