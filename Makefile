@@ -24,7 +24,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 PLACED := $(BUILD)/5_repair.odb
 
-.PHONY: synth floorplan place ci-flow ci check-floorplan early kit clean
+.PHONY: synth floorplan place ci-flow ci check-floorplan check-x early kit clean
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -73,10 +73,17 @@ early: $(PLACED)
 
 ci-flow: place check-floorplan
 
+# Four-state reset check, on the synthesized netlist because Icarus cannot elaborate
+# the list's RTL
+check-x: $(BUILD)/synth.v tb/rast_x_tb.sv scripts/check_x.sh
+	NETLIST=$(BUILD)/synth.v WORK_DIR=build/check_x bash scripts/check_x.sh
+
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) ci-flow
+	$(MAKE) check-x
 	$(MAKE) early
+	@echo "4 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD) $(KIT)

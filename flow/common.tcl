@@ -243,7 +243,7 @@ proc report_unit_paths {file} {
         }
     }
     sta::redirect_file_append_begin $file
-    report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew capacitance fanout} -digits 3
+    report_checks -path_delay max -scenes slow -path_group clk -group_path_count 3 -fields {slew capacitance fanout} -digits 3
     sta::redirect_file_end
     close $channel
 }

@@ -1,4 +1,4 @@
-# Floorplan: outline, macros, pins, taps and power grid
+# Floorplan
 source flow/common.tcl
 
 # Netlist

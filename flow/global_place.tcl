@@ -1,4 +1,4 @@
-# Global placement, then scan chains stitched by location
+# Global placement and scan stitching
 source flow/common.tcl
 
 read_db $out/3_scan.odb

@@ -151,7 +151,7 @@ set channel_blockages [list \
     $crb_gap_x $crb_north_y $crb_east_x [expr {$crb_north_y + $crb_macro_height}] \
     $crb_gap_x $crb_south_y $crb_east_x [expr {$crb_south_y + $crb_macro_height}] \
 ]
-# Placement reports a minimum feasible density of 0.54 with taps and padding, and 0.59
+# Placement reports a minimum feasible density of 0.54 with taps and padding, and 0.597
 # for 90% use of the free area. The target is just above that.
 set place_density 0.60
 # Cells of the sorter and resolve get padding that lowers their local density by
