@@ -16,7 +16,7 @@ b1      7071efd  bench                 n/a       n/a     n/a       n/a       n/a
 b3      737aea1  bench and mutants     n/a       n/a     n/a       n/a       n/a       n/a     n/a
 r1      737aea1  placed and repaired   -0.32     -0.96   not run   not run   not run   97,232  701,070
 r2      3268a02  placed and repaired   -0.87     -2572   not run   not run   not run   97,232  701,070
-r3      next     placed and repaired   -0.005    -0.00   not run   not run   not run   97,232  701,070
+r3      b222f19  placed and repaired   -0.005    -0.00   not run   not run   not run   97,232  701,070
 ======  =======  ====================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell

@@ -51,7 +51,7 @@ Run   Commit   Flow                             WNS (ns)  TNS (ns)    Failing
 ====  =======  ===============================  ========  ==========  ==========
 r1    737aea1  one repair pass (earlier flow)   -0.318    -0.96       7
 r2    3268a02  one repair pass, clean checkout  -0.87     n/a         42 in list
-r3    next     two repair passes                -0.005    -0.00       1
+r3    b222f19  two repair passes                -0.005    -0.00       1
 ====  =======  ===============================  ========  ==========  ==========
 
 Run r2 was the first run of ``make ci`` from a clean copy. Its repair left the
@@ -80,4 +80,4 @@ tie-break ECO, and it runs from the stepping stage's handshake rather than the
 compare itself; resolve's path from ``pix_ready`` to its output register kept
 0.77 ns. Both wait for the routed run.
 
-The layout picture ``placed_r1.png`` shows run r1.
+The layout picture ``placed_r3.png`` shows run r3.
