@@ -83,24 +83,14 @@ module band_walker
     logic [AEL_DEPTH-1:0] cut;
   } entry_t;
 
-  // Pass tag less its valid, which travels in reset flops
   typedef struct packed {
-    logic       first;
-    logic       last;
-    logic       row_end;
-    logic [2:0] row;
-    logic [5:0] quad;
-    logic       path_ovf;
-  } label_t;
-
-  typedef struct packed {
-    label_t               label;
+    pass_label_t          label;
     logic [7:0]           span;
     logic [AEL_DEPTH-1:0] cut;
   } issue_t;
 
   typedef struct packed {
-    label_t               label;
+    pass_label_t          label;
     logic [7:0]           span;
     logic [AEL_DEPTH-1:0] pick0;
     logic [AEL_DEPTH-1:0] pick1;
@@ -119,14 +109,14 @@ module band_walker
   } gathered_t;
 
   typedef struct packed {
-    label_t     label;
+    pass_label_t label;
     logic [7:0] span;
     gathered_t  slot0;
     gathered_t  slot1;
   } gather_t;
 
   typedef struct packed {
-    label_t     label;
+    pass_label_t label;
     logic [7:0] span;
     slot_t      slot0;
     slot_t      slot1;

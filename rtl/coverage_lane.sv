@@ -20,16 +20,6 @@ module coverage_lane
   output logic [15:0] out_value
 );
 
-  // Pass tag less its valid, which travels in reset flops
-  typedef struct packed {
-    logic       first;
-    logic       last;
-    logic       row_end;
-    logic [2:0] row;
-    logic [5:0] quad;
-    logic       path_ovf;
-  } label_t;
-
   // What is left to multiply once the case is known. A factor of zero means
   // the piece adds no rounded product.
   typedef struct packed {
@@ -257,7 +247,7 @@ module coverage_lane
   end
 
   // Case
-  label_t      label1;
+  pass_label_t label1;
   logic [15:0] span1;
   cased_t      cased0;
   cased_t      cased1;
@@ -275,7 +265,7 @@ module coverage_lane
   end
 
   // Square, and the span with the full strips
-  label_t      label2;
+  pass_label_t label2;
   logic [15:0] base2;
   squared_t    squared0;
   squared_t    squared1;
@@ -288,7 +278,7 @@ module coverage_lane
   end
 
   // Product
-  label_t      label3;
+  pass_label_t label3;
   logic [15:0] base3;
   product_t    product0;
   product_t    product1;
@@ -301,7 +291,7 @@ module coverage_lane
   end
 
   // Rounding shift
-  label_t      label4;
+  pass_label_t label4;
   logic [15:0] base4;
   shifted_t    shifted0;
   shifted_t    shifted1;
@@ -314,7 +304,7 @@ module coverage_lane
   end
 
   // Lane value
-  label_t label5;
+  pass_label_t label5;
 
   always_ff @(posedge stage_clk[5]) begin
     label5    <= label4;

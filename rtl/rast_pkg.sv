@@ -95,6 +95,16 @@ package rast_pkg;
     logic       path_ovf;
   } pass_tag_t;
 
+  // A pass tag less its valid, for pipelines that keep the valid in reset flops
+  typedef struct packed {
+    logic       first;
+    logic       last;
+    logic       row_end;
+    logic [2:0] row;
+    logic [5:0] quad;
+    logic       path_ovf;
+  } pass_label_t;
+
   // One lane pass: the quad's span term and up to two cutting pieces
   typedef struct packed {
     pass_tag_t   tag;
