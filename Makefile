@@ -24,7 +24,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 PLACED := $(BUILD)/5_repair.odb
 
-.PHONY: synth floorplan place ci-flow ci check-floorplan check-x early kit clean
+.PHONY: synth floorplan place global-route ci-flow ci check-floorplan check-x early kit clean
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -63,6 +63,12 @@ $(BUILD)/4_global_place.odb: $(BUILD)/3_scan.odb flow/global_place.tcl $(SETTING
 
 $(BUILD)/5_repair.odb: $(BUILD)/4_global_place.odb flow/repair.tcl $(SETTINGS) $(SDC)
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD)/5_repair.log
+
+# Global route, for congestion before the clock tree (not yet part of ci)
+$(BUILD)/6_global_route.odb: $(PLACED) flow/global_route.tcl $(SETTINGS) $(SDC)
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/6_global_route.log
+
+global-route: $(BUILD)/6_global_route.odb
 
 # Checks on the placed design
 check-floorplan: $(PLACED)

@@ -17,6 +17,7 @@ b3      737aea1  bench and mutants     n/a       n/a     n/a       n/a       n/a
 r1      737aea1  placed and repaired   -0.32     -0.96   not run   not run   not run   97,232  701,070
 r2      3268a02  placed and repaired   -0.87     -2572   not run   not run   not run   97,232  701,070
 r3      b222f19  placed and repaired   -0.005    -0.00   not run   not run   not run   97,232  701,070
+g1      b222f19  global route          -4.92     -3922   not run   39,038    not run   97,232  701,070
 ======  =======  ====================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -24,5 +25,6 @@ area after scan insertion, which sets the outline.
 
 Records:
 
-* ``r1.rst``: the first placed run of the whole design, and how the list depth
-  and the row-end flag were settled before it.
+* ``r1.rst``: the first placed runs of the whole design (r1 to r3), and how
+  the list depth and the row-end flag were settled before them.
+* ``g1.rst``: the first global route, which overflows in the list region.

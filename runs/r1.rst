@@ -71,8 +71,9 @@ remaining paths in a few seconds (r3), which we adopted::
     u_band_walker -> u_band_walker                   0.010
     u_edge_sort -> u_edge_sort                       0.020
 
-What is not yet checked: hold, clock skew and slew on a built clock tree,
-routed parasitics, global-route congestion of the list region, and the slack
+The first global route of r3 overflows in the list region (``g1.rst``). What
+is not yet checked: hold, clock skew and slew on a built clock tree, routed
+parasitics, and the slack
 that the sorter's compare loop and resolve's alpha stage keep for the two
 ECOs. In r2 the worst path into the sorter's run counters ended 0.23 ns inside
 the period, well short of the 1.5 ns that the architecture reserves for the
