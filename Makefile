@@ -23,8 +23,9 @@ SDC      := constraints/$(TOP).sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 PLACED := $(BUILD)/5_repair.odb
+PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 
-.PHONY: synth floorplan place global-route ci-flow ci check-floorplan check-x early kit clean
+.PHONY: synth floorplan place cts global-route route final signoff ci-flow ci check-floorplan check-x scan-flush early kit clean
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -64,11 +65,40 @@ $(BUILD)/4_global_place.odb: $(BUILD)/3_scan.odb flow/global_place.tcl $(SETTING
 $(BUILD)/5_repair.odb: $(BUILD)/4_global_place.odb flow/repair.tcl $(SETTINGS) $(SDC)
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD)/5_repair.log
 
-# Global route, for congestion before the clock tree (not yet part of ci)
-$(BUILD)/6_global_route.odb: $(PLACED) flow/global_route.tcl $(SETTINGS) $(SDC)
-	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/6_global_route.log
+# Clock tree, routing and the final views (not part of ci)
+$(BUILD)/6_clock_tree.odb: $(PLACED) flow/cts.tcl $(SETTINGS)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/6_clock_tree.log
 
-global-route: $(BUILD)/6_global_route.odb
+$(BUILD)/6_cts.odb: $(BUILD)/6_clock_tree.odb flow/cts_repair.tcl $(SETTINGS) $(SDC)
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/6_cts.log
+
+$(BUILD)/7_global_route.odb: $(BUILD)/6_cts.odb flow/global_route.tcl $(SETTINGS) $(SDC)
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/7_global_route.log
+
+$(BUILD)/8_route.odb: $(BUILD)/7_global_route.odb flow/detail_route.tcl $(SETTINGS)
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/8_route.log
+
+$(BUILD)/final.odb: $(BUILD)/8_route.odb flow/final.tcl $(SETTINGS) $(SDC)
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
+
+CELL_LEFS := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
+CELL_GDS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS  := $(foreach m,$(SRAMS),$(SRAM_KIT)/gds/$(m).gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
+	klayout -zz -rd def=$(BUILD)/final.def -rd gds=$@ -rd top=$(TOP) \
+	    -rd lefs="$(CELL_LEFS) $(foreach m,$(SRAMS),$(KIT)/$(m).lef)" \
+	    -rd layouts="$(CELL_GDS) $(SRAM_GDS)" \
+	    -rd map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map -r scripts/stream_gds.py
+
+cts: $(BUILD)/6_cts.odb
+global-route: $(BUILD)/7_global_route.odb
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/final.gds
+
+# Whole sign-off of the final layout with the project's own checks, outside ci
+signoff: $(BUILD)/final.gds
+	THREADS=$(THREADS) bash scripts/run_signoff.sh
 
 # Checks on the placed design
 check-floorplan: $(PLACED)
@@ -79,6 +109,13 @@ early: $(PLACED)
 
 ci-flow: place check-floorplan
 
+# Scan flush on the placed netlist, whose chains are already stitched
+$(BUILD)/5_repair.v: $(PLACED)
+	NETLIST_OUT=$@ $(OPENROAD) -db $(PLACED) scripts/write_netlist.tcl
+
+scan-flush: $(BUILD)/5_repair.v tb/scan_flush_tb.sv scripts/scan_flush.sh
+	NETLIST=$(BUILD)/5_repair.v CHAINS=$(BUILD)/scan_chains.rpt WORK_DIR=build/scan_flush bash scripts/scan_flush.sh
+
 # Four-state reset check, on the synthesized netlist because Icarus cannot elaborate
 # the list's RTL
 check-x: $(BUILD)/synth.v tb/rast_x_tb.sv scripts/check_x.sh
@@ -88,8 +125,9 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) ci-flow
 	$(MAKE) check-x
+	$(MAKE) scan-flush
 	$(MAKE) early
-	@echo "4 passed, 0 failed"
+	@echo "5 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD) $(KIT)

@@ -169,31 +169,111 @@ proc finish_stage {stage checks} {
     write_db $out/$stage.odb
 }
 
-# ECO room
-# Padding of p sites on cells of mean width w lowers their density from d to
-# d w / (w + p), so p = w (d / (d - drop) - 1). Detailed placement forgets padding
-# between sessions, so every stage that legalizes sets it again.
-proc set_eco_padding {} {
-    global eco_units eco_density_drop place_density site_width
-    set cells {}
-    set width 0
-    foreach prefix $eco_units {
-        foreach cell [get_cells -quiet ${prefix}*] {
-            set master [[sta::sta_to_db_inst $cell] getMaster]
-            if {[$master getType] ne "CORE"} continue
-            lappend cells $cell
-            set width [expr {$width + [ord::dbu_to_microns [$master getWidth]]}]
+# Units of the flat netlist
+# Synthesis names flops after their registers but leaves the logic between them
+# anonymous. Each anonymous cell joins the unit of the first named cells in its fan-out,
+# by majority, so that placement can treat a unit's logic with its registers. The unit
+# is kept as an instance property, since later stages legalize again.
+proc unit_of_name {name} {
+    if {[regexp {^([^./]+(?:\[\d+\])?)[./]} [plain_name $name] -> unit]} {
+        return $unit
+    }
+    return {}
+}
+
+proc fanout_unit {inst} {
+    global unit_memo
+    set name [$inst getName]
+    if {[info exists unit_memo($name)]} {
+        return $unit_memo($name)
+    }
+    set unit [unit_of_name $name]
+    set unit_memo($name) $unit
+    if {$unit ne {} || [[$inst getMaster] isBlock]} {
+        return $unit
+    }
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set found [fanout_unit [$load getInst]]
+            if {$found ne {}} {
+                dict incr votes $found
+            }
         }
     }
-    if {![llength $cells]} {
-        error "no cells match the ECO units $eco_units"
+    set best 0
+    dict for {candidate count} $votes {
+        if {$count > $best} {
+            set unit $candidate
+            set best $count
+        }
     }
-    set mean [expr {$width / [llength $cells] / $site_width}]
-    set sites [expr {$mean * ($place_density / ($place_density - $eco_density_drop) - 1)}]
+    set unit_memo($name) $unit
+    return $unit
+}
+
+proc assign_units {} {
+    global unit_memo
+    array unset unit_memo
+    set counts [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set unit [fanout_unit $inst]
+        if {$unit eq {}} {
+            set unit none
+        }
+        odb::dbStringProperty_create $inst unit $unit
+        dict incr counts $unit
+    }
+    puts "Units: [join [lmap {unit count} $counts {format %s=%d $unit $count}] {, }]"
+}
+
+proc unit_cells {units} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set property [odb::dbStringProperty_find $inst unit]
+        if {$property ne "NULL" && [$property getValue] in $units} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# Local density by padding
+# Padding of p sites on cells of mean width w lowers their density from d to
+# d w / (w + p), so p = w (d / target - 1). Detailed placement forgets padding
+# between sessions, so every stage that legalizes sets it again.
+proc pad_units {units target} {
+    global place_density site_width
+    set cells [unit_cells $units]
+    if {![llength $cells]} {
+        error "no cells carry the units $units (assign_units has not run)"
+    }
+    set width 0
+    foreach inst $cells {
+        set width [expr {$width + [[$inst getMaster] getWidth]}]
+    }
+    set mean [expr {[ord::dbu_to_microns $width] / [llength $cells] / $site_width}]
+    set sites [expr {$mean * ($place_density / $target - 1)}]
     set left [expr {int(floor($sites / 2.0))}]
     set right [expr {int(round($sites)) - $left}]
-    set_placement_padding -instances $cells -left $left -right $right
-    puts [format "ECO room: %d cells of mean width %.1f sites padded by %d + %d sites" [llength $cells] $mean $left $right]
+    # set_placement_padding takes timing objects; the placer's own call takes database ones.
+    foreach inst $cells {
+        dpl::set_padding_inst $inst $left $right
+    }
+    puts [format "Density %.2f: %d cells of %s, mean width %.1f sites, padded by %d + %d sites" \
+        $target [llength $cells] $units $mean $left $right]
+}
+
+proc set_density_padding {} {
+    global density_units
+    foreach {units target} $density_units {
+        pad_units $units $target
+    }
 }
 
 # Worst paths by unit

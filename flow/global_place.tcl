@@ -18,7 +18,8 @@ foreach {x1 y1 x2 y2} $channel_blockages {
 # Timing-driven placement is left off. On a 115,000-cell netlist of this design its
 # buffering passes took 31 minutes, against one minute for the whole placement without
 # them, and repair after placement reaches the placed-timing target on its own.
-set_eco_padding
+assign_units
+set_density_padding
 global_placement -density $place_density
 
 # Scan chains

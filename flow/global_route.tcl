@@ -1,27 +1,62 @@
-# Global route, to judge congestion before the clock tree and detailed routing
+# Global route, repair with route parasitics, and antenna repair
 source flow/common.tcl
 
-read_db $out/5_repair.odb
+read_db $out/6_cts.odb
 read_libraries
+set ::clock_tree_built 1
 read_constraints
+set_wire_parasitics
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_density_padding
 
 # Track reserve per layer
-# met1 carries the rails and the pin access of every cell, and met4 the grid's straps
-# over the rows, so both keep more tracks back than met2 and met3.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.35
+foreach {layer reserve} $route_reserve {
+    set_global_routing_layer_adjustment $layer $reserve
+}
 
-# The route keeps its overflow after five rounds so that the congestion map can be read.
-# A run with 50 rounds was still at overflow after 30 of them and 40 minutes.
-global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $out/6_congestion.rpt -verbose
+# The route keeps its overflow, if any, so that the congestion map and the later stages
+# can be read. The overflow is reported and checked at the stage end.
+pin_access
+global_route -congestion_iterations $route_congestion_rounds -allow_congestion \
+    -congestion_report_file $out/7_congestion.rpt -verbose
 
-set_wire_parasitics
+# Repair with route parasitics
+# Each repair moves or adds cells, so their nets are routed again incrementally.
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/7_congestion_design.rpt
 
-finish_stage 6_global_route {
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/7_congestion_timing.rpt
+
+# Antennas
+# The SRAM inputs have a gate area in the run-time LEFs, so nets into them are checked.
+repair_antennas -iterations $antenna_rounds -ratio_margin $antenna_margin
+check_antennas -report_file $out/7_antennas.rpt
+global_connect
+
+# Reports
+estimate_parasitics -global_routing
+report_unit_paths $out/7_global_route_paths.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+write_guides $out/7_route.guide
+
+finish_stage 7_global_route {
+    check_placement
+    check_supplies
     check_constrained
 }

@@ -34,7 +34,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-set_eco_padding
+set_density_padding
 detailed_placement
 
 # Setup, at the slow and fast corners

@@ -151,13 +151,19 @@ set channel_blockages [list \
     $crb_gap_x $crb_north_y $crb_east_x [expr {$crb_north_y + $crb_macro_height}] \
     $crb_gap_x $crb_south_y $crb_east_x [expr {$crb_south_y + $crb_macro_height}] \
 ]
-# Placement reports a minimum feasible density of 0.54 with taps and padding, and 0.597
-# for 90% use of the free area. The target is just above that.
-set place_density 0.60
-# Cells of the sorter and resolve get padding that lowers their local density by
-# 10 points. The two ECOs place their cells into that room.
-set eco_units {u_edge_sort. u_resolve.}
-set eco_density_drop 0.10
+# Placement reports a minimum feasible density of 0.54 with taps, so the target sits
+# just above it and spreads the list region as far as the free area allows. Before
+# repair, global routing overflowed by 27,168 gcells at 0.60 and by 22,603 at 0.555, with
+# the stock track reserve.
+set place_density 0.555
+
+# Units placed below the target density, by padding their cells
+# The sorter and resolve stay 10 points below the target, so that the two ECOs can
+# place their cells beside the logic they join. Global placement does not see the
+# padding, so it is the legalizer that makes the room.
+set density_units {
+    {u_edge_sort u_resolve} 0.50
+}
 
 # Repair
 # Port buffers match the outside driver, buf_4.
@@ -166,3 +172,26 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set tie_separation 5
 # Repair aims at zero slack. The placed target allows -0.57 ns.
 set setup_margin 0.0
+
+# Clock tree
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+# Hold repair aims 50 ps past the SDC's own 50 ps of hold uncertainty.
+set hold_margin 0.05
+
+# Global route
+# The stock reserve of 20% on every layer. A reserve of 45% on met1 and 35% on met2 and
+# met4 overflowed by 39,038 gcells in the list region (run g1), and the stock reserve by
+# 8,436 on the same placement.
+set route_reserve {met1 0.20 met2 0.20 met3 0.20 met4 0.20}
+set route_congestion_rounds 10
+set antenna_rounds 5
+set antenna_margin 30
+
+# Detailed route
+set route_rounds 64
+
+# Fill
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
