@@ -453,144 +453,182 @@ The starting utilization is the standard-cell area of the scan-inserted
 netlist over the core area that rows can use, which is the core less the
 macros and their 10 um halos. It is 45%, and the aspect ratio is about 3:1.
 
-Until RTL freeze we estimate the cell area from the inter-unit records in
-``rast_pkg``. A list
-entry holds about 190 bits and an entry of the walker's row copy about 100,
-which at the planned depth gives about 6,900 flops. The pipelines of the other
-units add about 1,500.
+The outline is worked out from the measured netlist. Synthesis, mapped for
+delay, gives 97,232 cells, of which 11,185 are flops. After scan insertion the
+standard cells take 701,070 um2.
 
 ==============================  ===============================================  ===========
 Step                            Arithmetic                                       um2
 ==============================  ===============================================  ===========
-Scan flops                      8,400 x 26.3 (``sdfxtp_1``)                      221,000
-Other cells                     30,600 x 6.5 (average of a datapath mix)         199,000
-Cell area                                                                        420,000
-Row area at 45%                 420,000 / 0.45                                   933,000
-Macros                          4 x 683.10 x 416.54 + 4 x 479.78 x 397.50        1,901,000
-Halos                           4 x (703.10 x 436.54 - 683.10 x 416.54)          161,000
+Standard cells                  measured on the scan-inserted netlist            701,070
+Row area at 45%                 701,070 / 0.45                                   1,557,933
+Macros                          4 x 683.10 x 416.54 + 4 x 479.78 x 397.50        1,901,004
+Halos inside the core           2 x (693.10 x 426.54 - 683.10 x 416.54)          124,699
+                                + 2 x (703.10 x 426.54 - 683.10 x 416.54)
                                 + 4 x (499.78 x 417.50 - 479.78 x 397.50)
-Core                            933,000 + 1,901,000 + 161,000                    2,995,000
+Rows lost to rounding           cut rows round outward to whole rows             4,864
+Core                            1,557,933 + 1,901,004 + 124,699 + 4,864          3,588,500
 ==============================  ===============================================  ===========
 
-At 3:1 the height is sqrt(2,995,000 / 3) = 999 um. We round it up to 368 rows
-of 2.72 um (1,000.96 um) and the width up to 6,522 sites of 0.46 um
-(3,000.12 um). The utilization is then 420,000 / (3,003,000 - 1,901,000 -
-161,000) = 44.6%. All of these figures are an estimate. At RTL freeze the
-measured area of the scan-inserted netlist replaces the cell area above, and
-the outline is worked out again in the same way.
+A macro that stands flush with the core edge keeps only the inner part of its
+halo. The low-word sort macros touch two core edges, the high-word sort macros
+one and the CRB macros none, which gives the three terms of the halo row.
+
+At 3:1 the height is sqrt(3,588,500 / 3) = 1,093.7 um, which we round to 402
+rows of 2.72 um (1,093.44 um). The width is then 3,588,500 / 1,093.44 =
+3,281.8 um, rounded up to 7,135 sites of 0.46 um (3,282.10 um). The rows of
+this outline measure 1,558,212 um2, so the utilization is
+701,070 / 1,558,212 = 45.0%.
+
+The die adds a margin of 10.12 um on the west and east sides and 10.88 um on
+the north and south sides, and measures 3,302.34 x 1,115.20 um. The margins
+are 22 sites and 4 rows, which keeps the core origin on the site and row
+grids. They also leave a routing corridor beside the macros that stand flush
+with the core edge.
+
+The estimate before freeze was 420,000 um2 of cells and a 3,000 x 1,000 um
+core, and the measured netlist is 1.67 times that, mainly because the lanes,
+the list and the sorter's stepping stage came out larger than their estimates
+and because the netlist is mapped for delay. The outline is fixed from here
+on.
 
 Regions
 ~~~~~~~
 
-Positions are in um from the core's lower left corner.
+Positions are in um from the core's lower left corner. Die coordinates add
+10.12 to x and 10.88 to y. The core's centre line is at y = 546.72.
 
 =============  ====================  =========  ===============================================
 Region         x                     Width      Contents
 =============  ====================  =========  ===============================================
-Sort           0 to 1,446.20         1,446.20   edge-sort buffer, ``seg_input``, ``edge_setup``,
+Sort           0 to 1,436.00         1,436.00   edge-sort buffer, ``seg_input``, ``edge_setup``,
                                                 ``edge_sort`` and the stepping terms
-List           1,446.20 to 1,926.20  480.00     ``active_list`` and ``band_walker``, full
+List           1,436.00 to 2,212.26  776.26     ``active_list`` and ``band_walker``, full
                                                 height, no macros
-Lanes and CRB  1,926.20 to 3,000.12  1,073.92   CRB macros, ``coverage_lane`` x4,
+Lanes and CRB  2,212.26 to 3,282.10  1,069.84   CRB macros, ``coverage_lane`` x4,
                                                 ``accumulator``, ``resolve``
 =============  ====================  =========  ===============================================
 
-The sort region is two macro columns, the 60 um gap between them and a halo on
-each outer side: 10 + 683.10 + 60 + 683.10 + 10 = 1,446.20 um.
+The sort region is two macro columns, the gap between them and the east halo:
+683.10 + 59.80 + 683.10 + 10 = 1,436.00 um. The west column stands on the
+west edge of the core, so its west halo lies in the die margin and costs no
+rows.
 
-The list region holds the list (about 15,000 cells) and the walker with its row
-copy. Most of those cells are flops and come to about 240,000 um2, and 480 um
-of full height puts the region at about 50%, the densest in the block. It gets
+The CRB region is laid out from the east edge, with a 40 um channel east of
+the macros and a 60 um gap between the columns. It ends at the west column's
+halo. With the macros on the site grid (see `Macros`_) it measures
+10 + 479.78 + 60.26 + 479.78 + 40.02 = 1,069.84 um.
+
+The list region is what is left between the two halos, 776.26 um of rows over
+the full height. It holds the list and the walker with its row copy. It gets
 no macro because every entry compares with the incoming edge and with its
 neighbour and feeds all four lanes, and that bus needs the whole height to
 spread.
-
-The CRB region takes the rest. Its west halo, two macro columns and the 60 um
-middle channel take 10 + 479.78 + 60 + 479.78 = 1,029.56 um, which leaves an
-east channel of 44.36 um.
 
 Macros
 ~~~~~~
 
 In R0 a macro has the pins of its read-write port (port 0) on its left and
 bottom edges and those of its read port (port 1) on its right and top edges.
-The power ring is met4 on the left and right sides and met3 on the top and
-bottom.
+Note that a few port 1 address pins also sit on the bottom edge (two on the
+512-word macro, four on the 256-word one). The power ring is met4 on the left
+and right sides and met3 on the top and bottom.
 
-===================================  ===========  ==================
-Macro                                Orientation  Lower left (x, y)
-===================================  ===========  ==================
-Bank A, low word (north-west)        MY           10.00, 574.42
-Bank A, high word (north-east)       R0           753.10, 574.42
-Bank B, low word (south-west)        R180         10.00, 10.00
-Bank B, high word (south-east)       MX           753.10, 10.00
-CRB 0 (``g_crb[0]``, north-west)     R0           1,936.20, 553.46
-CRB 1 (``g_crb[1]``, south-west)     MX           1,936.20, 50.00
-CRB 2 (``g_crb[2]``, north-east)     R0           2,475.98, 553.46
-CRB 3 (``g_crb[3]``, south-east)     MX           2,475.98, 50.00
-===================================  ===========  ==================
+=========================================  ===========  ==================
+Macro                                      Orientation  Lower left (x, y)
+=========================================  ===========  ==================
+Bank A, low word (``g_bank[0].u_low``)     MY           0.00, 676.90
+Bank A, high word (``g_bank[0].u_high``)   R0           742.90, 676.90
+Bank B, low word (``g_bank[1].u_low``)     R180         0.00, 0.00
+Bank B, high word (``g_bank[1].u_high``)   MX           742.90, 0.00
+CRB 0 (``g_crb[0]``, north-west)           R0           2,222.26, 655.94
+CRB 1 (``g_crb[1]``, north-east)           R0           2,762.30, 655.94
+CRB 2 (``g_crb[2]``, south-west)           MX           2,222.26, 40.00
+CRB 3 (``g_crb[3]``, south-east)           MX           2,762.30, 40.00
+=========================================  ===========  ==================
+
+The flow works out each place from the macro sizes, the 60 um gaps and the
+40 um CRB channels, and rounds x down to the site grid. This is why the sort
+gap is 59.80 um, the CRB gap 60.26 um and the CRB east channel 40.02 um.
 
 The edge-sort buffer uses port 0 only. Bank A stands along the north edge and
-bank B, mirrored, along the south edge. Both banks then show their bottom-edge
-data pins to the centre channel. The west column is mirrored as well, so both
-columns show their left-edge address and control pins to the 60 um gap between
-them. The low word sits in the west column and the high word, which holds the
-sort key, in the east column nearer the sorter and the list. The
-unused port faces the outer edges, where the 10 um halo carries its ties and
-its clock pin.
+bank B, mirrored, along the south edge, both flush with the core edge. Both
+banks then show their bottom-edge data pins to the centre channel. The west
+column is mirrored as well, so both columns show their left-edge address and
+control pins to the gap between them. The low word sits in the west column,
+flush with the west edge, and the high word, which holds the sort key, in the
+east column nearer the sorter and the list. The top-edge pins of the unused
+port face the core edge, and so do the right-edge pins of the west column. The
+die margin there leaves room for their wires to the ties and to the port's
+clock pin.
 
 The CRB uses both ports, so every CRB macro needs a channel on every side. The
 north row stands in R0 and the south row in MX. The write data pins then face
 the centre channel, where the lanes and the accumulator sit, and the read data
 pins face the north and south channels, where the read data is registered
 beside the macro and sent east to resolve. Macro k holds the pixels with
-x mod 4 = k. Lanes 0 and 1 therefore sit in the west half of the centre
-channel and lanes 2 and 3 in the east half. The CRB macros stand 50 um from
-the north and south edges rather than 10, because the read registers need rows
-on that side and the met5 straps must cross those rows (see `Power grid and IR
-drop`_). The CRB centre channel (y = 447.50 to 553.46) then lies within the
-height of the sort centre channel (y = 426.54 to 574.42), and both contain the
-centre line.
+x mod 4 = k, and lane k works with macro k alone. Lanes 0 and 2 therefore
+belong in the west half of the centre channel and lanes 1 and 3 in the east
+half. Each CRB row stands 40 um from its core edge. The outer channel carries
+the read data, address and select of two macros (about 80 wires, some 20 um of
+met1 and met3 tracks) beside the 10 um halo, and 40 um leaves room for their
+buffers. The CRB centre channel (y = 437.50 to 655.94) lies within the height
+of the sort centre channel (y = 416.54 to 676.90), and both contain the centre
+line.
 
 Channels
 ~~~~~~~~
 
-=========================  ==========================  ======================================
-Channel                    Size (um, macro to macro    Use
-                           or macro to core edge)
-=========================  ==========================  ======================================
-Sort centre channel        1,446 x 148                 stream input, edge setup, sorter,
-                                                       stepping terms, clock trunk
-Sort gap                   60 x full height            port 0 address and control pins
-Sort outer bands           10 (halo only)              ties and clock of the unused port
-CRB centre channel         1,074 x 106                 lanes, accumulator, CRB write pins,
-                                                       clock trunk
-CRB middle channel         60 x full height            port 1 side pins of the west column,
-                                                       port 0 side pins of the east column
-CRB north and south        50                          read registers, read data to resolve
-CRB east channel           44                          resolve, output register, east pins
-=========================  ==========================  ======================================
+=============================  ==========================  ======================================
+Channel                        Size (um, macro to macro    Use
+                               or macro to core edge)
+=============================  ==========================  ======================================
+Sort centre channel            1,426.00 x 260.36           stream input, edge setup, sorter,
+                                                           stepping terms, clock trunk
+Sort gap                       59.80 x 416.54, north and   port 0 address and control pins
+                               south
+Die margin at the sort macros  10.12 west, 10.88 north     wires to the ties and clock of the
+                               and south, outside the      unused port
+                               core
+CRB centre channel             1,019.82 x 218.44           lanes, accumulator, CRB write pins,
+                                                           resolve at its east end, clock trunk
+CRB middle channel             60.26 x 397.50, north and   port 1 side pins of the west column,
+                               south                       port 0 side pins of the east column
+CRB north and south channels   1,019.82 x 40.00            read registers, read data to resolve
+CRB east channel               40.02 x 1,093.44            port 1 side pins of the east column,
+                                                           read data to resolve
+=============================  ==========================  ======================================
 
-The sort region comes to about 45% and the CRB region to about 32%
-(estimates). Placement density near the sorter and near resolve is held 10
-points below their region's, which leaves room for the two ECOs' cells beside
-the logic they change. The placer and the congestion map decide how far the
-lanes spread from the centre channel into the middle and edge channels. The
-list-to-lane bus is registered once in each region, and the lane-to-macro
-paths stay inside the CRB region.
+The halos take 10 um from each macro side of a channel, so a gap between SRAM
+columns has about 40 um of rows and a CRB outer channel 30 um. Soft placement blockages cover
+the four gaps between SRAM columns over the height of the macros beside them.
+Global placement then keeps cells out of the mouths that the routes to the
+macros' side pins pass through.
+
+The cells of the sorter and of resolve are padded to a local density of 50%,
+below the block's placement target, which leaves room for the two ECOs' cells
+beside the logic they change. The placer and the congestion map decide how
+far the lanes spread from the centre channel into the north, south and east
+channels. The list-to-lane bus is registered once in each region, and the
+lane-to-macro paths stay inside the CRB region.
 
 Pins
 ~~~~
 
-Signal pins are on met3, on the west and east edges only, spread over the
-height of the centre channels. The clock pin is at the middle of the west edge.
+Signal pins are on met3, on the west and east edges only. The west pins lie
+within the sort centre channel less its halos (y = 426.54 to 666.90) and the
+east pins within the CRB centre channel less its halos (y = 447.50 to
+645.94), so that the port registers sit in a channel right behind their pins
+with no macro in the way. The clock pin is at the middle of the west edge, on
+the core's centre line, where the clock trunk starts.
+
 The west edge carries 78 pins (clock, reset, the edge stream, ``scan_en``,
 ``test_mode`` and ``scan_in``) and the east edge 58 (the compositor link and
-``scan_out``). At two met3 tracks (1.36 um) per pin they need 106 um and 79 um
-of the 148 um and 106 um available. The north and south edges carry no signal
-pins because they abut the neighbours. The supply pins are the met5 straps of
-`Power grid and IR drop`_. The scan chains run from ``scan_in`` on the west
-edge to ``scan_out`` on the east edge, stitched by placement.
+``scan_out``). At two met3 tracks (1.36 um) per pin they need 106 um and
+79 um of the 240 um and 198 um available. The north and south edges carry no
+signal pins because they abut the neighbours. The supply pins are the met5
+straps of `Power grid and IR drop`_. The scan chains run from ``scan_in`` on
+the west edge to ``scan_out`` on the east edge, stitched by placement.
 
 Timing budget
 -------------
