@@ -52,6 +52,90 @@ within the recovery and removal times of the Liberty view.
 ``scan_en`` and ``test_mode`` come from the chip's test control. Both are held
 at 0 in functional mode and at 1 in shift mode.
 
+Clock skew and insertion delay
+------------------------------
+
+We measure the tree with our own script, one corner per session, from the
+repository root on a database that holds the clock tree:
+
+.. code-block:: sh
+
+   CORNER=ss_100C_1v60 REPORT=build/rast_top/clock_skew_ss.rpt \
+       openroad -exit -no_init -threads 4 -db build/rast_top/6_cts.odb scripts/clock_skew.tcl
+
+``CORNER`` is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``. OpenSTA
+mixes the latencies of corners that are loaded together, so every corner gets
+a session of its own and sign-off runs the script three times. The script
+reads that corner's standard-cell Liberty, the typical SRAM views that
+``make kit`` puts in ``build/kit``, and the SDC in ``func`` mode with the tree
+built. ``SPEF=path`` gives extracted parasitics. Without it the wires are
+estimated from global routing where the database holds it, and from placement
+otherwise, and the report names the source that was used.
+
+The script walks the clock network from the ``clk`` port through buffers,
+inverters and clock gates. It finds three kinds of sink.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Sink
+     - Pins
+   * - Registers
+     - the clock pin of every flop and latch, the scan flops included
+   * - SRAM pins
+     - ``clk0`` and ``clk1`` of the eight macros
+   * - Clock gates
+     - ``CLK`` of every ``sky130_fd_sc_hd__sdlclkp``, reported as intermediate
+       points and left out of the skew
+
+An arrival is the time from the rising edge at ``clk`` to the sink, with
+propagated clocks. The SDC's OCV derates are left out, because the stage
+budget counts clock-path OCV separately beside the skew. The insertion delay
+is the arrival at a sink, given as minimum, mean and maximum. The skew is the
+latest minus the earliest arrival over the registers and the SRAM pins. Its
+limit of 0.25 ns applies at ``ss_100C_1v60``, and the other corners are
+reported only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Report item
+     - Contents
+   * - Sinks
+     - count and minimum, mean and maximum arrival of the registers, the SRAM
+       pins and the clock gates
+   * - Skew
+     - over the registers and SRAM pins, and again without the SRAM pins that
+       time no path (``clk1`` of the sort macros)
+   * - SRAM pins
+     - each pin's arrival against the mean of all registers, and against the
+       mean of its own port's registers, which are those that launch into the
+       port's address, data, mask and select pins and those that capture its
+       read data
+   * - Extremes
+     - the five earliest and the five latest registers or SRAM pins
+   * - Verdict
+     - PASS or FAIL at the slow corner, INFO at the others
+
+The summary goes to stdout and the whole report to ``REPORT``, or to stdout
+when no ``REPORT`` is given. A run takes about 15 seconds. The script exits
+with 1 and says why in any of these cases:
+
+* ``CORNER`` is missing or unknown, or a Liberty file is missing.
+* A register or SRAM clock pin is not reached from ``clk`` through buffers
+  and clock gates.
+* A register or SRAM clock pin has no clock buffer between ``clk`` and
+  itself, which means that the tree, or part of it, is missing.
+* The SPEF does not load, or leaves a net of the tree unannotated.
+* The skew at the slow corner is over its limit.
+
+Run on the placed database from before the tree
+(``build/rast_top/5_repair.odb``), it stops at the buffer check::
+
+   clock_skew: FAIL no clock tree: none of the 11201 register and SRAM clock pins has a clock buffer between clk and itself
+
 What the block expects of its neighbours
 ----------------------------------------
 
