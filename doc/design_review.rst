@@ -145,7 +145,7 @@ their plusargs.
      - The list works one row at a time, with no event search and no crossing
        division. Crossing pieces each add their area, and a
        compare-and-swap pass restores the order. Each list operation takes one
-       cycle, and the list region is 480 um wide.
+       cycle, and the list region is 776.26 um wide between the two halos.
      - placed timing report of the list at the slow corner and the
        global-route congestion map of the list region, under ``runs/``
    * - S1

@@ -725,89 +725,145 @@ keeps 2.5 ns of slack for the threshold ECO.
 Clock tree
 ----------
 
-``clk`` enters at the middle of the west edge. A buffered trunk runs east
-along the core's centre line (y = 500.48 um) through the sort centre channel,
-the list region and the CRB centre channel without crossing a macro. Taps
-along the trunk feed one local tree per region.
+Plan
+~~~~
 
-=====================  ===================================================================
-Tap                    Sinks
-=====================  ===================================================================
-Sort, west             ``seg_input``, ``edge_setup``, ``clk0`` of the low-word macros
-Sort, east             ``edge_sort``, the stepping terms, ``clk0`` of the high-word macros
-List                   ``active_list`` and ``band_walker``, as an H-tree over the full
-                       height of the region
-CRB centre             lanes, accumulator, ``clk0`` of the four CRB macros
-CRB north and south    ``clk1`` of the four CRB macros and their read registers, reached
-                       through the middle and east channels
-East                   ``resolve``, the output register and its skid buffer
-=====================  ===================================================================
+In the plan ``clk`` enters at the middle of the west edge, and a buffered
+trunk of our own runs east along the core's centre line (y = 546.72) through
+the sort centre channel, the list region and the CRB centre channel, crossing
+no macro. Taps along the trunk feed one local tree per region: the two sort
+columns, the list as an H-tree over its full height, the CRB centre channel,
+the CRB north and south channels, and resolve at the east end.
 
-Each SRAM clock pin is balanced with the registers of its port, ``clk0`` with
-the registers that drive the address and write data, and ``clk1`` with the
-read registers beside it. The sort macros never use port 1, but their wrapper
-connects ``clk1``. Those four pins load the tree without timing any path, so
-they are fed from the nearest leaf at the outer edge and left out of the
-balancing. Register groups with an enable hang off clock gates
-(``sky130_fd_sc_hd__sdlclkp``) at the root of each group, and the tree balances
-the gated leaves with the rest.
+Each SRAM clock pin is balanced with the registers of its own port, ``clk0``
+with the registers that drive the address and write data and ``clk1`` with
+the read registers beside it. The sort macros never use port 1, but their
+wrapper connects ``clk1``. Those four pins time no path, so they hang from the
+nearest leaf and are left out of the balancing. The port registers are
+balanced to the mean arrival like every other sink, because the port budgets
+count from it.
 
 We aim at 0.25 ns of skew over all sinks at the slow corner. Two sinks in
 neighbouring regions share the trunk only up to their taps, and about 1 ns of
 each of their clock paths is their own. 5% OCV on those 2 ns adds 0.10 ns,
-which together with the skew makes up the 0.35 ns row of the stage budget.
+which together with the skew makes up the 0.35 ns row of the stage budget. The
+plan expects about 3.5 ns of insertion delay at the slow corner, from about
+ten trunk segments of 300 um at 0.25 ns each and four levels of local tree.
 
-The insertion delay is to be measured. We expect about 3.5 ns at the slow
-corner, an estimate from about ten trunk segments of 300 um at 0.25 ns each
-and four levels of local tree. Because the port budgets count from the mean
-arrival, the port registers at both ends are balanced to it like every other
-sink. Skew
-and insertion delay are measured by our own script on the routed design. Shift
-mode uses the same tree at its own period.
+Tree as built
+~~~~~~~~~~~~~
+
+The flow builds no trunk. It runs OpenROAD's clock tree builder with a
+``clkbuf_16`` root buffer and ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` in
+the tree, and clusters the register sinks in groups of up to 20 within 60 um.
+Dummy loads are turned off, because the builder stopped with CTS-0118 when it
+tried to use one. Each of the 107 clock gates (``sky130_fd_sc_hd__sdlclkp``)
+gets a subtree of its own, and the builder then inserted 119 delay buffers to
+balance the gated branches against the free ones. In the tree database of
+commit c52978f it built 1,458 buffers, all of them ``clkbuf_16``.
+
+The top of the tree does follow the centre band. The root buffers sit near the
+middle of the core (die x = 1,624 to 1,651 um, y = 470 to 563 um), and the
+first-level branches at die x of about 846 and 1,270 um in the west and 1,984
+and 2,305 um in the east, between y = 467 and 609 um. Nothing is buffered
+between the pin and the root, though. The ``clk`` port net runs about 1.6 mm
+from the west-edge pin to the root, and with placement-estimated wires at
+ss_100C_1v60 it takes 1.23 ns and has a slew of 1.64 ns, above the design
+limit of 1.5 ns.
+
+The SRAM clock pins are sinks of the same tree. They are balanced only as the
+builder balances every sink, not against the registers of their own port, and
+the unused ``clk1`` pins of the sort macros are on the tree too. Shift mode
+uses the same tree at its own period.
+
+Skew and insertion delay are measured by ``scripts/clock_skew.tcl`` over the
+register and SRAM clock pins. It reads the arrivals without OCV derates,
+because clock-path OCV has its own share of the budget. The figures below come
+from the tree database of commit c52978f with placement-estimated parasitics.
+
+==============  ================  =========
+Corner          Arrival (ns)      Skew (ns)
+==============  ================  =========
+ss_100C_1v60    5.015 to 6.659    1.644
+tt_025C_1v80    2.824 to 3.799    0.975
+ff_n40C_1v95    1.922 to 2.603    0.681
+==============  ================  =========
+
+A sink is 5 to 15 buffers from ``clk``. At the slow corner the mean arrival is
+5.942 ns, and the clock gates receive the clock at 3.435 to 5.622 ns.
+
+The tree misses the plan, and this is an open item. The skew at the slow
+corner is 6.6 times the aim, so the 0.35 ns row of the stage budget does not
+hold for this tree, and the mean insertion delay is 2.4 ns above the plan's
+estimate. Most of the spread comes from the way the builder balances the gated
+subtrees against the free ones, with chains of delay buffers. One gate alone
+feeds the walker's row copy of 1,216 flops. The port net's slew at the root is
+a violation of its own. Every figure here was taken before routing.
 
 Power grid and IR drop
 ----------------------
 
-The grid has three layers. The rows have their met1 rails. Vertical met4
-straps over the rows tie the rails together, and horizontal met5 straps run the
-whole length of the block, over the macros too. The met5 straps are the block's
-supply pins (``VPWR`` and ``VGND``) and carry the chip's grid. Signals use met1
-to met4 only.
+The grid has three layers. The rows have their met1 rails, vertical met4
+straps tie the rails together, and horizontal met5 straps run across the whole
+block, over the macros too, out to the die boundary. The met5 straps are the
+block's supply pins (``VPWR`` and ``VGND``) and carry the chip's grid. The grid
+connects met1 to met4 and met4 to met5. Signals use met1 to met4 only.
 
-=======  ==========  ===========  ===========================  =======================================
-Layer    Direction   Width (um)   Pitch of one net (um)        Extent
-=======  ==========  ===========  ===========================  =======================================
-met1     horizontal  0.48         5.44 (every other row        every row
+=======  ==========  ===========  ================  ===========  ==============================
+Layer    Direction   Width (um)   Pitch of one net  Offset (um)  Extent
+                                  (um)
+=======  ==========  ===========  ================  ===========  ==============================
+met1     horizontal  0.48         5.44 (every                    every row
+                                  other row
                                   boundary)
-met4     vertical    1.2          60 (the nets alternate       over the rows, stopping at a macro's
-                                  every 30), and a pair in     halo
-                                  each narrow channel
-met5     horizontal  3.2          25 (the nets alternate       the whole block
-                                  every 12.5)
-=======  ==========  ===========  ===========================  =======================================
+met4     vertical    1.6          55.2              27.6         the whole core
+met5     horizontal  3.2          54.4              27.2         the whole core, extended to
+                                                                 the die boundary
+=======  ==========  ===========  ================  ===========  ==============================
 
-The pitches come from the floorplan, not from IR drop. Every stretch of rows
-between macros must reach both nets on both strap layers, and a strap reaches
-rows only where it crosses them outside the halos. The met5 straps cross every
-horizontal band of rows. The narrowest band is the 40 um of rows in each CRB
-north and south channel, and it always holds a whole met5 strap of each net,
-since the pitch and the width together take 25 + 3.2 = 28.2 um.
+The flow sets no spacing between the ``VPWR`` and ``VGND`` straps within a
+pitch, so that spacing is the tool's default. It also adds no straps of its
+own in narrow channels. The pitches are set by routing, not by IR drop. The
+met4 straps take about 7% of the met4 tracks, and IR drop would allow a much
+wider pitch. The met4 straps are wider than the 1.18 um that a via4
+needs (a 0.8 um cut with 0.19 um of met4 around it), and the 3.2 um met5
+straps fit two via4 cuts across.
 
-For met4 a uniform pitch that did the same in the narrowest vertical channel,
-the 34.36 um of rows in the CRB east channel, would take about 12% of the met4
-tracks in the list region. We use a pitch of 60 um instead and add one pair
-centred in each vertical channel narrower than that, which are the sort gap,
-the CRB middle channel and the CRB east channel. A met4 strap must land a via4
-(a 0.8 um cut with 0.19 um of met4 around it), which makes 1.18 um its least
-width, and we use 1.2 um. The straps then take about 6% of the met4 tracks in
-the list region. Where a met4 strap meets the top or bottom edge of a macro it
-stops at the halo, which keeps the macro's met4 pins free to be reached.
+Every band of rows between macros must reach both nets on both strap layers,
+and a strap reaches rows only where it crosses them outside the halos. The
+met4 straps cross every horizontal band along its length and the met5 straps
+every vertical band along its height, so a horizontal band can miss only met5
+and a vertical band only met4. A band is certain to hold a whole strap of each
+net when it is at least one pitch and one strap width across, which is
+54.4 + 3.2 = 57.6 um of height for met5 and 55.2 + 1.6 = 56.8 um of width for
+met4.
 
-The met5 straps are 3.2 um wide, which fits two via4 cuts across.
+==============================  ============  ===============  ================
+Band of rows                    Rows (um)     Layer at risk    Whole strap of
+                                                               each net
+==============================  ============  ===============  ================
+Sort centre channel             240.36 high   met5             certain
+CRB centre channel              198.44 high   met5             certain
+CRB north and south channels    30.00 high    met5             to be confirmed
+List region                     776.26 wide   met4             certain
+Sort gap                        39.80 wide    met4             to be confirmed
+CRB middle channel              40.26 wide    met4             to be confirmed
+CRB east channel, beside the    30.02 wide    met4             to be confirmed
+macros
+==============================  ============  ===============  ================
 
-Each SRAM macro has its own ring (``vccd1``, ``vssd1``). Every met5 strap that
-crosses a met4 side of the ring drops a via4 there, which gives each macro 15
-or 16 crossings per side and net, with two cuts in each.
+The rows are the channel sizes of `Channels`_ less a 10 um halo on each macro
+side. In the four bands marked to be confirmed, whether a whole strap of each
+net lands on the rows depends on where the straps fall, which the offsets and
+the tool's default spacing decide. The grid check on the floorplan database must
+confirm that each of these bands is reached by a whole ``VPWR`` strap and a
+whole ``VGND`` strap on that layer.
+
+Each SRAM macro has its own ring (``vccd1``, ``vssd1``), with met4 on its left
+and right sides. The flow's macro grid joins each ring to the met5 straps
+through via4 wherever a met5 strap crosses a met4 side. This gives seven or
+eight crossings per side and net, since the macros are 416.54 and 397.50 um
+high and 416.54 / 54.4 = 7.7 and 397.50 / 54.4 = 7.3.
 
 IR drop
 ~~~~~~~
@@ -820,21 +876,24 @@ below. For a macro the drop depends on where its current enters the ring, and
 we bound it by the case in which all of it enters at the middle of a met3 side,
 which only the ring's corners feed.
 
-=====================================  =======================================================  ===========
+=====================================  =======================================================  ===============
 Path                                   Arithmetic                                               Drop (mV)
-=====================================  =======================================================  ===========
-met1 rail between met4 straps          0.30 uA/um x 0.26 ohm/um x 60\ :sup:`2` / 8              0.04
-Via stack from met1 to met4            18 uA x about 5 ohm                                      0.09
-met4 strap between met5 straps         3.3 uA/um x 0.039 ohm/um x 25\ :sup:`2` / 8              0.01
-via4, two cuts                         83 uA x 0.19 ohm                                         0.02
-SRAM, current spread along the ring    2.78 mA x 18.2 ohm / 8                                   6.3
-SRAM, current at the middle of a side  2.78 mA x 18.2 ohm / 4                                   12.6
-=====================================  =======================================================  ===========
+=====================================  =======================================================  ===============
+met1 rail between met4 straps          0.30 uA/um x 0.26 ohm/um x 55.2\ :sup:`2` / 8            0.03
+Via stack from met1 to met4            16.7 uA x about 5 ohm                                    0.08
+met4 strap between met5 straps         3.1 uA/um x 0.029 ohm/um x 54.4\ :sup:`2` / 8            0.03
+via4, two cuts                         167 uA x 0.19 ohm                                        0.03
+SRAM, current spread along the ring    2.78 mA x 18.2 ohm / 8                                   6.3 (estimate)
+SRAM, current at the middle of a side  2.78 mA x 18.2 ohm / 4                                   12.6 (estimate)
+=====================================  =======================================================  ===============
 
-The rail current is the current of 5.44 um of rows, the strap current that of
-60 um, and the macro current is 5 mW at 1.80 V. A met3 side of a 512-word macro
-is 674 um long and 1.74 um wide, 18.2 ohm end to end. The block's own drop is
-therefore at most about 13 mV, with the SRAM figures as estimates, and the
+The rail current is the current of 5.44 um of rows and the strap current that
+of 55.2 um. The via stack carries 55.2 um of one rail, and a via4 the current
+of 55.2 x 54.4 um. The met4 figure is for the 1.6 um strap. The macro current
+is 5 mW at 1.80 V, and a met3 side of a 512-word macro is 674 um long and
+1.74 um wide, 18.2 ohm end to end. The SRAM rows rest on the typical-only SRAM
+model and are estimates. The block's own drop is therefore at most about
+13 mV, an estimate too because the SRAM term makes up nearly all of it. The
 rest of the limit is left to the chip's grid, whose drop adds to ours.
 
 Block power
