@@ -14,6 +14,15 @@ foreach {layer reserve} $route_reserve {
     set_global_routing_layer_adjustment $layer $reserve
 }
 
+# Clock nets as plain nets
+# The tree's double-spaced rule on the clock nets overflowed the list region, and the
+# router then dropped the rule one net at a time, restarting its rounds for each.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # The route keeps its overflow, if any, so that the congestion map and the later stages
 # can be read. The overflow is reported and checked at the stage end.
 pin_access
@@ -21,27 +30,39 @@ global_route -congestion_iterations $route_congestion_rounds -allow_congestion \
     -congestion_report_file $out/7_congestion.rpt -verbose
 
 # Repair with route parasitics
-# Each repair moves or adds cells, so their nets are routed again incrementally.
-estimate_parasitics -global_routing
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/7_congestion_design.rpt
+# Each repair moves or adds cells, so their nets are routed again incrementally. A
+# buffer that repair puts over a macro can lie further from a free site than the
+# legalizer's default reach of 500 sites (230 um), which failed once (DPL-0036).
+# The incremental route after the first repair ran single-threaded for over 20
+# minutes without finishing, so the repair is switched off by route_repair until the
+# overflow is lower; the clock tree stage's repair stands in.
+if {$route_repair} {
+    estimate_parasitics -global_routing
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    global_route -start_incremental
+    detailed_placement -max_displacement $legalize_reach
+    global_route -end_incremental -congestion_report_file $out/7_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/7_congestion_timing.rpt
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    global_route -start_incremental
+    detailed_placement -max_displacement $legalize_reach
+    global_route -end_incremental -congestion_report_file $out/7_congestion_timing.rpt
+}
 
 # Antennas
 # The SRAM inputs have a gate area in the run-time LEFs, so nets into them are checked.
-repair_antennas -iterations $antenna_rounds -ratio_margin $antenna_margin
+# Repair found 1,411 violations and then failed to legalize its diodes (DPL-0036) in
+# the crowded list region, so it waits for a lower overflow too, and the violations
+# are only reported.
+if {$antenna_rounds > 0} {
+    repair_antennas -iterations $antenna_rounds -ratio_margin $antenna_margin
+}
 check_antennas -report_file $out/7_antennas.rpt
 global_connect
 

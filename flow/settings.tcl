@@ -187,11 +187,18 @@ set hold_margin 0.05
 # 8,436 on the same placement.
 set route_reserve {met1 0.20 met2 0.20 met3 0.20 met4 0.20}
 set route_congestion_rounds 10
-set antenna_rounds 5
+# Repair with route parasitics, see flow/global_route.tcl
+set route_repair 0
+# How far the legalizer may move a cell after repair at global route (um, x and y)
+set legalize_reach {1000 200}
+# Antenna repair rounds at global route, 0 while it cannot place its diodes
+set antenna_rounds 0
 set antenna_margin 30
 
 # Detailed route
-set route_rounds 64
+# The router's rounds are capped below its default of 64 so that a congested run ends
+# with its violations listed within the session rather than running on.
+set route_rounds 24
 
 # Fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
