@@ -196,9 +196,11 @@ set antenna_rounds 0
 set antenna_margin 30
 
 # Detailed route
-# The router's rounds are capped below its default of 64 so that a congested run ends
-# with its violations listed within the session rather than running on.
-set route_rounds 24
+# The router's rounds are capped far below its default of 64 while global route still
+# overflows. Its first round on the list region took about 25 minutes on 12 threads
+# and left over 100,000 violations, so a full run would not end within a working
+# session. Three rounds give a routed database whose violations can be listed.
+set route_rounds 3
 
 # Fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
