@@ -1,6 +1,7 @@
 # Stream the routed DEF to GDS with the kit's cell and SRAM layouts
 #   klayout -zz -rd def=DEF -rd gds=GDS -rd top=rast_top -rd lefs="A.lef B.lef" \
 #       -rd layouts="A.gds B.gds" -rd map=LAYER.map -r scripts/stream_gds.py
+import os
 import sys
 
 import pya
@@ -18,12 +19,13 @@ if missing:
     fail(f"missing arguments: {', '.join(missing)}")
 
 # DEF with the technology and abstract LEFs
-# The LEF paths are given in full, because the reader otherwise looks for them next to
-# the DEF and drops the vias with only a warning when it cannot find them.
+# The LEF paths are made absolute, because the reader looks for relative ones next to
+# the DEF. A macro it cannot find becomes a dummy of no size, and a mirrored SRAM then
+# lands away from its place in the database with only a warning.
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.map_file = arguments["map"]
-config.lef_files = arguments["lefs"].split()
+config.lef_files = [os.path.abspath(path) for path in arguments["lefs"].split()]
 config.read_lef_with_def = False
 config.produce_cell_outlines = False
 config.dbu = 0.001
@@ -38,15 +40,36 @@ if top is None:
 # Every macro of the LEFs that the DEF places loses its abstract and takes its shapes
 # from the kit's GDS. Via cells made by the DEF reader stay.
 macros = set()
+blocks = set()
 for path in arguments["lefs"].split():
     with open(path) as lef:
+        macro = None
         for line in lef:
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
-                macros.add(words[1])
+                macro = words[1]
+                macros.add(macro)
+            elif words[:2] == ["CLASS", "BLOCK"] and macro:
+                blocks.add(macro)
+
+masters = set()
+with open(arguments["def"]) as design:
+    inside = False
+    for line in design:
+        if line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside and line.lstrip().startswith("- "):
+            masters.add(line.split()[2])
+unknown = sorted(masters - macros)
+if unknown:
+    fail(f"no LEF defines {', '.join(unknown)}")
 
 placed = set()
 for cell in layout.each_cell():
+    if cell.name in blocks and cell.bbox().empty():
+        fail(f"{cell.name} came from no LEF, so its instances cannot be placed right")
     if cell.name in macros:
         placed.add(cell.name)
         cell.clear()
