@@ -36,14 +36,18 @@ for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
   sources+=("$work/$macro.v")
 done
 
-if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s rast_x_tb -o "$work/rast_x_tb.vvp" \
+# A netlist with a clock tree races in zero-delay simulation, since a flop behind more
+# clock buffers samples after its neighbour has changed. CELL_DELAY="#1" gives every
+# flop 1 ns from clock to output, as the scan flush does. CHECK_X_ARGS=+chains leaves
+# scan_out out of the check once chains are stitched.
+if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=${CELL_DELAY:-} -s rast_x_tb -o "$work/rast_x_tb.vvp" \
     "${sources[@]}" > "$work/compile.log" 2>&1; then
   grep -v "warning\|sorry: constant selects" "$work/compile.log" | head -40
   echo "check_x: FAIL, Icarus could not compile the design (log in $work/compile.log)"
   exit 1
 fi
 
-timeout 600 vvp -n "$work/rast_x_tb.vvp" > "$work/sim.log" 2>&1
+timeout 600 vvp -n "$work/rast_x_tb.vvp" ${CHECK_X_ARGS:-} > "$work/sim.log" 2>&1
 status=$?
 grep -v " Reading \| Writing " "$work/sim.log" | tail -15
 

@@ -55,6 +55,7 @@ module rast_x_tb;
 
   // Checks on both edges from the first rising edge of reset on
   logic checking;
+  bit   chains_stitched = $test$plusargs("chains");
   int   unknown_count;
   int   end_beats;
   int   checked_edges;
@@ -64,7 +65,9 @@ module rast_x_tb;
       checked_edges++;
       // A reduction XOR is X when any bit is X or Z. Icarus 13 gives a wrong
       // $isunknown on a concatenation, so we avoid it here.
-      if (^{seg_ready, pix_valid, scan_out} === 1'bx) begin
+      // Once the chains are stitched, scan_out carries the last register of each
+      // chain, which need not be reset, so netlists with chains leave it out.
+      if (^{seg_ready, pix_valid, chains_stitched ? 8'h00 : scan_out} === 1'bx) begin
         unknown_count++;
         if (unknown_count <= 10) begin
           $display("unknown at %0t: seg_ready %b pix_valid %b scan_out %b", $time, seg_ready, pix_valid, scan_out);
