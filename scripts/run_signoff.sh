@@ -25,7 +25,7 @@ check() {
 
 # signoff counts as passed only with its own PASS line
 signoff_run() {
-    signoff run signoff/rast_top.toml -j "$threads" --out "$out/rast_top" | tee "$out/signoff_summary.txt"
+    signoff run signoff/rast_top.toml -j "$threads" --record --out "$out/rast_top" | tee "$out/signoff_summary.txt"
     grep -q '^SIGNOFF PASS' "$out/signoff_summary.txt"
 }
 
@@ -44,7 +44,7 @@ clock_skew() {
 
 check signoff signoff_run
 check scan_flush env NETLIST=$build/final.v CHAINS=$build/scan_chains.rpt WORK_DIR=build/scan_flush bash scripts/scan_flush.sh
-check reset_x env NETLIST=$build/final.v WORK_DIR=build/check_x_final bash scripts/check_x.sh
+check reset_x env CELL_DELAY="#1" CHECK_X_ARGS=+chains NETLIST=$build/final.v WORK_DIR=build/check_x_final bash scripts/check_x.sh
 for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
     check "clock_skew_$corner" clock_skew $corner
 done

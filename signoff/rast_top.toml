@@ -48,3 +48,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "In test_mode the tester drives the reset of every register directly, bypassing the synchronizer, and holds it high while shifting"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["pix_data[43]", "pix_data[44]", "pix_data[45]", "pix_data[46]", "pix_data[47]"]
+reason = "Reserved bits [47:43] of the output beat, 0 by the specification (Output beat table)"
