@@ -18,6 +18,10 @@ r1      737aea1  placed and repaired   -0.32     -0.96   not run   not run   not
 r2      3268a02  placed and repaired   -0.87     -2572   not run   not run   not run   97,232  701,070
 r3      b222f19  placed and repaired   -0.005    -0.00   not run   not run   not run   97,232  701,070
 g1      b222f19  global route          -4.92     -3922   not run   39,038    not run   97,232  701,070
+g2      5733b57  global-route trials   -4.02     -3160   not run   8,436     not run   97,232  701,070
+p3      c52978f  placed and repaired   0.00      0.00    not run   7,154     not run   97,232  701,070
+t1      c52978f  clock tree, repair    -0.60     -1.24   0.05      n/a       not run   97,232  701,070
+f1      9b4aad4  routed, signoff run   -7.32     -8797   -0.89     8,785     138,883   97,232  701,070
 ======  =======  ====================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -28,3 +32,10 @@ Records:
 * ``r1.rst``: the first placed runs of the whole design (r1 to r3), and how
   the list depth and the row-end flag were settled before them.
 * ``g1.rst``: the first global route, which overflows in the list region.
+* ``g2.rst``: global-route trials of the track reserve, density and
+  routability-driven placement (the g2 line is the best trial on r3's
+  placement, p3 the kept placement, its overflow before the clock tree).
+* ``f1.rst``: the first full pass, through the clock tree (t1), routing, GDS
+  and the whole sign-off run. Its timing is signoff's, with extracted
+  parasitics; its hold is the worst of the three corners, its DRC count the
+  router's own.
