@@ -197,9 +197,10 @@ set antenna_margin 30
 
 # Detailed route
 # The router's rounds are capped far below its default of 64 while global route still
-# overflows. Its first round on the list region took about 25 minutes on 12 threads
-# and left over 100,000 violations, so a full run would not end within a working
-# session. Three rounds give a routed database whose violations can be listed.
+# overflows. Its first round on the list region took about 17 minutes on 14 threads
+# and left 202,388 violations, and each later round removed only a few percent, so a
+# full run would not end within a working session. The value 3 ends after rounds 0 to
+# 3, with a routed database whose violations can be listed (run f1).
 set route_rounds 3
 
 # Fill
