@@ -84,3 +84,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_coverage_pixels_per_cycle"
 min = 3.9
+
+# Outline fixed at RTL freeze: 45% starting utilization at about 3:1,
+# die 3,302.34 x 1,115.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 3683000
