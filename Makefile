@@ -46,11 +46,12 @@ $(KIT)/%.lef: $(SRAM_KIT)/lef/%.lef
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # Synthesis
-$(BUILD)/synth.v: design.json $(RTL) flow/synth.tcl flow/abc_delay.script flow/settings.tcl
+$(BUILD)/synth.v: design.json $(RTL) flow/synth.tcl flow/abc_delay.script flow/abc_area.script flow/fa_map.v flow/settings.tcl
 	@mkdir -p $(@D)
 	yosys -c flow/synth.tcl -l $(BUILD)/synth.log > /dev/null
 	cat $(BUILD)/synth_cells.txt
 	grep "Chip area" $(BUILD)/synth_stat.txt
+	NETLIST=$@ REPORT=$(BUILD)/synth_units.txt $(OPENROAD) scripts/unit_area.tcl
 
 # OpenROAD stages, each from the database of the stage before
 $(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(KIT_VIEWS) flow/floorplan.tcl $(SETTINGS) $(SDC)

@@ -18,6 +18,21 @@ set synth_dont_use [concat $dont_use {
 set abc_driver_cell sky130_fd_sc_hd__buf_1
 set abc_load_ff 5
 
+# Area gate
+# Run f1's synthesized netlist by unit (um2, scripts/unit_area.tcl). The units that share
+# the list and CRB regions must together come in at least 10% under it.
+set area_gate_baseline {
+    g_lane        185397
+    u_accumulator   4243
+    u_active_list 165382
+    u_band_walker  88739
+    u_resolve      52853
+}
+set area_gate_reduction 0.10
+
+# Sources whose logic stays mapped for delay, for the ECO reserves
+set delay_mapped_sources {edge_sort edge_sort_compare resolve}
+
 # Timing during the flow
 # The flow times the functional mode. Shift runs at 40 ns and has no setup risk.
 set flow_mode func

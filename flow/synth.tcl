@@ -28,10 +28,9 @@ hierarchy -check -top $top
 setattr -set keep 1 t:sky130_fd_sc_hd__sdlclkp_* t:sky130_sram_*
 
 # Generic synthesis
-# Carries use the Kogge-Stone map in place of Yosys's default Brent-Kung, for fewer
-# levels. No full-adder cells are extracted, because a chain of sky130 fa cells is the
-# slowest adder at the slow corner.
-synth -top $top -flatten -noabc -booth -latches error -extra-map +/choices/kogge-stone.v
+# Carries use Yosys's default Brent-Kung map. Kogge-Stone saved a few levels but cost
+# about 6% of the block's cell area (run f1 against the area gate of the specification).
+synth -top $top -flatten -noabc -booth -latches error
 select -assert-none {t:$_DLATCH*} {t:$_SR*} {t:$mem*}
 
 # Register names
@@ -49,13 +48,49 @@ foreach pattern $synth_dont_use {
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 
-# Logic, mapped for delay at the slow corner
+# ABC's gate sizing assumes a buf_1 driver and 5 fF of load
 set constraints $out/abc.constr
 set channel [open $constraints w]
 puts $channel "set_driving_cell $abc_driver_cell"
 puts $channel "set_load $abc_load_ff"
 close $channel
-abc -liberty $cell_lib {*}$dont_use_args -D $period_ps -constr $constraints -script flow/abc_delay.script
+
+proc count {args} {
+    set text [tee -q -s result.string select -count {*}$args]
+    regexp {(\d+) objects} $text -> number
+    return $number
+}
+
+# Logic kept for delay
+# The sorter's compare-and-advance loop and resolve's alpha and output stages keep
+# their slack for the two ECOs, so the cells of those sources stay mapped for delay.
+# Arithmetic that techmap expanded has no source attribute, so such cells join the
+# set when they feed it.
+select -set anonymous {t:$_*} a:src %d
+select -set timed {*}[lmap source $delay_mapped_sources {string cat a:src=*rtl/ $source .sv*}]
+select -set timed @timed {t:$_*} %i
+set size [count @timed]
+while 1 {
+    select -set timed @timed @timed %ci2 @anonymous %i
+    set grown [count @timed]
+    if {$grown == $size} break
+    set size $grown
+}
+if {$size == 0} {
+    error "no cell comes from the delay-mapped sources $delay_mapped_sources"
+}
+select -set recovered {t:$_*} @timed %d
+
+# Full adders
+# The carry-save trees of the lanes and of the walker's far ends map to fa cells, which
+# take about three quarters of the area of the same function in gates.
+extract_fa -fa @recovered
+techmap -map flow/fa_map.v {t:$fa}
+opt_clean
+
+# Logic, by area where it has slack
+abc -liberty $cell_lib {*}$dont_use_args -D $period_ps -constr $constraints -script flow/abc_delay.script @timed
+abc -liberty $cell_lib {*}$dont_use_args -constr $constraints -script flow/abc_area.script {t:$_*}
 setundef -zero
 splitnets
 opt_clean -purge
@@ -69,11 +104,6 @@ check -assert -mapped
 tee -o $out/synth_check.txt check
 tee -o $out/synth_stat.txt stat -liberty $cell_lib
 
-proc count {args} {
-    set text [tee -q -s result.string select -count {*}$args]
-    regexp {(\d+) objects} $text -> number
-    return $number
-}
 set total [count t:*]
 set groups [list \
     flops        [count t:sky130_fd_sc_hd__df*] \
