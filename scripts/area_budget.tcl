@@ -115,7 +115,15 @@ proc cell_group {inst} {
     if {$property ne "NULL"} {
         return [$property getValue]
     }
+    # The tree builder names its buffers after the clock net they drive, which can
+    # look like a unit (clkbuf_leaf_9_u_band_walker.edge_gclk), so they go first.
     set name [plain_name [$inst getName]]
+    if {[regexp {^(clkbuf|clkload|delaybuf|clkinv)_} $name]} {
+        return "clock tree"
+    }
+    if {[regexp {^hold\d} $name]} {
+        return "hold"
+    }
     set unit [unit_of_name $name]
     if {$unit ne {}} {
         return $unit
@@ -123,12 +131,6 @@ proc cell_group {inst} {
     if {[string index $name 0] eq "_"} {
         set unit [fanout_unit $inst]
         return [expr {$unit eq {} ? "none" : $unit}]
-    }
-    if {[regexp {^(clkbuf|clkload|delaybuf|clkinv)} $name]} {
-        return "clock tree"
-    }
-    if {[regexp {^hold\d} $name]} {
-        return "hold"
     }
     if {[$master getType] eq "CORE_ANTENNACELL"} {
         return "antenna"

@@ -1,7 +1,7 @@
 # Nets across the cuts of the list region against the tracks there, from the repository root:
 #   openroad -exit -no_init -db build/rast_top/5_repair.odb scripts/cut_count.tcl
-# CUT_PITCH and CUT_WINDOW (um), CUT_BOUND, CUT_AREA (x1 y1 x2 y2), CUT_COLUMN (x1 x2) and
-# CUT_ENTRY (k) in the environment change the defaults below. Coordinates are core um.
+# CUT_PITCH and CUT_WINDOW (um), CUT_BOUND, CUT_SHOWN, CUT_AREA (x1 y1 x2 y2), CUT_COLUMN
+# (x1 x2) and CUT_ENTRY (k) in the environment change the defaults. Coordinates are core um.
 source flow/common.tcl
 if {![info exists regions]} {
     set regions_only 1
@@ -68,6 +68,7 @@ proc um {dbu} {
 set cut_pitch [setting CUT_PITCH 1 $cut_pitch]
 set cut_bound [setting CUT_BOUND 1 $cut_bound]
 set cut_window [setting CUT_WINDOW 1 $cut_window]
+set worst_shown [expr {int([setting CUT_SHOWN 1 $worst_shown])}]
 if {$cut_pitch <= 0} {
     fail "CUT_PITCH must be positive"
     finish
@@ -97,6 +98,9 @@ foreach inst [$block getInsts] {
     if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
         fail "macro [plain_name [$inst getName]] lies inside the cut area"
     }
+}
+if {[llength $failures]} {
+    finish
 }
 
 # Pins of every signal net
