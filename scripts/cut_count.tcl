@@ -1,7 +1,5 @@
 # Nets across the cuts of the list region against the tracks there, from the repository root:
 #   openroad -exit -no_init -db build/rast_top/5_repair.odb scripts/cut_count.tcl
-# CUT_PITCH and CUT_WINDOW (um), CUT_BOUND, CUT_SHOWN, CUT_AREA (x1 y1 x2 y2), CUT_COLUMN
-# (x1 x2) and CUT_ENTRY (k) in the environment change the defaults. Coordinates are core um.
 source flow/common.tcl
 if {![info exists regions]} {
     set regions_only 1
@@ -65,6 +63,10 @@ proc um {dbu} {
     return [ord::dbu_to_microns $dbu]
 }
 
+# Overrides from the environment
+# CUT_PITCH, CUT_WINDOW, CUT_BOUND and CUT_SHOWN replace the defaults above. CUT_AREA
+# (x1 y1 x2 y2) replaces the list region, and CUT_COLUMN (x1 x2) or CUT_ENTRY (k) gives
+# the one entry column to count. Coordinates are core um.
 set cut_pitch [setting CUT_PITCH 1 $cut_pitch]
 set cut_bound [setting CUT_BOUND 1 $cut_bound]
 set cut_window [setting CUT_WINDOW 1 $cut_window]
@@ -87,9 +89,10 @@ if {[llength $area] != 4} {
     finish
 }
 lassign $area ax1 ay1 ax2 ay2
-set area_dbu [list [expr {$core_x + [dbu $ax1]}] [expr {$core_y + [dbu $ay1]}] \
-    [expr {$core_x + [dbu $ax2]}] [expr {$core_y + [dbu $ay2]}]]
-lassign $area_dbu x1 y1 x2 y2
+set x1 [expr {$core_x + [dbu $ax1]}]
+set y1 [expr {$core_y + [dbu $ay1]}]
+set x2 [expr {$core_x + [dbu $ax2]}]
+set y2 [expr {$core_y + [dbu $ay2]}]
 
 # The track count assumes an area free of macros, whose obstructions it does not see.
 foreach inst [$block getInsts] {
@@ -150,7 +153,6 @@ if {![llength $nets]} {
 # detours and tree branches. Axis 0 gives vertical cuts at x, axis 1 horizontal cuts at y.
 proc count_nets {axis positions lo hi} {
     global nets
-    set other [expr {1 - $axis}]
     set first [lindex $positions 0]
     set step [expr {[llength $positions] > 1 ? [lindex $positions 1] - $first : 1}]
     set last [expr {[llength $positions] - 1}]
