@@ -525,6 +525,123 @@ no macro because every entry compares with the incoming edge and with its
 neighbour and feeds all four lanes, and that bus needs the whole height to
 spread.
 
+Area by region
+~~~~~~~~~~~~~~
+
+Every unit belongs to one region, and every region has a target density. A
+region's density is the standard-cell area placed in it over its rows, which
+are its core area less the macros, their halos and the placement blockages.
+The list region is split at x = 1,967.60. The list and the walker take the
+part west of the split at 0.50. The lanes, the accumulator and resolve take
+the part east of it (267,420 um2 of rows) together with the CRB region
+(300,297 um2) at 0.60. The sort region keeps the placement target of 0.555.
+
+The split is a setting and will move with the area that synthesis recovers.
+It is placed where run f1's list and walker after repair (290,625 um2) come to
+exactly 0.50: 1,436.00 + 290,625 / (0.50 x 1,093.44) = 1,967.58, rounded to
+1,967.60.
+
+The regions, with run f1's figures after repair. A region's own units are
+given with their density over its rows in parentheses, and the placed density
+counts every cell placed in the region, taps and repair buffers included.
+
+=======  ====================  ==========  ======  ===============  ===============
+Region   x (um)                Rows (um2)  Target  Own units (um2)  Placed density
+=======  ====================  ==========  ======  ===============  ===============
+Sort     0 to 1,436.00         344,552     0.555   151,891 (0.441)  0.527
+List     1,436.00 to 1,967.60  581,170     0.50    290,625 (0.500)  0.513
+Lanes    1,967.60 to 3,282.10  567,717     0.60    268,445 (0.473)  0.503
+=======  ====================  ==========  ======  ===============  ===============
+
+Each unit's placed area in run f1 after repair, and the share of it that lies
+inside its own region:
+
+=========================  ======  ============  ======
+Unit                       Region  Area (um2)    Inside
+=========================  ======  ============  ======
+``u_edge_sort``            Sort    101,723       99%
+``u_edge_setup``           Sort    39,001        100%
+``u_seg_input``            Sort    11,101        100%
+``u_reset_sync``           Sort    66            100%
+``u_active_list``          List    184,536       67%
+``u_band_walker``          List    106,089       70%
+``g_lane[0]``              Lanes   52,139        34%
+``g_lane[1]``              Lanes   49,045        100%
+``g_lane[2]``              Lanes   48,271        15%
+``g_lane[3]``              Lanes   49,061        94%
+``u_resolve``              Lanes   61,749        98%
+``u_accumulator``          Lanes   4,793         100%
+``g_crb[0]`` to ``[3]``    Lanes   3,388         100%
+=========================  ======  ============  ======
+
+Cells that the flow adds after placement belong to no unit. They count in the
+region where they are placed, and in run f1 they were 27,968 um2 of repair
+buffers and 26,333 um2 of taps, and after the clock tree 36,485 um2 of clock
+buffers and 17,811 um2 of hold buffers.
+
+Run f1 keeps to the budget in sum, but its placer mixed the units. Lanes 0
+and 2 lie mostly west of the split, and about a third of the list and the
+walker lies outside their part. With the clock tree in, the cells placed in
+the list's part reach a density of 0.553.
+
+``scripts/area_budget.tcl`` recomputes the table from a placed database. It
+takes each cell's unit from the property that global placement stores, and a
+cell without one is assigned by the flow's own fan-out vote. A cell lies in
+the region that holds the centre of its box. The script fails when the cells
+placed in a region, or the cells of the region's own units, exceed its target
+by more than 0.02, and when a unit belongs to no region or a region has no
+rows or no cells.
+
+Cut count of the list region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The list and the walker must route within their own part of the list region,
+so we count the nets that have to cross each cut of it and set them against
+the tracks there. Cuts lie every 10 um in x and in y. Each is counted over its
+whole length and also in windows of 150 um that overlap by half, because a
+long cut averages a narrow band away. Inside an entry column the horizontal
+cuts are counted over the column's width only. The column is the box of the
+placed registers of one entry (``u_active_list.g_entry[k]``), or a given x
+range.
+
+A net counts at a cut when it has pins on both sides of the cut among its
+pins within the cut's span. Every route that stays within the box of those
+pins crosses the cut, so the count is a lower bound for the routed net, which
+adds detours and the branches of its tree.
+
+A vertical cut is crossed by met1 and met3 tracks and a horizontal cut by met2
+and met4 tracks, taken from the database's track grids. Tracks within spacing
+of a supply wire are lost. The met1 rails take 2 of the 8 met1 tracks in each
+row. The met4 straps are 1.6 um wide, every 55.2 um for each supply net and so
+one every 27.6 um, and each takes 2 met4 tracks. A cut along a strap also loses
+the tracks under its met2 and met3 via pads. The global-route reserve of 20%
+comes off the rest. For example, a full-height vertical cut has
+(3,216 - 804 + 1,608) x 0.8 = 3,216 tracks and a 150 um window 441. A
+horizontal cut across a 31.5 um column has 68 met2 and 34 met4 tracks, of
+which a strap takes 2, so (68 + 34 - 2) x 0.8 = 80.
+
+The ratio of nets to tracks must not exceed 1.0 at any cut, and
+``scripts/cut_count.tcl`` fails where it does. Run f1 fails, in the area
+x = 1,436.00 to 1,967.60 after repair:
+
+==========================  ==============================  =====  =======  =====
+Cuts                        Worst (um)                      Nets   Tracks   Ratio
+==========================  ==============================  =====  =======  =====
+Vertical, full height       x = 1,766                       2,280  2,894.4  0.788
+Horizontal, full width      y = 630                         1,289  1,356.0  0.951
+Vertical, 150 um windows    x = 1,766, y = 600 to 750       471    396.8    1.187
+Horizontal, 150 um windows  y = 650, x = 1,811 to 1,961     388    372.8    1.041
+Entry columns               entry 11, y = 670               823    753.6    1.092
+==========================  ==============================  =====  =======  =====
+
+The cut at x = 1,766 lies on a met4 strap, and a cut beside it has 441 tracks
+per window. The entries of run f1 are not columns: their register boxes are
+105 to 435 um wide and overlap.
+
+Note that the bound is not enough on its own. In run f1's global route more
+than 90% of the windows whose count exceeded 0.8 of their tracks overflowed,
+and those windows held about 95% of the overflow along the cuts.
+
 Macros
 ~~~~~~
 
