@@ -252,6 +252,24 @@ count is 65,500, the nearest to the plan that the accepted range of 16 to 32
 allows, so the depth is 16. A closed path then winds at most eight times in a
 row, well inside the wrapping range of the accumulator.
 
+Size
+----
+
+The block's planned size is its measured size: 65,506 cells in the generic
+count at ``AEL_DEPTH`` 16 (75,422 at 24), and 97,232 cells mapped for delay in
+run f1. The plan's 37,900 cells undercounted three units. Each lane carries two
+14 x 24 multipliers and two squarers for the exact area, a list entry holds 157
+bits with its own step adder and comparator, and the sorter's stepping stage
+runs three dividers in each of its four engines. Depth 16 is the nearest to
+the customer's 39,000 that the range of 16 to 32 allows, and nothing was added
+or cut to move the count.
+
+Since run f1 the netlist is mapped for area wherever a path has slack (see
+*Area gate*), which brings the same logic to 70,572 cells and 572,378 um2
+before scan, against 631,074 um2 in run f1. The cell count of the
+specification is the measured one, and every figure of the floorplan follows
+from it.
+
 Band walker
 -----------
 
@@ -525,6 +543,40 @@ no macro because every entry compares with the incoming edge and with its
 neighbour and feeds all four lanes, and that bus needs the whole height to
 spread.
 
+Area gate
+~~~~~~~~~
+
+The list, the walker, the lanes, resolve and the accumulator can only use the
+list region and the CRB region. Run f1 mapped every gate for delay, and at its
+size those five units would fill the two regions to an average of 0.58, above
+the 0.555 at which run f1's list region overflowed global route. The
+synthesized netlist must therefore bring the five units together at least 10%
+under run f1's synthesized netlist, before anything is placed.
+
+Synthesis maps for area wherever a path has slack. Only the sources of the
+sorter (``edge_sort`` and ``edge_sort_compare``) and of resolve stay mapped
+for delay, with the arithmetic that feeds them, because the two ECOs need
+their slack (see *ECO reserves*). Before the area mapping, Yosys extracts the
+full adders of the carry-save trees onto ``fa_1`` cells, and carries use the
+default Brent-Kung map. Repair after placement then closes the paths that area
+mapping made too slow. ``scripts/unit_area.tcl`` assigns every cell of the
+netlist to a unit and fails the synthesis stage when the gate is missed.
+
+==================  ===========  ============  ======
+Unit                f1 (um2)     Now (um2)     Change
+==================  ===========  ============  ======
+Lanes (four)        185,397      154,778       -16.5%
+List                165,382      152,345       -7.9%
+Walker              88,739       82,293        -7.3%
+Resolve             52,853       52,164        -1.3%
+Accumulator         4,243        4,023         -5.2%
+Gated units         496,614      445,602       -10.3%
+==================  ===========  ============  ======
+
+The cells of the other units change little: the sorter measures 83,877 um2
+and edge setup 31,499 um2. The whole netlist has 70,572 cells, of which 11,185
+are flops, against 97,232 in run f1.
+
 Area by region
 ~~~~~~~~~~~~~~
 
@@ -777,6 +829,25 @@ uncertainty, in both modes. The ports have minimum delays of 0, which makes the
 port registers the main hold risk, and repair adds delay on the input side
 there. Scan chains are stitched by placement, so neighbours on a chain mostly
 share a leaf of the clock tree.
+
+ECO reserves
+~~~~~~~~~~~~
+
+The two late changes arrive with the clock tree and the placement frozen, so
+the stages they change must already have the slack. The sort-order change
+widens the sorter's compare key by one bit, about one more comparator level,
+and needs 1.5 ns on the compare-and-advance loop. The alpha threshold adds a
+6-bit compare on the head entry of resolve's word queue ahead of the sent
+flags, and needs 2.5 ns on the paths from that entry.
+
+The flow alone reads ``constraints/eco_reserve.sdc``, which holds the paths
+through the compare's result (``u_edge_sort.first_wins``, kept by name in
+synthesis) to the period less 1.5 ns, and the paths from resolve's head entry
+to the period less 2.5 ns. Sign-off reads only the block's own SDC, so these
+reserves never count against the block. Both stages also stay mapped for
+delay. ``scripts/eco_reserve.tcl`` reports both slacks beyond the reserve on
+every placed database in CI, and fails when either falls below the placed
+allowance of -0.57 ns. The run records give both again after routing.
 
 SRAM read path
 ~~~~~~~~~~~~~~

@@ -56,7 +56,10 @@ proc read_constraints {} {
     global flow_mode
     set ::SIGNOFF_MODE $flow_mode
     utl::teeStringBegin
-    set failed [catch {read_sdc constraints/rast_top.sdc} message]
+    set failed [catch {
+        read_sdc constraints/rast_top.sdc
+        read_sdc constraints/eco_reserve.sdc
+    } message]
     set log [utl::teeStringEnd]
     if {$failed} {
         error "constraints: $message"

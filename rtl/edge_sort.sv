@@ -205,12 +205,14 @@ module edge_sort
 
   // Compare and advance. This loop decides in one cycle which head leaves;
   // everything it needs besides the compare comes straight from registers.
+  // The compare's result keeps its name, since the flow holds the slack of the
+  // paths through it for a later change of the sort order.
   logic m_valid;
   logic m_write;
   logic prep_ready;
   logic room;
   logic decide;
-  logic first_wins;
+  (* keep *) logic first_wins;
   logic pick_first;
 
   edge_sort_compare u_compare (

@@ -1,0 +1,41 @@
+# Slack of the two ECO stages on a placed or routed database, with their reserves held
+# openroad -exit -no_init -db DATABASE scripts/eco_reserve.tcl
+source flow/common.tcl
+
+proc fail {message} {
+    puts "eco_reserve: FAIL $message"
+    exit 1
+}
+
+if {[ord::get_db_block] eq "NULL"} {
+    fail "no database was loaded (give it with -db)"
+}
+read_libraries
+read_constraints
+set_wire_parasitics
+if {[catch {estimate_parasitics -placement} message]} {
+    fail "no placement to estimate wires from: $message"
+}
+
+# The placed target of the specification allows 5% of the period
+set allowance [expr {-0.05 * [get_property [get_clocks clk] period]}]
+set groups [list \
+    "sorter loop"   1.5 [list -through [get_nets u_edge_sort.first_wins]] \
+    "resolve head"  2.5 [list -from [get_cells {u_resolve.g_queue[0].slot_entry*}]] \
+]
+set short {}
+foreach {name reserve selection} $groups {
+    set paths [find_timing_paths {*}$selection -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        fail "no timed path for the $name"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    puts [format "eco_reserve: %-13s reserve %.1f ns, slack beyond it %+.2f ns" $name $reserve $slack]
+    if {$slack < $allowance} {
+        lappend short $name
+    }
+}
+if {[llength $short]} {
+    fail "short of the reserve beyond the placed allowance of [format %.2f $allowance] ns: [join $short {, }]"
+}
+puts "eco_reserve: PASS"
