@@ -283,6 +283,9 @@ the previous path (the row interlock).
 Coverage of a piece
 -------------------
 
+Every lane registers each pass as it arrives from the walker, in a pass
+register of its own, and its logic reads only that copy.
+
 Lane k of quad q serves pixel ``k' = 4q + k``, with ``K = 2048 * k'``. For a
 cutting piece the lane computes ``c`` in C12 from ``x0``, ``x1``, ``h`` and
 ``g = gm * 2^-E``:

@@ -22,7 +22,7 @@ module band_walker
   input  logic                   release_valid,
   input  logic [2:0]             release_row,
 
-  output pass_t                  pass
+  output pass_t                  pass_next
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -115,13 +115,6 @@ module band_walker
     gathered_t  slot1;
   } gather_t;
 
-  typedef struct packed {
-    pass_label_t label;
-    logic [7:0] span;
-    slot_t      slot0;
-    slot_t      slot1;
-  } out_t;
-
   typedef enum logic {
     WALK_PASSES,
     WALK_GAP
@@ -146,8 +139,8 @@ module band_walker
   endfunction
 
   // The far end x1 = xl + floor(h * s / 16) is summed in 1/16 pixel units.
-  // The six rows go down to two here and the carry chain is left to the out
-  // stage, which keeps both stages short.
+  // The six rows go down to two here and the carry chain is left to the stage
+  // into the lanes' pass registers, which keeps both stages short.
   function automatic gathered_t gathered(input logic valid, input copy_t piece);
     gathered_t        result;
     logic [5:0][27:0] rows;
@@ -565,7 +558,6 @@ module band_walker
   logic issue_valid;
   logic select_valid;
   logic gather_valid;
-  logic out_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -577,7 +569,6 @@ module band_walker
       issue_valid   <= 1'b0;
       select_valid  <= 1'b0;
       gather_valid  <= 1'b0;
-      out_valid     <= 1'b0;
     end else begin
       if (queue_push) begin
         queue_write <= queue_write + 2'd1;
@@ -591,7 +582,6 @@ module band_walker
       issue_valid   <= emit;
       select_valid  <= issue_valid;
       gather_valid  <= select_valid;
-      out_valid     <= gather_valid;
     end
   end
 
@@ -677,35 +667,21 @@ module band_walker
     gather <= gather_next;
   end
 
-  // Far ends, then out to the lanes
-  logic out_clk;
-  out_t out;
-
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (gather_valid),
-    .test_enable (scan_en),
-    .gclk        (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out.label <= gather.label;
-    out.span  <= gather.span;
-    out.slot0 <= reach(gather.slot0);
-    out.slot1 <= reach(gather.slot1);
-  end
-
+  // Far ends, out to the lanes
+  //
+  // The pass register sits in each lane, one copy per lane, so the walker hands
+  // the lanes its next value. Its valid is also the load enable.
   always_comb begin
-    pass.tag.valid    = out_valid;
-    pass.tag.first    = out.label.first;
-    pass.tag.last     = out.label.last;
-    pass.tag.row_end  = out.label.row_end;
-    pass.tag.row      = out.label.row;
-    pass.tag.quad     = out.label.quad;
-    pass.tag.path_ovf = out.label.path_ovf;
-    pass.span         = {out.span, 8'd0};
-    pass.slot0        = out.slot0;
-    pass.slot1        = out.slot1;
+    pass_next.tag.valid    = gather_valid;
+    pass_next.tag.first    = gather.label.first;
+    pass_next.tag.last     = gather.label.last;
+    pass_next.tag.row_end  = gather.label.row_end;
+    pass_next.tag.row      = gather.label.row;
+    pass_next.tag.quad     = gather.label.quad;
+    pass_next.tag.path_ovf = gather.label.path_ovf;
+    pass_next.span         = {gather.span, 8'd0};
+    pass_next.slot0        = reach(gather.slot0);
+    pass_next.slot1        = reach(gather.slot1);
   end
 
 endmodule

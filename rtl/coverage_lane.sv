@@ -1,10 +1,11 @@
 // Coverage lane
 //
 // Lane LANE adds what one pass contributes to pixel 4q+LANE: the span term and,
-// for each cutting piece, w times its area right of the piece. The first stage
-// picks the case and the multiplicand, the second squares it where needed, the
-// third forms gm times it in carry-save form and the fourth adds that up and
-// shifts it for rounding. The last stage sums modulo 2^16, five cycles in all.
+// for each cutting piece, w times its area right of the piece. The lane first
+// registers the walker's pass for itself. The next stage picks the case and the
+// multiplicand, then one squares it where needed, one forms gm times it in
+// carry-save form and one adds that up and shifts it for rounding. The last stage
+// sums modulo 2^16, five cycles after the pass register.
 module coverage_lane
   import rast_pkg::*;
 #(
@@ -14,7 +15,7 @@ module coverage_lane
   input  logic        rst_n,
   input  logic        scan_en,
 
-  input  pass_t       in_pass,
+  input  pass_t       in_next,
 
   output pass_tag_t   out_tag,
   output logic [15:0] out_value
@@ -217,27 +218,36 @@ module coverage_lane
            + 16'(shifted.quotient[0] ^ shifted.negate);
   endfunction
 
-  logic [7:0] pixel;
-
-  assign pixel = {in_pass.tag.quad, 2'(LANE)};
-
   // Stage valids
+  //
+  // The four lanes' pass_valid flops are equal, and synthesis would merge them into
+  // one that drives every lane and its gates, so this flop carries keep.
+  logic       pass_valid;
   logic [5:1] valid;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_valid <= 1'b0;
+    end else begin
+      pass_valid <= in_next.tag.valid;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[4:1], in_pass.tag.valid};
+      valid <= {valid[4:1], pass_valid};
     end
   end
 
-  logic [5:1] stage_clk;
-  logic [5:1] stage_enable;
+  logic [5:0] stage_clk;
+  logic [5:0] stage_enable;
 
-  assign stage_enable = {valid[4:1], in_pass.tag.valid};
+  assign stage_enable = {valid[4:1], pass_valid, in_next.tag.valid};
 
-  for (genvar stage = 1; stage <= 5; stage++) begin : g_gate
+  for (genvar stage = 0; stage <= 5; stage++) begin : g_gate
     clock_gate u_gate (
       .clk         (clk),
       .enable      (stage_enable[stage]),
@@ -246,22 +256,38 @@ module coverage_lane
     );
   end
 
+  // Pass register, apart from the other lanes' copies by its own gate
+  pass_label_t pass_label;
+  logic [15:0] pass_span;
+  slot_t       pass_slot0;
+  slot_t       pass_slot1;
+
+  always_ff @(posedge stage_clk[0]) begin
+    pass_label.first    <= in_next.tag.first;
+    pass_label.last     <= in_next.tag.last;
+    pass_label.row_end  <= in_next.tag.row_end;
+    pass_label.row      <= in_next.tag.row;
+    pass_label.quad     <= in_next.tag.quad;
+    pass_label.path_ovf <= in_next.tag.path_ovf;
+    pass_span           <= in_next.span;
+    pass_slot0          <= in_next.slot0;
+    pass_slot1          <= in_next.slot1;
+  end
+
   // Case
+  logic [7:0]  pixel;
   pass_label_t label1;
   logic [15:0] span1;
   cased_t      cased0;
   cased_t      cased1;
 
+  assign pixel = {pass_label.quad, 2'(LANE)};
+
   always_ff @(posedge stage_clk[1]) begin
-    label1.first    <= in_pass.tag.first;
-    label1.last     <= in_pass.tag.last;
-    label1.row_end  <= in_pass.tag.row_end;
-    label1.row      <= in_pass.tag.row;
-    label1.quad     <= in_pass.tag.quad;
-    label1.path_ovf <= in_pass.tag.path_ovf;
-    span1           <= in_pass.span;
-    cased0          <= decide(in_pass.slot0, pixel);
-    cased1          <= decide(in_pass.slot1, pixel);
+    label1 <= pass_label;
+    span1  <= pass_span;
+    cased0 <= decide(pass_slot0, pixel);
+    cased1 <= decide(pass_slot1, pixel);
   end
 
   // Square, and the span with the full strips

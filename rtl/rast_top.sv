@@ -111,7 +111,7 @@ module rast_top
   // Band walker
   logic       release_valid;
   logic [2:0] release_row;
-  pass_t      pass;
+  pass_t      pass_next;
 
   band_walker u_band_walker (
     .clk           (clk),
@@ -124,10 +124,10 @@ module rast_top
     .row_ovf       (row_ovf),
     .release_valid (release_valid),
     .release_row   (release_row),
-    .pass          (pass)
+    .pass_next     (pass_next)
   );
 
-  // Coverage lanes, lane k owns pixel 4q+k
+  // Coverage lanes, lane k owns pixel 4q+k and registers each pass itself
   pass_tag_t         lane_tag [4];
   logic [3:0][15:0]  lane_value;
 
@@ -136,7 +136,7 @@ module rast_top
       .clk       (clk),
       .rst_n     (rst_sync_n),
       .scan_en   (scan_en),
-      .in_pass   (pass),
+      .in_next   (pass_next),
       .out_tag   (lane_tag[lane]),
       .out_value (lane_value[lane])
     );
