@@ -256,7 +256,8 @@ Band walker
 -----------
 
 The band walker copies the row's pieces when it takes the row, so the list can
-prepare the next row while the walker issues this one. For quad q (X11 span
+prepare the next row while the walker issues this one. Each entry of the copy
+(76 flops) is clocked through a gate of its own. For quad q (X11 span
 8192q to 8192q + 8192) each piece is:
 
 * closed when ``xr <= 8192q``: it lies wholly to the left of the quad,

@@ -243,25 +243,43 @@ module band_walker
   end
 
   // Row copy
-  logic                  copy_clk;
+  //
+  // Every entry gets a clock gate of its own, because the clock tree could not
+  // balance one gate for all 1,216 flops. The fields are separate registers so
+  // that the array can be placed by name (g_copy[i].xl and so on).
   copy_t [AEL_DEPTH-1:0] copy;
 
-  clock_gate u_copy_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gclk        (copy_clk)
-  );
+  for (genvar i = 0; i < AEL_DEPTH; i++) begin : g_copy
+    logic               entry_clk;
+    logic               up;
+    logic [4:0]         h;
+    logic signed [23:0] xl;
+    logic [26:0]        s;
+    logic [13:0]        gm;
+    logic [4:0]         ge;
 
-  always_ff @(posedge copy_clk) begin
-    for (int i = 0; i < AEL_DEPTH; i++) begin
-      copy[i].up <= row_pieces[i].up;
-      copy[i].h  <= row_pieces[i].h;
-      copy[i].xl <= row_pieces[i].xl;
-      copy[i].s  <= row_pieces[i].s;
-      copy[i].gm <= row_pieces[i].gm;
-      copy[i].ge <= row_pieces[i].ge;
+    clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      up <= row_pieces[i].up;
+      h  <= row_pieces[i].h;
+      xl <= row_pieces[i].xl;
+      s  <= row_pieces[i].s;
+      gm <= row_pieces[i].gm;
+      ge <= row_pieces[i].ge;
     end
+
+    assign copy[i].up = up;
+    assign copy[i].h  = h;
+    assign copy[i].xl = xl;
+    assign copy[i].s  = s;
+    assign copy[i].gm = gm;
+    assign copy[i].ge = ge;
   end
 
   // Finder
