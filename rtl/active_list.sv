@@ -156,8 +156,11 @@ module active_list
   end
 
   // Comparisons
-  entry_piece_t         piece_reg [AEL_DEPTH];
-  entry_edge_t          edge_reg [AEL_DEPTH];
+  //
+  // The entry arrays are packed because Icarus 13 stops on a field select from an
+  // element of an unpacked array of structs.
+  entry_piece_t [AEL_DEPTH-1:0] piece_reg;
+  entry_edge_t  [AEL_DEPTH-1:0] edge_reg;
   logic [AEL_DEPTH-1:0] valid;
   logic [AEL_DEPTH-1:0] after_head;
   logic [AEL_DEPTH-1:0] gap;

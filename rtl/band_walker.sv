@@ -130,6 +130,15 @@ module band_walker
     end
   endfunction
 
+  function automatic outline_t outline_of(input piece_t piece);
+    outline_t result;
+    result.valid       = piece.valid;
+    result.first_quad  = clamp_quad(12'(piece.xl >>> 13));
+    result.closed_quad = clamp_quad(12'(piece.xr >>> 13) + 12'(piece.xr[12:0] != 13'd0));
+    result.height      = piece.up ? -$signed({1'b0, piece.h}) : $signed({1'b0, piece.h});
+    return result;
+  endfunction
+
   function automatic logic [1:0][27:0] carry_save(input logic [27:0] a, input logic [27:0] b,
                                                    input logic [27:0] c);
     logic [1:0][27:0] result;
@@ -148,10 +157,14 @@ module band_walker
     logic [1:0][27:0] second;
     logic [1:0][27:0] third;
     logic [1:0][27:0] last;
+    logic [4:0]       h;
 
+    // Icarus 13 cannot select a bit of a struct field by a loop variable, so loops
+    // in this module index copies of the fields
+    h = piece.h;
     rows[5] = {piece.xl, 4'b0};
     for (int bit_index = 0; bit_index < 5; bit_index++) begin
-      rows[bit_index] = {28{piece.h[bit_index]}} & (28'(piece.s) << bit_index);
+      rows[bit_index] = {28{h[bit_index]}} & (28'(piece.s) << bit_index);
     end
     first  = carry_save(rows[0], rows[1], rows[2]);
     second = carry_save(rows[3], rows[4], rows[5]);
@@ -215,12 +228,7 @@ module band_walker
 
   always_comb begin
     for (int i = 0; i < AEL_DEPTH; i++) begin
-      outline_next[i].valid       = row_pieces[i].valid;
-      outline_next[i].first_quad  = clamp_quad(12'(row_pieces[i].xl >>> 13));
-      outline_next[i].closed_quad = clamp_quad(12'(row_pieces[i].xr >>> 13)
-                                               + 12'(row_pieces[i].xr[12:0] != 13'd0));
-      outline_next[i].height      = row_pieces[i].up ? -$signed({1'b0, row_pieces[i].h})
-                                                     : $signed({1'b0, row_pieces[i].h});
+      outline_next[i] = outline_of(row_pieces[i]);
     end
   end
 
@@ -374,26 +382,36 @@ module band_walker
   counted_t counted_next;
 
   always_comb begin
+    logic [AEL_DEPTH-1:0]   cut;
+    logic [AEL_DEPTH-1:0]   closed;
+    logic [COUNT_BITS-1:0]  count;
+    logic [GROUPS-1:0][7:0] span_part;
+
+    cut    = found.cut;
+    closed = found.closed;
+
+    count = '0;
+    for (int i = 0; i < AEL_DEPTH; i++) begin
+      count = count + COUNT_BITS'(cut[i]);
+    end
+
+    for (int group = 0; group < GROUPS; group++) begin
+      span_part[group] = '0;
+      for (int member = 0; member < GROUP; member++) begin
+        if (group * GROUP + member < AEL_DEPTH) begin
+          span_part[group] = span_part[group]
+            + ({8{closed[group * GROUP + member]}} & 8'(outline[group * GROUP + member].height));
+        end
+      end
+    end
+
     counted_next.row       = found.row;
     counted_next.ovf       = found.ovf;
     counted_next.quad      = found.quad;
     counted_next.next_quad = found.next_quad;
-    counted_next.cut       = found.cut;
-
-    counted_next.count = '0;
-    for (int i = 0; i < AEL_DEPTH; i++) begin
-      counted_next.count = counted_next.count + COUNT_BITS'(found.cut[i]);
-    end
-
-    for (int group = 0; group < GROUPS; group++) begin
-      counted_next.span_part[group] = '0;
-      for (int member = 0; member < GROUP; member++) begin
-        if (group * GROUP + member < AEL_DEPTH) begin
-          counted_next.span_part[group] = counted_next.span_part[group]
-            + ({8{found.closed[group * GROUP + member]}} & 8'(outline[group * GROUP + member].height));
-        end
-      end
-    end
+    counted_next.cut       = cut;
+    counted_next.count     = count;
+    counted_next.span_part = span_part;
   end
 
   logic     counted_clk;
@@ -416,9 +434,12 @@ module band_walker
   logic       queue_push;
 
   always_comb begin
-    span_sum = '0;
+    logic [GROUPS-1:0][7:0] span_part;
+
+    span_part = counted.span_part;
+    span_sum  = '0;
     for (int group = 0; group < GROUPS; group++) begin
-      span_sum = span_sum + counted.span_part[group];
+      span_sum = span_sum + span_part[group];
     end
 
     entry_next.row       = counted.row;
@@ -659,11 +680,16 @@ module band_walker
   copy_t   picked1;
 
   always_comb begin
-    picked0 = '0;
-    picked1 = '0;
+    logic [AEL_DEPTH-1:0] one_hot0;
+    logic [AEL_DEPTH-1:0] one_hot1;
+
+    one_hot0 = select.pick0;
+    one_hot1 = select.pick1;
+    picked0  = '0;
+    picked1  = '0;
     for (int i = 0; i < AEL_DEPTH; i++) begin
-      picked0 = picked0 | ({$bits(copy_t){select.pick0[i]}} & copy[i]);
-      picked1 = picked1 | ({$bits(copy_t){select.pick1[i]}} & copy[i]);
+      picked0 = picked0 | ({$bits(copy_t){one_hot0[i]}} & copy[i]);
+      picked1 = picked1 | ({$bits(copy_t){one_hot1[i]}} & copy[i]);
     end
     gather_next.label = select.label;
     gather_next.span  = select.span;

@@ -172,15 +172,19 @@ module coverage_lane
     logic [1:0][37:0]  level4;
     logic [1:0][37:0]  level5;
     logic [1:0][37:0]  level6;
+    logic [13:0]       factor;
 
+    // Icarus 13 cannot select a bit of a struct field by a loop variable
+    factor = squared.factor;
     for (int row = 0; row < 14; row++) begin
-      rows[row] = {38{squared.factor[row]}} & (38'(squared.multiplicand) << row);
+      rows[row] = {38{factor[row]}} & (38'(squared.multiplicand) << row);
     end
 
     // 14 to 10
-    for (int group = 0; group < 4; group++) begin
-      level1[2 * group +: 2] = carry_save(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
-    end
+    level1[1:0] = carry_save(rows[0], rows[1], rows[2]);
+    level1[3:2] = carry_save(rows[3], rows[4], rows[5]);
+    level1[5:4] = carry_save(rows[6], rows[7], rows[8]);
+    level1[7:6] = carry_save(rows[9], rows[10], rows[11]);
 
     // 10 to 7
     level2[1:0] = carry_save(level1[0], level1[1], level1[2]);
