@@ -274,7 +274,8 @@ Band walker
 -----------
 
 The band walker copies the row's pieces when it takes the row, so the list can
-prepare the next row while the walker issues this one. For quad q (X11 span
+prepare the next row while the walker issues this one. Each entry of the copy
+(76 flops) is clocked through a gate of its own. For quad q (X11 span
 8192q to 8192q + 8192) each piece is:
 
 * closed when ``xr <= 8192q``: it lies wholly to the left of the quad,
@@ -300,6 +301,9 @@ the previous path (the row interlock).
 
 Coverage of a piece
 -------------------
+
+Every lane registers each pass as it arrives from the walker, in a pass
+register of its own, and its logic reads only that copy.
 
 Lane k of quad q serves pixel ``k' = 4q + k``, with ``K = 2048 * k'``. For a
 cutting piece the lane computes ``c`` in C12 from ``x0``, ``x1``, ``h`` and

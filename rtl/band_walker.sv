@@ -22,7 +22,7 @@ module band_walker
   input  logic                   release_valid,
   input  logic [2:0]             release_row,
 
-  output pass_t                  pass
+  output pass_t                  pass_next
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -115,13 +115,6 @@ module band_walker
     gathered_t  slot1;
   } gather_t;
 
-  typedef struct packed {
-    pass_label_t label;
-    logic [7:0] span;
-    slot_t      slot0;
-    slot_t      slot1;
-  } out_t;
-
   typedef enum logic {
     WALK_PASSES,
     WALK_GAP
@@ -137,6 +130,15 @@ module band_walker
     end
   endfunction
 
+  function automatic outline_t outline_of(input piece_t piece);
+    outline_t result;
+    result.valid       = piece.valid;
+    result.first_quad  = clamp_quad(12'(piece.xl >>> 13));
+    result.closed_quad = clamp_quad(12'(piece.xr >>> 13) + 12'(piece.xr[12:0] != 13'd0));
+    result.height      = piece.up ? -$signed({1'b0, piece.h}) : $signed({1'b0, piece.h});
+    return result;
+  endfunction
+
   function automatic logic [1:0][27:0] carry_save(input logic [27:0] a, input logic [27:0] b,
                                                    input logic [27:0] c);
     logic [1:0][27:0] result;
@@ -146,8 +148,8 @@ module band_walker
   endfunction
 
   // The far end x1 = xl + floor(h * s / 16) is summed in 1/16 pixel units.
-  // The six rows go down to two here and the carry chain is left to the out
-  // stage, which keeps both stages short.
+  // The six rows go down to two here and the carry chain is left to the stage
+  // into the lanes' pass registers, which keeps both stages short.
   function automatic gathered_t gathered(input logic valid, input copy_t piece);
     gathered_t        result;
     logic [5:0][27:0] rows;
@@ -155,10 +157,14 @@ module band_walker
     logic [1:0][27:0] second;
     logic [1:0][27:0] third;
     logic [1:0][27:0] last;
+    logic [4:0]       h;
 
+    // Icarus 13 cannot select a bit of a struct field by a loop variable, so loops
+    // in this module index copies of the fields
+    h = piece.h;
     rows[5] = {piece.xl, 4'b0};
     for (int bit_index = 0; bit_index < 5; bit_index++) begin
-      rows[bit_index] = {28{piece.h[bit_index]}} & (28'(piece.s) << bit_index);
+      rows[bit_index] = {28{h[bit_index]}} & (28'(piece.s) << bit_index);
     end
     first  = carry_save(rows[0], rows[1], rows[2]);
     second = carry_save(rows[3], rows[4], rows[5]);
@@ -222,12 +228,7 @@ module band_walker
 
   always_comb begin
     for (int i = 0; i < AEL_DEPTH; i++) begin
-      outline_next[i].valid       = row_pieces[i].valid;
-      outline_next[i].first_quad  = clamp_quad(12'(row_pieces[i].xl >>> 13));
-      outline_next[i].closed_quad = clamp_quad(12'(row_pieces[i].xr >>> 13)
-                                               + 12'(row_pieces[i].xr[12:0] != 13'd0));
-      outline_next[i].height      = row_pieces[i].up ? -$signed({1'b0, row_pieces[i].h})
-                                                     : $signed({1'b0, row_pieces[i].h});
+      outline_next[i] = outline_of(row_pieces[i]);
     end
   end
 
@@ -250,25 +251,43 @@ module band_walker
   end
 
   // Row copy
-  logic                  copy_clk;
+  //
+  // Every entry gets a clock gate of its own, because the clock tree could not
+  // balance one gate for all 1,216 flops. The fields are separate registers so
+  // that the array can be placed by name (g_copy[i].xl and so on).
   copy_t [AEL_DEPTH-1:0] copy;
 
-  clock_gate u_copy_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gclk        (copy_clk)
-  );
+  for (genvar i = 0; i < AEL_DEPTH; i++) begin : g_copy
+    logic               entry_clk;
+    logic               up;
+    logic [4:0]         h;
+    logic signed [23:0] xl;
+    logic [26:0]        s;
+    logic [13:0]        gm;
+    logic [4:0]         ge;
 
-  always_ff @(posedge copy_clk) begin
-    for (int i = 0; i < AEL_DEPTH; i++) begin
-      copy[i].up <= row_pieces[i].up;
-      copy[i].h  <= row_pieces[i].h;
-      copy[i].xl <= row_pieces[i].xl;
-      copy[i].s  <= row_pieces[i].s;
-      copy[i].gm <= row_pieces[i].gm;
-      copy[i].ge <= row_pieces[i].ge;
+    clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      up <= row_pieces[i].up;
+      h  <= row_pieces[i].h;
+      xl <= row_pieces[i].xl;
+      s  <= row_pieces[i].s;
+      gm <= row_pieces[i].gm;
+      ge <= row_pieces[i].ge;
     end
+
+    assign copy[i].up = up;
+    assign copy[i].h  = h;
+    assign copy[i].xl = xl;
+    assign copy[i].s  = s;
+    assign copy[i].gm = gm;
+    assign copy[i].ge = ge;
   end
 
   // Finder
@@ -363,26 +382,36 @@ module band_walker
   counted_t counted_next;
 
   always_comb begin
+    logic [AEL_DEPTH-1:0]   cut;
+    logic [AEL_DEPTH-1:0]   closed;
+    logic [COUNT_BITS-1:0]  count;
+    logic [GROUPS-1:0][7:0] span_part;
+
+    cut    = found.cut;
+    closed = found.closed;
+
+    count = '0;
+    for (int i = 0; i < AEL_DEPTH; i++) begin
+      count = count + COUNT_BITS'(cut[i]);
+    end
+
+    for (int group = 0; group < GROUPS; group++) begin
+      span_part[group] = '0;
+      for (int member = 0; member < GROUP; member++) begin
+        if (group * GROUP + member < AEL_DEPTH) begin
+          span_part[group] = span_part[group]
+            + ({8{closed[group * GROUP + member]}} & 8'(outline[group * GROUP + member].height));
+        end
+      end
+    end
+
     counted_next.row       = found.row;
     counted_next.ovf       = found.ovf;
     counted_next.quad      = found.quad;
     counted_next.next_quad = found.next_quad;
-    counted_next.cut       = found.cut;
-
-    counted_next.count = '0;
-    for (int i = 0; i < AEL_DEPTH; i++) begin
-      counted_next.count = counted_next.count + COUNT_BITS'(found.cut[i]);
-    end
-
-    for (int group = 0; group < GROUPS; group++) begin
-      counted_next.span_part[group] = '0;
-      for (int member = 0; member < GROUP; member++) begin
-        if (group * GROUP + member < AEL_DEPTH) begin
-          counted_next.span_part[group] = counted_next.span_part[group]
-            + ({8{found.closed[group * GROUP + member]}} & 8'(outline[group * GROUP + member].height));
-        end
-      end
-    end
+    counted_next.cut       = cut;
+    counted_next.count     = count;
+    counted_next.span_part = span_part;
   end
 
   logic     counted_clk;
@@ -405,9 +434,12 @@ module band_walker
   logic       queue_push;
 
   always_comb begin
-    span_sum = '0;
+    logic [GROUPS-1:0][7:0] span_part;
+
+    span_part = counted.span_part;
+    span_sum  = '0;
     for (int group = 0; group < GROUPS; group++) begin
-      span_sum = span_sum + counted.span_part[group];
+      span_sum = span_sum + span_part[group];
     end
 
     entry_next.row       = counted.row;
@@ -565,7 +597,6 @@ module band_walker
   logic issue_valid;
   logic select_valid;
   logic gather_valid;
-  logic out_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -577,7 +608,6 @@ module band_walker
       issue_valid   <= 1'b0;
       select_valid  <= 1'b0;
       gather_valid  <= 1'b0;
-      out_valid     <= 1'b0;
     end else begin
       if (queue_push) begin
         queue_write <= queue_write + 2'd1;
@@ -591,7 +621,6 @@ module band_walker
       issue_valid   <= emit;
       select_valid  <= issue_valid;
       gather_valid  <= select_valid;
-      out_valid     <= gather_valid;
     end
   end
 
@@ -651,11 +680,16 @@ module band_walker
   copy_t   picked1;
 
   always_comb begin
-    picked0 = '0;
-    picked1 = '0;
+    logic [AEL_DEPTH-1:0] one_hot0;
+    logic [AEL_DEPTH-1:0] one_hot1;
+
+    one_hot0 = select.pick0;
+    one_hot1 = select.pick1;
+    picked0  = '0;
+    picked1  = '0;
     for (int i = 0; i < AEL_DEPTH; i++) begin
-      picked0 = picked0 | ({$bits(copy_t){select.pick0[i]}} & copy[i]);
-      picked1 = picked1 | ({$bits(copy_t){select.pick1[i]}} & copy[i]);
+      picked0 = picked0 | ({$bits(copy_t){one_hot0[i]}} & copy[i]);
+      picked1 = picked1 | ({$bits(copy_t){one_hot1[i]}} & copy[i]);
     end
     gather_next.label = select.label;
     gather_next.span  = select.span;
@@ -677,35 +711,21 @@ module band_walker
     gather <= gather_next;
   end
 
-  // Far ends, then out to the lanes
-  logic out_clk;
-  out_t out;
-
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (gather_valid),
-    .test_enable (scan_en),
-    .gclk        (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out.label <= gather.label;
-    out.span  <= gather.span;
-    out.slot0 <= reach(gather.slot0);
-    out.slot1 <= reach(gather.slot1);
-  end
-
+  // Far ends, out to the lanes
+  //
+  // The pass register sits in each lane, one copy per lane, so the walker hands
+  // the lanes its next value. Its valid is also the load enable.
   always_comb begin
-    pass.tag.valid    = out_valid;
-    pass.tag.first    = out.label.first;
-    pass.tag.last     = out.label.last;
-    pass.tag.row_end  = out.label.row_end;
-    pass.tag.row      = out.label.row;
-    pass.tag.quad     = out.label.quad;
-    pass.tag.path_ovf = out.label.path_ovf;
-    pass.span         = {out.span, 8'd0};
-    pass.slot0        = out.slot0;
-    pass.slot1        = out.slot1;
+    pass_next.tag.valid    = gather_valid;
+    pass_next.tag.first    = gather.label.first;
+    pass_next.tag.last     = gather.label.last;
+    pass_next.tag.row_end  = gather.label.row_end;
+    pass_next.tag.row      = gather.label.row;
+    pass_next.tag.quad     = gather.label.quad;
+    pass_next.tag.path_ovf = gather.label.path_ovf;
+    pass_next.span         = {gather.span, 8'd0};
+    pass_next.slot0        = reach(gather.slot0);
+    pass_next.slot1        = reach(gather.slot1);
   end
 
 endmodule
