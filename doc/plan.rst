@@ -181,6 +181,60 @@ instead of writing a bank. A path of one record needs no pass before the last.
 While a path's last pass streams out, the next path is written into the other
 bank. Its merge starts once that last pass has ended.
 
+Sort time
+~~~~~~~~~
+
+A path of n records takes P = ceil(log2 n) passes, or one pass when n is 1 or
+2, and every pass but the last writes a bank. While those P - 1 passes run, the
+sorter holds both banks and takes no records, so the next path's records wait
+in edge setup and the stream stops behind them. The sort time W of a path is
+the number of cycles from the one in which the sorter takes the path to the one
+in which its last pass starts. W is 0 for one or two records.
+
+The sorter takes a path in the cycle after the path's end-of-path record
+arrives, once the previous path's last pass has ended. A pass is started in one
+cycle and starts reading in the next. Two readers hold the heads of the two
+runs that are being merged. The first reads runs 0, 2, 4 and so on of the
+pass, the second runs 1, 3, 5 and so on, each in address order and straight on
+into its next run. A reader asks for a read while records of its runs are left
+to read and it holds fewer than three, counting reads that have not returned.
+The bank serves one read per cycle. When both readers ask, the one that holds
+fewer records is served, and the first reader wins a tie. A record returns two
+cycles after its read and can be taken in that cycle.
+
+The compare takes one record in each cycle in which every run of the current
+pair that has records left has its head in its reader. After the last record of
+a pair it goes on with the next pair in the next cycle, whichever run that
+record came from. A pass that writes a bank ends in the cycle after its last
+record is taken, and the next pass starts in that cycle.
+
+A write pass over n records therefore takes at least n + 4 cycles: the cycle
+that starts it, three more until the first read of each run has returned, and
+one per record. Every cycle in which the compare waits for a head adds one.
+These waits come from the sharing of the read port, mostly in the first pairs
+of a pass, so W depends on the order of the records as well as on their number.
+The reference model computes W from the rules above. Some figures:
+
+=======  =============  ================  =======================  ====================
+Records  Write passes   (P - 1)(n + 4)    W, ``ytop`` rising or    W, ``ytop`` falling
+                                          equal
+=======  =============  ================  =======================  ====================
+3        1              7                 7                        7
+5        2              18                18                       19
+9        3              39                41                       42
+16       3              60                64                       63
+64       5              340               348                      347
+128      6              792               802                      801
+=======  =============  ================  =======================  ====================
+
+A path of 512 records, the most that a path keeps, repeats every ``ytop`` at
+least four times and takes 4,142 cycles in rising and in falling order. In
+rising order every pair ends with a record of its second run, and the next pair
+still follows without a spare cycle. A first pass also waits while the
+sorter's output register holds the previous path's end, until the stepping
+stage takes it. W assumes that the register is free, as it is when the path
+arrives at an empty block.
+
 Stepping terms
 --------------
 

@@ -235,6 +235,73 @@ def merge_sort(records):
     return (runs[0] if runs else []), passes
 
 
+# Sort time
+
+READ_AHEAD = 3
+READ_LATENCY = 2
+
+
+def pass_cycles(keys, length):
+    """Cycles of a merge pass that writes a bank, from its start to the start of the next pass."""
+    runs = [keys[index:index + length] for index in range(0, len(keys), length)]
+    streams = [[key for run in runs[side::2] for key in run] for side in (0, 1)]
+    pairs = [(len(runs[index]), len(runs[index + 1]) if index + 1 < len(runs) else 0)
+             for index in range(0, len(runs), 2)]
+
+    granted = [0, 0]
+    taken = [0, 0]
+    arrival = [[], []]
+    pair = -1
+    left = [0, 0]
+    cycle = 1
+    while True:
+        # The first pair starts in the cycle after the pass, and takes nothing yet
+        starting = pair < 0
+        heads = [streams[side][taken[side]]
+                 if taken[side] < granted[side] and arrival[side][taken[side]] <= cycle else None
+                 for side in (0, 1)]
+        decide = not starting and all(left[side] == 0 or heads[side] is not None for side in (0, 1))
+
+        held = [granted[side] - taken[side] for side in (0, 1)]
+        want = [granted[side] < len(streams[side]) and held[side] < READ_AHEAD for side in (0, 1)]
+        if want[0] and (not want[1] or held[0] <= held[1]):
+            grant = 0
+        elif want[1]:
+            grant = 1
+        else:
+            grant = None
+        if grant is not None:
+            arrival[grant].append(cycle + READ_LATENCY)
+            granted[grant] += 1
+
+        if starting:
+            pair = 0
+            left = list(pairs[0])
+        elif decide:
+            side = 0 if left[0] and (left[1] == 0 or heads[0] <= heads[1]) else 1
+            taken[side] += 1
+            left[side] -= 1
+            if left == [0, 0]:
+                pair += 1
+                if pair == len(pairs):
+                    return cycle + 1
+                left = list(pairs[pair])
+        cycle += 1
+
+
+def sort_cycles(records):
+    """Cycles from the one in which the sorter takes a path to the one in which its last pass starts."""
+    keys = [record.ytop for record in records]
+    total = 0
+    length = 1
+    while 2 * length < len(keys):
+        total += pass_cycles(keys, length)
+        runs = [sorted(keys[index:index + 2 * length]) for index in range(0, len(keys), 2 * length)]
+        keys = [key for run in runs for key in run]
+        length *= 2
+    return total
+
+
 # Stepping terms
 
 def slope_mantissa(dy, dx):

@@ -117,6 +117,22 @@ class SortAndStepping(unittest.TestCase):
         self.assertEqual([record.source for record in ordered], [4, 1, 3, 6, 0, 2, 5])
         self.assertEqual(passes, 3)
 
+    def test_sort_time_table(self):
+        def sort_time(keys):
+            return model.sort_cycles([model.Record(key, 0, 128, 0, 0) for key in keys])
+
+        for count, rising, falling in ((1, 0, 0), (2, 0, 0), (3, 7, 7), (5, 18, 19), (9, 41, 42),
+                                       (16, 64, 63), (64, 348, 347), (128, 802, 801), (512, 4142, 4142)):
+            keys = sorted(key % 128 for key in range(count))
+            self.assertEqual(sort_time(keys), rising)
+            self.assertEqual(sort_time([7] * count), rising)
+            self.assertEqual(sort_time(keys[::-1]), falling)
+
+    def test_pass_takes_four_cycles_more_than_its_records_without_a_wait(self):
+        # Runs of one record: each pair's first read returns in cycle 3, its second in cycle 4
+        self.assertEqual(model.pass_cycles([2, 1, 0], 1), 7)
+        self.assertEqual(model.pass_cycles([0, 1, 2, 3], 1), 8)
+
     def test_stepping_terms(self):
         # With ytop 5, ybot 37 and dx 1000, x at y = 16 is floor(11 * 1000 / 32) = 343 with remainder 24.
         edge = model.stepping_terms(model.Record(5, 0, 37, 0, 1000))
