@@ -118,6 +118,19 @@ def needle(cx, cy, length, angle_degrees, base_width, tip_width):
             (cx - normal[0] * base_width / 2, cy - normal[1] * base_width / 2)]
 
 
+def sliver(stream, row, height, width, left, up=False):
+    """A shallow edge over height/16 of a pixel row, closed by a vertical side left of the tile."""
+    top = row + 0.25
+    bottom = top + height / 16
+    points = [(left, top), (left + width, bottom), (-1000, bottom), (-1000, top)]
+    stream.polygon(points[::-1] if up else points)
+
+
+# Height in Y4, width and left end in pixels of one edge for each of the
+# walker's four carry-save steps of x1, in the order the steps are taken
+FAR_END_EDGES = [(3, 1152.3125, -590.0), (8, 256.375, -146.125), (4, 256.0, -223.375), (4, 128.3125, -26.9375)]
+
+
 # Directed stream
 
 def directed(depth):
@@ -342,6 +355,21 @@ def directed(depth):
     stream.polygon([(-320.5, 0.5), (1279.5, 2.5), (-320.5, 2.5)])
     stream.polygon([(-500, 4.25), (1100, 6.25), (-500, 6.25)])
     stream.polygon([(-530.25, 4.25), (1069.75, 6.25), (-530.25, 6.25)])
+    stream.end()
+
+    # The walker forms x1 = xl + floor(h * s / 16) in four carry-save steps. In
+    # each of these edges, bit 23 of one step's majority is set by its first
+    # input and exactly one of the other two, and losing it moves x1 512 pixels
+    # left. The second path puts each edge in the second slot behind a companion.
+    stream.label("F1 far ends whose carry-save sum carries out of bit 23, in both slots")
+    stream.tile(1100, 300, False)
+    stream.clip()
+    for index, (height, width, left) in enumerate(FAR_END_EDGES):
+        sliver(stream, 2 * index, height, width, left)
+    stream.end()
+    for index, (height, width, left) in enumerate(FAR_END_EDGES):
+        sliver(stream, 2 * index, height, width + 16, left - 24, up=True)
+        sliver(stream, 2 * index, height, width, left)
     stream.end()
 
     return stream
