@@ -9,6 +9,7 @@ module rast_tb;
 
   localparam int IN_WORDS     = 16384;
   localparam int OUT_WORDS    = 65536;
+  localparam int SORT_WORDS   = 1024;
   localparam int RESET_EDGES  = 4;
   localparam int SYNC_EDGES   = 2;
   localparam longint WATCHDOG = 20000;
@@ -108,9 +109,12 @@ module rast_tb;
   logic [63:0] case_in   [IN_WORDS];
   logic [47:0] case_out  [OUT_WORDS];
   logic [63:0] noise_in  [IN_WORDS];
+  logic [47:0] case_sort [SORT_WORDS];
+  int          path_first [IN_WORDS];
   int          case_packets = 0;
   int          case_beats = 0;
   int          case_paths = 0;
+  int          case_timed = 0;
   int          noise_packets = 0;
 
   task automatic load_case(input string name);
@@ -125,8 +129,12 @@ module rast_tb;
     for (int i = 0; i < OUT_WORDS; i++) begin
       case_out[i] = '1;
     end
+    for (int i = 0; i < SORT_WORDS; i++) begin
+      case_sort[i] = '1;
+    end
     $readmemh({base, ".in.hex"}, case_in);
     $readmemh({base, ".out.hex"}, case_out);
+    $readmemh({base, ".sort.hex"}, case_sort);
 
     if (case_in[0] == '1 || case_in[0] == 0 || case_in[0] >= 64'(IN_WORDS)) begin
       fail($sformatf("%s.in.hex is missing, empty or too large", base));
@@ -148,9 +156,11 @@ module rast_tb;
     end
 
     paths_in = 0;
+    path_first[0] = 1;
     for (int i = 1; i <= case_packets; i++) begin
       if (case_in[i][63:62] == OP_END) begin
         paths_in++;
+        path_first[paths_in] = i + 1;
       end
     end
     paths_out = 0;
@@ -168,7 +178,27 @@ module rast_tb;
       return;
     end
     case_paths = paths_in;
-    $display("case %s: %0d packets, %0d beats, %0d paths", name, case_packets, case_beats, case_paths);
+
+    if (case_sort[0] == '1 || case_sort[0] >= 48'(SORT_WORDS)) begin
+      fail($sformatf("%s.sort.hex is missing or too large", base));
+      return;
+    end
+    case_timed = int'(case_sort[0]);
+    if (case_timed + 1 < SORT_WORDS && case_sort[case_timed + 1] != '1) begin
+      fail($sformatf("%s.sort.hex holds more paths than its count", base));
+      return;
+    end
+
+    // Each timed path needs an untimed path right after it
+    for (int i = 1; i <= case_timed; i++) begin
+      if (int'(case_sort[i][47:32]) + 1 >= case_paths
+          || (i > 1 && int'(case_sort[i][47:32]) <= int'(case_sort[i - 1][47:32]) + 1)) begin
+        fail($sformatf("%s.sort.hex entry %0d names path %0d, which cannot be timed", base, i, case_sort[i][47:32]));
+        return;
+      end
+    end
+    $display("case %s: %0d packets, %0d beats, %0d paths, %0d of them timed", name, case_packets, case_beats,
+             case_paths, case_timed);
   endtask
 
   task automatic load_noise(input string name);
@@ -182,6 +212,61 @@ module rast_tb;
       return;
     end
     noise_packets = int'(noise_in[0]);
+  endtask
+
+  // Sort time. In a run without gaps or stalls, each timed path goes into an
+  // empty block and the next path follows it at once. Those records wait in
+  // edge setup while the merge passes hold both banks, so the stream stops for
+  // the sort time plus a fixed number of cycles. The bench cannot see when the
+  // sorter takes a path, so it takes that number from the first timed path.
+  bit     sort_timing = 1'b0;
+  int     timed_index = 1;
+  int     paths_sent = 0;
+  int     paths_ended = 0;
+  bit     window_open = 1'b0;
+  int     window_stall = 0;
+  int     first_timed = -1;
+  int     first_stall = 0;
+  int     first_expected = 0;
+  int     timed_checked = 0;
+
+  function automatic int timed_path();
+    return timed_index <= case_timed ? int'(case_sort[timed_index][47:32]) : -1;
+  endfunction
+
+  task automatic sort_path_end();
+    int path;
+    int records;
+    int expected;
+    int measured;
+
+    if (window_open) begin
+      window_open = 1'b0;
+      path = timed_path();
+      records = int'(case_sort[timed_index][31:16]);
+      expected = int'(case_sort[timed_index][15:0]);
+      if (window_stall == 0) begin
+        fail($sformatf("the stream did not stop behind path %0d, so its sort time was not measured", path));
+      end
+      if (first_timed < 0) begin
+        first_timed = path;
+        first_stall = window_stall;
+        first_expected = expected;
+      end
+      measured = window_stall - first_stall + first_expected;
+      $display("sort time of path %0d, %0d records: %0d cycles", path, records, measured);
+      if (measured != expected) begin
+        fail($sformatf("path %0d of %0d records took %0d sort cycles, %0d expected (stream stopped %0d cycles, %0d behind path %0d of %0d)",
+                       path, records, measured, expected, window_stall, first_stall, first_timed, first_expected));
+      end
+      timed_checked++;
+      timed_index++;
+    end
+    if (paths_sent == timed_path()) begin
+      window_open = 1'b1;
+      window_stall = 0;
+    end
+    paths_sent++;
   endtask
 
   // Edge stream source. A reset restarts it on the checked case with
@@ -226,14 +311,28 @@ module rast_tb;
       packets_accepted = 0;
       first_accept_cycle = -1;
       noise_taken = noise_requests;
+      timed_index = 1;
+      paths_sent = 0;
+      paths_ended = 0;
+      window_open = 1'b0;
       seg_valid <= 1'b1;
       seg_data <= case_in[1];
     end else begin
+      if (pix_valid && pix_ready && pix_data[41]) begin
+        paths_ended++;
+      end
+      if (window_open && seg_valid && !seg_ready) begin
+        window_stall++;
+      end
+
       if (seg_valid && seg_ready) begin
         if (!source_noise) begin
           packets_accepted++;
           if (first_accept_cycle < 0) begin
             first_accept_cycle = cycle;
+          end
+          if (sort_timing && case_in[source_index][63:62] == OP_END) begin
+            sort_path_end();
           end
         end
         source_index++;
@@ -253,6 +352,9 @@ module rast_tb;
 
       if (seg_valid && !seg_ready) begin
         seg_valid <= 1'b1;
+      end else if (sort_timing && timed_index <= case_timed && source_index == path_first[timed_path()]
+                   && paths_ended < timed_path()) begin
+        seg_valid <= 1'b0;
       end else if (gap_left == 0 && source_noise) begin
         seg_valid <= 1'b1;
         seg_data <= noise_in[source_index];
@@ -564,6 +666,7 @@ module rast_tb;
     end else begin
       fail($sformatf("unknown test '%s'", test_name));
     end
+    sort_timing = gap_mode == GAPS_NONE && ready_mode == READY_HIGH;
 
     // Power-on reset
     #(period_ns / 4.0);
@@ -581,6 +684,13 @@ module rast_tb;
 
     $display("%s: %0d paths and %0d beats checked in %0d case runs, %0d cycles, %0d of them with a beat held by pix_ready",
              test_name, paths_total, beats_total, runs, cycle, held_cycles);
+    if (sort_timing && timed_checked != case_timed) begin
+      fail($sformatf("%0d of %0d timed paths were measured", timed_checked, case_timed));
+    end
+    if (timed_checked > 0) begin
+      $display("sort time of %0d paths checked, the stream stopping %0d cycles longer than the sorter",
+               timed_checked, first_stall - first_expected);
+    end
     if (test_name == "workload") begin
       $display("FIGURE coverage_pixels_per_cycle %0.4f",
                real'(covered_pixels) / real'(last_beat_cycle - first_accept_cycle + 1));
