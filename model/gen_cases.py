@@ -42,6 +42,7 @@ class Stream:
         self.origin = (0, 0)
         self.expected = []
         self.path_labels = []
+        self.timed = []
         self.current_label = None
 
     def label(self, text):
@@ -75,7 +76,9 @@ class Stream:
             x1, y1 = points[(index + 1) % len(points)]
             self.segment_u4(x0, y0, x1, y1)
 
-    def end(self, overflow=False, unnamed=0):
+    def end(self, overflow=False, unnamed=0, timed=False):
+        if timed:
+            self.timed.append(len(self.expected))
         self.packet(model.end_packet() | unnamed)
         self.expected.append(overflow)
         self.path_labels.append(self.current_label)
@@ -116,6 +119,43 @@ def needle(cx, cy, length, angle_degrees, base_width, tip_width):
             (tip[0] + normal[0] * tip_width / 2, tip[1] + normal[1] * tip_width / 2),
             (tip[0] - normal[0] * tip_width / 2, tip[1] - normal[1] * tip_width / 2),
             (cx - normal[0] * base_width / 2, cy - normal[1] * base_width / 2)]
+
+
+def sliver(stream, row, height, width, left, up=False):
+    """A shallow edge over height/16 of a pixel row, closed by a vertical side left of the tile."""
+    top = row + 0.25
+    bottom = top + height / 16
+    points = [(left, top), (left + width, bottom), (-1000, bottom), (-1000, top)]
+    stream.polygon(points[::-1] if up else points)
+
+
+# Height in Y4, width and left end in pixels of one edge for each of the
+# walker's four carry-save steps of x1, in the order the steps are taken
+FAR_END_EDGES = [(3, 1152.3125, -590.0), (8, 256.375, -146.125), (4, 256.0, -223.375), (4, 128.3125, -26.9375)]
+
+
+def sort_keys(count, order, generator):
+    """Top y in Y4 of each record of a path, in arrival order."""
+    keys = [generator.randrange(0, 124) for _ in range(count)]
+    if order == "rising":
+        return sorted(keys)
+    if order == "falling":
+        return sorted(keys, reverse=True)
+    if order == "equal":
+        return [keys[0]] * count
+    return keys
+
+
+def sort_path(stream, keys):
+    """One short vertical edge per key, near the tile's right side so that few quads are covered."""
+    for index, key in enumerate(keys):
+        x = 244 + 0.5 * (index % 24)
+        stream.segment((x, key / 16), (x, (key + 4) / 16))
+
+
+SORT_TIMED = [(3, "falling"), (3, "rising"), (3, "equal"), (4, "rising"), (5, "rising"),
+              (5, "random"), (8, "falling"), (9, "rising"), (12, "random"), (16, "equal"),
+              (17, "rising"), (33, "random"), (64, "rising"), (64, "falling")]
 
 
 # Directed stream
@@ -344,6 +384,34 @@ def directed(depth):
     stream.polygon([(-530.25, 4.25), (1069.75, 6.25), (-530.25, 6.25)])
     stream.end()
 
+    # The walker forms x1 = xl + floor(h * s / 16) in four carry-save steps. In
+    # each of these edges, bit 23 of one step's majority is set by its first
+    # input and exactly one of the other two, and losing it moves x1 512 pixels
+    # left. The second path puts each edge in the second slot behind a companion.
+    stream.label("F1 far ends whose carry-save sum carries out of bit 23, in both slots")
+    stream.tile(1100, 300, False)
+    stream.clip()
+    for index, (height, width, left) in enumerate(FAR_END_EDGES):
+        sliver(stream, 2 * index, height, width, left)
+    stream.end()
+    for index, (height, width, left) in enumerate(FAR_END_EDGES):
+        sliver(stream, 2 * index, height, width + 16, left - 24, up=True)
+        sliver(stream, 2 * index, height, width, left)
+    stream.end()
+
+    # The bench sends each timed path into an empty block and the next path
+    # right behind it. Those records wait in edge setup while the merge passes
+    # hold both banks, so the stream stops for as long as the passes take.
+    stream.label("S1 sort time of paths of 3 to 64 records in rising, falling, equal and random order")
+    stream.tile(1200, 400, False)
+    stream.clip()
+    generator = random.Random(6)
+    for count, order in SORT_TIMED:
+        sort_path(stream, sort_keys(count, order, generator))
+        stream.end(timed=True)
+        sort_path(stream, sort_keys(16, "random", generator))
+        stream.end()
+
     return stream
 
 
@@ -566,6 +634,22 @@ def check_stream(name, stream, depth, summary):
     return results
 
 
+def check_timed(name, stream, results, summary):
+    """A timed path and the one after it must pass edge setup at one segment per cycle."""
+    for index in stream.timed:
+        if index + 1 >= len(results) or index + 1 in stream.timed:
+            summary.failures.append(f"{name} path {index}: a timed path needs an untimed path after it")
+            continue
+        if len(results[index].records) < 3 or len(results[index + 1].records) < 16:
+            summary.failures.append(f"{name} path {index}: too few records to stop the stream")
+        for path in (index, index + 1):
+            segments = results[path].path.segments
+            unclipped = all(min(y0, y1) >= 0 and max(y0, y1) <= model.TILE_HEIGHT
+                            for _, y0, _, y1 in segments)
+            if len(results[path].records) != len(segments) or not unclipped:
+                summary.failures.append(f"{name} path {path}: every segment must give a record without a clip")
+
+
 def write_case(name, stream, results, depth):
     packets = stream.packets()
     lines_in = [f"// Generated by {GENERATOR}, do not edit", f"// AEL_DEPTH {depth}", f"{len(packets):016x}"]
@@ -582,8 +666,16 @@ def write_case(name, stream, results, depth):
             previous = label
         lines_out.extend(f"{beat:012x}" for beat in result.beats)
 
+    lines_sort = [f"// Generated by {GENERATOR}, do not edit", f"// AEL_DEPTH {depth}",
+                  "// path, records and sort cycles of each timed path", f"{len(stream.timed):012x}"]
+    for index in stream.timed:
+        records = results[index].records
+        lines_sort.append(f"// path {index}, {stream.path_labels[index].split()[0]}")
+        lines_sort.append(f"{index:04x}{len(records):04x}{model.sort_cycles(records):04x}")
+
     (CASES / f"{name}.in.hex").write_text("\n".join(lines_in) + "\n")
     (CASES / f"{name}.out.hex").write_text("\n".join(lines_out) + "\n")
+    (CASES / f"{name}.sort.hex").write_text("\n".join(lines_sort) + "\n")
     return len(packets), len(beats)
 
 
@@ -667,6 +759,7 @@ def main():
         stream = builder(depth)
         summary = Summary()
         results = check_stream(name, stream, depth, summary)
+        check_timed(name, stream, results, summary)
         packets, beats = write_case(name, stream, results, depth)
         print(f"{name}: {packets} packets, {beats} beats, {summary.paths} paths, "
               f"{summary.checked} checked, {len(summary.failures)} failures")
