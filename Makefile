@@ -117,10 +117,10 @@ $(BUILD)/5_repair.v: $(PLACED)
 scan-flush: $(BUILD)/5_repair.v tb/scan_flush_tb.sv scripts/scan_flush.sh
 	NETLIST=$(BUILD)/5_repair.v CHAINS=$(BUILD)/scan_chains.rpt WORK_DIR=build/scan_flush bash scripts/scan_flush.sh
 
-# Four-state reset check, on the synthesized netlist because Icarus cannot elaborate
-# the list's RTL
-check-x: $(BUILD)/synth.v tb/rast_x_tb.sv scripts/check_x.sh
-	NETLIST=$(BUILD)/synth.v WORK_DIR=build/check_x bash scripts/check_x.sh
+# Four-state reset check, on the RTL and on the synthesized netlist
+check-x: $(BUILD)/synth.v $(RTL) tb/rast_x_tb.sv scripts/check_x.sh
+	WORK_DIR=build/check_x/rtl bash scripts/check_x.sh
+	NETLIST=$(BUILD)/synth.v WORK_DIR=build/check_x/synth bash scripts/check_x.sh
 
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
