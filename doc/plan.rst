@@ -319,8 +319,9 @@ the customer's 39,000 that the range of 16 to 32 allows, and nothing was added
 or cut to move the count.
 
 Since run f1 the netlist is mapped for area wherever a path has slack (see
-*Area gate*), which brings the same logic to 70,572 cells and 572,378 um2
-before scan, against 631,074 um2 in run f1. The cell count of the
+*Area gate*), which brings the same logic, with the pass register of each lane
+and a clock gate for each entry of the row copy, to 63,254 cells and 561,768
+um2 before scan, against 631,074 um2 in run f1. The cell count of the
 specification is the measured one, and every figure of the floorplan follows
 from it.
 
@@ -623,17 +624,23 @@ netlist to a unit and fails the synthesis stage when the gate is missed.
 ==================  ===========  ============  ======
 Unit                f1 (um2)     Now (um2)     Change
 ==================  ===========  ============  ======
-Lanes (four)        185,397      154,778       -16.5%
-List                165,382      152,345       -7.9%
-Walker              88,739       82,293        -7.3%
-Resolve             52,853       52,164        -1.3%
-Accumulator         4,243        4,023         -5.2%
-Gated units         496,614      445,602       -10.3%
+Lanes (four)        185,397      167,099       -9.9%
+List                165,382      142,239       -14.0%
+Walker              88,739       75,326        -15.1%
+Resolve             52,853       51,202        -3.1%
+Accumulator         4,243        3,662         -13.7%
+Gated units         496,614      439,528       -11.5%
 ==================  ===========  ============  ======
 
-The cells of the other units change little: the sorter measures 83,877 um2
-and edge setup 31,499 um2. The whole netlist has 70,572 cells, of which 11,185
-are flops, against 97,232 in run f1.
+The lanes now hold the pass register of each lane and the walker's far-end
+adders that feed it (see *Band walker*), which run f1 counted to the walker.
+The other units change little: the sorter measures 81,479 um2 and edge setup
+29,550 um2. The whole netlist has 63,254 cells, of which 11,686 are flops,
+against 97,232 cells in run f1.
+
+ABC's area mapper runs after fraiging and rewriting. Plain area mapping
+(``map -a``) reached only -7.0% once the pass registers and the copy gates
+were in, and the gate failed.
 
 Area by region
 ~~~~~~~~~~~~~~
