@@ -18,14 +18,13 @@ SRAM_KIT  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_VIEWS := $(foreach m,$(SRAMS),$(KIT)/$(m).lib $(KIT)/$(m).lef)
 
 RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SETTINGS := flow/settings.tcl flow/common.tcl
 SDC      := constraints/$(TOP).sdc
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 PLACED := $(BUILD)/5_repair.odb
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 
-.PHONY: synth floorplan place cts global-route route final signoff ci-flow ci check-floorplan check-x scan-flush early kit clean
+.PHONY: synth floorplan place cts global-route route final signoff ci-flow ci check-floorplan check-x scan-flush early kit adopt clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -33,63 +32,162 @@ floorplan: $(BUILD)/2_floorplan.odb
 place: $(PLACED)
 kit: $(KIT_VIEWS)
 
+# Stages
+# A stage is redone when the content of its inputs changes, never for a file date.
+# scripts/stamp.py writes NAME.stamp beside the stage's first output, with the hashes of
+# what the stage read and wrote, and lists the stages that are out of date. A stage
+# sets NAME.outputs (the first is the rule's target), NAME.inputs (Tcl files among them
+# are followed through their source lines), NAME.after (the stages whose outputs it
+# reads), and NAME.variables or NAME.deterministic where needed. Its rule takes
+# $$(call stage,NAME) as prerequisites and runs between "$(STAMP) begin NAME" and
+# "$(STAMP) end NAME".
+STAMP  := python3 scripts/stamp.py
+STAGES  = $(patsubst %.outputs,%,$(filter %.outputs,$(.VARIABLES)))
+
+stage_entry = stage:$1 $(addprefix after:,$($1.after)) $(addprefix input:,$($1.inputs)) \
+    $(addprefix variable:,$($1.variables)) $(addprefix output:,$($1.outputs)) $(if $($1.deterministic),deterministic)
+export STAGE_TABLE = $(foreach name,$(STAGES),$(call stage_entry,$(name)))
+
+# Out-of-date stages
+# The list is made once, when the first stage rule is expanded. Second expansion puts
+# that after every makefile has been read, so stages of included makefiles are checked.
+.SECONDEXPANSION:
+stale = $(eval stale := $$(shell $$(STAMP) stale))$(if $(filter 0,$(.SHELLSTATUS)),,$(error $(STAMP) stale failed))$(stale)
+stage = $(if $(filter $1,$(stale)),FORCE) | $(foreach name,$($1.after),$(firstword $($(name).outputs)))
+
 # Run-time copies of the SRAM views
 # The Liberty loses its 0.04 ns pin slew limit, which no driver meets (the SDC holds
 # those pins instead). The LEF gains a gate area on every input so that antenna repair
 # sees the nets into the macros.
-$(KIT)/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
-	@mkdir -p $(@D)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+KIT_LIB_EDIT := /max_transition *: *0.04 *;/d
+KIT_LEF_EDIT := /DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;
+export KIT_LIB_EDIT KIT_LEF_EDIT
 
-$(KIT)/%.lef: $(SRAM_KIT)/lef/%.lef
-	@mkdir -p $(@D)
-	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+# The kit is deterministic, so a kit made again from the same inputs does not rerun the
+# stages after it.
+kit.inputs        := $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(m).lef)
+kit.variables     := KIT_LIB_EDIT KIT_LEF_EDIT
+kit.outputs       := $(KIT_VIEWS)
+kit.deterministic := yes
+
+$(KIT_VIEWS) &: $$(call stage,kit)
+	$(STAMP) begin kit
+	for master in $(SRAMS); do \
+	    sed '$(KIT_LIB_EDIT)' $(SRAM_KIT)/lib/$${master}_TT_1p8V_25C.lib > $(KIT)/$$master.lib; \
+	    sed '$(KIT_LEF_EDIT)' $(SRAM_KIT)/lef/$$master.lef > $(KIT)/$$master.lef; \
+	done
+	$(STAMP) end kit
 
 # Synthesis
-$(BUILD)/synth.v: design.json $(RTL) flow/synth.tcl flow/abc_delay.script flow/settings.tcl
-	@mkdir -p $(@D)
+synth.inputs  := design.json $(RTL) flow/synth.tcl flow/abc_delay.script
+synth.outputs := $(BUILD)/synth.v $(BUILD)/synth_cells.txt $(BUILD)/synth_stat.txt
+
+$(BUILD)/synth.v: $$(call stage,synth)
+	$(STAMP) begin synth
 	yosys -c flow/synth.tcl -l $(BUILD)/synth.log > /dev/null
 	cat $(BUILD)/synth_cells.txt
 	grep "Chip area" $(BUILD)/synth_stat.txt
+	$(STAMP) end synth
 
 # OpenROAD stages, each from the database of the stage before
-$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(KIT_VIEWS) flow/floorplan.tcl $(SETTINGS) $(SDC)
+# Every stage reads the kit's Liberty, and the SDC through flow/common.tcl.
+2_floorplan.after   := synth kit
+2_floorplan.inputs  := flow/floorplan.tcl $(SDC)
+2_floorplan.outputs := $(BUILD)/2_floorplan.odb
+
+$(BUILD)/2_floorplan.odb: $$(call stage,2_floorplan)
+	$(STAMP) begin 2_floorplan
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
+	$(STAMP) end 2_floorplan
 
-$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl $(SETTINGS)
+3_scan.after   := 2_floorplan kit
+3_scan.inputs  := flow/scan.tcl $(SDC)
+3_scan.outputs := $(BUILD)/3_scan.odb
+
+$(BUILD)/3_scan.odb: $$(call stage,3_scan)
+	$(STAMP) begin 3_scan
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/3_scan.log
+	$(STAMP) end 3_scan
 
-$(BUILD)/4_global_place.odb: $(BUILD)/3_scan.odb flow/global_place.tcl $(SETTINGS) $(SDC)
+4_global_place.after   := 3_scan kit
+4_global_place.inputs  := flow/global_place.tcl $(SDC)
+4_global_place.outputs := $(BUILD)/4_global_place.odb $(BUILD)/scan_chains.rpt
+
+$(BUILD)/4_global_place.odb: $$(call stage,4_global_place)
+	$(STAMP) begin 4_global_place
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/4_global_place.log
+	$(STAMP) end 4_global_place
 
-$(BUILD)/5_repair.odb: $(BUILD)/4_global_place.odb flow/repair.tcl $(SETTINGS) $(SDC)
+5_repair.after   := 4_global_place kit
+5_repair.inputs  := flow/repair.tcl $(SDC)
+5_repair.outputs := $(BUILD)/5_repair.odb
+
+$(BUILD)/5_repair.odb: $$(call stage,5_repair)
+	$(STAMP) begin 5_repair
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD)/5_repair.log
+	$(STAMP) end 5_repair
 
 # Clock tree, routing and the final views (not part of ci)
-$(BUILD)/6_clock_tree.odb: $(PLACED) flow/cts.tcl $(SETTINGS)
+6_clock_tree.after   := 5_repair kit
+6_clock_tree.inputs  := flow/cts.tcl $(SDC)
+6_clock_tree.outputs := $(BUILD)/6_clock_tree.odb
+
+$(BUILD)/6_clock_tree.odb: $$(call stage,6_clock_tree)
+	$(STAMP) begin 6_clock_tree
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/6_clock_tree.log
+	$(STAMP) end 6_clock_tree
 
-$(BUILD)/6_cts.odb: $(BUILD)/6_clock_tree.odb flow/cts_repair.tcl $(SETTINGS) $(SDC)
+6_cts.after   := 6_clock_tree kit
+6_cts.inputs  := flow/cts_repair.tcl $(SDC)
+6_cts.outputs := $(BUILD)/6_cts.odb
+
+$(BUILD)/6_cts.odb: $$(call stage,6_cts)
+	$(STAMP) begin 6_cts
 	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/6_cts.log
+	$(STAMP) end 6_cts
 
-$(BUILD)/7_global_route.odb: $(BUILD)/6_cts.odb flow/global_route.tcl $(SETTINGS) $(SDC)
+7_global_route.after   := 6_cts kit
+7_global_route.inputs  := flow/global_route.tcl $(SDC)
+7_global_route.outputs := $(BUILD)/7_global_route.odb
+
+$(BUILD)/7_global_route.odb: $$(call stage,7_global_route)
+	$(STAMP) begin 7_global_route
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/7_global_route.log
+	$(STAMP) end 7_global_route
 
-$(BUILD)/8_route.odb: $(BUILD)/7_global_route.odb flow/detail_route.tcl $(SETTINGS)
+8_route.after   := 7_global_route kit
+8_route.inputs  := flow/detail_route.tcl $(SDC)
+8_route.outputs := $(BUILD)/8_route.odb
+
+$(BUILD)/8_route.odb: $$(call stage,8_route)
+	$(STAMP) begin 8_route
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/8_route.log
+	$(STAMP) end 8_route
 
-$(BUILD)/final.odb: $(BUILD)/8_route.odb flow/final.tcl $(SETTINGS) $(SDC)
+final.after   := 8_route kit
+final.inputs  := flow/final.tcl $(SDC)
+final.outputs := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
+
+$(BUILD)/final.odb: $$(call stage,final)
+	$(STAMP) begin final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
+	$(STAMP) end final
 
 CELL_LEFS := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
 CELL_GDS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS  := $(foreach m,$(SRAMS),$(SRAM_KIT)/gds/$(m).gds)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
+final_gds.after   := final kit
+final_gds.inputs  := scripts/stream_gds.py
+final_gds.outputs := $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $$(call stage,final_gds)
+	$(STAMP) begin final_gds
 	klayout -zz -rd def=$(BUILD)/final.def -rd gds=$@ -rd top=$(TOP) \
 	    -rd lefs="$(CELL_LEFS) $(foreach m,$(SRAMS),$(KIT)/$(m).lef)" \
 	    -rd layouts="$(CELL_GDS) $(SRAM_GDS)" \
 	    -rd map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map -r scripts/stream_gds.py
+	$(STAMP) end final_gds
 
 cts: $(BUILD)/6_cts.odb
 global-route: $(BUILD)/7_global_route.odb
@@ -110,8 +208,14 @@ early: $(PLACED)
 ci-flow: place check-floorplan
 
 # Scan flush on the placed netlist, whose chains are already stitched
-$(BUILD)/5_repair.v: $(PLACED)
+5_repair_netlist.after   := 5_repair
+5_repair_netlist.inputs  := scripts/write_netlist.tcl
+5_repair_netlist.outputs := $(BUILD)/5_repair.v
+
+$(BUILD)/5_repair.v: $$(call stage,5_repair_netlist)
+	$(STAMP) begin 5_repair_netlist
 	NETLIST_OUT=$@ $(OPENROAD) -db $(PLACED) scripts/write_netlist.tcl
+	$(STAMP) end 5_repair_netlist
 
 scan-flush: $(BUILD)/5_repair.v tb/scan_flush_tb.sv scripts/scan_flush.sh
 	NETLIST=$(BUILD)/5_repair.v CHAINS=$(BUILD)/scan_chains.rpt WORK_DIR=build/scan_flush bash scripts/scan_flush.sh
@@ -128,6 +232,11 @@ ci:
 	$(MAKE) scan-flush
 	$(MAKE) early
 	@echo "5 passed, 0 failed"
+
+# Stamps for a build made before the stamps, by the flow of commit FROM
+adopt: kit
+	$(if $(FROM),,$(error adopt needs FROM, the commit whose flow made the build))
+	$(STAMP) adopt $(FROM)
 
 clean:
 	rm -rf $(BUILD) $(KIT)
