@@ -114,7 +114,7 @@ def sourced_files(path):
                 target = match.group(1).rstrip(';]}').strip('"{}')
                 if '$' in target or '[' in target:
                     raise StampError(f'{path}:{number}: cannot follow "source {target}", '
-                                     'write the path literally or list the file as an input')
+                                     'write the path literally')
                 if os.path.isabs(target):
                     relative = os.path.relpath(target)
                     if relative.startswith('..'):
@@ -152,7 +152,9 @@ def render(inputs, outputs=()):
 def parse(text):
     inputs = {}
     for line in text.splitlines():
-        kind, digest, name = line.split(' ', 2)
+        kind, digest, name = (line.split(' ', 2) + ['', ''])[:3]
+        if kind not in ('input', 'output') or not name:
+            return None
         if kind == 'input':
             inputs[name] = digest
     return inputs
@@ -219,6 +221,8 @@ class Checker:
         else:
             if stored is None:
                 reason = 'no stamp'
+            elif parse(stored) is None:
+                reason = 'its stamp is unreadable'
             elif missing_outputs(stage):
                 reason = f'{missing_outputs(stage)[0]} is missing'
             else:
