@@ -321,13 +321,13 @@ def adopt(stages, commit):
         elif stage.deterministic:
             problem = 'made by make, not adopted'
         else:
-            failed = [path for path in stage.outputs
-                      if os.path.exists(re.sub(r'(\.\w+)$', r'_failed\1', path))]
+            failed = [re.sub(r'(\.\w+)$', r'_failed\1', path) for path in stage.outputs]
+            failed = [path for path in failed if os.path.exists(path)]
             upstream = [up for up in stage.after if not checker.check(up)[0]]
             repository = [path for path in input_files(stage) if not os.path.isabs(path)]
             changed = changed_since(commit, repository)
             if failed:
-                problem = f'a later run of {failed[0]} failed'
+                problem = f'its last run failed ({failed[0]} is there)'
             elif upstream:
                 problem = f'{upstream[0]} is not current'
             elif changed:
