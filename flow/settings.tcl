@@ -30,8 +30,10 @@ set area_gate_baseline {
 }
 set area_gate_reduction 0.10
 
-# Sources whose logic stays mapped for delay, for the ECO reserves
-set delay_mapped_sources {edge_sort edge_sort_compare resolve}
+# Sources whose logic stays mapped for delay
+# The sorter and resolve keep their slack for the ECO reserves. Edge setup's and the
+# stepping stage's dividers mapped for area started repair 8.46 ns short (run p5).
+set delay_mapped_sources {edge_sort edge_sort_compare resolve edge_setup edge_prep}
 
 # Timing during the flow
 # The flow times the functional mode. Shift runs at 40 ns and has no setup risk.
