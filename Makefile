@@ -79,7 +79,7 @@ $(KIT_VIEWS) &: $$(call stage,kit)
 	$(STAMP) end kit
 
 # Synthesis
-synth.inputs  := design.json $(RTL) flow/synth.tcl flow/abc_delay.script flow/abc_area.script flow/fa_map.v \
+synth.inputs  := design.json $(RTL) flow/synth.tcl flow/abc_delay.script flow/abc_area.script flow/abc_area_depth.script flow/fa_map.v \
     scripts/unit_area.tcl
 synth.outputs := $(BUILD)/synth.v $(BUILD)/synth_cells.txt $(BUILD)/synth_stat.txt $(BUILD)/synth_units.txt
 

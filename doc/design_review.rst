@@ -7,9 +7,11 @@ looked for faults in ordinary operation, one at limits, errors and mode
 changes, and one recomputed the budgets. Each worked concrete cases through the
 plan and reported only faults it could show with a failing case. Every finding
 was checked against the plan, and the plan was changed. These are D1 to D12. A
-later review of the specification reported the three cases S1 to S3. The fixes
-below are stated as the specification now has them, and bench runs are named by
-their plusargs.
+later review of the specification reported the three cases S1 to S3. After the
+first full pass (run f1) a reader who had no part in the revision of the
+architecture worked its budgets through with the run records and reported R1
+to R4. The fixes below are stated as the specification now has them, and bench
+runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +184,54 @@ their plusargs.
        flags. The wrap itself is tested in sub-case D7, whose loops at
        windings 9 and 12 leave the tile on one side so that their edges fit.
      - ``test=directed``, sub-cases R3 (overflow flagged) and D7
+   * - R1
+     - The list, walker, lanes, resolve and accumulator can use only the list
+       and CRB regions, 1,151,800 um2 of rows. Grown by the 13% that run f1
+       added after scan, they need about 665,000 um2, an average of 0.58,
+       above the 0.555 at which f1's list region overflowed. Holding the list
+       to 0.45 pushes the lanes to 0.77.
+     - high
+     - Area recovery is a gate in the specification (*Area gate*): the five
+       units must come in at least 10% under run f1 on the synthesized
+       netlist. Synthesis maps for area outside the sorter, resolve, edge
+       setup and the stepping stage, with full adders on ``fa_1`` cells, and
+       the synthesis stage fails when the gate is missed. The regions get
+       target densities (*Area by region*).
+     - ``scripts/unit_area.tcl`` in every synthesis (-11.6%, run s1), and
+       ``scripts/area_budget.tcl`` on each placement that decides something
+   * - R2
+     - At 0.50 an entry column is 30 to 33 um wide, about 76 vertical tracks
+       on met2 and met4 after the reserve. With the fields stacked in RTL
+       order, about 130 nets cross the cut between the piece and the edge
+       fields.
+     - high
+     - The list, the row copy and the outline are placed as a bit-sliced
+       array whose row groups hold one bit weight of every weighted field, so
+       that only carries, compare chains and per-entry controls cross groups
+       (*List array*). The specification counts the cuts inside one column as
+       well as the region's (*Cut count of the list region*).
+     - ``scripts/cut_count.tcl`` on the placed array, and the global-route
+       congestion map of the list region in the run records
+   * - R3
+     - The sort tap near x = 720 um and the lane tap near x = 2,750 um lie
+       about 2,030 um apart along a trunk fed from the west. A ``clkbuf_16``
+       driving 1.1 mm of met4 takes about 0.47 ns at ss, so the lane tap lags
+       by about 0.85 ns, and the builder balances only below each root.
+     - high
+     - The trunk runs from a buffer at the clock pin to the middle of the
+       core and splits there into west and east branches of equal depth, with
+       the taps at matched depth. The clock script checks the tap arrivals
+       before the local trees are built (*Clock tree*).
+     - ``scripts/clock_skew.tcl`` at every corner, and sign-off's
+       port-register skew
+   * - R4
+     - Mapping for area where a path has slack, and repair to zero slack,
+       spend the 1.5 ns and 2.5 ns reserved for the sorter loop and resolve's
+       alpha stage. Run r2 left the loop 0.23 ns, and the tie-break widens the
+       compare key by one bit.
+     - high
+     - Both stages stay mapped for delay, and ``constraints/eco_reserve.sdc``,
+       read by the flow alone, holds their paths to the period less the
+       reserve (*ECO reserves*).
+     - ``scripts/eco_reserve.tcl`` on every placed database in CI, the run
+       records after routing, and the ECO runs

@@ -61,11 +61,26 @@ proc count {args} {
     return $number
 }
 
+# Register cones
+# The combinational cells of the fan-in cones of the registers that match the patterns,
+# back to the previous registers and clock gates.
+proc cone_of {set patterns} {
+    set flops {sky130_fd_sc_hd__dfxtp_1,sky130_fd_sc_hd__dfrtp_1,sky130_fd_sc_hd__dfstp_1}
+    select -set $set
+    foreach pattern $patterns {
+        select -set registers w:$pattern %ci1 t:sky130_fd_sc_hd__df* %i
+        if {[count @registers] == 0} {
+            error "no register matches $pattern"
+        }
+        select -set cone @registers "%ci1:+$flops\[D\]" "%ci*:-$flops,sky130_fd_sc_hd__sdlclkp_2" {t:$_*} %i
+        select -set $set @$set @cone %u
+    }
+}
+
 # Logic kept for delay
-# The sorter's compare-and-advance loop and resolve's alpha and output stages keep
-# their slack for the two ECOs, so the cells of those sources stay mapped for delay.
-# Arithmetic that techmap expanded has no source attribute, so such cells join the
-# set when they feed it.
+# The sorter and the stepping and setup dividers stay mapped for delay, by source. Arithmetic
+# that techmap expanded has no source attribute, so such cells join the set when they
+# feed it. Resolve's alpha and output stages join by their registers.
 select -set anonymous {t:$_*} a:src %d
 select -set timed {*}[lmap source $delay_mapped_sources {string cat a:src=*rtl/ $source .sv*}]
 select -set timed @timed {t:$_*} %i
@@ -79,7 +94,13 @@ while 1 {
 if {$size == 0} {
     error "no cell comes from the delay-mapped sources $delay_mapped_sources"
 }
-select -set recovered {t:$_*} @timed %d
+cone_of resolve_stages $delay_mapped_registers
+select -set timed @timed @resolve_stages %u
+
+# Logic mapped for area with its depth kept
+cone_of placed_critical $depth_mapped_registers
+select -set placed_critical @placed_critical @timed %d
+select -set recovered {t:$_*} @timed %d @placed_critical %d
 
 # Full adders
 # The carry-save trees of the lanes and of the walker's far ends map to fa cells, which
@@ -88,8 +109,9 @@ extract_fa -fa @recovered
 techmap -map flow/fa_map.v {t:$fa}
 opt_clean
 
-# Logic, by area where it has slack
+# Logic by mapping
 abc -liberty $cell_lib {*}$dont_use_args -D $period_ps -constr $constraints -script flow/abc_delay.script @timed
+abc -liberty $cell_lib {*}$dont_use_args -constr $constraints -script flow/abc_area_depth.script @placed_critical
 abc -liberty $cell_lib {*}$dont_use_args -constr $constraints -script flow/abc_area.script {t:$_*}
 setundef -zero
 splitnets

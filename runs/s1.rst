@@ -1,0 +1,65 @@
+Area recovery (run s1) and its placements (p4 to p6)
+=====================================================
+
+Run f1 mapped every gate for delay, and the five units that share the list
+and CRB regions came to 496,614 um2 in its synthesized netlist. The
+specification's area gate (*Area gate*) asks for at least 10% less, measured
+on the synthesized netlist before placement. We tried the mapping choices one
+at a time on the netlist of commit ``f918fc9`` and then on the RTL with the
+pass registers and the copy gates (``4251aad``), measured each by unit with
+``scripts/unit_area.tcl``, and placed the kept ones.
+
+Synthesis trials
+----------------
+
+Every trial keeps the sorter and resolve mapped for delay. Areas are the
+whole netlist before scan, in um2, and the gated units against run f1.
+
+==========================================================  =======  ========  ======
+Trial                                                       Cells    Area      Gated
+==========================================================  =======  ========  ======
+Run f1, flat, delay script everywhere                       97,232   631,074   0%
+Hierarchy kept (``read_slang --keep-hierarchy``), delay     112,676  698,836   n/a
+Flat, ``map -a`` outside the delay set                      92,977   615,949   n/a
+Same, Brent-Kung carries in place of Kogge-Stone            88,188   595,591   -5.3%
+Same, full adders extracted onto ``fa_1``                   70,572   572,378   -10.3%
+Pass registers and copy gates in, ``map -a``                72,061   588,249   -7.0%
+Same, half adders onto ``ha_1`` as well                     69,887   615,174   n/a
+Same, ``map -a`` after ``ifraig; scorr; dc2``               69,496   578,691   n/a
+Same, ``amap``                                              64,764   566,595   -10.6%
+Same, ``amap`` after ``ifraig; scorr; dc2``                 63,484   562,074   -11.5%
+==========================================================  =======  ========  ======
+
+Keeping the hierarchy for per-unit mapping cost 11% of area with the same
+script, most likely because constants and unused outputs no longer propagate
+across unit boundaries. So the delay set is chosen inside the flat netlist
+instead: the cells whose source attribute names a delay-mapped source,
+together with the unnamed arithmetic cells that feed them. Half adders on
+``ha_1`` made the netlist larger. We did not trace why, and left them out.
+
+The pass registers of the four lanes and the per-entry copy gates (review row
+R2 and the lane-input decision of the revision) added 501 flops and about
+16,000 um2, and took the plain area map from -10.3% to -7.0%. ABC's area
+mapper ``amap`` after fraiging and rewriting brought the gate back to -11.5%.
+
+Placements
+----------
+
+Each placement uses the method of run p3 (one target density of 0.555, no
+array), to see what the area mapping does to placed timing before the array
+and the region densities go in.
+
+====  =======  =============================================  =============================
+Run   Commit   Netlist                                        Placed timing
+====  =======  =============================================  =============================
+p4    867aa37  ``map -a``, 70,572 cells                        WNS -0.03 ns, TNS -0.13 ns
+p5    4251aad  ``amap`` outside sorter and resolve            repair began at -8.46 ns in
+                                                              edge setup's divider; stopped
+p6    (below)  ``amap``, edge setup and stepping for delay    see below
+====  =======  =============================================  =============================
+
+In p5 repair started 8.46 ns short at ``u_edge_setup.div_quotient[45]``, with
+3,720 endpoints failing, where p4's ``map -a`` netlist had started 0.81 ns
+short. The dividers of edge setup and of the sorter's stepping stage have no
+slack to give, so both sources joined the delay set. They are not among the
+gated units. The run was stopped in its first round of setup repair.
