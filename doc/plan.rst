@@ -320,8 +320,8 @@ or cut to move the count.
 
 Since run f1 the netlist is mapped for area wherever a path has slack (see
 *Area gate*), which brings the same logic, with the pass register of each lane
-and a clock gate for each entry of the row copy, to 63,254 cells and 561,768
-um2 before scan, against 631,074 um2 in run f1. The cell count of the
+and a clock gate for each entry of the row copy, to 70,939 cells before scan,
+against 97,232 in run f1. The cell count of the
 specification is the measured one, and every figure of the floorplan follows
 from it.
 
@@ -612,35 +612,43 @@ the 0.555 at which run f1's list region overflowed global route. The
 synthesized netlist must therefore bring the five units together at least 10%
 under run f1's synthesized netlist, before anything is placed.
 
-Synthesis maps for area wherever a path has slack. Only the sources of the
-sorter (``edge_sort`` and ``edge_sort_compare``) and of resolve stay mapped
-for delay, with the arithmetic that feeds them, because the two ECOs need
-their slack (see *ECO reserves*). Before the area mapping, Yosys extracts the
-full adders of the carry-save trees onto ``fa_1`` cells, and carries use the
-default Brent-Kung map. Repair after placement then closes the paths that area
-mapping made too slow. ``scripts/unit_area.tcl`` assigns every cell of the
-netlist to a unit and fails the synthesis stage when the gate is missed.
+Synthesis maps for area wherever a path has slack, in three sets of cells:
+
+* Mapped for delay: the sorter and its stepping stage, edge setup, and resolve's
+  alpha and output stages. The sorter loop and resolve's stages keep their
+  slack for the ECOs (see *ECO reserves*), and the dividers of edge setup and
+  of the stepping stage started repair 8.46 ns short when mapped for area.
+* Mapped for area with its depth kept (ABC's ``map -a``): the fan-in cones of
+  each lane's pass register, case, square and rounding stages, and of the list
+  entries. With ABC's area mapper ``amap`` these stages ended repair 2.9 ns
+  short.
+* Everything else, with ``amap`` after fraiging and rewriting, once Yosys has
+  extracted the full adders of the carry-save trees onto ``fa_1`` cells.
+
+Carries use Yosys's default Brent-Kung map, because Kogge-Stone cost about 6%
+of the block's area. The sets are chosen in the flat netlist, by source
+attribute and by register cone (``flow/settings.tcl``), so they follow placed
+timing rather than unit boundaries. Repair after placement then closes what is
+left. ``scripts/unit_area.tcl`` assigns every cell of the netlist to a unit and
+fails the synthesis stage when the gate is missed. Run s1 records the trials.
 
 ==================  ===========  ============  ======
 Unit                f1 (um2)     Now (um2)     Change
 ==================  ===========  ============  ======
-Lanes (four)        185,397      167,099       -9.9%
-List                165,382      142,239       -14.0%
-Walker              88,739       75,326        -15.1%
-Resolve             52,853       51,202        -3.1%
-Accumulator         4,243        3,662         -13.7%
-Gated units         496,614      439,528       -11.5%
+Lanes (four)        185,397      170,441       -8.1%
+List                165,382      146,126       -11.6%
+Walker              88,739       76,050        -14.3%
+Resolve             52,853       49,360        -6.6%
+Accumulator         4,243        3,660         -13.7%
+Gated units         496,614      445,637       -10.3%
 ==================  ===========  ============  ======
 
 The lanes now hold the pass register of each lane and the walker's far-end
 adders that feed it (see *Band walker*), which run f1 counted to the walker.
-The other units change little: the sorter measures 81,479 um2 and edge setup
-29,550 um2. The whole netlist has 63,254 cells, of which 11,686 are flops,
-against 97,232 cells in run f1.
-
-ABC's area mapper runs after fraiging and rewriting. Plain area mapping
-(``map -a``) reached only -7.0% once the pass registers and the copy gates
-were in, and the gate failed.
+Those registers and the per-entry copy gates added about 16,000 um2 to the
+gated units. The sorter measures 85,738 um2 and edge setup 33,062 um2. The
+whole netlist has 70,939 cells, of which 11,686 are flops, against 97,232
+cells in run f1.
 
 Area by region
 ~~~~~~~~~~~~~~

@@ -55,7 +55,8 @@ Run   Commit   Netlist                                        Placed timing
 p4    867aa37  ``map -a``, 70,572 cells                        WNS -0.03 ns, TNS -0.13 ns
 p5    4251aad  ``amap`` outside sorter and resolve            repair began at -8.46 ns in
                                                               edge setup's divider; stopped
-p6    (below)  ``amap``, edge setup and stepping for delay    see below
+p6    b397ab1  ``amap``, edge setup and stepping for delay    WNS -2.91 ns, TNS -2,653 ns
+p7    (below)  cones by placed timing (kept)                  see below
 ====  =======  =============================================  =============================
 
 In p5 repair started 8.46 ns short at ``u_edge_setup.div_quotient[45]``, with
@@ -63,3 +64,29 @@ In p5 repair started 8.46 ns short at ``u_edge_setup.div_quotient[45]``, with
 short. The dividers of edge setup and of the sorter's stepping stage have no
 slack to give, so both sources joined the delay set. They are not among the
 gated units. The run was stopped in its first round of setup repair.
+
+Run p6 shows what ``amap`` costs in time. Its repair ended at -2.91 ns, and
+the failing endpoints sit in the lanes (pass register, case, square and
+rounding stages), in every list entry (1,103 ``edge_q`` and 757 ``piece_q``
+endpoints) and on the reset net, which the reset tree will carry. From the
+worst paths of the placed netlist::
+
+    g_lane[3] -> g_lane[3]                          -2.910        59
+    u_active_list -> u_active_list                  -2.470       700
+    u_band_walker -> g_lane[2]                      -1.920         4
+    u_reset_sync -> u_resolve                       -1.760       280
+
+ABC's ``amap`` builds every XOR from AOI and OAI gates with inverters, so the
+lanes' adders and the list's step adders grow deep. With ``map -a`` the same
+stages had started repair 0.81 ns short in run p4 and closed. So the kept
+mapping takes the fan-in cones of those registers with ``map -a`` and leaves
+``amap`` to the rest, and resolve keeps delay mapping only on its alpha and
+output stages, which the ECO reserve needs. The delay targets of ``map -D``
+and ``&nf`` made no difference to their results here, and both missed the
+gate.
+
+To judge a mapping before placing it we timed each netlist without wires at
+the slow corner. The lanes' rounding registers read +2.65 ns with ``map -a``,
+-1.48 ns with ``amap`` and +2.20 ns with the kept mapping. The same figure is
+useless for the list, whose enables fan out to hundreds of loads before
+buffering.
