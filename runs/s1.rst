@@ -6,7 +6,7 @@ and CRB regions came to 496,614 um2 in its synthesized netlist. The
 specification's area gate (*Area gate*) asks for at least 10% less, measured
 on the synthesized netlist before placement. We tried the mapping choices one
 at a time on the netlist of commit ``f918fc9`` and then on the RTL with the
-pass registers and the copy gates (``4251aad``), measured each by unit with
+pass registers and the copy gates (``2514fa4``), measured each by unit with
 ``scripts/unit_area.tcl``, and placed the kept ones.
 
 Synthesis trials
@@ -53,7 +53,7 @@ and the region densities go in.
 Run   Commit   Netlist                                        Placed timing
 ====  =======  =============================================  =============================
 p4    867aa37  ``map -a``, 70,572 cells                        WNS -0.03 ns, TNS -0.13 ns
-p5    4251aad  ``amap`` outside sorter and resolve            repair began at -8.46 ns in
+p5    80b3d45  ``amap`` outside sorter and resolve            repair began at -8.46 ns in
                                                               edge setup's divider; stopped
 p6    b397ab1  ``amap``, edge setup and stepping for delay    WNS -2.91 ns, TNS -2,653 ns
 p7    (below)  cones by placed timing (kept)                  see below
