@@ -24,7 +24,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PLACED := $(BUILD)/5_repair.odb
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 
-.PHONY: synth floorplan place cts global-route route final signoff ci-flow ci check-floorplan check-x scan-flush early kit adopt clean FORCE
+.PHONY: synth floorplan place cts global-route route final signoff ci-flow ci check-floorplan check-reserve check-budget check-x scan-flush early kit adopt clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -204,10 +204,19 @@ signoff: $(BUILD)/final.gds
 check-floorplan: $(PLACED)
 	$(OPENROAD) -db $(PLACED) scripts/check_floorplan.tcl
 
+# Slack of the two ECO stages beyond their reserves
+check-reserve: $(PLACED)
+	$(OPENROAD) -db $(PLACED) scripts/eco_reserve.tcl
+
+# Area by region and the cut count of the list region
+check-budget: $(PLACED)
+	$(OPENROAD) -db $(PLACED) scripts/area_budget.tcl
+	$(OPENROAD) -db $(PLACED) scripts/cut_count.tcl
+
 early: $(PLACED)
 	signoff run signoff/$(TOP).toml --early $(PLACED)
 
-ci-flow: place check-floorplan
+ci-flow: place check-floorplan check-reserve
 
 # Scan flush on the placed netlist, whose chains are already stitched
 5_repair_netlist.after   := 5_repair
