@@ -320,7 +320,7 @@ or cut to move the count.
 
 Since run f1 the netlist is mapped for area wherever a path has slack (see
 *Area gate*), which brings the same logic, with the pass register of each lane
-and a clock gate for each entry of the row copy, to 70,939 cells before scan,
+and a clock gate for each entry of the row copy, to 70,898 cells before scan,
 against 97,232 in run f1. The cell count of the
 specification is the measured one, and every figure of the floorplan follows
 from it.
@@ -614,14 +614,15 @@ under run f1's synthesized netlist, before anything is placed.
 
 Synthesis maps for area wherever a path has slack, in three sets of cells:
 
-* Mapped for delay: the sorter and its stepping stage, edge setup, and resolve's
-  alpha and output stages. The sorter loop and resolve's stages keep their
-  slack for the ECOs (see *ECO reserves*), and the dividers of edge setup and
-  of the stepping stage started repair 8.46 ns short when mapped for area.
+* Mapped for delay: the sorter and its stepping stage, edge setup, resolve's
+  alpha and output stages, and the list entries. The sorter loop and
+  resolve's stages keep their slack for the ECOs (see *ECO reserves*). The
+  dividers of edge setup and of the stepping stage started repair 8.46 ns
+  short when mapped for area, and the list entries' step logic stayed 1.13 ns
+  short with ``map -a``.
 * Mapped for area with its depth kept (ABC's ``map -a``): the fan-in cones of
-  each lane's pass register, case, square and rounding stages, and of the list
-  entries. With ABC's area mapper ``amap`` these stages ended repair 2.9 ns
-  short.
+  each lane's pass register, case, square and rounding stages. With ABC's area
+  mapper ``amap`` these stages ended repair 2.9 ns short.
 * Everything else, with ``amap`` after fraiging and rewriting, once Yosys has
   extracted the full adders of the carry-save trees onto ``fa_1`` cells.
 
@@ -635,19 +636,19 @@ fails the synthesis stage when the gate is missed. Run s1 records the trials.
 ==================  ===========  ============  ======
 Unit                f1 (um2)     Now (um2)     Change
 ==================  ===========  ============  ======
-Lanes (four)        185,397      170,441       -8.1%
-List                165,382      146,126       -11.6%
-Walker              88,739       76,050        -14.3%
-Resolve             52,853       49,360        -6.6%
-Accumulator         4,243        3,660         -13.7%
-Gated units         496,614      445,637       -10.3%
+Lanes (four)        185,397      170,220       -8.2%
+List                165,382      146,707       -11.3%
+Walker              88,739       75,954        -14.4%
+Resolve             52,853       49,364        -6.6%
+Accumulator         4,243        3,665         -13.6%
+Gated units         496,614      445,909       -10.2%
 ==================  ===========  ============  ======
 
 The lanes now hold the pass register of each lane and the walker's far-end
 adders that feed it (see *Band walker*), which run f1 counted to the walker.
 Those registers and the per-entry copy gates added about 16,000 um2 to the
-gated units. The sorter measures 85,738 um2 and edge setup 33,062 um2. The
-whole netlist has 70,939 cells, of which 11,686 are flops, against 97,232
+gated units. The sorter measures 85,791 um2 and edge setup 32,653 um2. The
+whole netlist has 70,898 cells, of which 11,686 are flops, against 97,232
 cells in run f1.
 
 Area by region

@@ -56,7 +56,9 @@ p4    867aa37  ``map -a``, 70,572 cells                        WNS -0.03 ns, TNS
 p5    80b3d45  ``amap`` outside sorter and resolve            repair began at -8.46 ns in
                                                               edge setup's divider; stopped
 p6    b397ab1  ``amap``, edge setup and stepping for delay    WNS -2.91 ns, TNS -2,653 ns
-p7    (below)  cones by placed timing (kept)                  see below
+p7    b6fcedf  lane and list cones ``map -a``                 WNS -1.13 ns, TNS -34.2 ns,
+                                                              104 list endpoints
+p8    (below)  list entries for delay (kept)                  see below
 ====  =======  =============================================  =============================
 
 In p5 repair started 8.46 ns short at ``u_edge_setup.div_quotient[45]``, with
@@ -90,3 +92,9 @@ the slow corner. The lanes' rounding registers read +2.65 ns with ``map -a``,
 -1.48 ns with ``amap`` and +2.20 ns with the kept mapping. The same figure is
 useless for the list, whose enables fan out to hundreds of loads before
 buffering.
+
+In run p7 every unit closed but the list, whose 104 failing endpoints ran
+through the entries' step adders (11.65 ns of arrival at the worst, nearly all
+of it cells, with two ``fa_2`` carries and a ripple of ``o21a`` and ``a21oi``
+stages). The list entries therefore joined the delay set, which costs about
+1,000 um2 and leaves the gate at -10.2%.
