@@ -42,8 +42,9 @@ set delay_mapped_registers {
 
 # Logic mapped for area with ABC's depth-aware map -a instead of amap
 # The lane stages where the amap netlist ended repair 2.9 ns short (run p6): each lane's
-# pass register, case, square and rounding stages.
-set depth_mapped_registers {g_lane*.pass_* g_lane*.cased* g_lane*.squared* g_lane*.shifted*}
+# pass register, case and rounding stages. The square stage, with 14 of p6's failing
+# endpoints, stays with amap to keep the area gate.
+set depth_mapped_registers {g_lane*.pass_* g_lane*.cased* g_lane*.shifted*}
 
 # Timing during the flow
 # The flow times the functional mode. Shift runs at 40 ns and has no setup risk.

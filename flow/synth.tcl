@@ -94,13 +94,19 @@ while 1 {
 if {$size == 0} {
     error "no cell comes from the delay-mapped sources $delay_mapped_sources"
 }
-cone_of resolve_stages $delay_mapped_registers
-select -set timed @timed @resolve_stages %u
+cone_of register_timed $delay_mapped_registers
+select -set timed @timed @register_timed %d
 
 # Logic mapped for area with its depth kept
 cone_of placed_critical $depth_mapped_registers
-select -set placed_critical @placed_critical @timed %d
-select -set recovered {t:$_*} @timed %d @placed_critical %d
+select -set placed_critical @placed_critical @timed %d @register_timed %d
+select -set recovered {t:$_*} @timed %d @placed_critical %d @register_timed %d
+
+# Logic by mapping
+# The register cones kept for delay are mapped first, because full-adder extraction
+# follows a cone across set boundaries and put fa carries into the list's step adders
+# (run p8).
+abc -liberty $cell_lib {*}$dont_use_args -D $period_ps -constr $constraints -script flow/abc_delay.script @register_timed
 
 # Full adders
 # The carry-save trees of the lanes and of the walker's far ends map to fa cells, which
@@ -108,8 +114,6 @@ select -set recovered {t:$_*} @timed %d @placed_critical %d
 extract_fa -fa @recovered
 techmap -map flow/fa_map.v {t:$fa}
 opt_clean
-
-# Logic by mapping
 abc -liberty $cell_lib {*}$dont_use_args -D $period_ps -constr $constraints -script flow/abc_delay.script @timed
 abc -liberty $cell_lib {*}$dont_use_args -constr $constraints -script flow/abc_area_depth.script @placed_critical
 abc -liberty $cell_lib {*}$dont_use_args -constr $constraints -script flow/abc_area.script {t:$_*}
