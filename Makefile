@@ -150,7 +150,7 @@ $(BUILD)/6_cts.odb: $$(call stage,6_cts)
 
 7_global_route.after   := 6_cts kit
 7_global_route.inputs  := flow/global_route.tcl $(SDC)
-7_global_route.outputs := $(BUILD)/7_global_route.odb
+7_global_route.outputs := $(BUILD)/7_global_route.odb $(BUILD)/7_route_gate.txt
 
 $(BUILD)/7_global_route.odb: $$(call stage,7_global_route)
 	$(STAMP) begin 7_global_route

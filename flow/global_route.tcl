@@ -26,8 +26,13 @@ foreach net [[ord::get_db_block] getNets] {
 # The route keeps its overflow, if any, so that the congestion map and the later stages
 # can be read. The overflow is reported and checked at the stage end.
 pin_access
+utl::teeStringBegin
 global_route -congestion_iterations $route_congestion_rounds -allow_congestion \
     -congestion_report_file $out/7_congestion.rpt -verbose
+set route_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$} $route_log -> route_overflow]} {
+    error "global route printed no total overflow"
+}
 
 # Repair with route parasitics
 # Each repair moves or adds cells, so their nets are routed again incrementally. A
@@ -67,7 +72,13 @@ check_antennas -report_file $out/7_antennas.rpt
 global_connect
 
 # Reports
+# Detailed routing reads the overflow and the setup slack from the gate file and starts
+# only when both are within the specification's bounds.
 estimate_parasitics -global_routing
+set channel [open $out/7_route_gate.txt w]
+puts $channel "overflow $route_overflow"
+puts $channel "setup_wns [format %.3f [sta::worst_slack -max]]"
+close $channel
 report_unit_paths $out/7_global_route_paths.rpt
 report_worst_slack -max
 report_worst_slack -min

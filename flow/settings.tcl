@@ -224,12 +224,9 @@ set antenna_rounds 0
 set antenna_margin 30
 
 # Detailed route
-# The router's rounds are capped far below its default of 64 while global route still
-# overflows. Its first round on the list region took about 17 minutes on 14 threads
-# and left 202,388 violations, and each later round removed only a few percent, so a
-# full run would not end within a working session. The value 3 ends after rounds 0 to
-# 3, with a routed database whose violations can be listed (run f1).
-set route_rounds 3
+# It starts only from a global route without overflow and with setup at ss within
+# 0.3 ns, read with global-route parasitics.
+set route_gate_setup -0.3
 
 # Fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
