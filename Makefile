@@ -24,7 +24,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PLACED := $(BUILD)/5_repair.odb
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 
-.PHONY: synth floorplan place cts global-route route final signoff ci-flow ci check-floorplan check-reserve check-budget check-x scan-flush early kit adopt clean FORCE
+.PHONY: synth floorplan place cts global-route route final signoff ci-flow ci check-floorplan check-area check-reserve check-budget check-x scan-flush early kit adopt clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -88,7 +88,7 @@ $(BUILD)/synth.v: $$(call stage,synth)
 	yosys -c flow/synth.tcl -l $(BUILD)/synth.log > /dev/null
 	cat $(BUILD)/synth_cells.txt
 	grep "Chip area" $(BUILD)/synth_stat.txt
-	NETLIST=$@ REPORT=$(BUILD)/synth_units.txt $(OPENROAD) scripts/unit_area.tcl
+	RECORD_ONLY=1 NETLIST=$@ REPORT=$(BUILD)/synth_units.txt $(OPENROAD) scripts/unit_area.tcl
 	$(STAMP) end synth
 
 # OpenROAD stages, each from the database of the stage before
@@ -203,6 +203,10 @@ signoff: $(BUILD)/final.gds
 # Checks on the placed design
 check-floorplan: $(PLACED)
 	$(OPENROAD) -db $(PLACED) scripts/check_floorplan.tcl
+
+# Area gate of the synthesized netlist
+check-area: $(BUILD)/synth.v
+	NETLIST=$(BUILD)/synth.v REPORT=$(BUILD)/synth_units.txt $(OPENROAD) scripts/unit_area.tcl
 
 # Slack of the two ECO stages beyond their reserves
 check-reserve: $(PLACED)

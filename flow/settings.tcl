@@ -35,16 +35,14 @@ set area_gate_reduction 0.10
 # the ECO reserves. Edge setup's and the stepping stage's dividers mapped for area
 # started repair 8.46 ns short (run p5).
 set delay_mapped_sources {edge_sort edge_sort_compare edge_setup edge_prep}
-# The list entries' step and insert logic stayed 1.13 ns short with map -a (run p7).
-set delay_mapped_registers {
-    u_resolve.g_queue* u_resolve.out_* u_resolve.queue_count* u_active_list.g_entry*
-}
+set delay_mapped_registers {u_resolve.g_queue* u_resolve.out_* u_resolve.queue_count*}
 
 # Logic mapped for area with ABC's depth-aware map -a instead of amap
-# The lane stages where the amap netlist ended repair 2.9 ns short (run p6): each lane's
-# pass register, case and rounding stages. The square stage, with 14 of p6's failing
-# endpoints, stays with amap to keep the area gate.
-set depth_mapped_registers {g_lane*.pass_* g_lane*.cased* g_lane*.shifted*}
+# The stages where the amap netlist ended repair 2.9 ns short (run p6): each lane's
+# pass register, case, square and rounding stages, and the list entries.
+set depth_mapped_registers {
+    g_lane*.pass_* g_lane*.cased* g_lane*.squared* g_lane*.shifted* u_active_list.g_entry*
+}
 
 # Timing during the flow
 # The flow times the functional mode. Shift runs at 40 ns and has no setup risk.

@@ -65,10 +65,11 @@ proc count {args} {
 # The combinational cells of the fan-in cones of the registers that match the patterns,
 # back to the previous registers and clock gates.
 proc cone_of {set patterns} {
+    global top
     set flops {sky130_fd_sc_hd__dfxtp_1,sky130_fd_sc_hd__dfrtp_1,sky130_fd_sc_hd__dfstp_1}
     select -set $set
     foreach pattern $patterns {
-        select -set registers w:$pattern %ci1 t:sky130_fd_sc_hd__df* %i
+        select -set registers $top/$pattern t:sky130_fd_sc_hd__df* %i
         if {[count @registers] == 0} {
             error "no register matches $pattern"
         }

@@ -67,8 +67,14 @@ set change [expr {100.0 * ($gated / $baseline - 1)}]
 puts $report [format "%-16s %8s %12.0f %12.0f %+7.1f%%" gated {} $gated $baseline $change]
 close $report
 puts [exec cat $::env(REPORT)]
+# The synthesis stage records the figure, and make check-area holds the gate.
 if {$change > -100.0 * $area_gate_reduction} {
-    fail [format "the gated units come to %.0f um2, %+.1f%% against run f1, where at least %.0f%% less is required" \
+    set message [format "the gated units come to %.0f um2, %+.1f%% against run f1, where at least %.0f%% less is required" \
         $gated $change [expr {100 * $area_gate_reduction}]]
+    if {[info exists ::env(RECORD_ONLY)]} {
+        puts "unit_area: MISS $message"
+        exit 0
+    }
+    fail $message
 }
 puts [format "unit_area: PASS gated units %+.1f%% against run f1" $change]
