@@ -141,6 +141,52 @@ set scan_flop_prefix sky130_fd_sc_hd__sdf
 # the first stage feeds nothing but the second.
 set synchronizer_stages {u_reset_sync.stage[0] u_reset_sync.stage[1]}
 
+# List array
+# The list's registers, the walker's row copy and its outline are placed by
+# flow/place_array.tcl as a bit-sliced array. Each entry gets a column over the full core
+# height, west to east in list order, with the head register in a narrow column west of
+# entry 0 and the walker's gather in a strip east of entry 15. Rows are grouped by bit
+# weight, so that bit b of xl, xr, xbot and s, of the copy's xl and s and of the
+# outline's quads share a group. The fields without weight lie at the ends.
+#
+# Column pitch. An entry with its copy and outline measured about 13,800 um2 after
+# repair in run f1, or 25.2 um of core height at 0.50. The vertical tracks of one column
+# must carry the nets that cross its row groups, which allows 30 to 33 um, so we take
+# 68 sites and leave the rest of the column to the gather's AND gates beside the copy.
+# The head holds 156 flops, one a row at most, in 32 sites.
+# The array and the gather strip together hold 0.50 of about 629,000 um2 of rows, for
+# the 290,600 um2 of list and walker that run f1 placed.
+set array_west [expr {$sort_east_x + $sort_macro_width + $macro_halo}]
+set array_head_width 14.72
+set array_column_pitch 31.28
+set array_gather_width 60.0
+set array_density 0.50
+# FIRM (FIXED in DEF) holds the registers through global placement, PLACED only seeds it.
+set array_hold FIRM
+
+# Register rules: {column form pattern layout}, tried in order (flow/place_array.tcl).
+# The row copy is matched both as synthesis flattens it today (copy[entry * 76 + bit])
+# and per entry, as copy[entry].field or g_copy[entry].register[bit].
+set array_registers {
+    {entry offset {^u_active_list\.g_entry\[(\d+)\]\.piece_q\[(\d+)\](?:\$|$)} entry_piece_t@rtl/active_list.sv}
+    {entry offset {^u_active_list\.g_entry\[(\d+)\]\.edge_q\[(\d+)\](?:\$|$)} entry_edge_t@rtl/active_list.sv}
+    {entry offset {^u_active_list\.g_entry\[(\d+)\]\.valid_q()(?:\$|$)} {valid 1}}
+    {entry field {^u_band_walker\.(?:g_)?copy\[(\d+)\]\.(\w+)(?:\[(\d+)\])?(?:\$|$)} copy_t@rtl/band_walker.sv}
+    {entry offset {^u_band_walker\.g_copy\[(\d+)\]\.\w+\[(\d+)\](?:\$|$)} copy_t@rtl/band_walker.sv}
+    {entry flat {^u_band_walker\.copy\[(\d+)\](?:\$|$)} copy_t@rtl/band_walker.sv}
+    {entry field {^u_band_walker\.(?:g_)?outline\[(\d+)\]\.(\w+)(?:\[(\d+)\])?(?:\$|$)} outline_t@rtl/band_walker.sv}
+    {entry flat {^u_band_walker\.outline\[(\d+)\](?:\$|$)} outline_t@rtl/band_walker.sv}
+    {head offset {^u_active_list\.head_piece\[(\d+)\](?:\$|$)} entry_piece_t@rtl/active_list.sv}
+    {head offset {^u_active_list\.head_edge\[(\d+)\](?:\$|$)} entry_edge_t@rtl/active_list.sv}
+    {head offset {^u_active_list\.head_key\[(\d+)\](?:\$|$)} {xl 24}}
+}
+
+# Bit weight of each weighted field's bit 0. The outline's quads are x >> 13.
+set array_weights {xl 0 xr 0 xbot 0 s 0 first_quad 13 closed_quad 13}
+# Fields at the south end, south first. The remainder adder ends next to bit 0, whose
+# carry it feeds. Every other field without weight goes to the north end.
+set array_south_fields {valid last_line up leftward h height r16 r16_minus_dy excess}
+
 # Global placement
 # Soft blockages over the channels between SRAMs (core coordinates) keep cells out of the
 # mouths that the routes to the macro pins pass through.
@@ -151,11 +197,10 @@ set channel_blockages [list \
     $crb_gap_x $crb_north_y $crb_east_x [expr {$crb_north_y + $crb_macro_height}] \
     $crb_gap_x $crb_south_y $crb_east_x [expr {$crb_south_y + $crb_macro_height}] \
 ]
-# Placement reports a minimum feasible density of 0.54 with taps, so the target sits
-# just above it and spreads the list region as far as the free area allows. Before
-# repair, global routing overflowed by 27,168 gcells at 0.60 and by 22,603 at 0.555, with
-# the stock track reserve.
-set place_density 0.555
+# Target density outside the array, which the lanes reach in the east part of the list
+# region and the CRB channels. The sort region needs only about 0.32. Run f1 placed
+# every region at 0.555, and the lanes filled half of the list region.
+set place_density 0.60
 
 # Units placed below the target density, by padding their cells
 # The sorter and resolve stay 10 points below the target, so that the two ECOs can
