@@ -243,15 +243,65 @@ proc unit_cells {units} {
     return $cells
 }
 
+# Stages of a unit
+# A stage is the registers that its name patterns match and the anonymous logic whose
+# fan-out ends mostly in them, found by the same vote as the units.
+proc fanout_in_stage {inst patterns} {
+    global stage_memo
+    set name [$inst getName]
+    if {[info exists stage_memo($name)]} {
+        return $stage_memo($name)
+    }
+    set plain [plain_name $name]
+    set stage_memo($name) 0
+    if {[unit_of_name $name] ne {} || [[$inst getMaster] isBlock]} {
+        foreach pattern $patterns {
+            if {[string match $pattern $plain]} {
+                set stage_memo($name) 1
+            }
+        }
+        return $stage_memo($name)
+    }
+    set inside 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            if {[fanout_in_stage [$load getInst] $patterns]} {
+                incr inside
+            } else {
+                incr outside
+            }
+        }
+    }
+    set stage_memo($name) [expr {$inside > $outside}]
+    return $stage_memo($name)
+}
+
+proc stage_cells {patterns} {
+    global stage_memo
+    array unset stage_memo
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        if {[fanout_in_stage $inst $patterns]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
 # Local density by padding
 # Padding of p sites on cells of mean width w lowers their density from d to
 # d w / (w + p), so p = w (d / target - 1). Detailed placement forgets padding
 # between sessions, so every stage that legalizes sets it again.
-proc pad_units {units target} {
+proc pad_cells {name cells target} {
     global place_density site_width
-    set cells [unit_cells $units]
     if {![llength $cells]} {
-        error "no cells carry the units $units (assign_units has not run)"
+        error "no cells found for $name"
     }
     set width 0
     foreach inst $cells {
@@ -266,13 +316,13 @@ proc pad_units {units target} {
         dpl::set_padding_inst $inst $left $right
     }
     puts [format "Density %.2f: %d cells of %s, mean width %.1f sites, padded by %d + %d sites" \
-        $target [llength $cells] $units $mean $left $right]
+        $target [llength $cells] $name $mean $left $right]
 }
 
 proc set_density_padding {} {
-    global density_units
-    foreach {units target} $density_units {
-        pad_units $units $target
+    global density_stages
+    foreach {name patterns target} $density_stages {
+        pad_cells $name [stage_cells $patterns] $target
     }
 }
 

@@ -202,12 +202,17 @@ set channel_blockages [list \
 # every region at 0.555, and the lanes filled half of the list region.
 set place_density 0.60
 
-# Units placed below the target density, by padding their cells
-# The sorter and resolve stay 10 points below the target, so that the two ECOs can
-# place their cells beside the logic they join. Global placement does not see the
-# padding, so it is the legalizer that makes the room.
-set density_units {
-    {u_edge_sort u_resolve} 0.50
+# Stages placed below the target density, by padding their cells
+# The sorter's compare-and-advance stage and resolve's alpha and output stages stay 10
+# points below the target, so that the two ECOs can place their cells beside the logic
+# they change. Global placement does not see the padding, so it is the legalizer that
+# makes the room. Each stage is {name, register patterns, density}.
+set density_stages {
+    sort_compare {
+        u_edge_sort.m_* u_edge_sort.left_* u_edge_sort.pair_base* u_edge_sort.write_address*
+        u_edge_sort.g_reader*.u_reader.read_slot* u_edge_sort.g_reader*.u_reader.occupancy*
+    } 0.50
+    resolve_alpha {u_resolve.stage4_* u_resolve.g_queue*.slot_entry* u_resolve.out_*} 0.50
 }
 
 # Repair
