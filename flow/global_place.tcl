@@ -18,13 +18,14 @@ foreach {x1 y1 x2 y2} $channel_blockages {
 # List array
 source flow/place_array.tcl
 set array_entries [place_array]
-hold_array_density $array_entries
 
 # Timing-driven placement is left off. On a 115,000-cell netlist of this design its
 # buffering passes took 31 minutes, against one minute for the whole placement without
 # them, and repair after placement reaches the placed-timing target on its own.
 assign_units
 set_density_padding
+
+hold_array $array_entries
 global_placement -density $place_density
 release_array
 

@@ -69,24 +69,18 @@ proc field_width {layout field} {
 }
 
 # Register names
-# Each rule of array_registers is {column form pattern layout}. The column is "entry",
-# taken from the name, or "head". The form says what the pattern captures:
+# Each rule of array_registers is {form pattern layout}. The form says what the
+# pattern captures:
 #   flat    the bit index of the whole packed array, entry * width + offset
 #   offset  the entry and the offset inside the struct (none for a one-bit register)
 #   field   the entry, the field name and the bit (none for a one-bit field)
-# The head rules capture only the offset. The first rule that decodes a name wins.
+# The first rule that decodes a name wins.
 proc decode_register {name rules} {
     foreach rule $rules {
-        lassign $rule column form pattern layout
+        lassign $rule form pattern layout
         set match [regexp -inline $pattern $name]
         if {![llength $match]} continue
         set captures [lrange $match 1 end]
-        if {$column eq "head"} {
-            set entry head
-            set offset [expr {[lindex $captures 0] eq {} ? 0 : [lindex $captures 0]}]
-            lassign [field_at $layout $offset] field bit
-            return [list $entry $field $bit]
-        }
         switch $form {
             flat {
                 set width [layout_width $layout]
@@ -136,15 +130,14 @@ proc row_group {field bit} {
     return [list north $field]
 }
 
-# Every register of the array as {inst column group}, the column an entry number or
-# "head". Only flops are taken, so that a clock gate or buffer named after a register
-# cannot join.
+# Every register of the array as {inst entry group}. Only flops are taken, so that a
+# clock gate or buffer named after a register cannot join.
 proc find_array_registers {} {
     global array_registers
     set rules {}
     foreach rule $array_registers {
-        lassign $rule column form pattern spec
-        lappend rules [list $column $form $pattern [read_layout $spec]]
+        lassign $rule form pattern spec
+        lappend rules [list $form $pattern [read_layout $spec]]
     }
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -191,12 +184,11 @@ proc group_slots {registers} {
     return [list $slots $start]
 }
 
-# Column bounds in core coordinates (um), west to east: the head, then entry 0 to n - 1
+# Column bounds in core coordinates (um), entry 0 to n - 1 from the west
 proc array_columns {entries} {
-    global array_west array_head_width array_column_pitch site_width
+    global array_west array_column_pitch site_width
     set west [expr {$site_width * ceil($array_west / $site_width - 1e-6)}]
-    set columns [dict create head [list $west [expr {$west + $array_head_width}]]]
-    set west [expr {$west + $array_head_width}]
+    set columns [dict create]
     for {set entry 0} {$entry < $entries} {incr entry} {
         dict set columns $entry [list $west [expr {$west + $array_column_pitch}]]
         set west [expr {$west + $array_column_pitch}]
@@ -210,9 +202,7 @@ proc array_east {entries} {
 }
 
 proc entry_count {registers} {
-    set entries [lsort -unique -integer [lmap register $registers {
-        expr {[lindex $register 1] eq "head" ? [continue] : [lindex $register 1]}
-    }]]
+    set entries [lsort -unique -integer [lmap register $registers {lindex $register 1}]]
     if {![llength $entries] || [lindex $entries 0] != 0 || [lindex $entries end] != [llength $entries] - 1} {
         error "array entries found: [lrange $entries 0 40], not 0 to n - 1"
     }
@@ -242,7 +232,7 @@ proc place_array {} {
         error "the array needs $slot_count slots in a column and the core has $row_count rows"
     }
 
-    set west [expr {[$core xMin] + [ord::microns_to_dbu [lindex [dict get $columns head] 0]]}]
+    set west [expr {[$core xMin] + [ord::microns_to_dbu [lindex [dict get $columns 0] 0]]}]
     set east [expr {[$core xMin] + [ord::microns_to_dbu [array_east $entries]]}]
     set taken [dict create]
     foreach inst [$block getInsts] {
@@ -303,7 +293,7 @@ proc place_array {} {
         }
     }
     set array_placed $placed
-    puts [format "Array: %d registers in %d columns and the head, %d slots a column over %d rows, %s" \
+    puts [format "Array: %d registers in %d columns, %d slots a column over %d rows, %s" \
         [llength $placed] $entries $slot_count $row_count $array_hold]
     return $entries
 }
@@ -318,7 +308,7 @@ proc hold_array_density {entries} {
     global array_density place_density
     set block [ord::get_db_block]
     set core [$block getCoreArea]
-    set west [expr {[$core xMin] + [ord::microns_to_dbu [lindex [dict get [array_columns $entries] head] 0]]}]
+    set west [expr {[$core xMin] + [ord::microns_to_dbu [lindex [dict get [array_columns $entries] 0] 0]]}]
     set east [expr {[$core xMin] + [ord::microns_to_dbu [array_east $entries]]}]
     set area [expr {double($east - $west) * [$core dy]}]
     set fixed 0.0
@@ -341,10 +331,60 @@ proc hold_array_density {entries} {
         [expr {100 * $fixed / $area}] [expr {100 * $density}] $array_density]
 }
 
-# Registers that the global placer held are released for the legalizer and repair.
-# Seeds that it could move are reported by how far they went.
+# Array fence
+# The list and the walker are fenced into the array for global placement only, since
+# repair and clock buffers join no group and the legalizer would push them out of it.
+# The placer places a group on its own and counts only the group's own fixed cells, so
+# the array's registers and the taps inside the fence join the group. It also counts the
+# dummy cells of every blockage against a group, inside the fence or not, so the fence
+# takes the place of the density blockage.
+proc fence_array {entries} {
+    global array_units array_fence
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set west [expr {[$core xMin] + [ord::microns_to_dbu [lindex [dict get [array_columns $entries] 0] 0]]}]
+    set east [expr {[$core xMin] + [ord::microns_to_dbu [array_east $entries]]}]
+    set region [odb::dbRegion_create $block array]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $west [$core yMin] $east [$core yMax]
+    set group [odb::dbGroup_create $region array]
+    foreach inst [unit_cells $array_units] {
+        $group addInst $inst
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$inst isFixed] && [$inst getGroup] eq "NULL" && [$box xMin] >= $west && [$box xMax] <= $east} {
+            $group addInst $inst
+        }
+    }
+    set array_fence [list $region $group]
+    puts [format "Array: fence x %.2f to %.2f um holds %d cells of %s" \
+        [ord::dbu_to_microns [expr {$west - [$core xMin]}]] [ord::dbu_to_microns [expr {$east - [$core xMin]}]] \
+        [llength [$group getInsts]] $array_units]
+}
+
+proc hold_array {entries} {
+    global array_hold_by
+    switch $array_hold_by {
+        blockage { hold_array_density $entries }
+        fence { fence_array $entries }
+        default { error "array_hold_by is $array_hold_by, not blockage or fence" }
+    }
+}
+
+# Registers that the global placer held are released for the legalizer and repair, and
+# the fence is taken down. Seeds that the placer could move are reported by how far they went.
 proc release_array {} {
-    global array_placed
+    global array_placed array_fence
+    if {[info exists array_fence]} {
+        lassign $array_fence region group
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+        unset array_fence
+    }
     set moved {}
     foreach entry $array_placed {
         lassign $entry inst x y

@@ -144,41 +144,42 @@ set synchronizer_stages {u_reset_sync.stage[0] u_reset_sync.stage[1]}
 # List array
 # The list's registers, the walker's row copy and its outline are placed by
 # flow/place_array.tcl as a bit-sliced array. Each entry gets a column over the full core
-# height, west to east in list order, with the head register in a narrow column west of
-# entry 0 and the walker's gather in a strip east of entry 15. Rows are grouped by bit
-# weight, so that bit b of xl, xr, xbot and s, of the copy's xl and s and of the
-# outline's quads share a group. The fields without weight lie at the ends.
+# height, west to east in list order, and the walker's gather a strip east of entry 15.
+# Rows are grouped by bit weight, so that bit b of xl, xr, xbot and s, of the copy's xl
+# and s and of the outline's quads share a group. The fields without weight lie at the
+# ends. The head register is left to the placer: held in a column of its own west of
+# entry 0, it fanned the incoming edge out over the full height beside the sort macros,
+# where global route overflowed most (attempt a1).
 #
 # Column pitch. An entry with its copy and outline measured about 13,800 um2 after
 # repair in run f1, or 25.2 um of core height at 0.50. The vertical tracks of one column
 # must carry the nets that cross its row groups, which allows 30 to 33 um, so we take
 # 68 sites and leave the rest of the column to the gather's AND gates beside the copy.
-# The head holds 156 flops, one a row at most, in 32 sites.
-# The array and the gather strip together hold 0.50 of about 629,000 um2 of rows, for
-# the 290,600 um2 of list and walker that run f1 placed.
-set array_west [expr {$sort_east_x + $sort_macro_width + $macro_halo}]
-set array_head_width 14.72
+# The array and the gather strip hold 0.50 of their 612,900 um2 of rows, for the
+# 290,600 um2 of list and walker that run f1 placed.
+set array_west [expr {$site_width * floor($sort_east_x / $site_width + 1e-6) + $sort_macro_width + $macro_halo}]
 set array_column_pitch 31.28
 set array_gather_width 60.0
 set array_density 0.50
 # FIRM (FIXED in DEF) holds the registers through global placement, PLACED only seeds it.
 set array_hold FIRM
+# The array is held by a fence around the list and the walker, or by a soft blockage
+# at array_density that other units may share (attempts a1 and a2).
+set array_hold_by fence
+set array_units {u_active_list u_band_walker}
 
-# Register rules: {column form pattern layout}, tried in order (flow/place_array.tcl).
-# The row copy is matched both as synthesis flattens it today (copy[entry * 76 + bit])
-# and per entry, as copy[entry].field or g_copy[entry].register[bit].
+# Register rules: {form pattern layout}, tried in order (flow/place_array.tcl). The row
+# copy is matched as synthesis names it per entry (g_copy[entry].field[bit]) and as a
+# flat array (copy[entry * 76 + bit]).
 set array_registers {
-    {entry offset {^u_active_list\.g_entry\[(\d+)\]\.piece_q\[(\d+)\](?:\$|$)} entry_piece_t@rtl/active_list.sv}
-    {entry offset {^u_active_list\.g_entry\[(\d+)\]\.edge_q\[(\d+)\](?:\$|$)} entry_edge_t@rtl/active_list.sv}
-    {entry offset {^u_active_list\.g_entry\[(\d+)\]\.valid_q()(?:\$|$)} {valid 1}}
-    {entry field {^u_band_walker\.(?:g_)?copy\[(\d+)\]\.(\w+)(?:\[(\d+)\])?(?:\$|$)} copy_t@rtl/band_walker.sv}
-    {entry offset {^u_band_walker\.g_copy\[(\d+)\]\.\w+\[(\d+)\](?:\$|$)} copy_t@rtl/band_walker.sv}
-    {entry flat {^u_band_walker\.copy\[(\d+)\](?:\$|$)} copy_t@rtl/band_walker.sv}
-    {entry field {^u_band_walker\.(?:g_)?outline\[(\d+)\]\.(\w+)(?:\[(\d+)\])?(?:\$|$)} outline_t@rtl/band_walker.sv}
-    {entry flat {^u_band_walker\.outline\[(\d+)\](?:\$|$)} outline_t@rtl/band_walker.sv}
-    {head offset {^u_active_list\.head_piece\[(\d+)\](?:\$|$)} entry_piece_t@rtl/active_list.sv}
-    {head offset {^u_active_list\.head_edge\[(\d+)\](?:\$|$)} entry_edge_t@rtl/active_list.sv}
-    {head offset {^u_active_list\.head_key\[(\d+)\](?:\$|$)} {xl 24}}
+    {offset {^u_active_list\.g_entry\[(\d+)\]\.piece_q\[(\d+)\](?:\$|$)} entry_piece_t@rtl/active_list.sv}
+    {offset {^u_active_list\.g_entry\[(\d+)\]\.edge_q\[(\d+)\](?:\$|$)} entry_edge_t@rtl/active_list.sv}
+    {offset {^u_active_list\.g_entry\[(\d+)\]\.valid_q()(?:\$|$)} {valid 1}}
+    {field {^u_band_walker\.(?:g_)?copy\[(\d+)\]\.(\w+)(?:\[(\d+)\])?(?:\$|$)} copy_t@rtl/band_walker.sv}
+    {offset {^u_band_walker\.g_copy\[(\d+)\]\.\w+\[(\d+)\](?:\$|$)} copy_t@rtl/band_walker.sv}
+    {flat {^u_band_walker\.copy\[(\d+)\](?:\$|$)} copy_t@rtl/band_walker.sv}
+    {field {^u_band_walker\.(?:g_)?outline\[(\d+)\]\.(\w+)(?:\[(\d+)\])?(?:\$|$)} outline_t@rtl/band_walker.sv}
+    {flat {^u_band_walker\.outline\[(\d+)\](?:\$|$)} outline_t@rtl/band_walker.sv}
 }
 
 # Bit weight of each weighted field's bit 0. The outline's quads are x >> 13.
