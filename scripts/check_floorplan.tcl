@@ -274,6 +274,110 @@ foreach inst $scan_flops {
 verdict [expr {[llength $scan_flops] && ![llength $problems]}] "scan enable" \
     [expr {[llength $problems] ? "[llength $problems] SCE pins not driven from scan_en, such as [lindex $problems 0]" : "[llength $scan_flops] SCE pins from scan_en"}]
 
+# List array
+# Every register of the array lies in its entry's column and within two rows of its row
+# group's band, which keeps the groups in order after legalization and repair.
+source flow/place_array.tcl
+set core [$block getCoreArea]
+set row_height_dbu [ord::microns_to_dbu $row_height]
+if {[catch {
+    set registers [find_array_registers]
+    set entries [entry_count $registers]
+    set columns [array_columns $entries]
+    lassign [group_slots $registers] slots slot_count
+} message]} {
+    verdict 0 "list array" $message
+} else {
+    set row_ys [lsort -integer -unique [lmap row [$block getRows] {[$row getBBox] yMin}]]
+    set row_count [llength $row_ys]
+    set outside {}
+    set out_of_group {}
+    foreach register $registers {
+        lassign $register inst column group
+        lassign [dict get $columns $column] left right
+        lassign [dict get $slots $group] start size
+        set low [lindex $row_ys [expr {int(($start + 0.5) * $row_count / $slot_count)}]]
+        set high [lindex $row_ys [expr {int(($start + $size - 0.5) * $row_count / $slot_count)}]]
+        set box [$inst getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin]}]]
+        set y [$box yMin]
+        if {$x < $left || $x > $right} {
+            lappend outside [format "%s at x %.1f, column %s is %.1f to %.1f" [plain_name [$inst getName]] $x $column $left $right]
+        }
+        if {$y < $low - 2 * $row_height_dbu || $y > $high + 2 * $row_height_dbu} {
+            lappend out_of_group [format "%s at y %.1f, group %s is %.1f to %.1f" [plain_name [$inst getName]] \
+                [ord::dbu_to_microns [expr {$y - [$core yMin]}]] [join $group] \
+                [ord::dbu_to_microns [expr {$low - [$core yMin]}]] [ord::dbu_to_microns [expr {$high - [$core yMin]}]]]
+        }
+    }
+    verdict [expr {![llength $outside]}] "array columns" \
+        [expr {[llength $outside] ? "[llength $outside] registers outside their column, such as [lindex $outside 0]" \
+            : "[llength $registers] registers in $entries columns"}]
+    verdict [expr {![llength $out_of_group]}] "array rows" \
+        [expr {[llength $out_of_group] ? "[llength $out_of_group] registers outside their row group, such as [lindex $out_of_group 0]" \
+            : "[dict size $slots] row groups in order, every register within two rows of its group"}]
+}
+
+# Region densities
+# Standard cells, taps included, over rows: the array and gather strip, and the lanes'
+# part of the list region east of it. Repair adds about 10% of cell area after global
+# placement, so a region may stand that much above its placement target. The lanes
+# must leave the array to the list and the walker.
+proc region_area {west east} {
+    global block core
+    set west [expr {[$core xMin] + [ord::microns_to_dbu $west]}]
+    set east [expr {[$core xMin] + [ord::microns_to_dbu $east]}]
+    set rows 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set overlap [expr {min([$box xMax], $east) - max([$box xMin], $west)}]
+        if {$overlap > 0} {
+            set rows [expr {$rows + double($overlap) * ([$box yMax] - [$box yMin])}]
+        }
+    }
+    set cells 0.0
+    set units [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$x < $west || $x >= $east} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set cells [expr {$cells + $area}]
+        set property [odb::dbStringProperty_find $inst unit]
+        if {$property ne "NULL"} {
+            set unit [$property getValue]
+            dict set units $unit [expr {([dict exists $units $unit] ? [dict get $units $unit] : 0.0) + $area}]
+        }
+    }
+    return [list [expr {$rows > 0 ? $cells / $rows : 1.0}] $cells $units]
+}
+
+set growth 0.10
+if {[info exists entries]} {
+    set array_start [lindex [dict get $columns 0] 0]
+    set array_end [array_east $entries]
+    set lanes_end [expr {$crb_west_x - $macro_halo}]
+    lassign [region_area $array_start $array_end] density cells units
+    set lanes 0.0
+    dict for {unit area} $units {
+        if {[string match {g_lane\[*\]} $unit]} {
+            set lanes [expr {$lanes + $area}]
+        }
+    }
+    set limit [expr {$array_density * (1 + $growth)}]
+    verdict [expr {$density <= $limit && $lanes <= 0.05 * $cells}] "array density" \
+        [format "%.3f (limit %.3f), lanes %.1f%% of its cells (limit 5%%), x %.1f to %.1f um" \
+            $density $limit [expr {100 * $lanes / max($cells, 1)}] $array_start $array_end]
+    lassign [region_area $array_end $lanes_end] density
+    set limit [expr {$place_density * (1 + $growth)}]
+    verdict [expr {$density <= $limit}] "lane density" \
+        [format "%.3f (limit %.3f), x %.1f to %.1f um" $density $limit $array_end $lanes_end]
+} else {
+    verdict 0 "region density" "no array, so no regions to measure"
+}
+
 # Routing layers
 # Signals use met1 to met4; met5 carries only the supply straps.
 set problems {}
