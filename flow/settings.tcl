@@ -167,6 +167,53 @@ set scan_flop_prefix sky130_fd_sc_hd__sdf
 # the first stage feeds nothing but the second.
 set synchronizer_stages {u_reset_sync.stage[0] u_reset_sync.stage[1]}
 
+# List array
+# The list's registers, the walker's row copy and its outline are placed by
+# flow/place_array.tcl as a bit-sliced array. Each entry gets a column over the full core
+# height, west to east in list order, and the walker's gather a strip east of entry 15.
+# Rows are grouped by bit weight, so that bit b of xl, xr, xbot and s, of the copy's xl
+# and s and of the outline's quads share a group. The fields without weight lie at the
+# ends. The head register is left to the placer: held in a column of its own west of
+# entry 0, it fanned the incoming edge out over the full height beside the sort macros,
+# where global route overflowed most (attempt a1).
+#
+# Column pitch. An entry with its copy and outline measured about 13,800 um2 after
+# repair in run f1, or 25.2 um of core height at 0.50. The vertical tracks of one column
+# must carry the nets that cross its row groups, which allows 30 to 33 um, so we take
+# 68 sites and leave the rest of the column to the gather's AND gates beside the copy.
+# The array and the gather strip hold 0.50 of their 612,900 um2 of rows, for the
+# 290,600 um2 of list and walker that run f1 placed.
+set array_west [expr {$site_width * floor($sort_east_x / $site_width + 1e-6) + $sort_macro_width + $macro_halo}]
+set array_column_pitch 31.28
+set array_gather_width 60.0
+set array_density 0.50
+# FIRM (FIXED in DEF) holds the registers through global placement, PLACED only seeds it.
+set array_hold FIRM
+# The array is held by a fence around the list and the walker, or by a soft blockage
+# at array_density that other units may share (attempts a1 and a2).
+set array_hold_by fence
+set array_units {u_active_list u_band_walker}
+
+# Register rules: {form pattern layout}, tried in order (flow/place_array.tcl). The row
+# copy is matched as synthesis names it per entry (g_copy[entry].field[bit]) and as a
+# flat array (copy[entry * 76 + bit]).
+set array_registers {
+    {offset {^u_active_list\.g_entry\[(\d+)\]\.piece_q\[(\d+)\](?:\$|$)} entry_piece_t@rtl/active_list.sv}
+    {offset {^u_active_list\.g_entry\[(\d+)\]\.edge_q\[(\d+)\](?:\$|$)} entry_edge_t@rtl/active_list.sv}
+    {offset {^u_active_list\.g_entry\[(\d+)\]\.valid_q()(?:\$|$)} {valid 1}}
+    {field {^u_band_walker\.(?:g_)?copy\[(\d+)\]\.(\w+)(?:\[(\d+)\])?(?:\$|$)} copy_t@rtl/band_walker.sv}
+    {offset {^u_band_walker\.g_copy\[(\d+)\]\.\w+\[(\d+)\](?:\$|$)} copy_t@rtl/band_walker.sv}
+    {flat {^u_band_walker\.copy\[(\d+)\](?:\$|$)} copy_t@rtl/band_walker.sv}
+    {field {^u_band_walker\.(?:g_)?outline\[(\d+)\]\.(\w+)(?:\[(\d+)\])?(?:\$|$)} outline_t@rtl/band_walker.sv}
+    {flat {^u_band_walker\.outline\[(\d+)\](?:\$|$)} outline_t@rtl/band_walker.sv}
+}
+
+# Bit weight of each weighted field's bit 0. The outline's quads are x >> 13.
+set array_weights {xl 0 xr 0 xbot 0 s 0 first_quad 13 closed_quad 13}
+# Fields at the south end, south first. The remainder adder ends next to bit 0, whose
+# carry it feeds. Every other field without weight goes to the north end.
+set array_south_fields {valid last_line up leftward h height r16 r16_minus_dy excess}
+
 # Global placement
 # Soft blockages over the channels between SRAMs (core coordinates) keep cells out of the
 # mouths that the routes to the macro pins pass through.
@@ -177,18 +224,22 @@ set channel_blockages [list \
     $crb_gap_x $crb_north_y $crb_east_x [expr {$crb_north_y + $crb_macro_height}] \
     $crb_gap_x $crb_south_y $crb_east_x [expr {$crb_south_y + $crb_macro_height}] \
 ]
-# Placement reports a minimum feasible density of 0.54 with taps, so the target sits
-# just above it and spreads the list region as far as the free area allows. Before
-# repair, global routing overflowed by 27,168 gcells at 0.60 and by 22,603 at 0.555, with
-# the stock track reserve.
-set place_density 0.555
+# Target density outside the array, which the lanes reach in the east part of the list
+# region and the CRB channels. The sort region needs only about 0.32. Run f1 placed
+# every region at 0.555, and the lanes filled half of the list region.
+set place_density 0.60
 
-# Units placed below the target density, by padding their cells
-# The sorter and resolve stay 10 points below the target, so that the two ECOs can
-# place their cells beside the logic they join. Global placement does not see the
-# padding, so it is the legalizer that makes the room.
-set density_units {
-    {u_edge_sort u_resolve} 0.50
+# Stages placed below the target density, by padding their cells
+# The sorter's compare-and-advance stage and resolve's alpha and output stages stay 10
+# points below the target, so that the two ECOs can place their cells beside the logic
+# they change. Global placement does not see the padding, so it is the legalizer that
+# makes the room. Each stage is {name, register patterns, density}.
+set density_stages {
+    sort_compare {
+        u_edge_sort.m_* u_edge_sort.left_* u_edge_sort.pair_base* u_edge_sort.write_address*
+        u_edge_sort.g_reader*.u_reader.read_slot* u_edge_sort.g_reader*.u_reader.occupancy*
+    } 0.50
+    resolve_alpha {u_resolve.stage4_* u_resolve.g_queue*.slot_entry* u_resolve.out_*} 0.50
 }
 
 # Repair
