@@ -320,7 +320,7 @@ or cut to move the count.
 
 Since run f1 the netlist is mapped for area wherever a path has slack (see
 *Area gate*), which brings the same logic, with the pass register of each lane
-and a clock gate for each entry of the row copy, to 70,898 cells before scan,
+and a clock gate for each entry of the row copy, to 74,899 cells before scan,
 against 97,232 in run f1. The cell count of the
 specification is the measured one, and every figure of the floorplan follows
 from it.
@@ -614,15 +614,15 @@ under run f1's synthesized netlist, before anything is placed.
 
 Synthesis maps for area wherever a path has slack, in three sets of cells:
 
-* Mapped for delay: the sorter and its stepping stage, edge setup, resolve's
-  alpha and output stages, and the list entries. The sorter loop and
-  resolve's stages keep their slack for the ECOs (see *ECO reserves*). The
-  dividers of edge setup and of the stepping stage started repair 8.46 ns
-  short when mapped for area, and the list entries' step logic stayed 1.13 ns
-  short with ``map -a``.
+* Mapped for delay: the sorter and its stepping stage, edge setup, and
+  resolve's alpha and output stages. The sorter loop and resolve's stages keep
+  their slack for the ECOs (see *ECO reserves*), and the dividers of edge
+  setup and of the stepping stage started repair 8.46 ns short when mapped for
+  area.
 * Mapped for area with its depth kept (ABC's ``map -a``): the fan-in cones of
-  each lane's pass register, case, square and rounding stages. With ABC's area
-  mapper ``amap`` these stages ended repair 2.9 ns short.
+  each lane's pass register, case, square and rounding stages, and of the list
+  entries. With ABC's area mapper ``amap`` these stages ended repair 1.1 to
+  2.9 ns short.
 * Everything else, with ``amap`` after fraiging and rewriting, once Yosys has
   extracted the full adders of the carry-save trees onto ``fa_1`` cells.
 
@@ -631,25 +631,34 @@ of the block's area. The sets are chosen in the flat netlist, by source
 attribute and by register cone (``flow/settings.tcl``), so they follow placed
 timing rather than unit boundaries. Repair after placement then closes what is
 left. ``scripts/unit_area.tcl`` assigns every cell of the netlist to a unit and
-fails the synthesis stage when the gate is missed. Run s1 records the trials.
+measures the gate. Run s1 records the trials.
 
 ==================  ===========  ============  ======
 Unit                f1 (um2)     Now (um2)     Change
 ==================  ===========  ============  ======
-Lanes (four)        185,397      170,220       -8.2%
-List                165,382      146,707       -11.3%
-Walker              88,739       75,954        -14.4%
-Resolve             52,853       49,364        -6.6%
-Accumulator         4,243        3,665         -13.6%
-Gated units         496,614      445,909       -10.2%
+Lanes (four)        185,397      170,361       -8.1%
+List                165,382      152,498       -7.8%
+Walker              88,739       76,236        -14.1%
+Resolve             52,853       51,617        -2.3%
+Accumulator         4,243        3,675         -13.4%
+Gated units         496,614      454,386       -8.5%
 ==================  ===========  ============  ======
+
+The gate is missed. Mapping for area alone reaches -11.5% with ``amap``
+everywhere it is allowed, but then the lanes and the list miss placed timing
+by up to 2.9 ns, and with the mapping that placed timing needs the five units
+come to -8.5%. The next step that the architecture names is a change of the
+list's microarchitecture (the fields that only the lanes read kept in a table
+that does not move with the entries), which has not been made. Until then
+``make check-area`` fails, and the synthesis stage records the figure and goes
+on.
 
 The lanes now hold the pass register of each lane and the walker's far-end
 adders that feed it (see *Band walker*), which run f1 counted to the walker.
 Those registers and the per-entry copy gates added about 16,000 um2 to the
-gated units. The sorter measures 85,791 um2 and edge setup 32,653 um2. The
-whole netlist has 70,898 cells, of which 11,686 are flops, against 97,232
-cells in run f1.
+gated units. The sorter measures 85,811 um2 and edge setup 32,950 um2. The
+whole netlist has 74,899 cells and 584,342 um2, of which 11,686 cells are
+flops, against 97,232 cells and 631,074 um2 in run f1.
 
 Area by region
 ~~~~~~~~~~~~~~

@@ -58,7 +58,9 @@ p5    80b3d45  ``amap`` outside sorter and resolve            repair began at -8
 p6    b397ab1  ``amap``, edge setup and stepping for delay    WNS -2.91 ns, TNS -2,653 ns
 p7    b6fcedf  lane and list cones ``map -a``                 WNS -1.13 ns, TNS -34.2 ns,
                                                               104 list endpoints
-p8    (below)  list entries for delay (kept)                  see below
+p8    f95b664  list entries for delay                         WNS -1.05 ns, 65 endpoints
+p9    6b3fc70  list first, lanes' square stage ``amap``       WNS -1.36 ns, 175 endpoints
+p10   (below)  whole cones, with the list array (kept)        see below
 ====  =======  =============================================  =============================
 
 In p5 repair started 8.46 ns short at ``u_edge_setup.div_quotient[45]``, with
@@ -98,3 +100,23 @@ through the entries' step adders (11.65 ns of arrival at the worst, nearly all
 of it cells, with two ``fa_2`` carries and a ripple of ``o21a`` and ``a21oi``
 stages). The list entries therefore joined the delay set, which costs about
 1,000 um2 and leaves the gate at -10.2%.
+
+Runs p8 and p9 still failed in the list, and their worst paths still ran
+through ``fa_2`` carries that no full-adder extraction should have reached.
+The cause was the cone selection itself: it found the registers by the wires
+they drive, and after Yosys purged its aliases only 128 of the 2,512 list
+entry flops still drove a wire of their own name. So most of the list, and
+parts of the lanes' stages, had gone to ``amap`` with full adders in every
+run from p7 on, and the gate figures of those runs counted them there. The
+flow now selects the registers by cell name. With whole cones the lanes'
+stages and the list entries map with ``map -a``, and the five units come to
+454,386 um2, -8.5% against run f1.
+
+The gate is therefore missed by the mapping that placed timing allows. The
+attempts were area mapping by unit and by register cone with three ABC
+mappers (``map -a``, ``amap``, ``&nf``) and delay-bounded mapping, half and
+full adders on the kit's adder cells, and Brent-Kung against Kogge-Stone
+carries. What limits it is the lanes' and the list's logic depth: every
+mapping that brings them under the gate makes them miss placed timing by 1.1
+to 2.9 ns. The list's microarchitecture change that the architecture names
+for this case has not been started.
