@@ -143,6 +143,20 @@ proc add_driver {master name x y loads} {
     return $inst
 }
 
+# The reverse: the cell's loads go back to its input net, and the cell and its net go.
+proc remove_driver {inst} {
+    set source [[input_of $inst] getNet]
+    set net [[output_of $inst] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $source
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
 # Loads gathered into square bins, each driven from the centre of its own loads
 # A bin with more loads than the limit is split into four, and so on.
 proc add_bin_drivers {master prefix size limit loads} {
@@ -206,6 +220,18 @@ foreach gate $gates {
 }
 set gate_pins [lmap gate $gates {sta::sta_to_db_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]}]
 
+# SRAM pin drivers
+# Each SRAM clock pin gets a buffer of its own at the nearest free place, so that the
+# wire to the macro edge hangs on a strong driver and delay can be added ahead of it.
+set sram_drivers {}
+foreach pin $srams {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [centre_of [list $iterm]] x y
+    set name clk_sram_[string map {. _ / _ [ _ ] {}} [get_full_name $pin]]
+    dict set sram_drivers [get_full_name $pin] [add_driver $sram_driver_cell $name $x $y [list $iterm]]
+}
+set sram_inputs [lmap driver [dict values $sram_drivers] {input_of $driver}]
+
 # Trunk
 # The trunk, its branches and its taps are inverters, which take about half the delay
 # of a buffer at the slow corner. The pin inverter, the trunk inverters, a branch
@@ -214,7 +240,7 @@ set gate_pins [lmap gate $gates {sta::sta_to_db_pin [get_pins -of_objects $gate 
 set pin_x [expr {$core_x + 1.0}]
 set segments [expr {int(ceil(($middle_x - $pin_x) / $trunk_spacing))}]
 incr segments [expr {$segments % 2}]
-set all_sinks [concat [db_pins $registers] [db_pins $srams] $gate_pins]
+set all_sinks [concat [db_pins $registers] $sram_inputs $gate_pins]
 add_driver $trunk_cell clk_trunk_0 $pin_x $centre_y $all_sinks
 for {set segment 1} {$segment < $segments} {incr segment} {
     set x [expr {$pin_x + ($middle_x - $pin_x) * $segment / $segments}]
@@ -235,7 +261,7 @@ foreach {region east} $clock_regions {
         }
     }
     set region_gates {}
-    foreach iterm [concat $gate_pins [db_pins $srams]] {
+    foreach iterm [concat $gate_pins $sram_inputs] {
         if {[region_of $iterm] eq $region} {
             lappend region_gates $iterm
         }
@@ -298,6 +324,46 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $cts_root_buffer -buf
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter
 
+# Registers on slow edges
+# The builder hangs a few registers straight on a buffer of its upper levels, and where
+# a tree has few sinks over a wide region its leaves reach far. Registers whose edge is
+# slower than the limit at the slow corner are gathered into bins of one cluster's size,
+# each with a buffer of its own. On an upper level only the slow registers move, since
+# they are early anyway. A leaf with a slow register is split into such bins in its
+# place, so that its registers stay at the same depth.
+estimate_parasitics -placement
+set slow {}
+foreach pin [concat $registers {*}[dict values $gated_registers]] {
+    if {[get_property $pin slew_max_rise] > $sink_slew_limit} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend slow [[$iterm getNet] getName] $iterm
+    }
+}
+set count 0
+set nets 0
+dict for {name iterms} $slow {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set sinks {}
+    set buffers 0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[string match sky130_fd_sc_hd__clkbuf_* [[[$load getInst] getMaster] getName]]} {
+            incr buffers
+        } else {
+            lappend sinks $load
+        }
+    }
+    incr nets
+    if {!$buffers && [string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
+        incr count [llength [add_bin_drivers $cts_root_buffer clk_edge_$nets $cts_cluster_diameter $cts_cluster_size $sinks]]
+        remove_driver $driver
+    } else {
+        incr count [llength [add_bin_drivers $cts_root_buffer clk_edge_$nets $cts_cluster_diameter $cts_cluster_size $iterms]]
+    }
+}
+puts "Registers on slow edges: [llength [concat {*}[dict values $slow]]] on $nets nets, $count buffers added"
+
 # Groups to balance
 # Each group takes its delay at one place: the free registers of a region at their tap,
 # the registers behind a gate at the gate's clock pin, and an SRAM clock pin at itself.
@@ -337,7 +403,7 @@ foreach pin $srams {
             lappend own $clock_pin
         }
     }
-    dict set groups [get_full_name $pin] [list [list $pin] sram [sta::sta_to_db_pin $pin] $own]
+    dict set groups [get_full_name $pin] [list [list $pin] sram [input_of [dict get $sram_drivers [get_full_name $pin]]] $own]
 }
 
 # Balance

@@ -187,6 +187,7 @@ set tap_tolerance 0.08
 set gate_bin_cell sky130_fd_sc_hd__clkbuf_16
 set gate_bin 300
 set gate_bin_loads 12
+set sram_driver_cell sky130_fd_sc_hd__clkbuf_16
 set balance_tolerance 0.10
 set balance_rounds 6
 set balance_cells {
@@ -204,6 +205,8 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size 20
 set cts_cluster_diameter 60
+# A register clock pin slower than this at ss gets its own buffer: 150 ps at tt, less margin for routing
+set sink_slew_limit 0.22
 # Hold repair aims 50 ps past the SDC's own 50 ps of hold uncertainty.
 set hold_margin 0.05
 
