@@ -1,5 +1,6 @@
 # Clock tree and reset tree
 source flow/common.tcl
+source flow/settings_clock.tcl
 
 read_db $out/5_repair.odb
 read_libraries
@@ -267,7 +268,7 @@ foreach {region east} $clock_regions {
         }
     }
     set x [lindex [centre_of [concat $region_registers $region_gates]] 0]
-    set tap [add_driver $tap_cell clk_tap_$region $x $centre_y $region_registers]
+    set tap [add_driver $clock_tap_cell clk_tap_$region $x $centre_y $region_registers]
     set gate_tap [add_driver $trunk_cell clk_tap_${region}_gates $x [expr {$centre_y + $row_height}] $region_gates]
     add_bin_drivers $gate_bin_cell clk_gates_$region $gate_bin $gate_bin_loads $region_gates
     dict set taps $region [list $x $tap $gate_tap [lmap iterm $region_registers {sta_pin $iterm}]]

@@ -2,6 +2,7 @@
 # The SDC is read again in a session of its own, because reading it a second time in
 # the tree's session crashed OpenSTA (a segmentation fault in delaysInvalidFromFanin).
 source flow/common.tcl
+source flow/settings_clock.tcl
 
 read_db $out/6_clock_tree.odb
 read_libraries

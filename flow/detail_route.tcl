@@ -1,5 +1,6 @@
 # Detailed route
 source flow/common.tcl
+source flow/settings_route.tcl
 
 read_db $out/7_global_route.odb
 read_libraries

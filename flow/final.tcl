@@ -1,5 +1,6 @@
 # Fill and the final views
 source flow/common.tcl
+source flow/settings_route.tcl
 
 read_db $out/8_route.odb
 read_libraries

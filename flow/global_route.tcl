@@ -1,5 +1,7 @@
 # Global route, repair with route parasitics, and antenna repair
 source flow/common.tcl
+source flow/settings_clock.tcl
+source flow/settings_route.tcl
 
 read_db $out/6_cts.odb
 read_libraries
@@ -12,15 +14,6 @@ set_density_padding
 # Track reserve per layer
 foreach {layer reserve} $route_reserve {
     set_global_routing_layer_adjustment $layer $reserve
-}
-
-# Clock nets as plain nets
-# The tree's double-spaced rule on the clock nets overflowed the list region, and the
-# router then dropped the rule one net at a time, restarting its rounds for each.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
 }
 
 # The route keeps its overflow, if any, so that the congestion map and the later stages

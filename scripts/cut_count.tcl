@@ -1,6 +1,7 @@
 # Nets across the cuts of the list region against the tracks there, from the repository root:
 #   openroad -exit -no_init -db build/rast_top/5_repair.odb scripts/cut_count.tcl
 source flow/common.tcl
+source flow/settings_route.tcl
 if {![info exists regions]} {
     set regions_only 1
     source [file join [file dirname [info script]] area_budget.tcl]

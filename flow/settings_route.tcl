@@ -1,0 +1,23 @@
+# Felting-RAST routing and fill settings
+
+# Global route
+# The stock reserve of 20% on every layer. A reserve of 45% on met1 and 35% on met2 and
+# met4 overflowed by 39,038 gcells in the list region (run g1), and the stock reserve by
+# 8,436 on the same placement.
+set route_reserve {met1 0.20 met2 0.20 met3 0.20 met4 0.20}
+set route_congestion_rounds 10
+# Repair with route parasitics, see flow/global_route.tcl
+set route_repair 0
+# How far the legalizer may move a cell after repair at global route (um, x and y)
+set legalize_reach {1000 200}
+# Antenna repair rounds at global route, 0 while it cannot place its diodes
+set antenna_rounds 0
+set antenna_margin 30
+
+# Detailed route
+# It starts only from a global route without overflow and with setup at ss within
+# 0.3 ns, read with global-route parasitics.
+set route_gate_setup -0.3
+
+# Fill
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
