@@ -196,9 +196,14 @@ proc array_columns {entries} {
     return $columns
 }
 
+# The gather strip runs from the last column to the split of the list region.
 proc array_east {entries} {
-    global array_gather_width
-    return [expr {[lindex [dict get [array_columns $entries] [expr {$entries - 1}]] 1] + $array_gather_width}]
+    global list_split_x
+    set columns_east [lindex [dict get [array_columns $entries] [expr {$entries - 1}]] 1]
+    if {$columns_east > $list_split_x} {
+        error [format "%d columns end at x %.2f, east of the list split at %.2f" $entries $columns_east $list_split_x]
+    }
+    return $list_split_x
 }
 
 proc entry_count {registers} {

@@ -155,11 +155,11 @@ set synchronizer_stages {u_reset_sync.stage[0] u_reset_sync.stage[1]}
 # repair in run f1, or 25.2 um of core height at 0.50. The vertical tracks of one column
 # must carry the nets that cross its row groups, which allows 30 to 33 um, so we take
 # 68 sites and leave the rest of the column to the gather's AND gates beside the copy.
-# The array and the gather strip hold 0.50 of their 612,900 um2 of rows, for the
-# 290,600 um2 of list and walker that run f1 placed.
+# The array ends at the split of the list region, where run f1's list and walker after
+# repair (290,625 um2) come to 0.50, and the gather takes the 31.0 um east of entry 15.
 set array_west [expr {$site_width * floor($sort_east_x / $site_width + 1e-6) + $sort_macro_width + $macro_halo}]
 set array_column_pitch 31.28
-set array_gather_width 60.0
+set list_split_x 1967.60
 set array_density 0.50
 # FIRM (FIXED in DEF) holds the registers through global placement, PLACED only seeds it.
 set array_hold FIRM
