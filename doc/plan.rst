@@ -612,6 +612,73 @@ far the lanes spread from the centre channel into the north, south and east
 channels. The list-to-lane bus is registered once in each region, and the
 lane-to-macro paths stay inside the CRB region.
 
+List array
+~~~~~~~~~~
+
+The list is placed as a bit-sliced array. Each entry gets a column of 31.28 um
+(68 sites) over the full core height, entry 0 at the west edge of the list
+region (x = 1,436.12) and entry 15 ending at x = 1,936.60. The walker's gather
+takes the 31.0 um strip from there to the list split at x = 1,967.60. A column
+holds its entry's 157 list registers, the 76 registers of its row copy and the
+21 of its outline, 254 in all, at the column's centre on one of 254 slots
+spread evenly over the 402 rows. The head register and all logic are left to
+the placer.
+
+The rows are grouped by bit weight, so that one group holds bit b of ``xl``,
+``xr``, ``xbot`` and ``s`` of the entry and of ``xl`` and ``s`` of the copy.
+The outline's ``first_quad`` and ``closed_quad`` are ``x >> 13``, so their bit
+j joins weight 13 + j. From south to north the groups are:
+
+=================  ============================================================  =========
+Rows               Fields                                                        Registers
+=================  ============================================================  =========
+South end          ``valid``, ``last_line``, ``up``, ``leftward``, ``h``,        52
+                   ``height``, ``r16``, ``r16_minus_dy``, ``excess``, with
+                   the copy's ``up`` and ``h`` and the outline's ``valid``
+Weights 0 to 26    ``xl``, ``xr``, ``xbot``, ``s``, copy ``xl`` and ``s``,       164
+                   outline quads (weights 13 to 19)
+North end          ``ge``, ``gm`` of the entry and of the copy                   38
+=================  ============================================================  =========
+
+The remainder adder lies next to weight 0, whose carry it feeds. For example,
+bit 5 of the step adder takes ``xl[5]`` or ``xr[5]`` and ``s[5]`` from its own
+group and loads the copy's ``xl[5]`` in the same rows, and only the carry, the
+comparators and the entry's selects leave the group.
+
+``flow/place_array.tcl`` finds the registers by name and takes each bit's field
+from the packed structs of the RTL (``entry_piece_t``, ``entry_edge_t``,
+``copy_t``, ``outline_t``). The registers are fixed through global placement,
+since as plain seeds the placer moved them 456 um at the median. A fence around
+the list and the walker keeps every other unit out of the array during global
+placement and is taken down before repair. A soft blockage at the array's
+density held its cap but let 25,500 um2 of lanes in, and a fence around the
+lanes cannot be built, because the placer counts every blockage against a
+fenced group.
+
+Placed, the array must keep every register in its column and within four rows
+of its group, the array's cells at most 0.52 of its rows with under 5% of them
+from the lanes, and the lanes' part of the list region at most 0.62
+(``scripts/check_floorplan.tcl``). On the area-mapped netlist (attempt a6 of
+``runs/a.rst``) they are:
+
+=======================================  ================  ==========================
+Figure                                   Array (a6)        Run f1's placement (b0)
+=======================================  ================  ==========================
+Array density, lanes in it               0.494, 930 um2    0.490, 18,501 um2
+Lanes' part of the list region           0.575             0.517
+Global route overflow before the tree    0                 2
+Wire length                              4.63 m            4.57 m
+Worst horizontal cut, full width         0.778             0.633
+Worst vertical cut, 150 um windows       0.729             0.847
+Worst entry column                       1.264             no columns
+Placed WNS                               -2.98 ns          -2.91 ns
+=======================================  ================  ==========================
+
+The array relieves the horizontal tracks that overflowed in run f1 and loads
+the vertical ones inside the columns. About 90 to 100 nets cross a row group
+in the middle of a column, most of them buffer trees of the entry's selects, against
+the 20 that the revision counted and the 72 to 80 tracks of a column.
+
 Pins
 ~~~~
 
