@@ -47,8 +47,10 @@ if {$recorded eq "NULL" || $rows_area == 0} {
     verdict 0 utilization "no recorded scan netlist area or no rows"
 } else {
     set utilization [expr {[$recorded getValue] / $rows_area}]
-    verdict [expr {abs($utilization - $target_utilization) <= 0.01}] utilization \
-        [format "%.1f%% (%.0f um2 of cells over %.0f um2 of rows), target %.0f%% within 1 point" \
+    # The outline was fixed at RTL freeze for 45%. Area recovery since then lowers the
+    # figure, which is reported, and only a netlist that outgrew the outline fails.
+    verdict [expr {$utilization <= $target_utilization + 0.01}] utilization \
+        [format "%.1f%% (%.0f um2 of cells over %.0f um2 of rows), at most %.0f%% plus 1 point" \
             [expr {100 * $utilization}] [$recorded getValue] $rows_area [expr {100 * $target_utilization}]]
 }
 
