@@ -857,9 +857,10 @@ the four gaps between SRAM columns over the height of the macros beside them.
 Global placement then keeps cells out of the mouths that the routes to the
 macros' side pins pass through.
 
-The cells of the sorter and of resolve are padded to a local density of 50%,
-below the block's placement target, which leaves room for the two ECOs' cells
-beside the logic they change. The placer and the congestion map decide how
+The cells of the sorter's compare stage and of resolve's alpha and output
+stages are padded to a local density of 50%, below the placement target,
+which leaves room for the two ECOs' cells beside the logic they change. No
+other cell is padded. The placer and the congestion map decide how
 far the lanes spread from the centre channel into the north, south and east
 channels. The list-to-lane bus is registered once in each region, and the
 lane-to-macro paths stay inside the CRB region.
