@@ -728,77 +728,151 @@ Clock tree
 Plan
 ~~~~
 
-In the plan ``clk`` enters at the middle of the west edge, and a buffered
-trunk of our own runs east along the core's centre line (y = 546.72) through
-the sort centre channel, the list region and the CRB centre channel, crossing
-no macro. Taps along the trunk feed one local tree per region: the two sort
-columns, the list as an H-tree over its full height, the CRB centre channel,
-the CRB north and south channels, and resolve at the east end.
+``clk`` enters at the middle of the west edge. A trunk of our own runs east
+along the core's centre line (y = 546.72) to the middle of the core, where it
+splits into a west and an east branch of equal depth. The west branch feeds
+the taps of the sort region, and the east branch those of the list region and
+of the lanes and CRB region. Every tap is then the same number of stages from
+the pin, so the taps arrive together by construction. A trunk fed from the
+west would not do this. The lane tap near x = 2,750 lies about 2,030 um of
+trunk beyond the sort tap near x = 720, and would arrive about 0.85 ns later,
+with the ``seg_`` port registers on the earliest tap and the ``pix_`` ones on
+the latest.
+
+The sinks of each region hang from its taps through local trees, which
+OpenROAD's tree builder makes from the tap nets alone. Each clock gate sits at
+the centre of its registers and gets a tree of its own. A register behind a
+gate is a gate and a tree deeper than a free register beside it, so the gates
+take the clock from a tap of their own, and delay cells then bring every group
+of sinks to the same arrival.
 
 Each SRAM clock pin is balanced with the registers of its own port, ``clk0``
 with the registers that drive the address and write data and ``clk1`` with
 the read registers beside it. The sort macros never use port 1, but their
-wrapper connects ``clk1``. Those four pins time no path, so they hang from the
-nearest leaf and are left out of the balancing. The port registers are
-balanced to the mean arrival like every other sink, because the port budgets
-count from it.
+wrapper connects ``clk1``. Those four pins time no path, and they are brought
+to the common arrival like the registers. The port registers are balanced to
+the mean arrival like every other sink, because the port budgets count from
+it.
 
-We aim at 0.25 ns of skew over all sinks at the slow corner. Two sinks in
-neighbouring regions share the trunk only up to their taps, and about 1 ns of
-each of their clock paths is their own. 5% OCV on those 2 ns adds 0.10 ns,
-which together with the skew makes up the 0.35 ns row of the stage budget. The
-plan expects about 3.5 ns of insertion delay at the slow corner, from about
-ten trunk segments of 300 um at 0.25 ns each and four levels of local tree.
+We aim at 0.25 ns of skew over all sinks at the slow corner with extracted
+parasitics, and at no more than 3.0 ns of insertion delay. Two sinks in
+neighbouring regions share the trunk only up to their taps, and the rest of
+each clock path is their own. At 3.0 ns of insertion and taps at about
+1.2 ns, 5% OCV on twice 1.8 ns adds 0.18 ns, so skew and clock-path OCV
+together come to about 0.43 ns, not the 0.35 ns of the stage budget. Paths
+inside one region share more of their trees and lose less. Sign-off holds
+the registers' clock pins to 150 ps of slew at the typical
+corner, and the port registers to 0.5 ns about their mean arrival.
 
 Tree as built
 ~~~~~~~~~~~~~
 
-The flow builds no trunk. It runs OpenROAD's clock tree builder with a
-``clkbuf_16`` root buffer and ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` in
-the tree, and clusters the register sinks in groups of up to 20 within 60 um.
-Dummy loads are turned off, because the builder stopped with CTS-0118 when it
-tried to use one. Each of the 107 clock gates (``sky130_fd_sc_hd__sdlclkp``)
-gets a subtree of its own, and the builder then inserted 119 delay buffers to
-balance the gated branches against the free ones. In the tree database of
-commit c52978f it built 1,458 buffers, all of them ``clkbuf_16``.
+``flow/cts.tcl`` builds the trunk, the taps and the balancing itself, finds
+every sink by query, and leaves only the local trees to the tree builder. The
+trunk is made of inverters, because a ``clkinv_16`` driving 820 um of wire
+takes about 0.3 ns at ss_100C_1v60, where a ``clkbuf_16`` takes about 0.45 ns. Each
+tap is four inverters from the pin, so every sink sees the clock in its own
+polarity.
 
-The top of the tree does follow the centre band. The root buffers sit near the
-middle of the core (die x = 1,624 to 1,651 um, y = 470 to 563 um), and the
-first-level branches at die x of about 846 and 1,270 um in the west and 1,984
-and 2,305 um in the east, between y = 467 and 609 um. Nothing is buffered
-between the pin and the root, though. The ``clk`` port net runs about 1.6 mm
-from the west-edge pin to the root, and with placement-estimated wires at
-ss_100C_1v60 it takes 1.23 ns and has a slew of 1.64 ns, above the design
-limit of 1.5 ns.
+=====================  ==================  ====================================================
+Level                  Cell                Place (core x, um)
+=====================  ==================  ====================================================
+Pin and trunk          ``clkinv_16``       at the pin, and at 821, halfway to the middle;
+                                           the trunk runs in an even number of segments of at
+                                           most 850 um
+Branches               ``clkinv_16``       west and east, both at the middle (1,641)
+Register taps          ``clkinv_4``        on the centre line at the centre of each region's
+                                           sinks (sort 430, list 1,773, lanes 2,965)
+Gate taps              ``clkinv_16``       beside the register taps
+Gate bins              ``clkbuf_16``       one for each 300 um square of gates and SRAM
+                                           drivers, at most 12 loads, at their centre
+SRAM drivers           ``clkbuf_16``       one for each SRAM clock pin, at the nearest place
+                                           outside the macro halos
+Local trees            ``clkbuf_4`` to     the builder's, from the three register taps and
+                       ``clkbuf_16``       the 107 gates, clusters of 20 within 60 um
+Edge buffers           ``clkbuf_16``       beside registers whose clock edge is slower than
+                                           0.22 ns at ss
+Delay cells            ``clkbuf_16`` to    ahead of a tap's tree, a gate or an SRAM driver
+                       ``clkdlybuf4s50``
+=====================  ==================  ====================================================
 
-The SRAM clock pins are sinks of the same tree. They are balanced only as the
-builder balances every sink, not against the registers of their own port, and
-the unused ``clk1`` pins of the sort macros are on the tree too. Shift mode
-uses the same tree at its own period.
+Before the local trees are built, the script reads the arrival at each tap
+at the slow corner and stops if the taps lie more than 0.08 ns apart. The
+east branch carries twice the taps of the west one and ends 100 um further
+away, which leaves about 0.05 ns between them. The balancing removes it, and
+the check is there to catch a trunk that has lost its symmetry.
 
-Skew and insertion delay are measured by ``scripts/clock_skew.tcl`` over the
-register and SRAM clock pins. It reads the arrivals without OCV derates,
-because clock-path OCV has its own share of the budget. The figures below come
-from the tree database of commit c52978f with placement-estimated parasitics.
+The tree builder gets the register taps and the output net of every gate,
+with dummy loads off (it stopped with CTS-0118 when it picked ``inv_6`` for
+one) and no non-default rule (``-apply_ndr none``), because global routing
+could not keep double spacing in the list region. The builder gives a few
+registers a slow edge, either hung straight on an upper level of its tree or
+at the far end of a wide leaf. Registers with more than 0.22 ns of slew at the
+slow corner, about 130 ps at the typical corner, are gathered into bins of
+one cluster's size with a buffer each. A leaf that holds such a register is
+split into these bins in its place, so that its registers keep their depth.
 
-==============  ================  =========
-Corner          Arrival (ns)      Skew (ns)
-==============  ================  =========
-ss_100C_1v60    5.015 to 6.659    1.644
-tt_025C_1v80    2.824 to 3.799    0.975
-ff_n40C_1v95    1.922 to 2.603    0.681
-==============  ================  =========
+The sinks are then balanced in groups: the free registers of each region,
+the registers behind each gate, and each SRAM clock pin. A group takes its
+delay at one place (ahead of its tap's tree, at the gate's clock pin, or ahead
+of the SRAM driver). The latest group sets the target, and each group that is
+more than 0.1 ns early gets the delay cell whose delay at ss is nearest to its
+gap, one cell a round. An SRAM pin aims at the mean of the registers that
+launch into its port or capture from it, and the unused ``clk1`` pins aim at
+the target. On run f1's placement this took five rounds and 277 delay cells.
 
-A sink is 5 to 15 buffers from ``clk``. At the slow corner the mean arrival is
-5.942 ns, and the clock gates receive the clock at 3.435 to 5.622 ns.
+The reset synchronizer's output passes the scan bypass multiplexer and
+reaches 903 asynchronous resets and sets. The script removes the buffers
+that placement repair put on that net and builds a tree of its own. The
+loads are gathered into bins of 200 um with at most 24 loads, each with a
+``buf_4`` at its centre, and the bins of each region hang from a ``buf_16``
+on the centre line.
 
-The tree misses the plan, and this is an open item. The skew at the slow
-corner is 6.6 times the aim, so the 0.35 ns row of the stage budget does not
-hold for this tree, and the mean insertion delay is 2.4 ns above the plan's
-estimate. Most of the spread comes from the way the builder balances the gated
-subtrees against the free ones, with chains of delay buffers. One gate alone
-feeds the walker's row copy of 1,216 flops. The port net's slew at the root is
-a violation of its own. Every figure here was taken before routing.
+The figures below come from run c2 (``runs/c1.rst``), on a placement
+rebuilt from run f1's flow and netlist, with ``scripts/clock_skew.tcl``. It
+reads the arrivals without OCV derates, because clock-path OCV has its own
+share of the budget. The wires are estimated from placement, and from global
+routing once the design is routed globally, while the list region still
+overflows.
+
+==============  =====================  =======================  =========
+Corner          Parasitics             Arrival, min to max      Skew (ns)
+                                       (mean) in ns
+==============  =====================  =======================  =========
+ss_100C_1v60    placement              4.204 to 5.096 (4.642)   0.892
+tt_025C_1v80    placement              2.444 to 2.952 (2.702)   0.508
+ff_n40C_1v95    placement              1.700 to 2.056 (1.871)   0.355
+ss_100C_1v60    global routing         4.549 to 6.039 (5.077)   1.490
+tt_025C_1v80    global routing         2.646 to 3.579 (2.967)   0.933
+ff_n40C_1v95    global routing         1.834 to 2.487 (2.060)   0.654
+==============  =====================  =======================  =========
+
+A sink is 5 to 11 cells from ``clk``, and the taps arrive within 0.056 ns of
+each other (1.228 to 1.283 ns at ss). The SRAM clock pins lie within 0.22 ns of
+the registers' mean and within 0.14 ns of the registers of their own port.
+With placement estimates no register or SRAM clock pin has more than 147 ps
+of slew at the typical corner, but with global routing 152 have more than
+150 ps (up to 402 ps, in lane 3). Global routing detours the clock nets
+around the overflow, and the latest sinks (the band walker's queue and
+outline registers, 6.04 ns) lie in the list region.
+
+The tree misses both aims, and this is an open item. The skew is 3.6 times
+the aim. Most sinks lie within 0.4 ns of each other, which is the balancing's
+step of about 0.1 ns either side plus the spread inside the larger gated
+trees, and a tail of about 60 lane registers reaches 0.3 ns further. The
+gated trees with the largest spread are the row copy's (1,216 flops under one
+gate) and the lane gates whose registers spread over 500 to 800 um, because
+the lanes spill into the list region. The insertion delay is 1.6 ns over the
+aim. A gated register is nine stages from the pin before any delay cell
+(four inverters, a gate bin, the gate and three levels of its tree), and each
+stage takes 0.3 to 0.5 ns at ss_100C_1v60. One register of the row copy sets
+the earliest arrival alone, 0.18 ns ahead of the next. Every figure here was
+taken before detailed routing.
+
+Recovery and removal close at both corners of the flow with the reset tree.
+The worst removal slack is +1.03 ns at ff_n40C_1v95 and the worst recovery
+slack +5.40 ns at ss_100C_1v60, with placement estimates (run f1 signed off
+-0.15 ns of removal).
 
 Power grid and IR drop
 ----------------------

@@ -366,7 +366,7 @@ puts "Registers on slow edges: [llength [concat {*}[dict values $slow]]] on $net
 
 # Groups to balance
 # Each group takes its delay at one place: the free registers of a region at their tap,
-# the registers behind a gate at the gate's clock pin, and an SRAM clock pin at itself.
+# the registers behind a gate at the gate's clock pin, and an SRAM pin ahead of its driver.
 # An SRAM pin aims at the registers that launch into its port or capture from it.
 set groups {}
 dict for {region tap} $taps {
