@@ -10,6 +10,9 @@ read_constraints
 set_wire_parasitics
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_density_padding
+# The padded ECO stages are found by their fan-in, which now holds the clock stage's hold
+# buffers too, so the cells are legalized once more with that padding before routing.
+detailed_placement
 
 # Track reserve per layer
 foreach {layer reserve} $route_reserve {
