@@ -8,8 +8,10 @@
 # period less its reserve, so that placement, repair and routing leave the slack there.
 set period [expr {[get_property [get_clocks clk] period]}]
 
+# Register to register only, because the head entry also ends a scan chain, and its
+# path to scan_out has nothing to do with the threshold.
 set sorter_loop [get_nets u_edge_sort.first_wins]
-set_max_delay [expr {$period - 1.5}] -through $sorter_loop
+set_max_delay [expr {$period - 1.5}] -through $sorter_loop -to [all_registers]
 
 set resolve_head [get_cells {u_resolve.g_queue[0].slot_entry*}]
-set_max_delay [expr {$period - 2.5}] -from $resolve_head
+set_max_delay [expr {$period - 2.5}] -from $resolve_head -to [all_registers]

@@ -20,8 +20,8 @@ if {[catch {estimate_parasitics -placement} message]} {
 # The placed target of the specification allows 5% of the period
 set allowance [expr {-0.05 * [get_property [get_clocks clk] period]}]
 set groups [list \
-    "sorter loop"   1.5 [list -through [get_nets u_edge_sort.first_wins]] \
-    "resolve head"  2.5 [list -from [get_cells {u_resolve.g_queue[0].slot_entry*}]] \
+    "sorter loop"   1.5 [list -through [get_nets u_edge_sort.first_wins] -to [all_registers]] \
+    "resolve head"  2.5 [list -from [get_cells {u_resolve.g_queue[0].slot_entry*}] -to [all_registers]] \
 ]
 set short {}
 foreach {name reserve selection} $groups {
