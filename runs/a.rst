@@ -68,6 +68,9 @@ of the sort channel. The head register stood in a column of its own west of
 entry 0, so the incoming edge fanned out over the full height in a strip
 15 um wide beside the sort macros. Since a2 the head is left to the placer.
 
+The congestion maps of this record are drawn by ``scripts/heat_map.py`` from
+each attempt's global-route congestion report.
+
 .. image:: congestion_a1.png
    :width: 100%
 
@@ -185,8 +188,9 @@ than the one that fixed the outline.
 .. image:: placed_a6.png
    :width: 100%
 
-The picture colours each 4 um square by the unit with the most cell area
-there: the list blue with its registers dark, the walker cyan, the lanes red,
+The picture (``scripts/unit_map.tcl`` on the repaired database, then
+``scripts/unit_picture.py``) colours each 4 um square by the unit with the
+most cell area there: the list blue with its registers dark, the walker cyan, the lanes red,
 resolve yellow, the accumulator purple and the sort units green.
 
 On this netlist the array and run f1's placement both route before the clock
