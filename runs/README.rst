@@ -22,6 +22,14 @@ g2      5733b57  global-route trials   -4.02     -3160   not run   8,436     not
 p3      c52978f  placed and repaired   0.00      0.00    not run   7,154     not run   97,232  701,070
 t1      c52978f  clock tree, repair    -0.60     -1.24   0.05      n/a       not run   97,232  701,070
 f1      9b4aad4  routed, signoff run   -7.32     -8797   -0.89     8,785     138,883   97,232  701,070
+s1      c1d4637  synthesis trials      n/a       n/a     n/a       n/a       n/a       74,899  n/a
+p4      867aa37  placed and repaired   -0.03     -0.13   not run   not run   not run   70,572  n/a
+p6      b397ab1  placed and repaired   -2.91     -2653   not run   not run   not run   65,724  n/a
+p8      f95b664  placed and repaired   -1.05     n/a     not run   not run   not run   70,898  n/a
+p10     fa3e47d  array, repaired       -0.03     -0.07   not run   not run   not run   74,899  n/a
+t2, t3  68ba361  tree on f1's netlist  -0.05     n/a     0.05      8,147     not run   97,232  701,070
+p12     904dcca  array, repaired       -0.13     -0.21   not run   not run   not run   74,899  n/a
+g3      904dcca  tree t4, global route -1.90     -908    -0.02     315       not run   74,899  n/a
 ======  =======  ====================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -39,3 +47,11 @@ Records:
   and the whole sign-off run. Its timing is signoff's, with extracted
   parasitics; its hold is the worst of the three corners, its DRC count the
   router's own.
+* ``u1.rst``: the area budget and cut count of run f1's placements.
+* ``s1.rst``: the area-recovery trials of synthesis and their placements (p4
+  to p12), and why the area gate is missed.
+* ``a.rst``: the list array attempts a1 to a6 and the baseline b0.
+* ``t2.rst``: the planned clock tree and reset tree on run f1's placement
+  rebuilt (t2 and t3); its global route (8,147 gcells) is of that placement.
+* ``g3.rst``: placement p12 with the array, tree t4 and global route g3, the
+  first pass of the revised flow.
