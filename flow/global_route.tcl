@@ -31,29 +31,23 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$} $rout
 }
 
 # Repair with route parasitics
-# Each repair moves or adds cells, so their nets are routed again incrementally. A
-# buffer that repair puts over a macro can lie further from a free site than the
-# legalizer's default reach of 500 sites (230 um), which failed once (DPL-0036).
-# The incremental route after the first repair ran single-threaded for over 20
-# minutes without finishing, so the repair is switched off by route_repair until the
-# overflow is lower; the clock tree stage's repair stands in.
+# The router starts tracking changes before repair moves or adds cells, so that only
+# their nets are routed again. A buffer that repair puts over a macro can lie further
+# from a free site than the legalizer's default reach of 500 sites (230 um), which
+# failed once (DPL-0036).
 if {$route_repair} {
+    global_route -start_incremental
     estimate_parasitics -global_routing
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    global_route -start_incremental
-    detailed_placement -max_displacement $legalize_reach
-    global_route -end_incremental -congestion_report_file $out/7_congestion_design.rpt
-
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    global_route -start_incremental
     detailed_placement -max_displacement $legalize_reach
-    global_route -end_incremental -congestion_report_file $out/7_congestion_timing.rpt
+    global_route -end_incremental -congestion_report_file $out/7_congestion_repair.rpt
 }
 
 # Antennas

@@ -3,11 +3,13 @@
 # Global route
 # The stock reserve of 20% on every layer. A reserve of 45% on met1 and 35% on met2 and
 # met4 overflowed by 39,038 gcells in the list region (run g1), and the stock reserve by
-# 8,436 on the same placement.
+# 8,436 on the same placement. On the array placement ten congestion rounds left 315
+# gcells (run g3) and thirty left none, where halving the met3 and met4 reserve as well
+# cost 0.3 ns of setup.
 set route_reserve {met1 0.20 met2 0.20 met3 0.20 met4 0.20}
-set route_congestion_rounds 10
+set route_congestion_rounds 30
 # Repair with route parasitics, see flow/global_route.tcl
-set route_repair 0
+set route_repair 1
 # How far the legalizer may move a cell after repair at global route (um, x and y)
 set legalize_reach {1000 200}
 # Antenna repair rounds at global route, 0 while it cannot place its diodes
