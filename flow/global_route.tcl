@@ -47,7 +47,21 @@ if {$route_repair} {
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     detailed_placement -max_displacement $legalize_reach
+    file delete $out/7_congestion_repair.rpt
     global_route -end_incremental -congestion_report_file $out/7_congestion_repair.rpt
+
+    # The incremental route prints no totals. It writes its report only where gcells
+    # overflow, so the gate takes the overflow listed there.
+    if {[file exists $out/7_congestion_repair.rpt]} {
+        set channel [open $out/7_congestion_repair.rpt]
+        set listed [regexp -all -inline {overflow:(\d+)} [read $channel]]
+        close $channel
+        set route_overflow 0
+        foreach {match count} $listed {
+            incr route_overflow $count
+        }
+        set route_overflow [expr {max($route_overflow, 1)}]
+    }
 }
 
 # Antennas
