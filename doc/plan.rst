@@ -991,10 +991,11 @@ and needs 1.5 ns on the compare-and-advance loop. The alpha threshold adds a
 6-bit compare on the head entry of resolve's word queue ahead of the sent
 flags, and needs 2.5 ns on the paths from that entry.
 
-The flow alone reads ``constraints/eco_reserve.sdc``, which holds the paths
-through the compare's result (``u_edge_sort.first_wins``, kept by name in
-synthesis) to the period less 1.5 ns, and the paths from resolve's head entry
-to the period less 2.5 ns. Sign-off reads only the block's own SDC, so these
+The flow alone reads ``constraints/eco_reserve.sdc``, which holds the
+register-to-register paths through the compare's result
+(``u_edge_sort.first_wins``, kept by name in synthesis) to the period less
+1.5 ns, and those from resolve's head entry to the period less 2.5 ns. The
+head entry also ends a scan chain, and its path to ``scan_out`` is left out. Sign-off reads only the block's own SDC, so these
 reserves never count against the block. Both stages also stay mapped for
 delay. ``scripts/eco_reserve.tcl`` reports both slacks beyond the reserve on
 every placed database in CI, and fails when either falls below the placed
