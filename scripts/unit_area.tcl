@@ -18,8 +18,9 @@ if {![file readable $::env(NETLIST)]} {
 
 read_lef $platform_lef/sky130_fd_sc_hd.tlef
 read_lef $platform_lef/sky130_fd_sc_hd_merged.lef
+# The kit's own SRAM views, since synthesis runs before the run-time copies exist
 foreach master $sram_masters {
-    read_lef $kit_views/$master.lef
+    read_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$master.lef
 }
 read_verilog $::env(NETLIST)
 link_design $top
