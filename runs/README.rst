@@ -30,6 +30,7 @@ p10     fa3e47d  array, repaired       -0.03     -0.07   not run   not run   not
 t2, t3  68ba361  tree on f1's netlist  -0.05     n/a     0.05      8,147     not run   97,232  701,070
 p12     904dcca  array, repaired       -0.13     -0.21   not run   not run   not run   74,899  n/a
 g3      904dcca  tree t4, global route -1.90     -908    -0.02     315       not run   74,899  n/a
+g4      933724b  global route, repair  -0.40     -4.8    0.04      0         not run   74,899  n/a
 ======  =======  ====================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell

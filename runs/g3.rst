@@ -61,7 +61,8 @@ in the list (the entries' step paths, from ``edge_q[93]`` to ``piece_q``),
 about 100 in each lane and 34 in the walker. One path, from resolve's head
 entry to ``scan_out[5]``, took the ECO reserve meant for register paths
 (-1.85 ns). The reserve constraint now holds register-to-register paths only
-(commit ``b95eeb4``), and the flow was started again from synthesis with it.
+(commit ``b95eeb4``), and the flow was started again from synthesis with it
+(run g4, below).
 
 What failed or was not run
 --------------------------
@@ -76,3 +77,35 @@ What failed or was not run
 * The ECO reserves after the tree: the sorter loop keeps +0.01 ns beyond its
   1.5 ns (``scripts/eco_reserve.tcl`` on the tree database of p12), and the
   resolve head +3.93 ns beyond its 2.5 ns.
+
+Run g4: thirty congestion rounds and repair at global route
+------------------------------------------------------------
+
+With the reserve on register paths only, synthesis to the tree gave the same
+placement and tree (p13: placed WNS -0.13 ns; tree insertion 4.013 to
+4.511 ns, skew 0.498 ns at placement, 239 delay cells; setup -0.02 ns and hold
++0.05 ns after the tree's repair). On t4's tree database, thirty congestion
+rounds in place of ten removed the last 315 gcells, and halving the met3 and
+met4 reserve as well gave no overflow either but 0.3 ns worse setup (trials on
+scratch copies). Repair with global-route parasitics then ran inside one
+incremental route, with the router tracking changes from before the first
+repair, and took 14 minutes on 8 threads. Run g4 is that stage in the flow
+(commit ``933724b``):
+
+=========================================  ==============  ==============
+Figure                                     g3              g4
+=========================================  ==============  ==============
+Global-route overflow (gcells)             315             0
+Setup WNS with global-route wires (ns)     -1.90           -0.40
+Setup TNS (ns)                             -908            -4.8
+Hold WNS (ns)                              -0.02           +0.04
+Antenna nets                               392             403
+=========================================  ==============  ==============
+
+The worst paths left are the list entries' step paths (-0.40 ns, 21
+endpoints), the sorter (-0.24 ns, 14) and the walker (-0.20 ns, 2). Detailed
+routing needs setup within 0.3 ns, so its gate refused to start, and the
+block stops at global route in this pass. The first attempt of the g4 stage
+stopped at its end with a Tcl error ("ambiguous command name s") after every
+report had been written, and the same stage run again from the same tree
+database finished without it. Its cause is not traced.
