@@ -89,7 +89,7 @@ rounds in place of ten removed the last 315 gcells, and halving the met3 and
 met4 reserve as well gave no overflow either but 0.3 ns worse setup (trials on
 scratch copies). Repair with global-route parasitics then ran inside one
 incremental route, with the router tracking changes from before the first
-repair, and took 14 minutes on 8 threads. Run g4 is that stage in the flow
+repair, and the whole stage took 17 minutes on 8 threads. Run g4 is that stage in the flow
 (commit ``933724b``):
 
 =========================================  ==============  ==============
