@@ -1,0 +1,137 @@
+Engineering changes
+===================
+
+Two functional changes arrive after netlist freeze, and both revisions ship:
+the base, and the revision that carries both changes. The frozen RTL and flow
+scripts stay as they are, so that ``make`` still rebuilds the base. Each change
+is kept here as patches that ``make`` applies to a copy of the tree, and as a
+physical ECO on the routed database of the revision before it.
+
+===========  ====================================================  ==============================
+Change       What it does                                          Patches
+===========  ====================================================  ==============================
+ECO 1        At equal top y the merge sorter puts a downward edge  ``eco/eco1/1-source.patch``,
+             ahead of an upward one                                ``eco/eco1/2-cases.patch``
+ECO 2        Resolve sends alpha below a per-path threshold as 0   ``eco/eco2/1-source.patch``,
+                                                                   ``eco/eco2/2-cases.patch``
+===========  ====================================================  ==============================
+
+ECO 2 applies on top of ECO 1. The source patch of each holds the RTL, the
+reference model and its self-test, the case generator, the bench, design.json
+and the specification text. The cases patch holds the case files that
+``model/gen_cases.py`` writes in the patched tree, new ones and those whose
+expected beats the change moves.
+
+The tie-break
+-------------
+
+The merge compares ``{ytop, up}``, the record's top eight bits, in place of
+``ytop`` alone (``rtl/edge_sort_compare.sv``). The record already kept the
+direction bit below top y for this, so nothing else in the sorter changes, and
+the compare-and-advance loop keeps one cycle.
+
+The sort order shows at the ports only where a row needs more edges than the
+list holds, because the list drops the edges that find it full. The change
+therefore also moves the expected beats of two overflowing sub-cases that were
+already in the bench (R3 of the directed case, and O3 and O4 of the overflow
+case), and the cases patch carries both files again.
+
+The new seam case (``+test=seam``) sends paths whose edges share a top y in
+both directions at a list with too few entries left: one triangle apex, a fan
+of eight triangles around one apex, a crown of four apexes on a row boundary
+where retires free the entries first, and an apex whose two edges are the
+first and the last record of the path. Three control paths (the apex sent
+downward first, equal top y in one direction, and a fan with room for every
+edge) come out the same in both orders. The generator checks each sub-case
+both ways and stops if one of them does not behave as its label says.
+
+The alpha threshold
+-------------------
+
+The threshold is bits 37:32 of the tile packet, the six bits that the base
+revision ignores. It resets to 0, which leaves alpha unchanged, and it is
+taken like the fill rule: when the end-of-path packet is accepted, into the
+path's descriptor, for the whole path. A tile packet right after an
+end-of-path packet therefore changes only later paths.
+
+Resolve carries the threshold from the descriptor through its read stages and
+compares it with each pixel's alpha in the stage that scales the sum to alpha.
+There the clip rectangle's visible bit already gates both the alpha and the
+flags that decide whether a beat is sent, so the change narrows that one term
+(``shown`` in ``rtl/resolve.sv``) and needs no threshold in the word queue.
+Comparing on the queue's head, as the plan had reserved, would also have meant
+a threshold in each of the four queue entries and a gate on each of the 64
+alpha bits, about 230 cells against about 130 here, too close to the limit of
+250. The cost is timing: the compare now lies in the stage into the word
+queue, which had 1.95 ns of slack at the slow corner in run f1's placement,
+and not in the stage after the queue, which had 6.47 ns.
+
+The threshold case (``+test=threshold``) sends pixels whose alpha lies just
+below, at and just above 1, 32 and 63, with thresholds 0, 1, 32, 63 and 40
+(under even-odd and a clip rectangle), and changes the threshold between two
+paths, inside a path and before an empty path.
+
+Bench
+-----
+
+Each tree was built as ``make eco1-rtl eco2-rtl`` builds it, and run with
+``signoff run signoff/rast_top.toml --only design,bench -j 2``.
+
+==================================  =====================  ===================================
+Tree                                Result                 Notes
+==================================  =====================  ===================================
+base                                PASS, 8 of 8 runs
+base with ECO 1                     PASS, 9 of 9 runs      ``+test=seam``: 7 paths, 1,463
+                                                           beats, 2,672 cycles
+base with ECO 1 and ECO 2           PASS, 10 of 10 runs    ``+test=threshold``: 10 paths, 722
+                                                           beats, 4,712 cycles
+base RTL, ECO 1's bench and seam    FAIL, as it must       seam fails at path 0 (S1)
+case
+ECO 1 RTL, ECO 2's bench and        FAIL, as it must       threshold fails
+threshold case
+==================================  =====================  ===================================
+
+The coverage rate of the workload run is 3.9363 pixels per cycle on both
+patched trees, as on the base. On the base RTL the seam case stops at the
+first sub-case::
+
+    ERROR at cycle 410 (4663280): beat 72 of path 0 (counted from 0) is wrong
+      expected 00e3ff000000 row 3 quad 35 last 0 overflow 0 alpha ff000000 reserved 00
+      received 00e3e30d0100 row 3 quad 35 last 0 overflow 0 alpha e30d0100 reserved 00
+
+With the base's model the beats of S1, S3, S4 and S6 differ from the patched
+model's, and those of S2, S5 and S7 are equal.
+
+Making the patches
+------------------
+
+The patches were made by editing scratch copies of the tree and comparing
+them, never the checkout. ``eco/make_patches.sh BASE EDIT1 EDIT2`` takes the
+source changes from such copies. Without arguments it applies the present
+source patches to a copy of the current tree, runs the generator in each
+patched copy and writes all four patches again, which keeps them applying
+while the base moves. ``make eco-patches`` runs it. The source patches keep
+off the hunks that change most in the base (the band walker and the list),
+and add case files rather than edit the existing ones, except where the
+tie-break moves their expected beats.
+
+Make targets
+------------
+
+``eco/eco.mk`` holds the targets and is read by the line ``include eco/eco.mk``
+at the end of the Makefile, after the variables it uses.
+
+==============================  ================================================================
+Target                          What it does
+==============================  ================================================================
+``make eco1-rtl``               copies the tracked tree to ``build/eco1/tree`` and applies ECO 1
+``make eco2-rtl``               the same in ``build/eco2/tree``, with ECO 1 and then ECO 2
+``make eco-bench``              the bench (``--only design,bench``) on both patched trees
+``make eco1-synth``             ``flow/synth.tcl`` in the ECO 1 tree, to ``build/eco1/synth.v``
+``make eco2-synth``             the same for ECO 2, to ``build/eco2/synth.v``
+``make eco1``, ``make eco2``    the physical ECO and its GDS, ``build/ECO/ECO.{odb,def,v,gds}``
+``make eco2-scan-flush``        the scan flush of the ECO 2 netlist, with its longer chains
+``make eco1-signoff``           ``signoff run signoff/rast_top_eco1.toml`` from the ECO 1 tree
+``make eco2-signoff``           the same for ECO 2
+``make eco-patches``            ``eco/make_patches.sh``, the patches made again on the current tree
+==============================  ================================================================

@@ -1,0 +1,563 @@
+diff -ruN -x __pycache__ -x '*.pyc' -x cases a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -52,7 +52,8 @@
+       "+test=overflow +seed=4 +stall",
+       "+test=reset +seed=3",
+       "+test=workload",
+-      "+test=seam"
++      "+test=seam",
++      "+test=threshold"
+     ]
+   },
+   "spec": "doc/plan.rst",
+diff -ruN -x __pycache__ -x '*.pyc' -x cases a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -203,6 +203,11 @@
+      - tile packet
+      - when the next end-of-path packet is accepted, for the whole path that
+        it closes
++   * - ``threshold``
++     - 6
++     - 0 (alpha unchanged)
++     - tile packet
++     - as ``fill_rule``
+    * - ``x_min``
+      - 8
+      - 0
+@@ -224,15 +229,17 @@
+      - clip packet
+      - as ``fill_rule``
+ 
+-A tile packet writes the origin and the fill rule, and a clip packet writes the
+-four clip fields. Neither touches the other's fields. A clip rectangle
+-therefore stays in force across tile packets until the next clip packet or a
+-reset. The reserved bits of the tile packet are ignored.
++A tile packet writes the origin, the fill rule and the threshold, and a clip
++packet writes the four clip fields. Neither touches the other's fields. A clip
++rectangle therefore stays in force across tile packets until the next clip
++packet or a reset, and a threshold until the next tile packet or a reset. A
++host that leaves the tile packet's bits 37:32 at 0, as it did for the base
++revision, gets alpha unchanged.
+ 
+ Each path also has its own error flag, overflow flag and record count. They
+ start clear with the path's first packet. When the end-of-path packet is
+-accepted, the fill rule, the clip rectangle and the error flag are copied into
+-the path's descriptor, which travels with the path to resolve.
++accepted, the fill rule, the threshold, the clip rectangle and the error flag
++are copied into the path's descriptor, which travels with the path to resolve.
+ 
+ Where requests meet
+ -------------------
+@@ -270,13 +277,14 @@
+ ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+ 
+ **Configuration right after an end-of-path packet.** The end-of-path packet
+-has already copied the fill rule and the clip rectangle into its path's
+-descriptor. A tile or clip packet in the very next cycle therefore changes only
++has already copied the fill rule, the threshold and the clip rectangle into
++its path's descriptor. A tile or clip packet in the very next cycle therefore changes only
+ later paths. The host needs no gap.
+ 
+ **Tile packet inside a path.** The new origin applies to the segments accepted
+-after it, and the earlier segments keep the old one. The new fill rule applies
+-to the whole path, because the rule is taken at the end-of-path packet.
++after it, and the earlier segments keep the old one. The new fill rule and
++threshold apply to the whole path, because they are taken at the end-of-path
++packet.
+ 
+ **Clip packet inside a path.** For the same reason it applies to the whole
+ path, including the segments sent before it.
+diff -ruN -x __pycache__ -x '*.pyc' -x cases a/doc/plan.rst b/doc/plan.rst
+--- a/doc/plan.rst
++++ b/doc/plan.rst
+@@ -88,7 +88,7 @@
+ ``origin_x``    [60:50]     tile's left column, in panel pixels
+ ``origin_y``    [49:39]     tile's top row, in panel pixels
+ ``fill_rule``   [38]        0 non-zero, 1 even-odd
+-reserved        [37:32]     ignored by this revision
++``threshold``   [37:32]     least alpha sent, 0 to 63 (see `Resolve`_)
+ ==============  ==========  ==========================================
+ 
+ ==============  ==========  ==========================================
+@@ -101,7 +101,8 @@
+ ==============  ==========  ==========================================
+ 
+ Bits not named above are ignored. After reset the origin is (0, 0), the fill
+-rule is non-zero and the clip rectangle is the whole tile (0, 255, 0, 7). A
++rule is non-zero, the threshold is 0 and the clip rectangle is the whole tile
++(0, 255, 0, 7). A
+ clip rectangle with ``x_min`` above ``x_max``, or ``y_min`` above ``y_max``,
+ hides every pixel.
+ 
+@@ -110,10 +111,10 @@
+ 
+ The tile origin is applied to each segment when the segment is accepted, so a
+ tile packet in the middle of a path moves the later segments of that path.
+-The fill rule and the clip rectangle are taken when the end-of-path packet is
+-accepted, and apply to the whole path. They travel with the path in its
+-descriptor, so a configuration packet never changes a path that is already
+-inside the block. The descriptor queue holds four paths. ``seg_ready`` stays
++The fill rule, the threshold and the clip rectangle are taken when the
++end-of-path packet is accepted, and apply to the whole path. They travel with
++the path in its descriptor, so a configuration packet never changes a path that
++is already inside the block. The descriptor queue holds four paths. ``seg_ready`` stays
+ low for an end-of-path packet while the queue is full.
+ 
+ A reserved opcode is dropped and sets the error flag of the path that is being
+@@ -362,8 +363,10 @@
+ * even-odd: ``t = m mod 8192``, ``f = t`` when ``t <= 4096`` else
+   ``8192 - t``, and ``alpha = floor((255 * f + 2048) / 4096)``.
+ 
+-A pixel outside the path's clip rectangle gets alpha 0. A quad whose four
+-alpha values are all 0 is not sent. After row 7 of a path resolve sends the
++A pixel outside the path's clip rectangle gets alpha 0, and so does a pixel
++whose alpha is below the path's threshold. With a threshold of 32, for
++example, alpha 31 is sent as 0 and alpha 32 as 32. A threshold of 0 or 1
++changes nothing. A quad whose four alpha values are all 0 is not sent. After row 7 of a path resolve sends the
+ end beat, whose alpha, quad and row fields are 0.
+ 
+ ===================  ==========  ===========================================
+@@ -728,8 +731,10 @@
+ * The handshake state of both links, of the descriptor queue and of the row
+   interlock.
+ 
+-Resolve registers alpha one stage ahead of its output register, and that stage
+-keeps 2.5 ns of slack for the threshold ECO.
++Resolve compares each alpha with the path's threshold in the stage that scales
++it to alpha, ahead of the word queue. There the clip's visible term already
++gates alpha and the sent flags, so the threshold only narrows that term, and
++the threshold needs no place in the queue.
+ 
+ Clock tree
+ ----------
+diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/README.rst b/model/README.rst
+--- a/model/README.rst
++++ b/model/README.rst
+@@ -6,7 +6,7 @@
+ setup, the merge sort, stepping terms, the active-edge list, the band walker,
+ the lane table, the accumulator and resolve. It takes the 64-bit packets of
+ ``seg_data`` and returns the 48-bit beats of ``pix_data``, without cycles.
+-``python3 model/gen_cases.py`` writes the six cases in ``tests/cases`` from
++``python3 model/gen_cases.py`` writes the seven cases in ``tests/cases`` from
+ fixed seeds, with ``AEL_DEPTH`` taken from ``rtl/rast_pkg.sv``, and
+ ``python3 -m unittest discover -s model`` runs the self-test. When the RTL
+ disagrees, ``python3 model/rast_model.py tests/cases/NAME.in.hex`` lists the
+diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/gen_cases.py b/model/gen_cases.py
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -51,9 +51,9 @@
+     def packet(self, value):
+         self.items.append(("packet", value))
+ 
+-    def tile(self, origin_x, origin_y, even_odd):
++    def tile(self, origin_x, origin_y, even_odd, threshold=0):
+         self.origin = (origin_x, origin_y)
+-        self.packet(model.tile_packet(origin_x, origin_y, even_odd))
++        self.packet(model.tile_packet(origin_x, origin_y, even_odd, threshold))
+ 
+     def clip(self, x_min=0, x_max=255, y_min=0, y_max=7):
+         self.packet(model.clip_packet(x_min, x_max, y_min, y_max))
+@@ -629,6 +629,73 @@
+     return stream
+ 
+ 
++# Alpha threshold
++
++def spot(stream, x, y, area):
++    """Cover `area` 256ths of pixel (x, y) with one or two boxes, which gives alpha `area` up to 127."""
++    rows, rest = divmod(area, 16)
++    if rows:
++        stream.polygon(rectangle(x, y, x + 1, y + rows / 16))
++    if rest:
++        stream.polygon(rectangle(x, y + rows / 16, x + rest / 16, y + (rows + 1) / 16))
++
++
++def threshold_pattern(stream):
++    """Pixels with alpha on either side of 1, 32 and 63, a quad wholly under 63, and a needle."""
++    for row, quad, areas in ((1, 2, (62, 63, 64, 1)), (2, 4, (0, 62, 10, 1)), (3, 6, (31, 32, 33, 127)),
++                             (4, 8, (256, 0, 2, 63))):
++        for lane, area in enumerate(areas):
++            if area == 256:
++                stream.polygon(rectangle(4 * quad + lane, row, 4 * quad + lane + 1, row + 1))
++            elif area:
++                spot(stream, 4 * quad + lane, row, area)
++    stream.polygon(needle(40.0, 6.5, 200, 0.4, 1.2, 0.25))
++
++
++def threshold(depth):
++    stream = Stream()
++
++    stream.label("H1 threshold 0, 1, 32 and 63 on alpha values beside each")
++    for value in (0, 1, 32, 63):
++        stream.tile(1100, 600, False, value)
++        stream.clip()
++        threshold_pattern(stream)
++        stream.end()
++
++    stream.label("H2 threshold 40 under even-odd, and beside a clip rectangle")
++    stream.tile(1100, 600, True, 40)
++    stream.clip(30, 180, 0, 7)
++    threshold_pattern(stream)
++    stream.end()
++
++    # The tile packet right after an end-of-path changes only the next path. One
++    # inside a path applies to the whole path, like the fill rule, and a clip
++    # packet leaves the threshold alone.
++    stream.label("H3 threshold changed between two paths and inside a path")
++    stream.tile(1100, 600, False, 50)
++    stream.clip()
++    threshold_pattern(stream)
++    stream.end()
++    stream.tile(1100, 600, False, 2)
++    threshold_pattern(stream)
++    stream.end()
++    threshold_pattern(stream)
++    stream.tile(1100, 600, False, 63)
++    stream.clip(0, 255, 1, 7)
++    stream.end()
++    stream.end()
++    stream.tile(1100, 600, False, 0)
++    stream.clip()
++    threshold_pattern(stream)
++    stream.end()
++
++    paths = model.receive(stream.packets())
++    expected = [0, 1, 32, 63, 40, 50, 2, 63, 63, 0]
++    if [path.threshold for path in paths] != expected:
++        raise SystemExit(f"threshold case: paths carry {[path.threshold for path in paths]}, not {expected}")
++    return stream
++
++
+ # Checks and output
+ 
+ class Summary:
+@@ -756,7 +823,8 @@
+     CASES.mkdir(parents=True, exist_ok=True)
+     total = Summary()
+     builders = [("directed", directed), ("random_a", random_a), ("random_b", random_b),
+-                ("overflow", overflow), ("workload", workload), ("seam", seam)]
++                ("overflow", overflow), ("workload", workload), ("seam", seam),
++                ("threshold", threshold)]
+     for name, builder in builders:
+         stream = builder(depth)
+         summary = Summary()
+diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/rast_model.py b/model/rast_model.py
+--- a/model/rast_model.py
++++ b/model/rast_model.py
+@@ -47,6 +47,7 @@
+     origin_x: int = 0
+     origin_y: int = 0
+     even_odd: bool = False
++    threshold: int = 0
+     clip: tuple = FULL_CLIP
+ 
+ 
+@@ -55,6 +56,7 @@
+     """One path as accepted: segments in tile U4, and its descriptor."""
+     segments: list = field(default_factory=list)
+     even_odd: bool = False
++    threshold: int = 0
+     clip: tuple = FULL_CLIP
+     op_error: bool = False
+ 
+@@ -74,6 +76,7 @@
+ 
+     if opcode == OP_END:
+         path.even_odd = config.even_odd
++        path.threshold = config.threshold
+         path.clip = config.clip
+         return path
+ 
+@@ -82,6 +85,7 @@
+             config.origin_x = field_bits(packet, 60, 50)
+             config.origin_y = field_bits(packet, 49, 39)
+             config.even_odd = bool(field_bits(packet, 38, 38))
++            config.threshold = field_bits(packet, 37, 32)
+         else:
+             config.clip = (field_bits(packet, 39, 32), field_bits(packet, 31, 24),
+                            field_bits(packet, 18, 16), field_bits(packet, 10, 8))
+@@ -116,9 +120,10 @@
+     return OP_END << 62
+ 
+ 
+-def tile_packet(origin_x, origin_y, even_odd):
+-    assert 0 <= origin_x < 2048 and 0 <= origin_y < 2048
+-    return (OP_CONFIG << 62) | (origin_x << 50) | (origin_y << 39) | (int(even_odd) << 38)
++def tile_packet(origin_x, origin_y, even_odd, threshold=0):
++    assert 0 <= origin_x < 2048 and 0 <= origin_y < 2048 and 0 <= threshold < 64
++    return ((OP_CONFIG << 62) | (origin_x << 50) | (origin_y << 39) | (int(even_odd) << 38)
++            | (threshold << 32))
+ 
+ 
+ def clip_packet(x_min, x_max, y_min, y_max):
+@@ -557,13 +562,15 @@
+     return (1 << 41) | (int(overflow) << 42)
+ 
+ 
+-def resolve_row(values, row, even_odd, clip):
++def resolve_row(values, row, even_odd, clip, threshold=0):
+     beats = []
+     for quad in range(QUAD_COUNT):
+         alphas = []
+         for lane in range(4):
+             pixel = 4 * quad + lane
+             alpha = alpha_of(values[pixel], even_odd) if visible(clip, pixel, row) else 0
++            if alpha < threshold:
++                alpha = 0
+             alphas.append(alpha)
+         if any(alphas):
+             beats.append(pixel_beat(alphas, quad, row))
+@@ -611,7 +618,7 @@
+         row_values = accumulate(row_passes)
+         passes.append(row_passes)
+         values.append(row_values)
+-        beats.extend(resolve_row(row_values, list_row.row, path.even_odd, path.clip))
++        beats.extend(resolve_row(row_values, list_row.row, path.even_odd, path.clip, path.threshold))
+ 
+     overflow = record_overflow or list_overflow or path.op_error
+     beats.append(end_beat(overflow))
+diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/test_model.py b/model/test_model.py
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -246,6 +246,31 @@
+         self.assertEqual(paths[0].clip, (1, 2, 3, 4))
+         self.assertTrue(paths[0].op_error)
+ 
++    def test_threshold_is_taken_at_end_of_path(self):
++        packets = [
++            model.tile_packet(0, 0, False, 40),
++            model.segment_packet(16, 0, 16, 128),
++            model.tile_packet(0, 0, False, 63),
++            model.clip_packet(0, 255, 0, 7),
++            model.end_packet(),
++            model.tile_packet(0, 0, False, 5),
++            model.end_packet(),
++            model.end_packet(),
++        ]
++        self.assertEqual([path.threshold for path in model.receive(packets)], [63, 5, 5])
++        self.assertEqual(model.receive([model.end_packet()])[0].threshold, 0)
++
++    def test_threshold_zeroes_alpha_below_it(self):
++        # A quarter pixel (1024 C12) gives alpha 64, and a quad under the threshold sends no beat.
++        values = [1024, 1008, 992, 0] + [0] * 252
++        beats = [model.resolve_row(values, 0, False, model.FULL_CLIP, threshold)
++                 for threshold in (0, 1, 63, 64, 65)]
++        self.assertEqual(beats[0], [64 | 63 << 8 | 62 << 16])
++        self.assertEqual(beats[1], beats[0])
++        self.assertEqual(beats[2], [64 | 63 << 8])
++        self.assertEqual(beats[3], [64])
++        self.assertEqual(beats[4], [])
++
+     def test_path_without_segments_sends_one_end_beat(self):
+         self.assertEqual(model.output_beats([model.end_packet()]), [1 << 41])
+ 
+diff -ruN -x __pycache__ -x '*.pyc' -x cases a/rtl/rast_pkg.sv b/rtl/rast_pkg.sv
+--- a/rtl/rast_pkg.sv
++++ b/rtl/rast_pkg.sv
+@@ -22,7 +22,9 @@
+   } setup_in_t;
+ 
+   // Path descriptor, captured when the end-of-path packet is accepted
++  // The threshold leads, so that the older fields keep their bit positions.
+   typedef struct packed {
++    logic [5:0] threshold;
+     logic       even_odd;
+     logic [7:0] clip_x_min;
+     logic [7:0] clip_x_max;
+diff -ruN -x __pycache__ -x '*.pyc' -x cases a/rtl/resolve.sv b/rtl/resolve.sv
+--- a/rtl/resolve.sv
++++ b/rtl/resolve.sv
+@@ -325,6 +325,7 @@
+   logic       stage2_last;
+   logic       stage2_overflow;
+   logic       stage2_even_odd;
++  logic [5:0] stage2_threshold;
+   logic [7:0] stage2_address;
+   logic [7:0] stage2_visible;
+ 
+@@ -332,6 +333,7 @@
+   logic       stage3_last;
+   logic       stage3_overflow;
+   logic       stage3_even_odd;
++  logic [5:0] stage3_threshold;
+   logic [7:0] stage3_address;
+   logic [7:0] stage3_visible;
+ 
+@@ -348,17 +350,19 @@
+   // Only a read keeps its visible mask, because the next path's row 0 can
+   // already be loaded when the end beat issues.
+   always_ff @(posedge clk) begin
+-    stage2_last     <= desc_pop;
+-    stage2_overflow <= desc_pop & (stage1_overflow | desc_data.op_error);
+-    stage2_even_odd <= desc_data.even_odd;
+-    stage2_address  <= crb_rd_addr;
+-    stage2_visible  <= crb_rd_en ? stage1_visible : 8'd0;
+-
+-    stage3_last     <= stage2_last;
+-    stage3_overflow <= stage2_overflow;
+-    stage3_even_odd <= stage2_even_odd;
+-    stage3_address  <= stage2_address;
+-    stage3_visible  <= stage2_visible;
++    stage2_last      <= desc_pop;
++    stage2_overflow  <= desc_pop & (stage1_overflow | desc_data.op_error);
++    stage2_even_odd  <= desc_data.even_odd;
++    stage2_threshold <= desc_data.threshold;
++    stage2_address   <= crb_rd_addr;
++    stage2_visible   <= crb_rd_en ? stage1_visible : 8'd0;
++
++    stage3_last      <= stage2_last;
++    stage3_overflow  <= stage2_overflow;
++    stage3_even_odd  <= stage2_even_odd;
++    stage3_threshold <= stage2_threshold;
++    stage3_address   <= stage2_address;
++    stage3_visible   <= stage2_visible;
+   end
+ 
+   // ---------------------------------------------------------------------------
+@@ -399,6 +403,7 @@
+   logic             stage4_overflow;
+   logic [7:0]       stage4_address;
+   logic [7:0]       stage4_visible;
++  logic [5:0]       stage4_threshold;
+   logic [7:0][12:0] stage4_folded;
+   logic [7:0]       stage4_carry;
+   logic             stage4_clk;
+@@ -419,18 +424,24 @@
+   );
+ 
+   always_ff @(posedge stage4_clk) begin
+-    stage4_last     <= stage3_last;
+-    stage4_overflow <= stage3_overflow;
+-    stage4_address  <= stage3_address;
+-    stage4_visible  <= stage3_visible;
+-    stage4_folded   <= folded;
+-    stage4_carry    <= fold_carry;
++    stage4_last      <= stage3_last;
++    stage4_overflow  <= stage3_overflow;
++    stage4_address   <= stage3_address;
++    stage4_visible   <= stage3_visible;
++    stage4_threshold <= stage3_threshold;
++    stage4_folded    <= folded;
++    stage4_carry     <= fold_carry;
+   end
+ 
+   entry_t      incoming;
+   logic [63:0] alpha;
+   logic [7:0]  nonzero;
+ 
++  // A pixel is shown when it is visible and its alpha reaches the path's
++  // threshold. The term stays a net of its own in synthesis, so that the ECO
++  // script can rewire the base netlist's visible term to it.
++  (* keep *) logic [7:0] shown;
++
+   // Alpha is non-zero exactly when folded + carry is at least 9, which is
+   // tested beside the adder rather than after it.
+   for (genvar pixel = 0; pixel < 8; pixel++) begin : g_alpha
+@@ -442,8 +453,9 @@
+     assign carry = stage4_carry[pixel];
+     assign level = 8'(({fold, 8'd0} - 21'(fold) + (carry ? 21'd2303 : 21'd2048)) >> 12);
+ 
+-    assign nonzero[pixel]        = stage4_visible[pixel] & (fold > 13'd8 | (fold == 13'd8 & carry));
+-    assign alpha[8 * pixel +: 8] = stage4_visible[pixel] ? level : 8'd0;
++    assign shown[pixel]          = stage4_visible[pixel] & level >= {2'b00, stage4_threshold};
++    assign nonzero[pixel]        = shown[pixel] & (fold > 13'd8 | (fold == 13'd8 & carry));
++    assign alpha[8 * pixel +: 8] = shown[pixel] ? level : 8'd0;
+   end
+ 
+   assign incoming.last     = stage4_last;
+@@ -503,9 +515,6 @@
+ 
+   // ---------------------------------------------------------------------------
+   // Final stage: drop empty quads, fill the output buffer
+-  // This stage keeps 2.5 ns of slack for a threshold compare on head.alpha.
+-  // Such a change must also derive head.sent again from the compared values,
+-  // since the flags are computed from alpha before any threshold.
+ 
+   entry_t      head;
+   logic [42:0] low_beat;
+diff -ruN -x __pycache__ -x '*.pyc' -x cases a/rtl/seg_input.sv b/rtl/seg_input.sv
+--- a/rtl/seg_input.sv
++++ b/rtl/seg_input.sv
+@@ -104,6 +104,7 @@
+   logic [10:0] origin_x;
+   logic [10:0] origin_y;
+   logic        even_odd;
++  logic [5:0]  threshold;
+   logic [7:0]  clip_x_min;
+   logic [7:0]  clip_x_max;
+   logic [2:0]  clip_y_min;
+@@ -120,13 +121,15 @@
+ 
+   always_ff @(posedge tile_clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      origin_x <= '0;
+-      origin_y <= '0;
+-      even_odd <= 1'b0;
++      origin_x  <= '0;
++      origin_y  <= '0;
++      even_odd  <= 1'b0;
++      threshold <= '0;
+     end else begin
+-      origin_x <= head[60:50];
+-      origin_y <= head[49:39];
+-      even_odd <= head[38];
++      origin_x  <= head[60:50];
++      origin_y  <= head[49:39];
++      even_odd  <= head[38];
++      threshold <= head[37:32];
+     end
+   end
+ 
+@@ -200,6 +203,7 @@
+     desc_t descriptor;
+ 
+     always_ff @(posedge entry_clk) begin
++      descriptor.threshold  <= threshold;
+       descriptor.even_odd   <= even_odd;
+       descriptor.clip_x_min <= clip_x_min;
+       descriptor.clip_x_max <= clip_x_max;
+diff -ruN -x __pycache__ -x '*.pyc' -x cases a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -48,6 +48,7 @@
+ ``+test=reset +seed=3``               random_a    resets in traffic taken from random_b
+ ``+test=workload``                    workload    no input gaps, ``pix_ready`` high
+ ``+test=seam``                        seam        no input gaps, ``pix_ready`` high
++``+test=threshold``                   threshold   no input gaps, ``pix_ready`` high
+ ====================================  ==========  =============================================
+ 
+ The seam case holds paths whose edges share a top y in both directions, most
+@@ -56,6 +57,11 @@
+ S1, S3, S4 and S6 come out differently when equal top y keeps arrival order
+ alone, and the generator stops if one of them does not.
+ 
++The threshold case sends one pattern of pixels with alpha just below, at and
++just above 1, 32 and 63, with thresholds 0, 1, 32, 63 and 40 (even-odd, with a
++clip rectangle), and then changes the threshold between two paths, inside a
++path and just before an empty path.
++
+ Light gaps drop ``seg_valid`` for one to four cycles after one transfer in
+ eight. Heavy gaps drop it for one to twelve cycles after one transfer in four,
+ and for 100 to 599 cycles after one in 256, which lets the block run dry in
+@@ -169,6 +175,7 @@
+ ``+test=reset +seed=3``               64,490   1.6
+ ``+test=workload``                    27,211   1.0
+ ``+test=seam``                         2,672   0.1
++``+test=threshold``                    4,712   0.1
+ ====================================  =======  =======
+ 
+ The bench keeps to constructs that Icarus 13 also reads, so it can be run
+diff -ruN -x __pycache__ -x '*.pyc' -x cases a/tb/rast_tb.sv b/tb/rast_tb.sv
+--- a/tb/rast_tb.sv
++++ b/tb/rast_tb.sv
+@@ -554,7 +554,7 @@
+       load_case(test_name);
+       ready_mode = stall ? READY_HEAVY : READY_HIGH;
+       gap_mode = stall ? GAPS_HEAVY : GAPS_NONE;
+-    end else if (test_name == "seam") begin
++    end else if (test_name == "seam" || test_name == "threshold") begin
+       load_case(test_name);
+       ready_mode = stall ? READY_HEAVY : READY_HIGH;
+       gap_mode = stall ? GAPS_HEAVY : GAPS_NONE;
