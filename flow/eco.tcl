@@ -1,0 +1,366 @@
+# ECO on a routed database: the changed registers' cones from the patched netlist,
+# with the clock tree, macros and every other cell where they are
+source flow/common.tcl
+
+set eco $::env(ECO)
+set start $::env(ECO_START)
+set eco_out build/$eco
+set out $eco_out
+file mkdir $eco_out
+
+# Settings
+# Detailed routing rounds. The router's default of 64 is right on a clean base. On a
+# base that still carries routing violations every round works on all of them, so a
+# trial sets ECO_ROUTE_ROUNDS low.
+set eco_route_rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 64}]
+set eco_cell_limit 250
+
+read_db $start
+read_libraries
+set ::clock_tree_built 1
+read_constraints
+set_wire_parasitics
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set start_time [clock seconds]
+
+# Netlist dump for scripts/eco_netlist.py: ports, then each instance with its place
+# and its signal pins
+proc eco_dump {file} {
+    global block
+    set channel [open $file w]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+        puts $channel [join [list B [plain_name [$bterm getName]] [[$bterm getNet] getName] [$bterm getIoType]] \t]
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+        lassign [$inst getOrigin] x y
+        set fields [list I [$inst getName] [$master getName] $x $y]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} continue
+            lappend fields "[[$iterm getMTerm] getName] [$iterm getIoType] [$net getName]"
+        }
+        puts $channel [join $fields \t]
+    }
+    close $channel
+}
+
+# Edits, called by the patch script
+set new_cells {}
+set dirty_nets {}
+
+proc eco_net {name} {
+    global block
+    odb::dbNet_create $block $name
+}
+
+proc eco_cell {name master x y} {
+    global block db new_cells
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {$inst eq "NULL"} {
+        error "eco: cannot create $name ($master)"
+    }
+    $inst setOrigin $x $y
+    $inst setPlacementStatus PLACED
+    lappend new_cells $inst
+}
+
+proc eco_find_inst {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name"
+    }
+    return $inst
+}
+
+proc eco_find_net {name} {
+    global block
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    return $net
+}
+
+proc eco_connect {inst_name pin net_name} {
+    global dirty_nets
+    set iterm [[eco_find_inst $inst_name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: $inst_name has no pin $pin"
+    }
+    set net [eco_find_net $net_name]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lappend dirty_nets $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    lappend dirty_nets $net
+}
+
+# A buffer chain left without a load goes too, so that a scan hop leaves no dead
+# hold buffers behind.
+proc eco_remove_unloaded {net} {
+    global block
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [lindex [$net getITerms] 0]
+        set inst [$driver getInst]
+        set inputs [lmap iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else continue
+        }]
+        if {[llength $inputs] != 1 || [[$inst getMaster] isSequential]} return
+        set upstream [[lindex $inputs 0] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# A new flop takes the scan input of the flop after `after`, and that flop takes the
+# new flop's output.
+proc eco_scan {flop after following} {
+    global dirty_nets
+    set after_inst [eco_find_inst $after]
+    set following_inst [eco_find_inst $following]
+    set flop_inst [eco_find_inst $flop]
+    set chain_net [[$after_inst findITerm Q] getNet]
+    set old_hop [[$following_inst findITerm SCD] getNet]
+    [$following_inst findITerm SCD] disconnect
+    [$following_inst findITerm SCD] connect [[$flop_inst findITerm Q] getNet]
+    [$flop_inst findITerm SCD] connect $chain_net
+    [$flop_inst findITerm SCE] connect [[$after_inst findITerm SCE] getNet]
+    lappend dirty_nets $chain_net [[$flop_inst findITerm Q] getNet] [[$after_inst findITerm SCE] getNet]
+    if {$old_hop ne $chain_net} {
+        eco_remove_unloaded $old_hop
+    }
+}
+
+# A new flop joins the nearest leaf of the clock tree below its root: the clock port
+# or a clock gate's output.
+proc eco_clock {flop root_name} {
+    global dirty_nets
+    set flop_inst [eco_find_inst $flop]
+    lassign [$flop_inst getOrigin] x y
+    set frontier [list [eco_find_net $root_name]]
+    set best {}
+    set seen {}
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential]} {
+                incr sinks
+            } elseif {[string match *clkbuf* [$master getName]] || [string match *clkinv* [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend frontier [$output getNet]
+                    }
+                }
+            }
+        }
+        if {$sinks == 0} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            lassign [list $x $y] dx dy
+        } else {
+            lassign [[$driver getInst] getOrigin] dx dy
+        }
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq {}} {
+        error "eco: no clock leaf below $root_name for $flop"
+    }
+    [$flop_inst findITerm CLK] connect [lindex $best 1]
+    lappend dirty_nets [lindex $best 1]
+}
+
+proc eco_remove {name} {
+    global dirty_nets
+    set inst [eco_find_inst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend dirty_nets [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+
+# Fill out, so that the new cells find free sites
+remove_fillers
+set start_places [dict create]
+foreach inst [$block getInsts] {
+    dict set start_places [$inst getName] [$inst getOrigin]
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer reserve} $route_reserve {
+    set_global_routing_layer_adjustment $layer $reserve
+}
+global_route -start_incremental
+
+# Patch
+eco_dump $eco_out/start.tsv
+set liberty [list $cell_views/lib/sky130_fd_sc_hd__ss_100C_1v60.lib {*}[lmap master $sram_masters {set master $kit_views/$master.lib}]]
+exec python3 scripts/eco_netlist.py --start $eco_out/start.tsv --target $eco_out/synth.v \
+    --liberty {*}$liberty --prefix $eco --out $eco_out/patch.tcl \
+    --chains $eco_out/scan_chains.rpt >@ stdout 2>@ stderr
+source $eco_out/patch.tcl
+global_connect
+
+# Placement
+# Every start cell is locked while the new cells are legalized, so that only they move.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_places [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+
+# Repair of the ECO's own nets
+# Everything else is marked dont_touch for the repair, so that it sizes and buffers only
+# what the patch made. Cells it adds are placed while the start cells stay locked.
+set touched {}
+foreach net $dirty_nets {
+    dict set touched [$net getName] 1
+}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set touched [[$iterm getNet] getName] 1
+        }
+    }
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_places [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+set before_repair [llength [$block getInsts]]
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $setup_margin -max_passes 4
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Cells added and moved
+# New cells are those the start lacks. A start cell counts as moved when its origin
+# changed, which the locks should prevent.
+set added {}
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_places $name]} {
+        lappend added $inst
+    } elseif {[dict get $start_places $name] ne [$inst getOrigin]} {
+        lappend moved $inst
+    }
+}
+set removed [expr {[dict size $start_places] - ([llength [$block getInsts]] - [llength $added])}]
+puts [format "ECO %s: %d cells added (%d by repair), %d start cells moved, %d removed" \
+    $eco [llength $added] [expr {[llength [$block getInsts]] - $before_repair}] [llength $moved] $removed]
+set channel [open $eco_out/changes.txt w]
+foreach inst $added {
+    puts $channel "added [plain_name [$inst getName]] [[$inst getMaster] getName]"
+}
+foreach inst $moved {
+    puts $channel "moved [plain_name [$inst getName]]"
+}
+foreach name [dict keys $start_places] {
+    if {[$block findInst $name] eq "NULL"} {
+        puts $channel "removed [plain_name $name]"
+    }
+}
+close $channel
+if {[llength $added] + [llength $moved] > $eco_cell_limit} {
+    error "ECO $eco adds or moves [expr {[llength $added] + [llength $moved]}] cells, more than $eco_cell_limit"
+}
+
+# Routing of what changed
+foreach inst [concat $added $moved] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "POWER" && [[$iterm getNet] getSigType] ne "GROUND"} {
+            lappend dirty_nets [$iterm getNet]
+        }
+    }
+}
+set rerouted 0
+foreach net [lsort -unique $dirty_nets] {
+    if {[catch {$net getName}]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "ECO $eco: $rerouted nets to route again"
+global_route -end_incremental
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that the
+# ECO did not touch, because the wires around the pin block every access. That net's
+# wires go too, and the router starts again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $eco_out/${eco}_drc.rpt -droute_end_iter $eco_route_rounds -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> blocked_inst blocked_pin]} {
+        error "eco: detailed route failed: $message"
+    }
+    set blocked_net [[[eco_find_inst $blocked_inst] findITerm $blocked_pin] getNet]
+    puts "ECO $eco: no access to $blocked_inst/$blocked_pin, routing [$blocked_net getName] again"
+    if {[$blocked_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$blocked_net getWire]
+    }
+}
+check_antennas -report_file $eco_out/${eco}_antennas.rpt
+
+# Fill and the final views
+filler_placement $fill_cells
+global_connect
+puts [format "ECO %s: %.1f minutes" $eco [expr {([clock seconds] - $start_time) / 60.0}]]
+
+check_placement
+check_supplies
+check_macros
+write_db $eco_out/$eco.odb
+write_def $eco_out/$eco.def
+write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $eco_out/$eco.v
