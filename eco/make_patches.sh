@@ -27,7 +27,7 @@ tree_diff() {
     rm -rf "$work/a" "$work/b"
     ln -s "$(realpath "$from")" "$work/a"
     ln -s "$(realpath "$to")" "$work/b"
-    (cd "$work" && diff -ruN -x __pycache__ -x '*.pyc' "$@") \
+    (cd "$work" && diff -ruN -x __pycache__ -x '*.pyc' -x build "$@") \
         | sed -E 's/^((---|\+\+\+) [^\t]+)\t.*$/\1/' || [ "${PIPESTATUS[0]}" -eq 1 ]
     rm "$work/a" "$work/b"
 }

@@ -1,4 +1,4 @@
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/design.json b/design.json
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -51,7 +51,8 @@
@@ -11,7 +11,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/design.json b/design.json
      ]
    },
    "spec": "doc/plan.rst",
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/doc/interface.rst b/doc/interface.rst
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -310,7 +310,10 @@
@@ -26,7 +26,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/doc/interface.rst b/doc/interface
  its other beats follow the drop rule of the specification's section
  *Active-edge list* and are checked like any other beats. Later
  paths are not affected. A row with exactly ``AEL_DEPTH`` edges does not
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/doc/plan.rst b/doc/plan.rst
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.rst
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -173,11 +173,21 @@
@@ -68,7 +68,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/doc/plan.rst b/doc/plan.rst
  * The band walker picks the next two cutting pieces of a quad and marks them
    issued, once per pass.
  * The accumulator adds the passes of a quad, one 16-bit add per cycle.
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/README.rst b/model/README.rst
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/README.rst b/model/README.rst
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -6,7 +6,7 @@
@@ -80,7 +80,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/README.rst b/model/README.r
  fixed seeds, with ``AEL_DEPTH`` taken from ``rtl/rast_pkg.sv``, and
  ``python3 -m unittest discover -s model`` runs the self-test. When the RTL
  disagrees, ``python3 model/rast_model.py tests/cases/NAME.in.hex`` lists the
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/gen_cases.py b/model/gen_cases.py
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -535,6 +535,100 @@
@@ -193,7 +193,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/gen_cases.py b/model/gen_ca
      for name, builder in builders:
          stream = builder(depth)
          summary = Summary()
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/rast_model.py b/model/rast_model.py
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/model/rast_model.py
 --- a/model/rast_model.py
 +++ b/model/rast_model.py
 @@ -207,8 +207,13 @@
@@ -220,7 +220,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/rast_model.py b/model/rast_
                      out.append(right[j])
                      j += 1
                  else:
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/test_model.py b/model/test_model.py
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -117,6 +117,13 @@
@@ -237,7 +237,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/test_model.py b/model/test_
      def test_stepping_terms(self):
          # With ytop 5, ybot 37 and dx 1000, x at y = 16 is floor(11 * 1000 / 32) = 343 with remainder 24.
          edge = model.stepping_terms(model.Record(5, 0, 37, 0, 1000))
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/rtl/edge_sort_compare.sv b/rtl/edge_sort_compare.sv
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/edge_sort_compare.sv b/rtl/edge_sort_compare.sv
 --- a/rtl/edge_sort_compare.sv
 +++ b/rtl/edge_sort_compare.sv
 @@ -1,4 +1,5 @@
@@ -256,7 +256,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/rtl/edge_sort_compare.sv b/rtl/ed
 +  assign take_first = {first.ytop, first.up} <= {second.ytop, second.up};
  
  endmodule
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/tb/README.rst b/tb/README.rst
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -47,8 +47,15 @@
@@ -283,7 +283,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/tb/README.rst b/tb/README.rst
  ====================================  =======  =======
  
  The bench keeps to constructs that Icarus 13 also reads, so it can be run
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/tb/rast_tb.sv b/tb/rast_tb.sv
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/rast_tb.sv b/tb/rast_tb.sv
 --- a/tb/rast_tb.sv
 +++ b/tb/rast_tb.sv
 @@ -554,6 +554,10 @@

@@ -1,4 +1,4 @@
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/design.json b/design.json
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -52,7 +52,8 @@
@@ -11,7 +11,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/design.json b/design.json
      ]
    },
    "spec": "doc/plan.rst",
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/doc/interface.rst b/doc/interface.rst
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -203,6 +203,11 @@
@@ -69,7 +69,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/doc/interface.rst b/doc/interface
  
  **Clip packet inside a path.** For the same reason it applies to the whole
  path, including the segments sent before it.
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/doc/plan.rst b/doc/plan.rst
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.rst
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -88,7 +88,7 @@
@@ -119,20 +119,21 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/doc/plan.rst b/doc/plan.rst
  end beat, whose alpha, quad and row fields are 0.
  
  ===================  ==========  ===========================================
-@@ -728,8 +731,10 @@
+@@ -728,8 +731,11 @@
  * The handshake state of both links, of the descriptor queue and of the row
    interlock.
  
 -Resolve registers alpha one stage ahead of its output register, and that stage
 -keeps 2.5 ns of slack for the threshold ECO.
-+Resolve compares each alpha with the path's threshold in the stage that scales
-+it to alpha, ahead of the word queue. There the clip's visible term already
-+gates alpha and the sent flags, so the threshold only narrows that term, and
-+the threshold needs no place in the queue.
++Resolve registers alpha one stage ahead of its output register. Each word
++carries its path's threshold through the read stages and the word queue, and
++the stage after the queue compares the word's eight alpha values with it,
++clears the low six bits of those below it and sends a quad only when one of
++its values is kept. That stage keeps the slack for the compare.
  
  Clock tree
  ----------
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/README.rst b/model/README.rst
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/README.rst b/model/README.rst
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -6,7 +6,7 @@
@@ -144,7 +145,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/README.rst b/model/README.r
  fixed seeds, with ``AEL_DEPTH`` taken from ``rtl/rast_pkg.sv``, and
  ``python3 -m unittest discover -s model`` runs the self-test. When the RTL
  disagrees, ``python3 model/rast_model.py tests/cases/NAME.in.hex`` lists the
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/gen_cases.py b/model/gen_cases.py
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -51,9 +51,9 @@
@@ -243,7 +244,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/gen_cases.py b/model/gen_ca
      for name, builder in builders:
          stream = builder(depth)
          summary = Summary()
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/rast_model.py b/model/rast_model.py
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/model/rast_model.py
 --- a/model/rast_model.py
 +++ b/model/rast_model.py
 @@ -47,6 +47,7 @@
@@ -318,7 +319,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/rast_model.py b/model/rast_
  
      overflow = record_overflow or list_overflow or path.op_error
      beats.append(end_beat(overflow))
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/test_model.py b/model/test_model.py
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -246,6 +246,31 @@
@@ -353,7 +354,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/model/test_model.py b/model/test_
      def test_path_without_segments_sends_one_end_beat(self):
          self.assertEqual(model.output_beats([model.end_packet()]), [1 << 41])
  
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/rtl/rast_pkg.sv b/rtl/rast_pkg.sv
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/rast_pkg.sv b/rtl/rast_pkg.sv
 --- a/rtl/rast_pkg.sv
 +++ b/rtl/rast_pkg.sv
 @@ -22,7 +22,9 @@
@@ -366,10 +367,20 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/rtl/rast_pkg.sv b/rtl/rast_pkg.sv
      logic       even_odd;
      logic [7:0] clip_x_min;
      logic [7:0] clip_x_max;
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/rtl/resolve.sv b/rtl/resolve.sv
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/resolve.sv
 --- a/rtl/resolve.sv
 +++ b/rtl/resolve.sv
-@@ -325,6 +325,7 @@
+@@ -42,7 +42,9 @@
+   // Words between the read request and the output buffer
+   localparam int QUEUE_DEPTH = 4;
+ 
++  // The threshold leads, so that the older fields keep their bit positions.
+   typedef struct packed {
++    logic [5:0]  threshold;
+     logic        last;
+     logic        overflow;
+     logic [1:0]  sent;
+@@ -325,6 +327,7 @@
    logic       stage2_last;
    logic       stage2_overflow;
    logic       stage2_even_odd;
@@ -377,7 +388,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/rtl/resolve.sv b/rtl/resolve.sv
    logic [7:0] stage2_address;
    logic [7:0] stage2_visible;
  
-@@ -332,6 +333,7 @@
+@@ -332,6 +335,7 @@
    logic       stage3_last;
    logic       stage3_overflow;
    logic       stage3_even_odd;
@@ -385,7 +396,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/rtl/resolve.sv b/rtl/resolve.sv
    logic [7:0] stage3_address;
    logic [7:0] stage3_visible;
  
-@@ -348,17 +350,19 @@
+@@ -348,17 +352,19 @@
    // Only a read keeps its visible mask, because the next path's row 0 can
    // already be loaded when the end beat issues.
    always_ff @(posedge clk) begin
@@ -416,7 +427,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/rtl/resolve.sv b/rtl/resolve.sv
    end
  
    // ---------------------------------------------------------------------------
-@@ -399,6 +403,7 @@
+@@ -399,6 +405,7 @@
    logic             stage4_overflow;
    logic [7:0]       stage4_address;
    logic [7:0]       stage4_visible;
@@ -424,7 +435,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/rtl/resolve.sv b/rtl/resolve.sv
    logic [7:0][12:0] stage4_folded;
    logic [7:0]       stage4_carry;
    logic             stage4_clk;
-@@ -419,18 +424,24 @@
+@@ -419,12 +426,13 @@
    );
  
    always_ff @(posedge stage4_clk) begin
@@ -444,40 +455,89 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/rtl/resolve.sv b/rtl/resolve.sv
    end
  
    entry_t      incoming;
-   logic [63:0] alpha;
-   logic [7:0]  nonzero;
- 
-+  // A pixel is shown when it is visible and its alpha reaches the path's
-+  // threshold. The term stays a net of its own in synthesis, so that the ECO
-+  // script can rewire the base netlist's visible term to it.
-+  (* keep *) logic [7:0] shown;
-+
-   // Alpha is non-zero exactly when folded + carry is at least 9, which is
-   // tested beside the adder rather than after it.
-   for (genvar pixel = 0; pixel < 8; pixel++) begin : g_alpha
-@@ -442,8 +453,9 @@
-     assign carry = stage4_carry[pixel];
-     assign level = 8'(({fold, 8'd0} - 21'(fold) + (carry ? 21'd2303 : 21'd2048)) >> 12);
- 
--    assign nonzero[pixel]        = stage4_visible[pixel] & (fold > 13'd8 | (fold == 13'd8 & carry));
--    assign alpha[8 * pixel +: 8] = stage4_visible[pixel] ? level : 8'd0;
-+    assign shown[pixel]          = stage4_visible[pixel] & level >= {2'b00, stage4_threshold};
-+    assign nonzero[pixel]        = shown[pixel] & (fold > 13'd8 | (fold == 13'd8 & carry));
-+    assign alpha[8 * pixel +: 8] = shown[pixel] ? level : 8'd0;
+@@ -446,12 +454,13 @@
+     assign alpha[8 * pixel +: 8] = stage4_visible[pixel] ? level : 8'd0;
    end
  
-   assign incoming.last     = stage4_last;
-@@ -503,9 +515,6 @@
+-  assign incoming.last     = stage4_last;
+-  assign incoming.overflow = stage4_overflow;
+-  assign incoming.sent     = {|nonzero[7:4], stage4_last | (|nonzero[3:0])};
+-  assign incoming.row      = stage4_address[7:5];
+-  assign incoming.word     = stage4_address[4:0];
+-  assign incoming.alpha    = alpha;
++  assign incoming.threshold = stage4_threshold;
++  assign incoming.last      = stage4_last;
++  assign incoming.overflow  = stage4_overflow;
++  assign incoming.sent      = {|nonzero[7:4], stage4_last | (|nonzero[3:0])};
++  assign incoming.row       = stage4_address[7:5];
++  assign incoming.word      = stage4_address[4:0];
++  assign incoming.alpha     = alpha;
  
    // ---------------------------------------------------------------------------
-   // Final stage: drop empty quads, fill the output buffer
+   // Word queue, entry 0 is the alpha register
+@@ -502,12 +511,10 @@
+   end
+ 
+   // ---------------------------------------------------------------------------
+-  // Final stage: drop empty quads, fill the output buffer
 -  // This stage keeps 2.5 ns of slack for a threshold compare on head.alpha.
 -  // Such a change must also derive head.sent again from the compared values,
 -  // since the flags are computed from alpha before any threshold.
++  // Final stage: threshold, drop empty quads, fill the output buffer
  
    entry_t      head;
++  logic [5:0]  least;
    logic [42:0] low_beat;
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/rtl/seg_input.sv b/rtl/seg_input.sv
+   logic [42:0] high_beat;
+   logic [42:0] first_beat;
+@@ -520,10 +527,42 @@
+   assign head       = queue[0];
+   assign queue_take = queue_count != 3'd0 & ~out_valid[1];
+ 
+-  assign low_beat   = {head.overflow, head.last, head.row, head.word, 1'b0, head.alpha[31:0]};
+-  assign high_beat  = {2'b00, head.row, head.word, 1'b1, head.alpha[63:32]};
+-  assign low_sent   = head.sent[0];
+-  assign high_sent  = head.sent[1];
++  // A pixel is kept when its alpha reaches the threshold, or 1 for a threshold
++  // of 0, so that a kept pixel is also a non-zero one. A pixel below the
++  // threshold is below 64, so only its low six bits need clearing.
++  assign least = {head.threshold[5:1], head.threshold[0] | ~|head.threshold[5:1]};
++
++  // The compare is a ripple of majority stages, which this stage has the slack
++  // for. Its stages, the kept flags, the cleared alpha and the sent flags stay
++  // nets of their own through synthesis, so that the ECO script finds them when
++  // it adds this logic to a routed database.
++  (* keep *) logic [7:0]  kept;
++  (* keep *) logic [63:0] shown_alpha;
++  (* keep *) logic [1:0]  shown_sent;
++
++  for (genvar pixel = 0; pixel < 8; pixel++) begin : g_threshold
++    logic [7:0] value;
++    (* keep *) logic [5:0] reach;
++
++    assign value    = head.alpha[8 * pixel +: 8];
++    assign reach[0] = value[0] | ~least[0];
++
++    for (genvar bit_index = 1; bit_index < 6; bit_index++) begin : g_reach
++      assign reach[bit_index] = (value[bit_index] & ~least[bit_index])
++                              | ((value[bit_index] | ~least[bit_index]) & reach[bit_index - 1]);
++    end
++
++    assign kept[pixel]                 = value[7] | value[6] | reach[5];
++    assign shown_alpha[8 * pixel +: 8] = {value[7:6], value[5:0] & {6{kept[pixel]}}};
++  end
++
++  // Both flags narrow the ones that came with the word, which keeps their flops in use.
++  assign shown_sent = head.sent & {|kept[7:4], head.last | (|kept[3:0])};
++
++  assign low_beat   = {head.overflow, head.last, head.row, head.word, 1'b0, shown_alpha[31:0]};
++  assign high_beat  = {2'b00, head.row, head.word, 1'b1, shown_alpha[63:32]};
++  assign low_sent   = shown_sent[0];
++  assign high_sent  = shown_sent[1];
+   assign first_beat = low_sent ? low_beat : high_beat;
+   assign one_beat   = queue_take & (low_sent | high_sent);
+   assign two_beats  = queue_take & low_sent & high_sent;
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/seg_input.sv b/rtl/seg_input.sv
 --- a/rtl/seg_input.sv
 +++ b/rtl/seg_input.sv
 @@ -104,6 +104,7 @@
@@ -518,7 +578,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/rtl/seg_input.sv b/rtl/seg_input.
        descriptor.even_odd   <= even_odd;
        descriptor.clip_x_min <= clip_x_min;
        descriptor.clip_x_max <= clip_x_max;
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/tb/README.rst b/tb/README.rst
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -48,6 +48,7 @@
@@ -549,7 +609,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x cases a/tb/README.rst b/tb/README.rst
  ====================================  =======  =======
  
  The bench keeps to constructs that Icarus 13 also reads, so it can be run
-diff -ruN -x __pycache__ -x '*.pyc' -x cases a/tb/rast_tb.sv b/tb/rast_tb.sv
+diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/rast_tb.sv b/tb/rast_tb.sv
 --- a/tb/rast_tb.sv
 +++ b/tb/rast_tb.sv
 @@ -554,7 +554,7 @@
