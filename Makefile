@@ -255,3 +255,6 @@ adopt: kit
 
 clean:
 	rm -rf $(BUILD) $(KIT)
+
+# The two ECOs (eco/README.rst)
+include eco/eco.mk
