@@ -184,6 +184,22 @@ proc unit_of_name {name} {
     return {}
 }
 
+# Instances that the outputs of inst drive, one entry a load pin
+proc fanout_loads {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads [$load getInst]
+            }
+        }
+    }
+    return $loads
+}
+
 proc fanout_unit {inst} {
     global unit_memo
     set name [$inst getName]
@@ -196,16 +212,10 @@ proc fanout_unit {inst} {
         return $unit
     }
     set votes [dict create]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach load [$net getITerms] {
-            if {![$load isInputSignal]} continue
-            set found [fanout_unit [$load getInst]]
-            if {$found ne {}} {
-                dict incr votes $found
-            }
+    foreach load [fanout_loads $inst] {
+        set found [fanout_unit $load]
+        if {$found ne {}} {
+            dict incr votes $found
         }
     }
     set best 0
@@ -267,17 +277,11 @@ proc fanout_in_stage {inst patterns} {
     }
     set inside 0
     set outside 0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach load [$net getITerms] {
-            if {![$load isInputSignal]} continue
-            if {[fanout_in_stage [$load getInst] $patterns]} {
-                incr inside
-            } else {
-                incr outside
-            }
+    foreach load [fanout_loads $inst] {
+        if {[fanout_in_stage $load $patterns]} {
+            incr inside
+        } else {
+            incr outside
         }
     }
     set stage_memo($name) [expr {$inside > $outside}]
