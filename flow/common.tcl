@@ -333,6 +333,30 @@ proc set_density_padding {} {
     }
 }
 
+# SRAM port registers
+# The cells that launch into the address, data, mask and control inputs of an SRAM
+# port, and those that capture its read data.
+proc sram_port_cells {instance port} {
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects $instance] {
+        set pin_name [get_property $pin lib_pin_name]
+        if {[regexp "^(addr|din|wmask|csb|web)$port" $pin_name] && [get_property $pin direction] eq "input"} {
+            lappend inputs $pin
+        } elseif {[regexp "^dout$port" $pin_name]} {
+            lappend outputs $pin
+        }
+    }
+    set cells {}
+    if {[llength $inputs]} {
+        lappend cells {*}[get_fanin -to $inputs -startpoints_only -only_cells -flat]
+    }
+    if {[llength $outputs]} {
+        lappend cells {*}[get_fanout -from $outputs -endpoints_only -only_cells -flat]
+    }
+    return $cells
+}
+
 # Worst paths by unit
 # A unit is the first level of the flat name (u_active_list, g_lane[2], ...), or "port".
 proc unit_of {pin} {

@@ -379,26 +379,8 @@ foreach gate $gates {
 }
 foreach pin $srams {
     set port [string index [get_property $pin lib_pin_name] end]
-    set instance [$pin instance]
-    set inputs {}
-    set outputs {}
-    foreach macro_pin [get_pins -of_objects $instance] {
-        set name [get_property $macro_pin lib_pin_name]
-        if {[regexp "^(addr|din|wmask|csb|web)$port" $name] && [get_property $macro_pin direction] eq "input"} {
-            lappend inputs $macro_pin
-        } elseif {[regexp "^dout$port" $name]} {
-            lappend outputs $macro_pin
-        }
-    }
-    set cells {}
-    if {[llength $inputs]} {
-        lappend cells {*}[get_fanin -to $inputs -startpoints_only -only_cells -flat]
-    }
-    if {[llength $outputs]} {
-        lappend cells {*}[get_fanout -from $outputs -endpoints_only -only_cells -flat]
-    }
     set own {}
-    foreach cell $cells {
+    foreach cell [sram_port_cells [$pin instance] $port] {
         set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
         if {[llength $clock_pin] == 1 && [get_property $cell ref_name] ni $sram_masters} {
             lappend own $clock_pin

@@ -240,26 +240,8 @@ set sram_rows {}
 set untimed_pins {}
 foreach item [lsort -index 1 [dict get $by_kind sram]] {
     lassign $item arrival name instance
-    set port [string index $name end]
-    set inputs {}
-    set outputs {}
-    foreach pin [get_pins -of_objects $instance] {
-        set pin_name [get_property $pin lib_pin_name]
-        if {[regexp "^(addr|din|wmask|csb|web)$port" $pin_name] && [get_property $pin direction] eq "input"} {
-            lappend inputs $pin
-        } elseif {[regexp "^dout$port" $pin_name]} {
-            lappend outputs $pin
-        }
-    }
-    set cells {}
-    if {[llength $inputs]} {
-        lappend cells {*}[get_fanin -to $inputs -startpoints_only -only_cells -flat]
-    }
-    if {[llength $outputs]} {
-        lappend cells {*}[get_fanout -from $outputs -endpoints_only -only_cells -flat]
-    }
     set related {}
-    foreach cell $cells {
+    foreach cell [sram_port_cells $instance [string index $name end]] {
         set cell_name [get_full_name $cell]
         if {[dict exists $register_arrival $cell_name]} {
             dict set related $cell_name [dict get $register_arrival $cell_name]
