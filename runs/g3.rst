@@ -99,6 +99,7 @@ Global-route overflow (gcells)             315             0
 Setup WNS with global-route wires (ns)     -1.90           -0.40
 Setup TNS (ns)                             -908            -4.8
 Hold WNS (ns)                              -0.02           +0.04
+Clock skew at ss, route wires (ns)         0.576           0.713
 Antenna nets                               392             403
 =========================================  ==============  ==============
 
