@@ -24,8 +24,11 @@ t1      c52978f  clock tree, repair    -0.60     -1.24   0.05      n/a       not
 f1      9b4aad4  routed, signoff run   -7.32     -8797   -0.89     8,785     138,883   97,232  701,070
 s1      c1d4637  synthesis trials      n/a       n/a     n/a       n/a       n/a       74,899  n/a
 p4      867aa37  placed and repaired   -0.03     -0.13   not run   not run   not run   70,572  n/a
+p5      80b3d45  repair, stopped       -8.46     n/a     not run   not run   not run   63,254  n/a
 p6      b397ab1  placed and repaired   -2.91     -2653   not run   not run   not run   65,724  n/a
+p7      b6fcedf  placed and repaired   -1.13     -34.2   not run   not run   not run   70,939  n/a
 p8      f95b664  placed and repaired   -1.05     n/a     not run   not run   not run   70,898  n/a
+p9      6b3fc70  placed and repaired   -1.36     -73.6   not run   not run   not run   71,896  n/a
 p10     fa3e47d  array, repaired       -0.03     -0.07   not run   not run   not run   74,899  n/a
 t2, t3  68ba361  tree on f1's netlist  -0.05     n/a     0.05      8,147     not run   97,232  701,070
 p12     904dcca  array, repaired       -0.13     -0.21   not run   not run   not run   74,899  n/a
