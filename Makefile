@@ -158,12 +158,14 @@ $(BUILD)/7_global_route.odb: $$(call stage,7_global_route)
 	$(STAMP) end 7_global_route
 
 8_route.after   := 7_global_route kit
-8_route.inputs  := flow/detail_route.tcl $(SDC)
-8_route.outputs := $(BUILD)/8_route.odb
+8_route.inputs  := flow/detail_route.tcl scripts/route_rounds.py $(SDC)
+8_route.outputs := $(BUILD)/8_route.odb $(BUILD)/8_route_rounds.txt
 
+# scripts/route_rounds.py logs the violations of each round by region and stops the
+# router by the specification's rule.
 $(BUILD)/8_route.odb: $$(call stage,8_route)
 	$(STAMP) begin 8_route
-	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/8_route.log
+	python3 scripts/route_rounds.py $(BUILD) -- $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/8_route.log
 	$(STAMP) end 8_route
 
 final.after   := 8_route kit

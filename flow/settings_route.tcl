@@ -17,9 +17,12 @@ set antenna_rounds 0
 set antenna_margin 30
 
 # Detailed route
-# It starts only from a global route without overflow and with setup at ss within
-# 0.3 ns, read with global-route parasitics.
-set route_gate_setup -0.3
+# It starts only from a global route without overflow and with setup at ss, read with
+# global-route parasitics, within 5% of the period (-0.57 ns), the bound that placed
+# timing already has (specification, Detailed routing). The earlier 0.3 ns was set before
+# repair at global route existed; what is left closes in repair with extracted
+# parasitics and in the timing-repair stage on the routed database.
+set route_gate_setup -0.57
 
 # Fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
