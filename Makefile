@@ -24,7 +24,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PLACED := $(BUILD)/5_repair.odb
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 
-.PHONY: synth floorplan place cts global-route route final signoff ci-flow ci check-floorplan check-area check-reserve check-budget check-x scan-flush early kit adopt clean FORCE
+.PHONY: synth floorplan place cts global-route route route-repair antenna final signoff ci-flow ci check-floorplan check-area check-reserve check-budget check-x scan-flush early kit adopt clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -168,7 +168,36 @@ $(BUILD)/8_route.odb: $$(call stage,8_route)
 	python3 scripts/route_rounds.py $(BUILD) -- $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/8_route.log
 	$(STAMP) end 8_route
 
-final.after   := 8_route kit
+# Repair with extracted parasitics, then the timing-repair stage on the repaired route,
+# both by flow/route_repair.tcl
+9_route_repair.after   := 8_route kit
+9_route_repair.inputs  := flow/route_repair.tcl $(SDC)
+9_route_repair.outputs := $(BUILD)/9_route_repair.odb
+
+$(BUILD)/9_route_repair.odb: $$(call stage,9_route_repair)
+	$(STAMP) begin 9_route_repair
+	REPAIR_FROM=8_route REPAIR_STAGE=9_route_repair $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/9_route_repair.log
+	$(STAMP) end 9_route_repair
+
+10_timing_repair.after   := 9_route_repair kit
+10_timing_repair.inputs  := flow/route_repair.tcl $(SDC)
+10_timing_repair.outputs := $(BUILD)/10_timing_repair.odb
+
+$(BUILD)/10_timing_repair.odb: $$(call stage,10_timing_repair)
+	$(STAMP) begin 10_timing_repair
+	REPAIR_FROM=9_route_repair REPAIR_STAGE=10_timing_repair $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/10_timing_repair.log
+	$(STAMP) end 10_timing_repair
+
+11_antenna.after   := 10_timing_repair kit
+11_antenna.inputs  := flow/antenna.tcl $(SDC)
+11_antenna.outputs := $(BUILD)/11_antenna.odb
+
+$(BUILD)/11_antenna.odb: $$(call stage,11_antenna)
+	$(STAMP) begin 11_antenna
+	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/11_antenna.log
+	$(STAMP) end 11_antenna
+
+final.after   := 11_antenna kit
 final.inputs  := flow/final.tcl $(SDC)
 final.outputs := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
 
@@ -196,6 +225,8 @@ $(BUILD)/final.gds: $$(call stage,final_gds)
 cts: $(BUILD)/6_cts.odb
 global-route: $(BUILD)/7_global_route.odb
 route: $(BUILD)/8_route.odb
+route-repair: $(BUILD)/10_timing_repair.odb
+antenna: $(BUILD)/11_antenna.odb
 final: $(BUILD)/final.gds
 
 # Whole sign-off of the final layout with the project's own checks, outside ci

@@ -10,8 +10,11 @@ was checked against the plan, and the plan was changed. These are D1 to D12. A
 later review of the specification reported the three cases S1 to S3. After the
 first full pass (run f1) a reader who had no part in the revision of the
 architecture worked its budgets through with the run records and reported R1
-to R4. The fixes below are stated as the specification now has them, and bench
-runs are named by their plusargs.
+to R4. After the revised flow reached global route (runs g3 and g4), another
+reader with no part in the second revision got the requirements, the
+architecture, the earlier findings and the run records, and reported G1 to G5.
+The fixes below are stated as the specification now has them, and bench runs
+are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +238,60 @@ runs are named by their plusargs.
        reserve (*ECO reserves*).
      - ``scripts/eco_reserve.tcl`` on every placed database in CI, the run
        records after routing, and the ECO runs
+   * - G1
+     - Run g4 enters detailed routing at -0.40 ns on the list entries' step
+       paths, which lost 0.38 ns between the tree's repair and repair at
+       global route. The revision let the rest close partly in "the ECO
+       stage", but the only ECO stages are the customer's two, frozen and
+       held to 250 cells, and the base must pass sign-off alone.
+     - high
+     - What is left closes in the base flow: repair with extracted
+       parasitics after detailed routing, then the base's own timing-repair
+       stage on the routed database (``flow/route_repair.tcl``, stages
+       9_route_repair and 10_timing_repair). The list's step cones may be
+       mapped for delay. The reader also asked for the list's
+       microarchitecture change at once. That was not taken, because global
+       route shows no overflow and a detailed route settles the question
+       within hours. The change starts on the detailed route's result, by the
+       rule in *Detailed routing*.
+     - The router's log by round and region (``scripts/route_rounds.py``)
+       and setup after repair with extracted parasitics, in run f2's record
+   * - G2
+     - After the tree the sorter loop keeps +0.01 ns beyond its 1.5 ns. The
+       route gate reads timing with the reserve constraint, so the loop can
+       enter routing 0.57 ns into its reserve, and sign-off never reads that
+       constraint, so the base can pass while ECO 1 cannot close.
+     - high
+     - The slack against each reserve must be at least zero on the routed
+       base, read by ``scripts/eco_reserve.tcl`` in ``make signoff``. If the
+       loop cannot hold a raised reserve, the sorter's RTL changes before
+       netlist freeze.
+     - ``scripts/eco_reserve.tcl`` in ``make signoff``, and the ECO 1
+       rehearsal on the revised placement (``eco/README.rst``)
+   * - G3
+     - The reserve constraint tightens only paths from the word queue's head,
+       while the threshold compare lands before the queue, in a stage that
+       had 1.95 ns in f1, is not mapped for delay and is not padded. The
+       threshold also crosses about 2 mm of the strip (an estimate).
+     - high
+     - The stage where the compare lands is mapped for delay and padded, the
+       constraint names its endpoints, and the rehearsal counts repeaters,
+       hold cells and moved cells against the 250-cell limit.
+     - The ECO 2 rehearsal on the revised placement (``eco/README.rst``),
+       and the reserve slack in ``make signoff``
+   * - G4
+     - Diodes placed in the room that the padding leaves would take the
+       sites padded for the ECOs. They stay in the frozen placement, and the
+       ECO's cells then push neighbours aside, each counted against 250.
+     - medium
+     - Every stage that legalizes on the routed database sets the ECO
+       padding first, so diodes and repair buffers stay out of the padded
+       sites. ``scripts/check_floorplan.tcl`` confirms that they are free.
+     - ``scripts/check_floorplan.tcl`` on the routed base in ``make
+       signoff``, seen to fail with a cell moved into a padded site
+   * - G5
+     - The requirements aim CI at 20 minutes on every landing, and the
+       revision had raised it to 30.
+     - medium
+     - CI keeps its aim of 20 minutes.
+     - The CI time in each landing's closing note

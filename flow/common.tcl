@@ -305,7 +305,7 @@ proc stage_cells {patterns} {
 # Padding of p sites on cells of mean width w lowers their density from d to
 # d w / (w + p), so p = w (d / target - 1). Detailed placement forgets padding
 # between sessions, so every stage that legalizes sets it again.
-proc pad_cells {name cells target} {
+proc padding_sites {name cells target} {
     global place_density site_width
     if {![llength $cells]} {
         error "no cells found for $name"
@@ -318,18 +318,38 @@ proc pad_cells {name cells target} {
     set sites [expr {$mean * ($place_density / $target - 1)}]
     set left [expr {int(floor($sites / 2.0))}]
     set right [expr {int(round($sites)) - $left}]
-    # set_placement_padding takes timing objects; the placer's own call takes database ones.
-    foreach inst $cells {
-        dpl::set_padding_inst $inst $left $right
-    }
     puts [format "Density %.2f: %d cells of %s, mean width %.1f sites, padded by %d + %d sites" \
         $target [llength $cells] $name $mean $left $right]
+    return [list $left $right]
+}
+
+# The padded stages, each with its cells and the sites padded left and right
+proc padded_stages {} {
+    global density_stages
+    set stages {}
+    foreach {name patterns target} $density_stages {
+        set cells [stage_cells $patterns]
+        lappend stages $name $cells [padding_sites $name $cells $target]
+    }
+    return $stages
+}
+
+# Legalization with the ECO padding
+# Repair adds buffers to the padded stages, and a cell joins a stage by its fan-out, so
+# the stages are found again before every legalization. Cells added since the last
+# padding would otherwise get none, and their neighbours take the sites beside them.
+proc legalize {args} {
+    set_density_padding
+    detailed_placement {*}$args
 }
 
 proc set_density_padding {} {
-    global density_stages
-    foreach {name patterns target} $density_stages {
-        pad_cells $name [stage_cells $patterns] $target
+    foreach {name cells sites} [padded_stages] {
+        lassign $sites left right
+        # set_placement_padding takes timing objects; the placer's own call takes database ones.
+        foreach inst $cells {
+            dpl::set_padding_inst $inst $left $right
+        }
     }
 }
 
@@ -407,4 +427,75 @@ proc report_unit_paths {file} {
     report_checks -path_delay max -scenes slow -path_group clk -group_path_count 3 -fields {slew capacitance fanout} -digits 3
     sta::redirect_file_end
     close $channel
+}
+
+# Routed-database changes
+# A stage that repairs a routed database notes every cell's place and master first.
+# Afterwards the nets of new, moved and resized cells lose their wires, so that the
+# incremental route gives them new ones.
+proc note_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [$inst getOrigin] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc unroute_changed {start_cells} {
+    set changed 0
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [$inst getOrigin] [[$inst getMaster] getName] [$inst getOrient]]
+        if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq $now} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set unrouted 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
+    }
+    puts "$changed cells new, moved or resized; $unrouted nets to route again"
+    return $changed
+}
+
+# Extracted parasitics
+# One set of RC rules serves both corners, whose delays differ by the cells alone.
+proc read_extracted_parasitics {spef} {
+    global rcx_rules
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+# Detailed route of what changed
+# The router can stop on a pin without an access point (DRT-1231) on a net that the
+# change did not touch, because wires around the pin block every access. That net's
+# wires go too, and the router starts again.
+proc route_changes {drc_report} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> blocked_inst blocked_pin]} {
+            error "detailed route failed: $message"
+        }
+        set blocked_net [[[[ord::get_db_block] findInst $blocked_inst] findITerm $blocked_pin] getNet]
+        puts "No access to $blocked_inst/$blocked_pin, routing [$blocked_net getName] again"
+        if {[$blocked_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$blocked_net getWire]
+        }
+    }
 }

@@ -21,12 +21,12 @@ report_clock_skew
 # The test controls are left free for the hold repair so that shift paths get their
 # hold buffers too, and held at their func values again afterwards.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
+legalize
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
+legalize
 global_connect
 
 # Reports

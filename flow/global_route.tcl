@@ -46,7 +46,7 @@ if {$route_repair} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    detailed_placement -max_displacement $legalize_reach
+    legalize -max_displacement $legalize_reach
     file delete $out/7_congestion_repair.rpt
     global_route -end_incremental -congestion_report_file $out/7_congestion_repair.rpt
 

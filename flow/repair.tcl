@@ -34,19 +34,18 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-set_density_padding
-detailed_placement
+legalize
 
 # Setup, at the slow and fast corners
 # The first pass stops with a few band walker paths left (-0.76 ns in one run). A second
 # pass from the repaired netlist closed them in 12 s.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-detailed_placement
+legalize
 global_connect
 
 # Reports

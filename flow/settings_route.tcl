@@ -15,6 +15,8 @@ set legalize_reach {1000 200}
 # Antenna repair rounds at global route, 0 while it cannot place its diodes
 set antenna_rounds 0
 set antenna_margin 30
+# Rounds of diode repair and routing on the routed database
+set antenna_rounds_routed 3
 
 # Detailed route
 # It starts only from a global route without overflow and with setup at ss, read with
@@ -26,3 +28,7 @@ set route_gate_setup -0.57
 
 # Fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Repair with extracted parasitics
+# OpenRCX rules of the platform, for the corner that the kit's typical wires give
+set rcx_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules

@@ -447,4 +447,50 @@ if {!$straps} {
 verdict [expr {![llength $problems]}] "routing layers" \
     [expr {[llength $problems] ? [join [lrange [lsort -unique $problems] 0 9] "; "] : "signals on $signal_layers, $straps supply straps on met5"}]
 
+# ECO padding
+# The sites padded beside the two ECO stages' cells must stay free of every other cell
+# except fill, on a routed database too: a diode or repair buffer legalized there stays
+# in the frozen placement and the ECO's cells then push neighbours aside.
+source flow/common.tcl
+source flow/settings_route.tcl
+set site [ord::microns_to_dbu $site_width]
+set occupants {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE CORE_ANTENNACELL} || [$master getName] in $fill_cells} continue
+    set box [$inst getBBox]
+    lappend occupants [list [$box yMin] [$box xMin] [$box xMax] $inst]
+}
+set occupants [lsort -integer -index 0 $occupants]
+set rows [dict create]
+foreach entry $occupants {
+    dict lappend rows [lindex $entry 0] [lrange $entry 1 3]
+}
+set problems {}
+set padded 0
+foreach {name cells sites} [padded_stages] {
+    lassign $sites left right
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set spans {}
+        if {$left} {
+            lappend spans [expr {[$box xMin] - $left * $site}] [$box xMin]
+        }
+        if {$right} {
+            lappend spans [$box xMax] [expr {[$box xMax] + $right * $site}]
+        }
+        if {![dict exists $rows [$box yMin]]} continue
+        foreach {x1 x2} $spans {
+            incr padded [expr {($x2 - $x1) / $site}]
+            foreach other [dict get $rows [$box yMin]] {
+                lassign $other ox1 ox2 other_inst
+                if {$other_inst eq $inst || $ox2 <= $x1 || $ox1 >= $x2} continue
+                lappend problems "[plain_name [$other_inst getName]] ([[$other_inst getMaster] getName]) in the padding of [plain_name [$inst getName]] ($name)"
+            }
+        }
+    }
+}
+verdict [expr {![llength $problems]}] "ECO padding" \
+    [expr {[llength $problems] ? "[llength $problems] cells in padded sites: [join [lrange [lsort -unique $problems] 0 4] {; }]" : "$padded padded sites free"}]
+
 finish

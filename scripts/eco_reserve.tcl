@@ -1,5 +1,5 @@
 # Slack of the two ECO stages on a placed or routed database, with their reserves held
-# openroad -exit -no_init -db DATABASE scripts/eco_reserve.tcl
+# [SPEF=EXTRACTED.spef] openroad -exit -no_init -db DATABASE scripts/eco_reserve.tcl
 source flow/common.tcl
 
 proc fail {message} {
@@ -12,13 +12,25 @@ if {[ord::get_db_block] eq "NULL"} {
 }
 read_libraries
 read_constraints
-set_wire_parasitics
-if {[catch {estimate_parasitics -placement} message]} {
-    fail "no placement to estimate wires from: $message"
-}
 
-# The placed target of the specification allows 5% of the period
-set allowance [expr {-0.05 * [get_property [get_clocks clk] period]}]
+# Parasitics
+# A placed database is read with wire estimates, and the placed target of the
+# specification allows 5% of the period there. On the routed base, with the extracted
+# parasitics that SPEF names, the slack beyond each reserve must be at least zero.
+if {[info exists ::env(SPEF)]} {
+    if {![file readable $::env(SPEF)]} {
+        fail "no extracted parasitics at $::env(SPEF)"
+    }
+    read_spef -corner slow $::env(SPEF)
+    read_spef -corner fast $::env(SPEF)
+    set allowance 0.0
+} else {
+    set_wire_parasitics
+    if {[catch {estimate_parasitics -placement} message]} {
+        fail "no placement to estimate wires from: $message"
+    }
+    set allowance [expr {-0.05 * [get_property [get_clocks clk] period]}]
+}
 set groups [list \
     "sorter loop"   1.5 [list -through [get_nets u_edge_sort.first_wins] -to [all_registers]] \
     "resolve head"  2.5 [list -from [get_cells {u_resolve.g_queue[0].slot_entry*}] -to [all_registers]] \
@@ -36,6 +48,6 @@ foreach {name reserve selection} $groups {
     }
 }
 if {[llength $short]} {
-    fail "short of the reserve beyond the placed allowance of [format %.2f $allowance] ns: [join $short {, }]"
+    fail "short of the reserve beyond the allowance of [format %.2f $allowance] ns: [join $short {, }]"
 }
 puts "eco_reserve: PASS"

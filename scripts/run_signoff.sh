@@ -42,6 +42,17 @@ clock_skew() {
         openroad -exit -no_init -threads "$threads" -db "$build/final.odb" scripts/clock_skew.tcl
 }
 
+# The ECO reserves on the routed base, with sign-off's parasitics at ss
+eco_reserve() {
+    local spef
+    spef=$(find "$out/rast_top" -name "*ss_100C_1v60*.spef" | head -n 1)
+    if [ -z "$spef" ]; then
+        echo "no extracted parasitics for ss_100C_1v60 under $out/rast_top"
+        return 1
+    fi
+    SPEF=$spef openroad -exit -no_init -threads "$threads" -db "$build/final.odb" scripts/eco_reserve.tcl
+}
+
 check signoff signoff_run
 check scan_flush env NETLIST=$build/final.v CHAINS=$build/scan_chains.rpt WORK_DIR=build/scan_flush bash scripts/scan_flush.sh
 check reset_x env CELL_DELAY="#1" CHECK_X_ARGS=+chains NETLIST=$build/final.v WORK_DIR=build/check_x_final bash scripts/check_x.sh
@@ -49,6 +60,7 @@ for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
     check "clock_skew_$corner" clock_skew $corner
 done
 check floorplan openroad -exit -no_init -db "$build/final.odb" scripts/check_floorplan.tcl
+check eco_reserve eco_reserve
 
 echo
 printf '%s\n' "${verdicts[@]}" | tee "$out/own_checks.txt"

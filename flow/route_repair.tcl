@@ -1,0 +1,67 @@
+# Repair with extracted parasitics, and the route of what it changed
+source flow/common.tcl
+source flow/settings_clock.tcl
+source flow/settings_route.tcl
+
+# The stage runs twice: after detailed routing (9_route_repair), and again as the
+# timing-repair stage on the repaired route (10_timing_repair).
+set start_stage $::env(REPAIR_FROM)
+set stage $::env(REPAIR_STAGE)
+read_db $out/$start_stage.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set_thread_count $::env(THREADS)
+
+# Timing as routed
+read_extracted_parasitics $out/${stage}_start.spef
+puts "As routed, with extracted parasitics:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_unit_paths $out/${stage}_start_paths.rpt
+
+# Repair
+# Nets that repair does not touch keep their extracted parasitics. New and changed
+# nets get estimates from the wire RC, which sit close to the extracted values here.
+set_wire_parasitics
+set start_cells [note_cells]
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer reserve} $route_reserve {
+    set_global_routing_layer_adjustment $layer $reserve
+}
+global_route -start_incremental
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+legalize -max_displacement $legalize_reach
+set changed [unroute_changed $start_cells]
+global_route -end_incremental
+if {$changed} {
+    route_changes $out/${stage}_drc.rpt
+}
+check_antennas -report_file $out/${stage}_antennas.rpt
+global_connect
+
+# Timing after repair, extracted again
+read_extracted_parasitics $out/$stage.spef
+puts "After repair, with extracted parasitics:"
+report_unit_paths $out/${stage}_paths.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+finish_stage $stage {
+    check_placement
+    check_supplies
+    check_constrained
+}
