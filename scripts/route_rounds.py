@@ -15,8 +15,14 @@ list region still holds over 1,000 violations and its count has fallen by less t
 tenth over the last five rounds, the router is stopped and the run fails. The log is
 kept as the record.
 
-The script fails when a round's report is missing or holds a line it cannot read, or
-when a report's total differs from the count that the router printed for that round.
+The router writes no report for round 0, and its reports hold at most 10,000 markers
+of each violation type. A round with a type at that cap is marked "capped": its region
+counts are then lower bounds, and the stop rule is not judged on it. Otherwise the
+script fails when a round's report is missing or holds a line it cannot read, or when
+a report's total differs from the count that the router printed for that round.
+
+With --log LOG in place of a command, the rounds of a finished run are counted again
+from its log and its saved reports.
 """
 import glob
 import os
@@ -31,12 +37,15 @@ STOP_LIST_COUNT = 1000
 STOP_WINDOW = 5
 STOP_FALL = 0.10
 
+REPORT_CAP = 10000
+
 START = re.compile(r'Start (\d+)(?:st|nd|rd|th) optimization iteration')
 COUNT = re.compile(r'Number of violations = (\d+)')
 BOX = re.compile(r'^\s*bbox = \(\s*(-?[\d.]+),\s*(-?[\d.]+)\s*\) - '
                  r'\(\s*(-?[\d.]+),\s*(-?[\d.]+)\s*\) on Layer (\S+)\s*$')
 # Lines of a marker other than its box
-OTHER = re.compile(r'^\s*(violation type:|srcs:|congestion|comment|\s*$)')
+TYPE = re.compile(r'^violation type: (.+?)\s*$')
+OTHER = re.compile(r'^\s*(srcs:|congestion|comment|\s*$)')
 
 
 class RoundError(Exception):
@@ -75,89 +84,134 @@ def round_report(out, round_number):
 
 
 def count_report(path, regions):
+    """Markers by region, and whether a violation type reached the report's cap."""
     counts = {name: 0 for name, *_ in regions}
     counts['outside'] = 0
+    types = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             match = BOX.match(line)
             if match:
                 x1, y1, x2, y2 = map(float, match.groups()[:4])
                 counts[region_of(regions, (x1 + x2) / 2, (y1 + y2) / 2)] += 1
+                continue
+            match = TYPE.match(line)
+            if match:
+                types[match.group(1)] = types.get(match.group(1), 0) + 1
             elif not OTHER.match(line):
                 raise RoundError(f'{path}:{number}: unread line: {line.rstrip()}')
-    return counts
+    return counts, any(count >= REPORT_CAP for count in types.values())
 
 
-def main(arguments):
-    if len(arguments) < 3 or arguments[1] != '--':
-        raise RoundError('usage: route_rounds.py OUT_DIR -- COMMAND...')
-    out, command = arguments[0], arguments[2:]
-    log_path = os.path.join(out, '8_route_rounds.txt')
-    regions = None
-    printed = {}
-    history = []
-    problems = []
-    stopped = None
-    with open(log_path, 'w') as log:
-        def record(round_number):
-            nonlocal regions
-            if regions is None:
-                regions = read_regions(os.path.join(out, '8_route_regions.txt'))
-                log.write('round total ' + ' '.join(name for name, *_ in regions) + ' outside\n')
-            counts = count_report(round_report(out, round_number), regions)
-            total = sum(counts.values())
-            if printed.get(round_number) != total:
-                problems.append(f'round {round_number}: report holds {total} markers, '
-                                f'the router printed {printed.get(round_number)}')
-            history.append(counts[LIST_REGION])
-            log.write(f'{round_number} {total} ' +
-                      ' '.join(str(counts[name]) for name, *_ in regions) +
-                      f' {counts["outside"]}\n')
-            log.flush()
-            if round_number >= STOP_AFTER_ROUND and len(history) > STOP_WINDOW:
-                now, before = history[-1], history[-1 - STOP_WINDOW]
-                if now > STOP_LIST_COUNT and now > (1 - STOP_FALL) * before:
-                    return (f'round {round_number}: {now} violations in the list region, '
-                            f'{before} five rounds before')
+class Rounds:
+    def __init__(self, out, log):
+        self.out = out
+        self.log = log
+        self.regions = read_regions(os.path.join(out, '8_route_regions.txt'))
+        self.printed = {}
+        self.history = []
+        self.problems = []
+        log.write('round printed markers ' + ' '.join(name for name, *_ in self.regions) +
+                  ' outside note\n')
+        log.flush()
+
+    def record(self, round_number):
+        """Logs one finished round, and returns the reason to stop the router, if any."""
+        printed = self.printed.get(round_number)
+        if round_number == 0:
+            self.log.write(f'0 {printed} - ' + ' '.join('-' for _ in self.regions) +
+                           ' - no report for round 0\n')
+            self.log.flush()
             return None
+        counts, capped = count_report(round_report(self.out, round_number), self.regions)
+        total = sum(counts.values())
+        note = 'capped' if capped else ''
+        if not capped and printed != total:
+            self.problems.append(f'round {round_number}: report holds {total} markers, '
+                                 f'the router printed {printed}')
+        self.log.write(f'{round_number} {printed} {total} ' +
+                       ' '.join(str(counts[name]) for name, *_ in self.regions) +
+                       f' {counts["outside"]} {note}\n')
+        self.log.flush()
+        self.history.append(None if capped else counts[LIST_REGION])
+        if round_number >= STOP_AFTER_ROUND and len(self.history) > STOP_WINDOW:
+            now, before = self.history[-1], self.history[-1 - STOP_WINDOW]
+            if now is not None and before is not None and now > STOP_LIST_COUNT \
+                    and now > (1 - STOP_FALL) * before:
+                return (f'round {round_number}: {now} violations in the list region, '
+                        f'{before} five rounds before')
+        return None
 
-        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                   text=True, bufsize=1)
-        current = None
-        for line in process.stdout:
-            sys.stdout.write(line)
-            sys.stdout.flush()
-            match = START.search(line)
-            if match:
-                if current is not None and stopped is None:
-                    try:
-                        stopped = record(current)
-                    except RoundError as error:
-                        problems.append(str(error))
-                    if stopped:
-                        log.write(f'STOPPED {stopped}\n')
-                        log.flush()
-                        process.send_signal(signal.SIGTERM)
-                current = int(match.group(1))
-            match = COUNT.search(line)
-            if match and current is not None:
-                printed[current] = int(match.group(1))
-        status = process.wait()
-        if current is not None and stopped is None and status == 0:
+    def read_line(self, line, current):
+        match = START.search(line)
+        if match:
+            return int(match.group(1)), True
+        match = COUNT.search(line)
+        if match and current is not None:
+            self.printed[current] = int(match.group(1))
+        return current, False
+
+
+def recount(out, log_path, rounds):
+    current = None
+    with open(log_path) as handle:
+        for line in handle:
+            current, started = rounds.read_line(line, current)
+            if started and current > 0:
+                rounds.record(current - 1)
+    if current in rounds.printed:
+        rounds.record(current)
+    return 0
+
+
+def route(out, command, rounds):
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                               text=True, bufsize=1)
+    current = None
+    stopped = None
+    for line in process.stdout:
+        sys.stdout.write(line)
+        sys.stdout.flush()
+        previous = current
+        current, started = rounds.read_line(line, current)
+        if started and previous is not None and stopped is None:
             try:
-                record(current)
+                stopped = rounds.record(previous)
             except RoundError as error:
-                problems.append(str(error))
-        for problem in problems:
-            log.write(f'PROBLEM {problem}\n')
-    for problem in problems:
-        print(f'route_rounds: {problem}', file=sys.stderr)
+                rounds.problems.append(str(error))
+            if stopped:
+                rounds.log.write(f'STOPPED {stopped}\n')
+                rounds.log.flush()
+                process.send_signal(signal.SIGTERM)
+    status = process.wait()
+    if current is not None and stopped is None and status == 0:
+        try:
+            rounds.record(current)
+        except RoundError as error:
+            rounds.problems.append(str(error))
     if stopped:
         print(f'route_rounds: router stopped, {stopped}', file=sys.stderr)
         return 1
+    return status
+
+
+def main(arguments):
+    if len(arguments) < 3 or arguments[1] not in ('--', '--log'):
+        raise RoundError('usage: route_rounds.py OUT_DIR -- COMMAND... | OUT_DIR --log LOG')
+    out = arguments[0]
+    with open(os.path.join(out, '8_route_rounds.txt'), 'w') as log:
+        rounds = Rounds(out, log)
+        if arguments[1] == '--log':
+            status = recount(out, arguments[2], rounds)
+        else:
+            status = route(out, arguments[2:], rounds)
+        for problem in rounds.problems:
+            log.write(f'PROBLEM {problem}\n')
+    for problem in rounds.problems:
+        print(f'route_rounds: {problem}', file=sys.stderr)
     if status:
         return status
-    return 1 if problems else 0
+    return 1 if rounds.problems else 0
 
 
 if __name__ == '__main__':
