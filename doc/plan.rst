@@ -999,7 +999,34 @@ head entry also ends a scan chain, and its path to ``scan_out`` is left out. Sig
 reserves never count against the block. Both stages also stay mapped for
 delay. ``scripts/eco_reserve.tcl`` reports both slacks beyond the reserve on
 every placed database in CI, and fails when either falls below the placed
-allowance of -0.57 ns. The run records give both again after routing.
+allowance of -0.57 ns. On the routed base, in ``make signoff``, it reads the
+sign-off run's extracted parasitics at ss and fails when either slack beyond
+its reserve is below zero, since the ECOs must close on a frozen tree and
+placement.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+Detailed routing starts from a global route without overflow and with setup,
+read with global-route parasitics at ss, no worse than -0.57 ns, the bound
+that placed timing already has (``route_gate_setup``). The router runs
+without a cap on its rounds. ``scripts/route_rounds.py`` logs its violations
+after each round by region (sort, list and walker, lanes, CRB and resolve)
+and stops it if, past its tenth round, the list region still holds over
+1,000 violations and that count fell by less than a tenth over the last five
+rounds. The router writes no report for its first round and at most 10,000
+markers of each violation type, so rounds with a type at that cap are logged
+as lower bounds and the rule waits for exact counts.
+
+What is left of setup closes in the base flow, never in the two ECOs. After
+detailed routing, repair runs with extracted parasitics (setup at ss, hold at
+ss and ff, slew and capacitance) and routes what it changed; the same stage
+then runs once more on the repaired route as the base's timing-repair stage.
+Antenna repair follows, with diodes placed after the ECO padding is set, then
+fill. Every legalization after a repair sets the ECO padding again, because
+repair adds buffers to the padded stages, and ``scripts/check_floorplan.tcl``
+checks on the final database that the padded sites hold no other cell
+(design review G4).
 
 SRAM read path
 ~~~~~~~~~~~~~~

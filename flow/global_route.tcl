@@ -64,13 +64,13 @@ if {$route_repair} {
     }
 }
 
-# Antennas
+# Antennas, by layer first
 # The SRAM inputs have a gate area in the run-time LEFs, so nets into them are checked.
-# Repair found 1,411 violations and then failed to legalize its diodes (DPL-0036) in
-# the crowded list region, so it waits for a lower overflow too, and the violations
-# are only reported.
+# Jumpers move a long run near the gate to a higher layer and need no placement. Diodes
+# wait for the routed database (flow/antenna.tcl), because in run f1 they could not be
+# legalized in the list region here (DPL-0036).
 if {$antenna_rounds > 0} {
-    repair_antennas -iterations $antenna_rounds -ratio_margin $antenna_margin
+    repair_antennas -jumper_only -iterations $antenna_rounds -ratio_margin $antenna_margin
 }
 check_antennas -report_file $out/7_antennas.rpt
 global_connect

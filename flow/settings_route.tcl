@@ -12,8 +12,8 @@ set route_congestion_rounds 30
 set route_repair 1
 # How far the legalizer may move a cell after repair at global route (um, x and y)
 set legalize_reach {1000 200}
-# Antenna repair rounds at global route, 0 while it cannot place its diodes
-set antenna_rounds 0
+# Antenna repair by jumpers at global route
+set antenna_rounds 3
 set antenna_margin 30
 # Rounds of diode repair and routing on the routed database
 set antenna_rounds_routed 3
