@@ -126,12 +126,13 @@ proc free_place {x y} {
 
 # Drivers of our own
 # A new cell near (x, y) um takes the loads off their net and drives them from a new
-# net of its own name.
+# net named after it. Verilog keeps nets and instances in one name space, so the net
+# gets a suffix.
 proc add_driver {master name x y loads} {
     global block
     set source [[lindex $loads 0] getNet]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType [$source getSigType]
     $inst setLocation {*}[free_place $x $y]
     $inst setPlacementStatus PLACED
