@@ -30,10 +30,15 @@ The merge compares ``{ytop, up}``, the record's top eight bits, in place of
 direction bit below top y for this, so nothing else in the sorter changes, and
 the compare-and-advance loop keeps one cycle.
 
+On run f1's database the physical ECO took 24 cells for the new compare and 5
+repair buffers, and ABC proved it. The copied compare reads the run heads
+through their own multiplexers, though, and the loop lost 2.1 ns, more than
+the 1.5 ns that the plan reserves there (*ECO rehearsal on run f1*).
+
 The sort order shows at the ports only where a row needs more edges than the
 list holds, because the list drops the edges that find it full. The change
 therefore also moves the expected beats of two overflowing sub-cases that were
-already in the bench (R3 of the directed case, and O3 and O4 of the overflow
+already in the bench (R3 of the directed case, and O5 and O6 of the overflow
 case), and the cases patch carries both files again.
 
 The new seam case (``+test=seam``) sends paths whose edges share a top y in
@@ -54,17 +59,27 @@ taken like the fill rule: when the end-of-path packet is accepted, into the
 path's descriptor, for the whole path. A tile packet right after an
 end-of-path packet therefore changes only later paths.
 
-Resolve carries the threshold from the descriptor through its read stages and
-compares it with each pixel's alpha in the stage that scales the sum to alpha.
-There the clip rectangle's visible bit already gates both the alpha and the
-flags that decide whether a beat is sent, so the change narrows that one term
-(``shown`` in ``rtl/resolve.sv``) and needs no threshold in the word queue.
-Comparing on the queue's head, as the plan had reserved, would also have meant
-a threshold in each of the four queue entries and a gate on each of the 64
-alpha bits, about 230 cells against about 130 here, too close to the limit of
-250. The cost is timing: the compare now lies in the stage into the word
-queue, which had 1.95 ns of slack at the slow corner in run f1's placement,
-and not in the stage after the queue, which had 6.47 ns.
+Resolve carries the threshold from the descriptor through its read stages,
+and each word of the word queue carries its path's threshold. The stage after
+the queue, which the plan reserved for this, compares the head word's eight
+alpha values with it (a ripple of six majority stages a pixel), clears the low
+six bits of every alpha below it and sends a quad only when one of its values
+is kept. Bits 7 and 6 need no clearing, because an alpha below the threshold
+is below 64. The threshold adds 72 flops: 6 in the configuration, 24 in the
+descriptor queue, 18 in the read stages and 24 in the word queue.
+
+The compare was first placed in the stage that scales the sum to alpha, where
+the clip's visible bit already gates alpha and the sent flags, so that the
+word queue needs no threshold. On run f1's database that patch took 370 cells
+and missed timing into the word queue by 9.24 ns (4.50 ns after repair),
+because the base netlist had merged the visible bit into the last gates of the
+alpha adder and the ECO had to rebuild those bits beside it. In the stage
+after the queue the compare reads the alpha register's outputs directly, and
+that stage had 6.47 ns of slack in f1's placement. The patch found there,
+though, copies most of the output stage's multiplexers, which left the path
+from ``pix_ready`` 0.87 ns short (*ECO rehearsal on run f1* has both trials).
+Neither placement of the compare fits the limit of 250 cells as synthesis maps
+it for delay.
 
 The threshold case (``+test=threshold``) sends pixels whose alpha lies just
 below, at and just above 1, 32 and 63, with thresholds 0, 1, 32, 63 and 40
@@ -114,6 +129,38 @@ while the base moves. ``make eco-patches`` runs it. The source patches keep
 off the hunks that change most in the base (the band walker and the list),
 and add case files rather than edit the existing ones, except where the
 tie-break moves their expected beats.
+
+Physical ECO
+------------
+
+``flow/eco.tcl`` works on the routed database of the revision before, with
+``scripts/eco_netlist.py`` finding the patch. The script dumps the database's
+netlist, compares it with the patched RTL's netlist by simulation cut at the
+registers (whose names match), rewires the nets that the change moves to
+copies of the new logic, copies what is left of the changed registers' fan-in
+cones, and sweeps the gates left without a load. ABC must then prove the
+patched netlist equal to the patched RTL's at every register, port and macro
+pin. A counterexample joins the simulation and the search runs again, up to
+twelve times.
+
+The flow then adds the cells, hangs each new flop on the nearest leaf of its
+own clock (the clock port, or the clock gate of its register group) and puts
+it on the scan chain of the nearest flop, so the chains grow and their report
+is written again. The fill comes out, and the new cells are legalized with
+every start cell locked. Repair may size and buffer only the ECO's cells and
+nets. The changed nets are routed incrementally, and the fill and the final
+views follow. The flow stops when more than 250 cells were added or moved, and
+writes every added, moved and removed cell to ``build/ECO/changes.txt``.
+
+For a trial on another database the flow reads five variables, none of which
+belongs in a sign-off run: ``ECO_ROUTE_ROUNDS`` (0 leaves the changed nets to
+global routing), ``ECO_CELL_LIMIT``, ``ECO_REUSE_PATCH`` (the patch of the
+last run on the same start), ``ECO_ATTEMPTS`` and ``ECO_ALLOW_UNPROVEN``.
+
+The removed cells are the swept gates of the base, whose names only the run on
+the real base database gives. They must join the ``except`` list of the
+``[frozen]`` table of that revision's configuration, with the fill, before its
+sign-off.
 
 Make targets
 ------------

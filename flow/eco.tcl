@@ -13,7 +13,9 @@ file mkdir $eco_out
 # base that still carries routing violations every round works on all of them, so a
 # trial sets ECO_ROUTE_ROUNDS low.
 set eco_route_rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 64}]
-set eco_cell_limit 250
+# The limit of the ECO's goal. A trial may raise it with ECO_CELL_LIMIT to see the
+# later steps.
+set eco_cell_limit [expr {[info exists ::env(ECO_CELL_LIMIT)] ? $::env(ECO_CELL_LIMIT) : 250}]
 
 read_db $start
 read_libraries
@@ -214,9 +216,19 @@ global_route -start_incremental
 # Patch
 eco_dump $eco_out/start.tsv
 set liberty [list $cell_views/lib/sky130_fd_sc_hd__ss_100C_1v60.lib {*}[lmap master $sram_masters {set master $kit_views/$master.lib}]]
-exec python3 scripts/eco_netlist.py --start $eco_out/start.tsv --target $eco_out/synth.v \
-    --liberty {*}$liberty --prefix $eco --out $eco_out/patch.tcl \
-    --chains $eco_out/scan_chains.rpt >@ stdout 2>@ stderr
+# A trial on a database that is not the frozen base may set ECO_ALLOW_UNPROVEN, which
+# lets an unproved patch through to test the physical steps, and ECO_ATTEMPTS. The
+# sign-off's equivalence check still judges the result.
+set engine_options [expr {[info exists ::env(ECO_ALLOW_UNPROVEN)] && $::env(ECO_ALLOW_UNPROVEN) ? "--allow-unproven" : ""}]
+if {[info exists ::env(ECO_ATTEMPTS)]} {
+    lappend engine_options --attempts $::env(ECO_ATTEMPTS)
+}
+# ECO_REUSE_PATCH takes the patch of the last run on the same start.
+if {![info exists ::env(ECO_REUSE_PATCH)] || !$::env(ECO_REUSE_PATCH)} {
+    exec python3 scripts/eco_netlist.py --start $eco_out/start.tsv --target $eco_out/synth.v \
+        --liberty {*}$liberty --prefix $eco --out $eco_out/patch.tcl {*}$engine_options \
+        --chains $eco_out/scan_chains.rpt >@ stdout 2>@ stderr
+}
 source $eco_out/patch.tcl
 global_connect
 
@@ -261,13 +273,20 @@ foreach net [$block getNets] {
     }
 }
 set before_repair [llength [$block getInsts]]
+# A net of the ECO whose loads are start cells cannot take a buffer in front of them
+# (RSZ-3006), which ends that repair step. The step is then reported and left.
+proc eco_repair {args} {
+    if {[catch {{*}$args} message]} {
+        puts "ECO: [lindex $args 0] stopped: $message"
+    }
+}
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+eco_repair repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $setup_margin -max_passes 4
+eco_repair repair_timing -setup -setup_margin $setup_margin -max_passes 4
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+eco_repair repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach inst $held {
     $inst setDoNotTouch 0
@@ -334,10 +353,12 @@ foreach net [lsort -unique $dirty_nets] {
 puts "ECO $eco: $rerouted nets to route again"
 global_route -end_incremental
 
+# A trial may set ECO_ROUTE_ROUNDS to 0, which leaves the changed nets to global
+# routing alone.
 # The router can stop on a pin without an access point (DRT-1231) on a net that the
 # ECO did not touch, because the wires around the pin block every access. That net's
 # wires go too, and the router starts again.
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {$eco_route_rounds > 0} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $eco_out/${eco}_drc.rpt -droute_end_iter $eco_route_rounds -verbose 1} message]
     set log [utl::teeStringEnd]
@@ -354,6 +375,7 @@ for {set attempt 1} {1} {incr attempt} {
 check_antennas -report_file $eco_out/${eco}_antennas.rpt
 
 # Fill and the final views
+puts "ECO $eco: fill with [llength $fill_cells] masters: $fill_cells"
 filler_placement $fill_cells
 global_connect
 puts [format "ECO %s: %.1f minutes" $eco [expr {([clock seconds] - $start_time) / 60.0}]]

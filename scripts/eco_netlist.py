@@ -444,6 +444,7 @@ class Engine:
         self.library = library
         self.patch = Patch(prefix, start, target)
         self.seed = seed
+        self.use_pairs = True
         self.used = set()
         self.pool = []
         self.gate_memo = {}
@@ -789,9 +790,21 @@ class Engine:
             library_pin = self.library[cell["type"]]["pins"].get(pin, {})
             if library_pin.get("clock"):
                 flop["clock"] = self.clock_root(net)
+            elif pin in ("RESET_B", "SET_B"):
+                pins[pin] = self.reset_net(net)
             else:
                 pins[pin] = self.realize(net)
                 self.used.add(pins[pin])
+
+    def reset_net(self, target_net):
+        """A start net that already drives resets. Equal values alone would not do:
+        they are taken with test_mode low, and a register output can match the reset
+        there and still toggle while the chains shift."""
+        value = self.T.values.get(target_net, 0)
+        for net in self.by_signature.get(value, ()):
+            if any(pin in ("RESET_B", "SET_B") for _, pin in self.S.netlist.loads.get(net, ())):
+                return net
+        raise SystemExit(f"no reset net of the start matches {target_net}")
 
     def clock_root(self, target_net):
         """The start net at the root of the clock that drives a target clock pin."""
@@ -808,10 +821,23 @@ class Engine:
     def rewire_loads(self, start_net, new_net):
         """Every functional load moves. Scan inputs stay, or the chains would change."""
         self.used.add(new_net)
-        for cell, pin in list(self.S.netlist.loads.get(start_net, ())):
+        netlist = self.S.netlist
+        for cell, pin in list(netlist.loads.get(start_net, ())):
             if pin in SCAN_PINS or not self.functional(cell):
                 continue
             self.patch.rewires.append((cell, pin, new_net))
+
+            # A buffer that also drives scan inputs (a hold buffer on a chain hop)
+            # hands those inputs back to the old net, which keeps the chain.
+            entry = netlist.cells[cell]
+            kind = entry["type"]
+            if len(entry.get("inputs", ())) == 1 and ("buf" in kind or "dlygate" in kind):
+                for output, net in entry["pins"].items():
+                    if entry["dirs"][output] != "output" or net is None:
+                        continue
+                    for load, load_pin in list(netlist.loads.get(net, ())):
+                        if load_pin in SCAN_PINS:
+                            self.patch.rewires.append((load, load_pin, start_net))
 
     def functional(self, cell, seen=None):
         """Whether a cell feeds anything but scan inputs: hold buffers on a chain do not."""
@@ -949,7 +975,8 @@ class Engine:
             f"{len(added)} only in the target, {len(missing)} only in the start")
         if missing:
             log("  only in the start: " + ", ".join(map(str, missing[:10])))
-        changed = self.run_pairs(log)
+        if self.use_pairs:
+            changed = self.run_pairs(log)
         for round_index in range(rounds):
             if not changed:
                 break
@@ -1234,6 +1261,12 @@ def main():
     parser.add_argument("--out", required=True, help="Tcl script of the patch")
     parser.add_argument("--chains", help="scan chain report to write for the patched netlist")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--attempts", type=int, default=12, help="searches, each with ABC's proof")
+    parser.add_argument("--allow-unproven", action="store_true",
+                        help="write the last patch even when ABC has not proved it, for a trial")
+    parser.add_argument("--pairs", action="store_true",
+                        help="first rewire start nets to the target nets that replace them where the "
+                             "new registers are 0; pays where synthesis kept the old logic's shape")
     parser.add_argument("--rounds", type=int, default=24)
     parser.add_argument("--candidates", type=int, default=400)
     args = parser.parse_args()
@@ -1253,9 +1286,10 @@ def main():
     # then proves the patched start against the target, and each counterexample
     # joins the values of the next search.
     patterns = []
-    for attempt in range(12):
+    for attempt in range(args.attempts):
         start = read_start(args.start)
         engine = Engine(start, target, library, args.prefix, args.seed, patterns)
+        engine.use_pairs = args.pairs
         chains_before = scan_chains(start, library)
         dead_before = {name for name, cell in start.cells.items()
                        if any(cell["dirs"][pin] == "output" for pin in cell["pins"])
@@ -1272,7 +1306,9 @@ def main():
         log(f"attempt {attempt}: {len(engine.patch.new_cells)} new cells, not proved")
         patterns.append(pattern)
     else:
-        raise SystemExit("eco_netlist: no patch was proved equivalent")
+        if not args.allow_unproven:
+            raise SystemExit("eco_netlist: no patch was proved equivalent")
+        log("WARNING: the patch below is NOT proved equivalent; it serves a trial of the physical steps only")
 
     patch = engine.patch
     netlist = engine.S.netlist

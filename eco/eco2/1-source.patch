@@ -50,15 +50,18 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/interface.rst b/doc/
  
  Where requests meet
  -------------------
-@@ -270,13 +277,14 @@
+@@ -269,14 +276,15 @@
+ Configuration and descriptors
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
  
- **Configuration right after an end-of-path packet.** The end-of-path packet
+-**Configuration right after an end-of-path packet.** The end-of-path packet
 -has already copied the fill rule and the clip rectangle into its path's
 -descriptor. A tile or clip packet in the very next cycle therefore changes only
-+has already copied the fill rule, the threshold and the clip rectangle into
-+its path's descriptor. A tile or clip packet in the very next cycle therefore changes only
- later paths. The host needs no gap.
+-later paths. The host needs no gap.
++**Configuration right after an end-of-path packet.** The end-of-path packet has
++already copied the fill rule, the threshold and the clip rectangle into its
++path's descriptor. A tile or clip packet in the very next cycle therefore
++changes only later paths. The host needs no gap.
  
  **Tile packet inside a path.** The new origin applies to the segments accepted
 -after it, and the earlier segments keep the old one. The new fill rule applies
@@ -81,45 +84,48 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  ==============  ==========  ==========================================
  
  ==============  ==========  ==========================================
-@@ -101,7 +101,8 @@
+@@ -101,18 +101,18 @@
  ==============  ==========  ==========================================
  
  Bits not named above are ignored. After reset the origin is (0, 0), the fill
 -rule is non-zero and the clip rectangle is the whole tile (0, 255, 0, 7). A
+-clip rectangle with ``x_min`` above ``x_max``, or ``y_min`` above ``y_max``,
+-hides every pixel.
 +rule is non-zero, the threshold is 0 and the clip rectangle is the whole tile
-+(0, 255, 0, 7). A
- clip rectangle with ``x_min`` above ``x_max``, or ``y_min`` above ``y_max``,
- hides every pixel.
++(0, 255, 0, 7). A clip rectangle with ``x_min`` above ``x_max``, or ``y_min``
++above ``y_max``, hides every pixel.
  
-@@ -110,10 +111,10 @@
+ Configuration and the path descriptor
+ -------------------------------------
  
  The tile origin is applied to each segment when the segment is accepted, so a
- tile packet in the middle of a path moves the later segments of that path.
+-tile packet in the middle of a path moves the later segments of that path.
 -The fill rule and the clip rectangle are taken when the end-of-path packet is
 -accepted, and apply to the whole path. They travel with the path in its
 -descriptor, so a configuration packet never changes a path that is already
--inside the block. The descriptor queue holds four paths. ``seg_ready`` stays
-+The fill rule, the threshold and the clip rectangle are taken when the
-+end-of-path packet is accepted, and apply to the whole path. They travel with
-+the path in its descriptor, so a configuration packet never changes a path that
-+is already inside the block. The descriptor queue holds four paths. ``seg_ready`` stays
++tile packet in the middle of a path moves the later segments of that path. The
++fill rule, the threshold and the clip rectangle are taken when the end-of-path
++packet is accepted, and apply to the whole path. They travel with the path in
++its descriptor, so a configuration packet never changes a path that is already
+ inside the block. The descriptor queue holds four paths. ``seg_ready`` stays
  low for an end-of-path packet while the queue is full.
  
- A reserved opcode is dropped and sets the error flag of the path that is being
-@@ -362,8 +363,10 @@
+@@ -362,9 +362,11 @@
  * even-odd: ``t = m mod 8192``, ``f = t`` when ``t <= 4096`` else
    ``8192 - t``, and ``alpha = floor((255 * f + 2048) / 4096)``.
  
 -A pixel outside the path's clip rectangle gets alpha 0. A quad whose four
 -alpha values are all 0 is not sent. After row 7 of a path resolve sends the
+-end beat, whose alpha, quad and row fields are 0.
 +A pixel outside the path's clip rectangle gets alpha 0, and so does a pixel
-+whose alpha is below the path's threshold. With a threshold of 32, for
-+example, alpha 31 is sent as 0 and alpha 32 as 32. A threshold of 0 or 1
-+changes nothing. A quad whose four alpha values are all 0 is not sent. After row 7 of a path resolve sends the
- end beat, whose alpha, quad and row fields are 0.
++whose alpha is below the path's threshold. With a threshold of 32, for example,
++alpha 31 is sent as 0 and alpha 32 as 32. A threshold of 0 or 1 changes
++nothing. A quad whose four alpha values are all 0 is not sent. After row 7 of a
++path resolve sends the end beat, whose alpha, quad and row fields are 0.
  
  ===================  ==========  ===========================================
-@@ -728,8 +731,11 @@
+ Output beat          Bits        Meaning
+@@ -728,8 +730,11 @@
  * The handshake state of both links, of the descriptor queue and of the row
    interlock.
  
