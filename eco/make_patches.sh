@@ -49,10 +49,17 @@ regenerate() {
     rm -f "$1/gen_cases.log"
 }
 
+# A source patch that no longer applies is applied as far as it goes, and the
+# copies are kept, so that the rejected hunks can be redone by hand there and the
+# patches made again from the copies alone.
 apply() {
     local tree=$1 patch=$2
     if ! (cd "$tree" && patch -p1 --forward --no-backup-if-mismatch --quiet < "$patch"); then
-        echo "make_patches: $patch does not apply to the current tree" >&2
+        echo "make_patches: $patch does not apply to the current tree, hunks rejected in:" >&2
+        (cd "$tree" && find . -name '*.rej' -printf '  %P\n') >&2
+        echo "make_patches: redo them in $work/base, $work/eco1 and $work/eco2 (ECO 2 on a copy of ECO 1)," >&2
+        echo "  delete the .rej files there, and run" >&2
+        echo "  ECO_PATCH_WORK=OTHER_FOLDER eco/make_patches.sh $work/base $work/eco1 $work/eco2" >&2
         exit 1
     fi
 }

@@ -54,7 +54,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  While a path's last pass streams out, the next path is written into the other
  bank. Its merge starts once that last pass has ended.
  
-@@ -709,10 +719,9 @@
+@@ -1049,10 +1059,9 @@
    changes the whole list in one cycle. A step is an add with the remainder
    carry in every entry, and an insert compares the incoming left end with every
    entry and shifts the entries to its right.
@@ -71,19 +71,19 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/README.rst b/model/README.rst
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -6,7 +6,7 @@
- setup, the merge sort, stepping terms, the active-edge list, the band walker,
- the lane table, the accumulator and resolve. It takes the 64-bit packets of
+@@ -8,7 +8,7 @@
  ``seg_data`` and returns the 48-bit beats of ``pix_data``, without cycles.
+ The one figure in cycles is a path's sort time (``sort_cycles``), which follows
+ the read and compare rules of the specification's section *Edge sort*.
 -``python3 model/gen_cases.py`` writes the five cases in ``tests/cases`` from
 +``python3 model/gen_cases.py`` writes the six cases in ``tests/cases`` from
- fixed seeds, with ``AEL_DEPTH`` taken from ``rtl/rast_pkg.sv``, and
- ``python3 -m unittest discover -s model`` runs the self-test. When the RTL
- disagrees, ``python3 model/rast_model.py tests/cases/NAME.in.hex`` lists the
+ fixed seeds, with ``AEL_DEPTH`` taken from ``rtl/rast_pkg.sv`` and the sort
+ time of each timed path in the sort file, and ``python3 -m unittest discover
+ -s model`` runs the self-test. When the RTL disagrees, ``python3
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -535,6 +535,100 @@
+@@ -603,6 +603,100 @@
      return stream
  
  
@@ -184,7 +184,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/mod
  # Checks and output
  
  class Summary:
-@@ -662,7 +756,7 @@
+@@ -754,7 +848,7 @@
      CASES.mkdir(parents=True, exist_ok=True)
      total = Summary()
      builders = [("directed", directed), ("random_a", random_a), ("random_b", random_b),
@@ -223,9 +223,9 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/mo
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -117,6 +117,13 @@
-         self.assertEqual([record.source for record in ordered], [4, 1, 3, 6, 0, 2, 5])
-         self.assertEqual(passes, 3)
+@@ -133,6 +133,13 @@
+         self.assertEqual(model.pass_cycles([2, 1, 0], 1), 7)
+         self.assertEqual(model.pass_cycles([0, 1, 2, 3], 1), 8)
  
 +    def test_sort_puts_downward_first_on_equal_ytop(self):
 +        keys = [(8, 1), (8, 0), (0, 1), (8, 1), (8, 0), (0, 0), (8, 0)]
@@ -259,7 +259,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/edge_sort_compare.sv
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -47,8 +47,15 @@
+@@ -50,8 +50,15 @@
  ``+test=overflow +seed=4 +stall``     overflow    heavy gaps, heavy ``pix_ready`` stalls
  ``+test=reset +seed=3``               random_a    resets in traffic taken from random_b
  ``+test=workload``                    workload    no input gaps, ``pix_ready`` high
@@ -275,7 +275,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/READM
  Light gaps drop ``seg_valid`` for one to four cycles after one transfer in
  eight. Heavy gaps drop it for one to twelve cycles after one transfer in four,
  and for 100 to 599 cycles after one in 256, which lets the block run dry in
-@@ -161,6 +168,7 @@
+@@ -238,6 +245,7 @@
  ``+test=overflow +seed=4 +stall``     22,421   0.6
  ``+test=reset +seed=3``               64,490   1.6
  ``+test=workload``                    27,211   1.0
@@ -286,7 +286,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/READM
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/rast_tb.sv b/tb/rast_tb.sv
 --- a/tb/rast_tb.sv
 +++ b/tb/rast_tb.sv
-@@ -554,6 +554,10 @@
+@@ -656,6 +656,10 @@
        load_case(test_name);
        ready_mode = stall ? READY_HEAVY : READY_HIGH;
        gap_mode = stall ? GAPS_HEAVY : GAPS_NONE;

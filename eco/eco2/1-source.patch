@@ -110,7 +110,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  inside the block. The descriptor queue holds four paths. ``seg_ready`` stays
  low for an end-of-path packet while the queue is full.
  
-@@ -362,9 +362,11 @@
+@@ -439,9 +439,11 @@
  * even-odd: ``t = m mod 8192``, ``f = t`` when ``t <= 4096`` else
    ``8192 - t``, and ``alpha = floor((255 * f + 2048) / 4096)``.
  
@@ -125,7 +125,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  
  ===================  ==========  ===========================================
  Output beat          Bits        Meaning
-@@ -728,8 +730,11 @@
+@@ -1068,8 +1070,11 @@
  * The handshake state of both links, of the descriptor queue and of the row
    interlock.
  
@@ -142,19 +142,19 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/README.rst b/model/README.rst
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -6,7 +6,7 @@
- setup, the merge sort, stepping terms, the active-edge list, the band walker,
- the lane table, the accumulator and resolve. It takes the 64-bit packets of
+@@ -8,7 +8,7 @@
  ``seg_data`` and returns the 48-bit beats of ``pix_data``, without cycles.
+ The one figure in cycles is a path's sort time (``sort_cycles``), which follows
+ the read and compare rules of the specification's section *Edge sort*.
 -``python3 model/gen_cases.py`` writes the six cases in ``tests/cases`` from
 +``python3 model/gen_cases.py`` writes the seven cases in ``tests/cases`` from
- fixed seeds, with ``AEL_DEPTH`` taken from ``rtl/rast_pkg.sv``, and
- ``python3 -m unittest discover -s model`` runs the self-test. When the RTL
- disagrees, ``python3 model/rast_model.py tests/cases/NAME.in.hex`` lists the
+ fixed seeds, with ``AEL_DEPTH`` taken from ``rtl/rast_pkg.sv`` and the sort
+ time of each timed path in the sort file, and ``python3 -m unittest discover
+ -s model`` runs the self-test. When the RTL disagrees, ``python3
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -51,9 +51,9 @@
+@@ -52,9 +52,9 @@
      def packet(self, value):
          self.items.append(("packet", value))
  
@@ -166,7 +166,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/mod
  
      def clip(self, x_min=0, x_max=255, y_min=0, y_max=7):
          self.packet(model.clip_packet(x_min, x_max, y_min, y_max))
-@@ -629,6 +629,73 @@
+@@ -697,6 +697,73 @@
      return stream
  
  
@@ -240,7 +240,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/mod
  # Checks and output
  
  class Summary:
-@@ -756,7 +823,8 @@
+@@ -848,7 +915,8 @@
      CASES.mkdir(parents=True, exist_ok=True)
      total = Summary()
      builders = [("directed", directed), ("random_a", random_a), ("random_b", random_b),
@@ -299,7 +299,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/mo
  
  
  def clip_packet(x_min, x_max, y_min, y_max):
-@@ -557,13 +562,15 @@
+@@ -624,13 +629,15 @@
      return (1 << 41) | (int(overflow) << 42)
  
  
@@ -316,7 +316,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/mo
              alphas.append(alpha)
          if any(alphas):
              beats.append(pixel_beat(alphas, quad, row))
-@@ -611,7 +618,7 @@
+@@ -678,7 +685,7 @@
          row_values = accumulate(row_passes)
          passes.append(row_passes)
          values.append(row_values)
@@ -328,7 +328,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/mo
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -246,6 +246,31 @@
+@@ -262,6 +262,31 @@
          self.assertEqual(paths[0].clip, (1, 2, 3, 4))
          self.assertTrue(paths[0].op_error)
  
@@ -587,7 +587,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/seg_input.sv b/rtl/s
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -48,6 +48,7 @@
+@@ -51,6 +51,7 @@
  ``+test=reset +seed=3``               random_a    resets in traffic taken from random_b
  ``+test=workload``                    workload    no input gaps, ``pix_ready`` high
  ``+test=seam``                        seam        no input gaps, ``pix_ready`` high
@@ -595,7 +595,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/READM
  ====================================  ==========  =============================================
  
  The seam case holds paths whose edges share a top y in both directions, most
-@@ -56,6 +57,11 @@
+@@ -59,6 +60,11 @@
  S1, S3, S4 and S6 come out differently when equal top y keeps arrival order
  alone, and the generator stops if one of them does not.
  
@@ -607,7 +607,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/READM
  Light gaps drop ``seg_valid`` for one to four cycles after one transfer in
  eight. Heavy gaps drop it for one to twelve cycles after one transfer in four,
  and for 100 to 599 cycles after one in 256, which lets the block run dry in
-@@ -169,6 +175,7 @@
+@@ -246,6 +252,7 @@
  ``+test=reset +seed=3``               64,490   1.6
  ``+test=workload``                    27,211   1.0
  ``+test=seam``                         2,672   0.1
@@ -618,7 +618,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/READM
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/rast_tb.sv b/tb/rast_tb.sv
 --- a/tb/rast_tb.sv
 +++ b/tb/rast_tb.sv
-@@ -554,7 +554,7 @@
+@@ -656,7 +656,7 @@
        load_case(test_name);
        ready_mode = stall ? READY_HEAVY : READY_HIGH;
        gap_mode = stall ? GAPS_HEAVY : GAPS_NONE;
