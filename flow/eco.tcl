@@ -1,6 +1,8 @@
 # ECO on a routed database: the changed registers' cones from the patched netlist,
 # with the clock tree, macros and every other cell where they are
 source flow/common.tcl
+source flow/settings_clock.tcl
+source flow/settings_route.tcl
 
 set eco $::env(ECO)
 set start $::env(ECO_START)
@@ -222,6 +224,16 @@ set liberty [list $cell_views/lib/sky130_fd_sc_hd__ss_100C_1v60.lib {*}[lmap mas
 set engine_options [expr {[info exists ::env(ECO_ALLOW_UNPROVEN)] && $::env(ECO_ALLOW_UNPROVEN) ? "--allow-unproven" : ""}]
 if {[info exists ::env(ECO_ATTEMPTS)]} {
     lappend engine_options --attempts $::env(ECO_ATTEMPTS)
+}
+# ECO_PAIRS first rewires each base net to the new net that takes its place, which
+# pays where the patched RTL keeps the base's nets by name (ECO 2's clipped alpha).
+if {[info exists ::env(ECO_PAIRS)] && $::env(ECO_PAIRS)} {
+    lappend engine_options --pairs
+}
+# ECO_PREFER names start nets that the search rewires first, such as the sorter's
+# kept compare result for ECO 1, so that the change joins the base's logic there.
+if {[info exists ::env(ECO_PREFER)]} {
+    lappend engine_options --prefer {*}$::env(ECO_PREFER)
 }
 # ECO_REUSE_PATCH takes the patch of the last run on the same start.
 if {![info exists ::env(ECO_REUSE_PATCH)] || !$::env(ECO_REUSE_PATCH)} {

@@ -445,6 +445,7 @@ class Engine:
         self.patch = Patch(prefix, start, target)
         self.seed = seed
         self.use_pairs = True
+        self.prefer = set()
         self.used = set()
         self.pool = []
         self.gate_memo = {}
@@ -1005,6 +1006,10 @@ class Engine:
                 if source is None:
                     continue
                 score = fixed / (1 + source[2])
+                # A net that the patched RTL keeps for the change goes first, so that
+                # the patch joins the base's logic there and not deeper in its cone.
+                if plain(net) in self.prefer:
+                    score *= 1000
                 if best is None or score > best[1]:
                     best = (fixed, score, net, source, reached)
             if best is None:
@@ -1264,6 +1269,9 @@ def main():
     parser.add_argument("--attempts", type=int, default=12, help="searches, each with ABC's proof")
     parser.add_argument("--allow-unproven", action="store_true",
                         help="write the last patch even when ABC has not proved it, for a trial")
+    parser.add_argument("--prefer", nargs="*", default=[],
+                        help="start nets to rewire first where they fix anything, such as a net "
+                             "that the patched RTL keeps so that the change joins the base there")
     parser.add_argument("--pairs", action="store_true",
                         help="first rewire start nets to the target nets that replace them where the "
                              "new registers are 0; pays where synthesis kept the old logic's shape")
@@ -1290,6 +1298,7 @@ def main():
         start = read_start(args.start)
         engine = Engine(start, target, library, args.prefix, args.seed, patterns)
         engine.use_pairs = args.pairs
+        engine.prefer = set(args.prefer)
         chains_before = scan_chains(start, library)
         dead_before = {name for name, cell in start.cells.items()
                        if any(cell["dirs"][pin] == "output" for pin in cell["pins"])

@@ -54,7 +54,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  While a path's last pass streams out, the next path is written into the other
  bank. Its merge starts once that last pass has ended.
  
-@@ -1049,10 +1059,9 @@
+@@ -1049,10 +1059,12 @@
    changes the whole list in one cycle. A step is an add with the remainder
    carry in every entry, and an insert compares the incoming left end with every
    entry and shifts the entries to its right.
@@ -64,7 +64,10 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
 -  the tie-break ECO.
 +* The sorter's compare and advance takes one record per cycle. The compare of
 +  the two heads' 8-bit keys picks the run whose head goes out, and the next
-+  compare needs that run's new head from the prefetch register.
++  compare needs that run's new head from the prefetch register. The reversed
++  compare of the two top y values is computed beside the less-or-equal, which
++  makes the equality, and joins it with the direction bits in one last gate, so
++  the tie-break adds one gate to the loop.
  * The band walker picks the next two cutting pieces of a quad and marks them
    issued, once per pass.
  * The accumulator adds the passes of a quad, one 16-bit add per cycle.
@@ -247,13 +250,25 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/edge_sort_compare.sv
  module edge_sort_compare
    import rast_pkg::*;
  (
-@@ -7,6 +8,7 @@
+@@ -7,6 +8,19 @@
    output logic take_first
  );
  
 -  assign take_first = first.ytop <= second.ytop;
-+  // Sort key: ytop, then up
-+  assign take_first = {first.ytop, first.up} <= {second.ytop, second.up};
++  // Top y compares, both ways
++  // The tie-break is a late change on the routed base, so the base's less-or-equal
++  // is kept as a net of its own and the ECO adds one gate after it. Equal tops are
++  // both compares true, and since the last gate already takes top_in_order, the
++  // reversed compare alone stands for the equality there. It mirrors the base's
++  // compare, so both reach the last gate together and the loop grows by that gate.
++  (* keep *) logic top_in_order;
++  (* keep *) logic top_reversed;
++  logic upward_behind;
++
++  assign top_in_order  = first.ytop <= second.ytop;
++  assign top_reversed  = second.ytop <= first.ytop;
++  assign upward_behind = first.up && !second.up;
++  assign take_first    = top_in_order && !(top_reversed && upward_behind);
  
  endmodule
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/README.rst
