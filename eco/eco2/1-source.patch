@@ -125,17 +125,18 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  
  ===================  ==========  ===========================================
  Output beat          Bits        Meaning
-@@ -1068,8 +1070,11 @@
+@@ -1071,8 +1073,12 @@
  * The handshake state of both links, of the descriptor queue and of the row
    interlock.
  
 -Resolve registers alpha one stage ahead of its output register, and that stage
 -keeps 2.5 ns of slack for the threshold ECO.
-+Resolve registers alpha one stage ahead of its output register. Each word
-+carries its path's threshold through the read stages and the word queue, and
-+the stage after the queue compares the word's eight alpha values with it,
-+clears the low six bits of those below it and sends a quad only when one of
-+its values is kept. That stage keeps the slack for the compare.
++Resolve registers alpha one stage ahead of its output register. The path's
++threshold comes with the fill rule from the descriptor through the read stages
++to the alpha stage, which compares each pixel's clipped alpha with it on the
++way into the word queue, clears the low six bits of those below it and marks a
++quad to be sent only when one of its values is kept. The compare stays off the
++path from ``pix_ready``, and the alpha stage keeps the slack for it.
  
  Clock tree
  ----------
@@ -376,17 +377,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/rast_pkg.sv b/rtl/ra
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/resolve.sv
 --- a/rtl/resolve.sv
 +++ b/rtl/resolve.sv
-@@ -42,7 +42,9 @@
-   // Words between the read request and the output buffer
-   localparam int QUEUE_DEPTH = 4;
- 
-+  // The threshold leads, so that the older fields keep their bit positions.
-   typedef struct packed {
-+    logic [5:0]  threshold;
-     logic        last;
-     logic        overflow;
-     logic [1:0]  sent;
-@@ -325,6 +327,7 @@
+@@ -325,6 +325,7 @@
    logic       stage2_last;
    logic       stage2_overflow;
    logic       stage2_even_odd;
@@ -394,7 +385,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
    logic [7:0] stage2_address;
    logic [7:0] stage2_visible;
  
-@@ -332,6 +335,7 @@
+@@ -332,6 +333,7 @@
    logic       stage3_last;
    logic       stage3_overflow;
    logic       stage3_even_odd;
@@ -402,7 +393,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
    logic [7:0] stage3_address;
    logic [7:0] stage3_visible;
  
-@@ -348,17 +352,19 @@
+@@ -348,17 +350,19 @@
    // Only a read keeps its visible mask, because the next path's row 0 can
    // already be loaded when the end beat issues.
    always_ff @(posedge clk) begin
@@ -433,7 +424,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
    end
  
    // ---------------------------------------------------------------------------
-@@ -399,6 +405,7 @@
+@@ -399,6 +403,7 @@
    logic             stage4_overflow;
    logic [7:0]       stage4_address;
    logic [7:0]       stage4_visible;
@@ -441,7 +432,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
    logic [7:0][12:0] stage4_folded;
    logic [7:0]       stage4_carry;
    logic             stage4_clk;
-@@ -419,12 +426,13 @@
+@@ -419,12 +424,13 @@
    );
  
    always_ff @(posedge stage4_clk) begin
@@ -461,67 +452,34 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
    end
  
    entry_t      incoming;
-@@ -446,12 +454,13 @@
+@@ -446,12 +452,48 @@
      assign alpha[8 * pixel +: 8] = stage4_visible[pixel] ? level : 8'd0;
    end
  
--  assign incoming.last     = stage4_last;
--  assign incoming.overflow = stage4_overflow;
--  assign incoming.sent     = {|nonzero[7:4], stage4_last | (|nonzero[3:0])};
--  assign incoming.row      = stage4_address[7:5];
--  assign incoming.word     = stage4_address[4:0];
--  assign incoming.alpha    = alpha;
-+  assign incoming.threshold = stage4_threshold;
-+  assign incoming.last      = stage4_last;
-+  assign incoming.overflow  = stage4_overflow;
-+  assign incoming.sent      = {|nonzero[7:4], stage4_last | (|nonzero[3:0])};
-+  assign incoming.row       = stage4_address[7:5];
-+  assign incoming.word      = stage4_address[4:0];
-+  assign incoming.alpha     = alpha;
- 
-   // ---------------------------------------------------------------------------
-   // Word queue, entry 0 is the alpha register
-@@ -502,12 +511,10 @@
-   end
- 
-   // ---------------------------------------------------------------------------
--  // Final stage: drop empty quads, fill the output buffer
--  // This stage keeps 2.5 ns of slack for a threshold compare on head.alpha.
--  // Such a change must also derive head.sent again from the compared values,
--  // since the flags are computed from alpha before any threshold.
-+  // Final stage: threshold, drop empty quads, fill the output buffer
- 
-   entry_t      head;
-+  logic [5:0]  least;
-   logic [42:0] low_beat;
-   logic [42:0] high_beat;
-   logic [42:0] first_beat;
-@@ -520,10 +527,42 @@
-   assign head       = queue[0];
-   assign queue_take = queue_count != 3'd0 & ~out_valid[1];
- 
--  assign low_beat   = {head.overflow, head.last, head.row, head.word, 1'b0, head.alpha[31:0]};
--  assign high_beat  = {2'b00, head.row, head.word, 1'b1, head.alpha[63:32]};
--  assign low_sent   = head.sent[0];
--  assign high_sent  = head.sent[1];
-+  // A pixel is kept when its alpha reaches the threshold, or 1 for a threshold
-+  // of 0, so that a kept pixel is also a non-zero one. A pixel below the
-+  // threshold is below 64, so only its low six bits need clearing.
-+  assign least = {head.threshold[5:1], head.threshold[0] | ~|head.threshold[5:1]};
-+
-+  // The compare is a ripple of majority stages, which this stage has the slack
-+  // for. Its stages, the kept flags, the cleared alpha and the sent flags stay
-+  // nets of their own through synthesis, so that the ECO script finds them when
-+  // it adds this logic to a routed database.
-+  (* keep *) logic [7:0]  kept;
++  // Threshold
++  // A pixel is kept when its alpha reaches the threshold, or 1 for a threshold of 0,
++  // so that a kept pixel is also a non-zero one. A pixel below the threshold is below
++  // 64, so only its low six bits need clearing.
++  // The compare reads the clipped alpha, and this stage holds the slack for it. The
++  // clipped alpha and non-zero flags and the shown alpha and sent flags are kept as
++  // nets of their own, so that the ECO script pairs each base net with the net that
++  // replaces it and adds only the compare and the masks on the routed base.
++  (* keep *) logic [63:0] clipped_alpha;
++  (* keep *) logic [7:0]  clipped_nonzero;
 +  (* keep *) logic [63:0] shown_alpha;
 +  (* keep *) logic [1:0]  shown_sent;
++  logic [5:0]  least;
++  logic [7:0]  kept;
++
++  assign clipped_alpha   = alpha;
++  assign clipped_nonzero = nonzero;
++  assign least           = {stage4_threshold[5:1], stage4_threshold[0] | ~|stage4_threshold[5:1]};
 +
 +  for (genvar pixel = 0; pixel < 8; pixel++) begin : g_threshold
 +    logic [7:0] value;
-+    (* keep *) logic [5:0] reach;
++    logic [5:0] reach;
 +
-+    assign value    = head.alpha[8 * pixel +: 8];
++    assign value    = clipped_alpha[8 * pixel +: 8];
 +    assign reach[0] = value[0] | ~least[0];
 +
 +    for (genvar bit_index = 1; bit_index < 6; bit_index++) begin : g_reach
@@ -533,16 +491,28 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
 +    assign shown_alpha[8 * pixel +: 8] = {value[7:6], value[5:0] & {6{kept[pixel]}}};
 +  end
 +
-+  // Both flags narrow the ones that came with the word, which keeps their flops in use.
-+  assign shown_sent = head.sent & {|kept[7:4], head.last | (|kept[3:0])};
-+
-+  assign low_beat   = {head.overflow, head.last, head.row, head.word, 1'b0, shown_alpha[31:0]};
-+  assign high_beat  = {2'b00, head.row, head.word, 1'b1, shown_alpha[63:32]};
-+  assign low_sent   = shown_sent[0];
-+  assign high_sent  = shown_sent[1];
-   assign first_beat = low_sent ? low_beat : high_beat;
-   assign one_beat   = queue_take & (low_sent | high_sent);
-   assign two_beats  = queue_take & low_sent & high_sent;
+   assign incoming.last     = stage4_last;
+   assign incoming.overflow = stage4_overflow;
+-  assign incoming.sent     = {|nonzero[7:4], stage4_last | (|nonzero[3:0])};
++  assign shown_sent        = {|(clipped_nonzero[7:4] & kept[7:4]), stage4_last | (|(clipped_nonzero[3:0] & kept[3:0]))};
++  assign incoming.sent     = shown_sent;
+   assign incoming.row      = stage4_address[7:5];
+   assign incoming.word     = stage4_address[4:0];
+-  assign incoming.alpha    = alpha;
++  assign incoming.alpha    = shown_alpha;
+ 
+   // ---------------------------------------------------------------------------
+   // Word queue, entry 0 is the alpha register
+@@ -503,9 +545,6 @@
+ 
+   // ---------------------------------------------------------------------------
+   // Final stage: drop empty quads, fill the output buffer
+-  // This stage keeps 2.5 ns of slack for a threshold compare on head.alpha.
+-  // Such a change must also derive head.sent again from the compared values,
+-  // since the flags are computed from alpha before any threshold.
+ 
+   entry_t      head;
+   logic [42:0] low_beat;
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/seg_input.sv b/rtl/seg_input.sv
 --- a/rtl/seg_input.sv
 +++ b/rtl/seg_input.sv
