@@ -1,17 +1,25 @@
 # ECO reserves, read by the implementation flow only and never by sign-off
 #
 # The two late changes land on the sorter's compare-and-advance loop and on resolve's
-# final stage with the tree and the placement frozen, so both must keep slack for them.
-# The tie-break widens the sorter's compare key by one bit, about one more comparator
-# level, and needs 1.5 ns. The alpha threshold adds a 6-bit compare on the head entry's
-# alpha ahead of the sent flags and needs 2.5 ns. Each group's paths are held to the
-# period less its reserve, so that placement, repair and routing leave the slack there.
+# alpha stage with the tree and the placement frozen, so both must keep slack for them.
+# Each group's paths are held to the period less its reserve, so that placement, repair
+# and routing leave the slack there.
 set period [expr {[get_property [get_clocks clk] period]}]
 
-# Register to register only, because the head entry also ends a scan chain, and its
-# path to scan_out has nothing to do with the threshold.
+# Sorter loop
+# The tie-break rehearsed on run g4's global route cost 1.81 ns on the loop, more than
+# the 1.5 ns first planned, so the reserve is that cost plus 0.3 ns. The patch adds a
+# second compare on the run heads, and the extra load on the head multiplexers' outputs
+# costs as much as the gates. Register to register only, because the loop's registers
+# also lie on scan chains.
 set sorter_loop [get_nets u_edge_sort.first_wins]
-set_max_delay [expr {$period - 1.5}] -through $sorter_loop -to [all_registers]
+set_max_delay [expr {$period - 2.11}] -through $sorter_loop -to [all_registers]
 
-set resolve_head [get_cells {u_resolve.g_queue[0].slot_entry*}]
-set_max_delay [expr {$period - 2.5}] -from $resolve_head -to [all_registers]
+# Resolve alpha stage
+# The threshold compare lands on each pixel's clipped alpha on the way into the word
+# queue, ahead of the sent flags, and needs 2.5 ns. It is held from the stage's registers
+# to the queue entries, which keeps it off the path from pix_ready into the output
+# register.
+set resolve_alpha_stage [get_cells u_resolve.stage4_*]
+set resolve_queue [get_cells {u_resolve.g_queue*.slot_entry*}]
+set_max_delay [expr {$period - 2.5}] -from $resolve_alpha_stage -to $resolve_queue

@@ -31,11 +31,12 @@ set area_gate_baseline {
 set area_gate_reduction 0.10
 
 # Logic mapped for delay
-# The sorter's compare loop and resolve's alpha and output stages keep their slack for
-# the ECO reserves. Edge setup's and the stepping stage's dividers mapped for area
-# started repair 8.46 ns short (run p5).
+# The sorter's compare loop and resolve's alpha stage keep their slack for the ECO
+# reserves. The alpha stage is the cone of the word queue's entries, where the
+# threshold compare lands. Edge setup's and the stepping stage's dividers mapped for
+# area started repair 8.46 ns short (run p5).
 set delay_mapped_sources {edge_sort edge_sort_compare edge_setup edge_prep}
-set delay_mapped_registers {u_resolve.g_queue* u_resolve.out_* u_resolve.queue_count*}
+set delay_mapped_registers {u_resolve.g_queue*.slot_entry* u_resolve.queue_count*}
 
 # Logic mapped for area with ABC's depth-aware map -a instead of amap
 # The stages where the amap netlist ended repair 2.9 ns short (run p6): each lane's
@@ -230,16 +231,16 @@ set channel_blockages [list \
 set place_density 0.60
 
 # Stages placed below the target density, by padding their cells
-# The sorter's compare-and-advance stage and resolve's alpha and output stages stay 10
-# points below the target, so that the two ECOs can place their cells beside the logic
-# they change. Global placement does not see the padding, so it is the legalizer that
-# makes the room. Each stage is {name, register patterns, density}.
+# The sorter's compare-and-advance stage and resolve's alpha stage stay 10 points below
+# the target, so that the two ECOs can place their cells beside the logic they change.
+# Global placement does not see the padding, so it is the legalizer that makes the
+# room. Each stage is {name, register patterns, density}.
 set density_stages {
     sort_compare {
         u_edge_sort.m_* u_edge_sort.left_* u_edge_sort.pair_base* u_edge_sort.write_address*
         u_edge_sort.g_reader*.u_reader.read_slot* u_edge_sort.g_reader*.u_reader.occupancy*
     } 0.50
-    resolve_alpha {u_resolve.stage4_* u_resolve.g_queue*.slot_entry* u_resolve.out_*} 0.50
+    resolve_alpha {u_resolve.stage4_* u_resolve.g_queue*.slot_entry*} 0.50
 }
 
 # Repair

@@ -74,6 +74,7 @@ proc cone_of {set patterns} {
             error "no register matches $pattern"
         }
         select -set cone @registers "%ci1:+$flops\[D\]" "%ci*:-$flops,sky130_fd_sc_hd__sdlclkp_2" {t:$_*} %i
+        log "Register cone of $pattern: [count @registers] registers, [count @cone] cells"
         select -set $set @$set @cone %u
     }
 }

@@ -13,15 +13,18 @@ if {[ord::get_db_block] eq "NULL"} {
 read_libraries
 read_constraints
 set_wire_parasitics
-if {[catch {estimate_parasitics -placement} message]} {
+# Wires from global route where the database has it, else from placement
+if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+} elseif {[catch {estimate_parasitics -placement} message]} {
     fail "no placement to estimate wires from: $message"
 }
 
 # The placed target of the specification allows 5% of the period
 set allowance [expr {-0.05 * [get_property [get_clocks clk] period]}]
 set groups [list \
-    "sorter loop"   1.5 [list -through [get_nets u_edge_sort.first_wins] -to [all_registers]] \
-    "resolve head"  2.5 [list -from [get_cells {u_resolve.g_queue[0].slot_entry*}] -to [all_registers]] \
+    "sorter loop"   2.11 [list -through [get_nets u_edge_sort.first_wins] -to [all_registers]] \
+    "resolve alpha" 2.5  [list -from [get_cells u_resolve.stage4_*] -to [get_cells {u_resolve.g_queue*.slot_entry*}]] \
 ]
 set short {}
 foreach {name reserve selection} $groups {
@@ -30,7 +33,7 @@ foreach {name reserve selection} $groups {
         fail "no timed path for the $name"
     }
     set slack [get_property [lindex $paths 0] slack]
-    puts [format "eco_reserve: %-13s reserve %.1f ns, slack beyond it %+.2f ns" $name $reserve $slack]
+    puts [format "eco_reserve: %-13s reserve %.2f ns, slack beyond it %+.2f ns" $name $reserve $slack]
     if {$slack < $allowance} {
         lappend short $name
     }
