@@ -30,10 +30,17 @@ The merge compares ``{ytop, up}``, the record's top eight bits, in place of
 direction bit below top y for this, so nothing else in the sorter changes, and
 the compare-and-advance loop keeps one cycle.
 
-On run f1's database the physical ECO took 24 cells for the new compare and 5
-repair buffers, and ABC proved it. The copied compare reads the run heads
-through their own multiplexers, though, and the loop lost 2.1 ns, more than
-the 1.5 ns that the plan reserves there (*ECO rehearsal on run f1*).
+The patched compare keeps the base's less-or-equal of top y as a net of its
+own (``top_in_order``) and adds the reversed compare beside it. Both true means
+equal tops, so one last gate joins the two with the direction bits, and the
+reversed compare mirrors the base's, so both arrive together. On run g4's
+global route this still cost 1.81 ns on the loop, because the copy loads the
+run-head multiplexers that the base compare already reads and its gates are
+small and some 100 um from the loop's gate. The logic depth is not the cost.
+Run f1's rehearsal lost 2.1 ns the same way, with the multiplexers copied as
+well. The reserve therefore rises to 2.11 ns, which the base loop misses by
+0.60 ns on g4's database, so the sorter's RTL must change before netlist
+freeze (*ECO rehearsal on run g4*).
 
 The sort order shows at the ports only where a row needs more edges than the
 list holds, because the list drops the edges that find it full. The change
@@ -59,27 +66,26 @@ taken like the fill rule: when the end-of-path packet is accepted, into the
 path's descriptor, for the whole path. A tile packet right after an
 end-of-path packet therefore changes only later paths.
 
-Resolve carries the threshold from the descriptor through its read stages,
-and each word of the word queue carries its path's threshold. The stage after
-the queue, which the plan reserved for this, compares the head word's eight
-alpha values with it (a ripple of six majority stages a pixel), clears the low
-six bits of every alpha below it and sends a quad only when one of its values
-is kept. Bits 7 and 6 need no clearing, because an alpha below the threshold
-is below 64. The threshold adds 72 flops: 6 in the configuration, 24 in the
-descriptor queue, 18 in the read stages and 24 in the word queue.
+The threshold travels with the fill rule from the descriptor through
+resolve's read stages to the alpha stage, the stage that scales the sum to
+alpha and writes the word queue. There each pixel's clipped alpha is compared
+with it, the low six bits of every alpha below it are cleared and a quad is
+marked to be sent only when one of its values is kept. Bits 7 and 6 need no
+clearing, because an alpha below the threshold is below 64. The queue words
+carry no threshold and the output stage is the base's, so the compare stays
+off the path from ``pix_ready``. The threshold adds 48 flops: 6 in the
+configuration, 24 in the descriptor queue and 18 in the read stages.
 
-The compare was first placed in the stage that scales the sum to alpha, where
-the clip's visible bit already gates alpha and the sent flags, so that the
-word queue needs no threshold. On run f1's database that patch took 370 cells
-and missed timing into the word queue by 9.24 ns (4.50 ns after repair),
-because the base netlist had merged the visible bit into the last gates of the
-alpha adder and the ECO had to rebuild those bits beside it. In the stage
-after the queue the compare reads the alpha register's outputs directly, and
-that stage had 6.47 ns of slack in f1's placement. The patch found there,
-though, copies most of the output stage's multiplexers, which left the path
-from ``pix_ready`` 0.87 ns short (*ECO rehearsal on run f1* has both trials).
-Neither placement of the compare fits the limit of 250 cells as synthesis maps
-it for delay.
+The clipped alpha and non-zero flags and the shown alpha and sent flags are
+kept nets in the patched RTL, so that the ECO script can pair each base net
+with the one that replaces it (``ECO_PAIRS=1``). Rehearsed on g4, the patch
+still took 562 cells and the flow added 599, and the alpha stage went from
++3.37 to -1.15 ns. Synthesis builds the compare again from the adder's
+partial sums, past the kept nets, and the copies load the base's alpha nets.
+Comparing in the stage after the queue, as before, took 599 cells on run f1
+and left the path from ``pix_ready`` 0.87 ns short (*ECO rehearsal on run
+f1*). Neither placement fits the limit of 250 cells as the script finds the
+patch.
 
 The threshold case (``+test=threshold``) sends pixels whose alpha lies just
 below, at and just above 1, 32 and 63, with thresholds 0, 1, 32, 63 and 40
@@ -95,16 +101,17 @@ Each tree was built as ``make eco1-rtl eco2-rtl`` builds it, and run with
 ==================================  =====================  ===================================
 Tree                                Result                 Notes
 ==================================  =====================  ===================================
-base                                PASS, 8 of 8 runs
-base with ECO 1                     PASS, 9 of 9 runs      ``+test=seam``: 7 paths, 1,463
+base with ECO 1                     PASS, 12 of 12 items   ``+test=seam``: 7 paths, 1,463
                                                            beats, 2,672 cycles
-base with ECO 1 and ECO 2           PASS, 10 of 10 runs    ``+test=threshold``: 10 paths, 722
+base with ECO 1 and ECO 2           PASS, 13 of 13 items   ``+test=threshold``: 10 paths, 722
                                                            beats, 4,712 cycles
-base RTL, ECO 1's bench and seam    FAIL, as it must       seam fails at path 0 (S1)
-case
-ECO 1 RTL, ECO 2's bench and        FAIL, as it must       threshold fails
-threshold case
+base RTL, ECO 1's bench and cases   FAIL, as it must       seam fails at path 0 (S1), and the
+                                                           directed and overflow runs fail
 ==================================  =====================  ===================================
+
+The base tree was not run again with these patches, and neither was ECO 2's
+bench on ECO 1's RTL, which failed on the threshold case with the earlier
+form of the patch.
 
 The coverage rate of the workload run is 3.9363 pixels per cycle on both
 patched trees, as on the base. On the base RTL the seam case stops at the
@@ -125,7 +132,9 @@ them, never the checkout. ``eco/make_patches.sh BASE EDIT1 EDIT2`` takes the
 source changes from such copies. Without arguments it applies the present
 source patches to a copy of the current tree, runs the generator in each
 patched copy and writes all four patches again, which keeps them applying
-while the base moves. ``make eco-patches`` runs it. The source patches keep
+while the base moves. When a source patch no longer applies, the script lists
+the rejected hunks and keeps its copies, so that the hunks can be redone there
+and the patches made from the copies alone. ``make eco-patches`` runs it. The source patches keep
 off the hunks that change most in the base (the band walker and the list),
 and add case files rather than edit the existing ones, except where the
 tie-break moves their expected beats.
@@ -155,7 +164,10 @@ writes every added, moved and removed cell to ``build/ECO/changes.txt``.
 For a trial on another database the flow reads five variables, none of which
 belongs in a sign-off run: ``ECO_ROUTE_ROUNDS`` (0 leaves the changed nets to
 global routing), ``ECO_CELL_LIMIT``, ``ECO_REUSE_PATCH`` (the patch of the
-last run on the same start), ``ECO_ATTEMPTS`` and ``ECO_ALLOW_UNPROVEN``.
+last run on the same start), ``ECO_ATTEMPTS`` and ``ECO_ALLOW_UNPROVEN``. Two
+more steer the search and may stay in a real run: ``ECO_PAIRS=1`` pairs base
+nets with their replacements first, and ``ECO_PREFER`` names base nets to
+rewire first (``u_edge_sort.first_wins`` for ECO 1).
 
 The removed cells are the swept gates of the base, whose names only the run on
 the real base database gives. They must join the ``except`` list of the
