@@ -63,18 +63,25 @@ proc count {args} {
 
 # Register cones
 # The combinational cells of the fan-in cones of the registers that match the patterns,
-# back to the previous registers and clock gates.
+# back to the previous registers and clock gates. A kept net ends a cone too, so that
+# ABC maps the logic after it from the net itself. Otherwise ABC rebuilds that logic
+# from the kept net's own fan-in, and an ECO patch taken from such a netlist copies
+# the whole cone (ECO 2's compare behind the clipped alpha took 43 cells a pixel).
 proc cone_of {set patterns} {
     global top
     set flops {sky130_fd_sc_hd__dfxtp_1,sky130_fd_sc_hd__dfrtp_1,sky130_fd_sc_hd__dfstp_1}
+    set stops "$flops,sky130_fd_sc_hd__sdlclkp_2"
     select -set $set
     foreach pattern $patterns {
         select -set registers $top/$pattern t:sky130_fd_sc_hd__df* %i
         if {[count @registers] == 0} {
             error "no register matches $pattern"
         }
-        select -set cone @registers "%ci1:+$flops\[D\]" "%ci*:-$flops,sky130_fd_sc_hd__sdlclkp_2" {t:$_*} %i
-        log "Register cone of $pattern: [count @registers] registers, [count @cone] cells"
+        select -set cone @registers "%ci1:+$flops\[D\]" "%ci*:-$stops" {t:$_*} %i
+        select -set kept @registers "%ci1:+$flops\[D\]" "%ci*:-$stops" w:* %i a:keep %i
+        select -set behind @kept "%ci*:-$stops" {t:$_*} %i
+        select -set cone @cone @behind %d
+        log "Register cone of $pattern: [count @registers] registers, [count @cone] cells, [count @kept] kept nets"
         select -set $set @$set @cone %u
     }
 }
