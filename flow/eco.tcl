@@ -22,7 +22,12 @@ set eco_cell_limit [expr {[info exists ::env(ECO_CELL_LIMIT)] ? $::env(ECO_CELL_
 read_db $start
 read_libraries
 set ::clock_tree_built 1
-read_constraints
+
+# The block's own constraints only. The ECO reserves hold slack in the base for the
+# ECOs, and an ECO that read them would repair its own stage toward the reserve (127
+# rebuffers in one ECO 2 trial) where the period is its only limit.
+set ::SIGNOFF_MODE $flow_mode
+read_sdc constraints/rast_top.sdc
 set_wire_parasitics
 
 set block [ord::get_db_block]

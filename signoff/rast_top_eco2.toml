@@ -71,7 +71,7 @@ except = [
     "u_seg_input.g_desc*.descriptor[28]*", "u_seg_input.g_desc*.descriptor[29]*",
     "u_resolve.stage2_threshold*", "u_resolve.stage3_threshold*", "u_resolve.stage4_threshold*",
 ]
-reason = "Fill is taken out for the ECO and placed again around its cells. The threshold's 42 flops are new sinks on existing clock leaves: the configuration register on the tile packet's gated clock, the descriptor bits on their entries' gated clocks, stages 2 and 3 on the free clock and stage 4 on its gated clock."
+reason = "Fill is taken out for the ECO and placed again around its cells. The threshold's 48 flops are new sinks on existing clock leaves: the configuration register on the tile packet's gated clock, the descriptor bits on their entries' gated clocks, stages 2 and 3 on the free clock and stage 4 on its gated clock."
 
 [[goal]]
 figure = "eco_cells"

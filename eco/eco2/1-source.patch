@@ -452,7 +452,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
    end
  
    entry_t      incoming;
-@@ -446,12 +452,48 @@
+@@ -446,12 +452,46 @@
      assign alpha[8 * pixel +: 8] = stage4_visible[pixel] ? level : 8'd0;
    end
  
@@ -461,19 +461,17 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
 +  // so that a kept pixel is also a non-zero one. A pixel below the threshold is below
 +  // 64, so only its low six bits need clearing.
 +  // The compare reads the clipped alpha, and this stage holds the slack for it. The
-+  // clipped alpha and non-zero flags and the shown alpha and sent flags are kept as
-+  // nets of their own, so that the ECO script pairs each base net with the net that
-+  // replaces it and adds only the compare and the masks on the routed base.
++  // clipped alpha is kept as a net of its own, which synthesis maps the compare
++  // from, so that the ECO script pairs each base alpha net with the shown alpha
++  // that replaces it and adds only the compare and the masks on the routed base.
 +  (* keep *) logic [63:0] clipped_alpha;
-+  (* keep *) logic [7:0]  clipped_nonzero;
-+  (* keep *) logic [63:0] shown_alpha;
-+  (* keep *) logic [1:0]  shown_sent;
++  logic [63:0] shown_alpha;
++  logic [1:0]  shown_sent;
 +  logic [5:0]  least;
 +  logic [7:0]  kept;
 +
-+  assign clipped_alpha   = alpha;
-+  assign clipped_nonzero = nonzero;
-+  assign least           = {stage4_threshold[5:1], stage4_threshold[0] | ~|stage4_threshold[5:1]};
++  assign clipped_alpha = alpha;
++  assign least         = {stage4_threshold[5:1], stage4_threshold[0] | ~|stage4_threshold[5:1]};
 +
 +  for (genvar pixel = 0; pixel < 8; pixel++) begin : g_threshold
 +    logic [7:0] value;
@@ -494,7 +492,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
    assign incoming.last     = stage4_last;
    assign incoming.overflow = stage4_overflow;
 -  assign incoming.sent     = {|nonzero[7:4], stage4_last | (|nonzero[3:0])};
-+  assign shown_sent        = {|(clipped_nonzero[7:4] & kept[7:4]), stage4_last | (|(clipped_nonzero[3:0] & kept[3:0]))};
++  assign shown_sent        = {|(nonzero[7:4] & kept[7:4]), stage4_last | (|(nonzero[3:0] & kept[3:0]))};
 +  assign incoming.sent     = shown_sent;
    assign incoming.row      = stage4_address[7:5];
    assign incoming.word     = stage4_address[4:0];
@@ -503,7 +501,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
  
    // ---------------------------------------------------------------------------
    // Word queue, entry 0 is the alpha register
-@@ -503,9 +545,6 @@
+@@ -503,9 +543,6 @@
  
    // ---------------------------------------------------------------------------
    // Final stage: drop empty quads, fill the output buffer
