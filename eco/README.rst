@@ -76,16 +76,18 @@ carry no threshold and the output stage is the base's, so the compare stays
 off the path from ``pix_ready``. The threshold adds 48 flops: 6 in the
 configuration, 24 in the descriptor queue and 18 in the read stages.
 
-The clipped alpha and non-zero flags and the shown alpha and sent flags are
-kept nets in the patched RTL, so that the ECO script can pair each base net
-with the one that replaces it (``ECO_PAIRS=1``). Rehearsed on g4, the patch
-still took 562 cells and the flow added 599, and the alpha stage went from
-+3.37 to -1.15 ns. Synthesis builds the compare again from the adder's
-partial sums, past the kept nets, and the copies load the base's alpha nets.
-Comparing in the stage after the queue, as before, took 599 cells on run f1
-and left the path from ``pix_ready`` 0.87 ns short (*ECO rehearsal on run
-f1*). Neither placement fits the limit of 250 cells as the script finds the
-patch.
+The clipped alpha is a kept net in the patched RTL, so that synthesis maps the
+compare from it and the ECO script can pair each base alpha net with the
+shown alpha that replaces it (``ECO_PAIRS=1``). Rehearsed on g4, the patch
+took 510 cells, 48 of them flops, the flow added 552, and the alpha stage went
+from +3.37 to -0.89 ns at best, while the path from ``pix_ready`` kept its
++0.57 ns. The patch copies the word queue's slot multiplexers, into which the
+base merged the visible bit, and repair on the ECO's nets stops early
+(*ECO rehearsal on run g4*). Comparing in the stage after the queue, as
+before, took 599 cells on run f1 and left the path from ``pix_ready`` 0.87 ns
+short (*ECO rehearsal on run f1*). Neither placement fits the limit of 250
+cells as the script finds the patch. A kept ``alpha`` in the base's resolve
+would bring it to about 200 cells by our estimate.
 
 The threshold case (``+test=threshold``) sends pixels whose alpha lies just
 below, at and just above 1, 32 and 63, with thresholds 0, 1, 32, 63 and 40
@@ -152,7 +154,8 @@ patched netlist equal to the patched RTL's at every register, port and macro
 pin. A counterexample joins the simulation and the search runs again, up to
 twelve times.
 
-The flow then adds the cells, hangs each new flop on the nearest leaf of its
+The flow reads the block's own constraints, without the ECO reserves, since
+an ECO is held to the period alone. It then adds the cells, hangs each new flop on the nearest leaf of its
 own clock (the clock port, or the clock gate of its register group) and puts
 it on the scan chain of the nearest flop, so the chains grow and their report
 is written again. The fill comes out, and the new cells are legalized with

@@ -5,8 +5,8 @@ Both ECOs were tried on the revised placement before netlist freeze: a copy of
 run g4's global-route database, which has the ECO padding and repair at
 global route but no detailed routing. ``flow/eco.tcl`` ran on 4 threads with
 ``ECO_ROUTE_ROUNDS=0``, so the changed nets were routed globally only, and
-every slack below is read with global-route parasitics at ss_100C_1v60 and
-the flow's constraints. The netlist of g4 is that of the current RTL and
+every slack below is read with global-route parasitics at ss_100C_1v60
+against the full period, except where it says beyond a reserve. The netlist of g4 is that of the current RTL and
 synthesis settings, so the patches change only what the ECOs change.
 
 ECO 1, the tie-break
@@ -69,50 +69,78 @@ the 1.5 ns reserve already covers.
 ECO 2, the threshold
 --------------------
 
-ECO 2 started from ECO 1's first database. The compare lands in resolve's
-alpha stage, from the ``stage4_*`` registers into the word queue entries
-(``g_queue*.slot_entry*``), with ``ECO_PAIRS=1``. The first search, without
-pairs, rebuilt each pixel's visible term with 41 to 64 cells and was stopped
-after five rounds. With pairs::
+The compare lands in resolve's alpha stage, from the ``stage4_*`` registers
+into the word queue entries (``g_queue*.slot_entry*``). Of 13,283 endpoints,
+200 differ and 54 are new. The first search, without pairs, rebuilt each
+pixel's visible term with 41 to 64 cells and was stopped after five rounds.
+With ``ECO_PAIRS=1`` the script pairs each base alpha net with the shown alpha
+that replaces it::
 
-    endpoints: 13283 in the target, 200 differ, 54 only in the target, 0 only in the start
-    pair 0: u_resolve.alpha[41] takes eco2_net_170 for n1775 (43 cells), 2588 values fixed
+    pair 0: u_resolve.alpha[41] takes eco2_net_162 for n906 (39 cells), 2588 values fixed
     ABC: the patched start and the target are equivalent at 13283 endpoints
-    patch: 562 new cells (48 flops), 176 pins rewired, 304 dead cells removed, 48 flops put on scan chains
-    ECO eco2: 599 cells added (37 by repair), 0 start cells moved, 304 removed
+    patch: 510 new cells (48 flops), 176 pins rewired, 307 dead cells removed, 48 flops put on scan chains
+    ECO eco2: 552 cells added (42 by repair), 0 start cells moved, 307 removed
 
-Each pixel's pair copies about 43 cells, because synthesis rebuilds the
-compare from the adder's partial sums past the kept alpha nets, and the
-copies' load slows the base's alpha outputs (a ``nor2_2`` there now takes
-1.98 ns).
+Four runs changed one thing each. Slack is against the full period, with
+global-route parasitics at ss.
 
-==================================  ===========  ===============
-Figure                              g4           g4 with ECO 1
-                                                 and ECO 2
-==================================  ===========  ===============
-Alpha stage into the word queue     +3.37 ns     -1.15 ns
-Descriptor to ``stage2_*``          +1.44 ns     +0.37 ns
-Head entry to the output register   +3.31 ns     +3.31 ns
-``pix_ready`` to the output         +0.57 ns     +0.57 ns
-Cells added: patch, repeaters,      n/a          562, 23, 12
-hold cells
-Start cells moved, removed          n/a          0, 304
-Flow time, peak memory              n/a          4.1 min, 2.7 GB
-==================================  ===========  ===============
+============================  =======  =========  ========  ===========  =========
+Run                           Patch    Added      Alpha     Descriptor   Worst
+                              cells    (repair)   stage     to stage 2   hold
+============================  =======  =========  ========  ===========  =========
+g4 as it is                                       +3.37     +1.44        +0.04
+kept alpha, shown alpha and   562      599 (37)   -1.15     +0.37        not read
+sent, ECO reserves read
+cone cut at the kept alpha,   510      552 (42)   -0.89     +0.73        -0.49
+block constraints only
+new flops beside their        510      538 (28)   -3.50     -10.04       -1.24
+registers
+scan hop chosen by both ends  510      551 (41)   -2.62     +0.77        -0.64
+============================  =======  =========  ========  ===========  =========
 
-The 23 repeaters (17 wire buffers and 6 rebuffers) serve mostly the threshold
-bits on their way from the descriptor queue across the strip. Added and moved
-cells come to 599 against the limit of 250, and the stage misses timing by
-1.15 ns, so ECO 2 fails in this form.
+The first run started from ECO 1's first database and the others from the
+kept form's, whose function is the same. The patch in ``eco/eco2`` is that of
+the second run. In every run the path from ``pix_ready`` kept +0.57 ns and
+the head entry's path to the output register +5.81 ns, so the compare stays
+off both.
+
+Three causes stand out:
+
+* The patch copies the slot multiplexers of the word queue. The base merged
+  the visible bit and the alpha polarity into them, so only 8 of the 48
+  masked alpha nets could be rewired whole, and 113 queue inputs took a
+  copied cone. Had the base kept resolve's alpha as a net (``(* keep *)`` on
+  ``alpha``), the patch would be, by our estimate, about 18 cells a pixel and
+  the 48 flops, some 200 cells.
+* Synthesis rebuilt the compare from the adder's partial sums past the kept
+  clipped alpha, at 43 cells a pixel, until the delay-mapped cones ended at
+  kept nets (``flow/synth.tcl``).
+* Repair on the ECO's nets stops where a net drives held start cells
+  (``RSZ-3006``, ``RSZ-3009``, ``ODB-0370``), so the slack of a run depends on
+  where it stops. With the ECO reserves read, repair chased the alpha stage's
+  2.5 ns with 127 rebuffers (723 cells added), so ``flow/eco.tcl`` now reads
+  the block's constraints only. Placed beside their registers, the threshold
+  stages moved the whole wire onto the descriptor's output, which repair could
+  not buffer (-10.04 ns), so that change was not kept.
+
+The worst hold is a scan hop from a new flop in mid-strip, placed there by
+its nets, to the sorter's prepare stage, whose hold buffers the insert drops.
+Choosing the hop by both of its ends did not cure it, so that change was not
+kept either. The repeaters (17 to 19 wire buffers and up to 6 rebuffers) serve
+mostly the threshold bits on their way across the strip. At 510 patch cells
+and 48 flops ECO 2 misses the limit of 250 before repair, and the alpha
+stage misses timing by 0.89 ns at best, so it fails in this form.
+
+The scan flush could not compile any netlist written from g4's database:
+Icarus stops on instance names of the clock tree that are also net names
+(``clk_branch_east``, ``clk_delay_0`` and others).
 
 What did not run
 ----------------
 
 * Detailed routing, the fill check, GDS and ``signoff run`` of either ECO
   configuration. The figures rest on global-route parasitics.
-* The scan flush of either ECO netlist, and the gate-level bench.
-* ECO 2 on the database of the third ECO 1 form, which is the one in the
-  patch. It started from the first form's, whose function is the same.
+* The scan flush (see above) and the gate-level bench of either ECO netlist.
 * Hold at the fast corner beyond the flow's own repair, and the ``[frozen]``
   check.
 * Run f2's detailed route, which had not finished.
