@@ -154,15 +154,16 @@ patched netlist equal to the patched RTL's at every register, port and macro
 pin. A counterexample joins the simulation and the search runs again, up to
 twelve times.
 
-The flow reads the block's own constraints, without the ECO reserves, since
-an ECO is held to the period alone. It then adds the cells, hangs each new flop on the nearest leaf of its
-own clock (the clock port, or the clock gate of its register group) and puts
-it on the scan chain of the nearest flop, so the chains grow and their report
-is written again. The fill comes out, and the new cells are legalized with
-every start cell locked. Repair may size and buffer only the ECO's cells and
-nets. The changed nets are routed incrementally, and the fill and the final
-views follow. The flow stops when more than 250 cells were added or moved, and
-writes every added, moved and removed cell to ``build/ECO/changes.txt``.
+The flow reads the block's own constraints, without the ECO reserves, since an
+ECO is held to the period alone. It then adds the cells, hangs each new flop
+on the nearest leaf of its own clock (the clock port, or the clock gate of its
+register group) and puts it on the scan chain of the nearest flop, so the
+chains grow and their report is written again. The fill comes out, and the new
+cells are legalized with every start cell locked. Repair may size and buffer
+only the ECO's cells and nets. The changed nets are routed incrementally, and
+the fill and the final views follow. The flow stops when more than 250 cells
+were added or moved, and writes every added, moved and removed cell to
+``build/ECO/changes.txt``.
 
 For a trial on another database the flow reads five variables, none of which
 belongs in a sign-off run: ``ECO_ROUTE_ROUNDS`` (0 leaves the changed nets to

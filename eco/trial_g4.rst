@@ -131,9 +131,11 @@ mostly the threshold bits on their way across the strip. At 510 patch cells
 and 48 flops ECO 2 misses the limit of 250 before repair, and the alpha
 stage misses timing by 0.89 ns at best, so it fails in this form.
 
-The scan flush could not compile any netlist written from g4's database:
-Icarus stops on instance names of the clock tree that are also net names
-(``clk_branch_east``, ``clk_delay_0`` and others).
+The scan flush could not compile the ECO 2 netlist: Icarus stops on instance
+names of the clock tree that are also net names (``clk_branch_east``,
+``clk_delay_0`` and others). The names come from g4's clock tree stage, so a
+netlist of the base written from the same database will likely stop there
+too. That was not tried.
 
 What did not run
 ----------------
