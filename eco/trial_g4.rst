@@ -61,8 +61,9 @@ to 2.11 ns. ``scripts/eco_reserve.tcl`` on g4's database then reads::
 
 The base loop cannot hold it. A change of the sorter's RTL before netlist
 freeze would let it: compare the full 8-bit key ``{ytop, up & tie_break}`` in
-the base, with ``tie_break`` a register that resets to 0, so that ECO 1 only
-ties that register's input high and puts no new load or gate on the loop. The
+the base, with ``tie_break`` a kept register that resets to 0 and holds its
+value, so that ECO 1 only ties that register's input high and puts no new load
+or gate on the loop. The
 8-bit compare costs the base about one comparator level (0.3 to 0.5 ns), which
 the 1.5 ns reserve already covers.
 
