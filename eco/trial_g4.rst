@@ -2,12 +2,13 @@ ECO rehearsal on run g4
 =======================
 
 Both ECOs were tried on the revised placement before netlist freeze: a copy of
-run g4's global-route database, which has the ECO padding and repair at
-global route but no detailed routing. ``flow/eco.tcl`` ran on 4 threads with
+run g4's global-route database, which has the ECO padding and repair at global
+route but no detailed routing. ``flow/eco.tcl`` ran on 2 to 4 threads with
 ``ECO_ROUTE_ROUNDS=0``, so the changed nets were routed globally only, and
-every slack below is read with global-route parasitics at ss_100C_1v60
-against the full period, except where it says beyond a reserve. The netlist of g4 is that of the current RTL and
-synthesis settings, so the patches change only what the ECOs change.
+every slack below is read with global-route parasitics at ss_100C_1v60 against
+the full period, except where it says beyond a reserve. The netlist of g4 is
+that of the current RTL and synthesis settings, so the patches change only
+what the ECOs change.
 
 ECO 1, the tie-break
 --------------------
@@ -63,9 +64,8 @@ The base loop cannot hold it. A change of the sorter's RTL before netlist
 freeze would let it: compare the full 8-bit key ``{ytop, up & tie_break}`` in
 the base, with ``tie_break`` a kept register that resets to 0 and holds its
 value, so that ECO 1 only ties that register's input high and puts no new load
-or gate on the loop. The
-8-bit compare costs the base about one comparator level (0.3 to 0.5 ns), which
-the 1.5 ns reserve already covers.
+or gate on the loop. The 8-bit compare costs the base about one comparator
+level (0.3 to 0.5 ns), which the 1.5 ns reserve already covers.
 
 ECO 2, the threshold
 --------------------
@@ -82,8 +82,9 @@ that replaces it::
     patch: 510 new cells (48 flops), 176 pins rewired, 307 dead cells removed, 48 flops put on scan chains
     ECO eco2: 552 cells added (42 by repair), 0 start cells moved, 307 removed
 
-Four runs changed one thing each. Slack is against the full period, with
-global-route parasitics at ss.
+The second run took the cone cut, the kept clipped alpha alone and the
+block's own constraints together, and each later run changed one thing.
+Slack is against the full period, with global-route parasitics at ss.
 
 ============================  =======  =========  ========  ===========  =========
 Run                           Patch    Added      Alpha     Descriptor   Worst
