@@ -7,13 +7,14 @@
 set period [expr {[get_property [get_clocks clk] period]}]
 
 # Sorter loop
-# The tie-break rehearsed on run g4's global route cost 1.81 ns on the loop, more than
-# the 1.5 ns first planned, so the reserve is that cost plus 0.3 ns. The patch adds a
-# second compare on the run heads, and the extra load on the head multiplexers' outputs
-# costs as much as the gates. Register to register only, because the loop's registers
-# also lie on scan chains.
+# The base splits the loop's compare into less and equal, joined in one kit or2, so the
+# tie-break replaces that gate and adds one gate to the loop (design review G2). The
+# 1.81 ns rehearsed on run g4 was the form that copied the compare beside the base's.
+# The split form is rehearsed again on the rebuilt placement, and if it costs more
+# than 1.2 ns the reserve rises to that cost plus 0.3 ns. Register to register only,
+# because the loop's registers also lie on scan chains.
 set sorter_loop [get_nets u_edge_sort.first_wins]
-set_max_delay [expr {$period - 2.11}] -through $sorter_loop -to [all_registers]
+set_max_delay [expr {$period - 1.5}] -through $sorter_loop -to [all_registers]
 
 # Resolve alpha stage
 # The threshold compare lands on each pixel's clipped alpha on the way into the word
