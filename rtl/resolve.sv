@@ -431,6 +431,8 @@ module resolve
   logic [63:0] alpha;
   logic [7:0]  nonzero;
 
+  logic [63:0] clipped_alpha;
+
   // Alpha is non-zero exactly when folded + carry is at least 9, which is
   // tested beside the adder rather than after it.
   for (genvar pixel = 0; pixel < 8; pixel++) begin : g_alpha
@@ -446,12 +448,25 @@ module resolve
     assign alpha[8 * pixel +: 8] = stage4_visible[pixel] ? level : 8'd0;
   end
 
+  // Clipped alpha
+  // Each bit passes a kit buffer, so that the word queue's slot multiplexers read the
+  // clipped alpha and cannot absorb the visible select. The threshold change after
+  // netlist freeze then puts its compare and masks on these nets alone. A keep
+  // attribute would also hold the net, but synthesis ends the delay-mapped cone of the
+  // queue entries at a kept net and maps the alpha adders for area.
+  for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_clipped
+    sky130_fd_sc_hd__buf_2 u_buffer (
+      .A (alpha[bit_index]),
+      .X (clipped_alpha[bit_index])
+    );
+  end
+
   assign incoming.last     = stage4_last;
   assign incoming.overflow = stage4_overflow;
   assign incoming.sent     = {|nonzero[7:4], stage4_last | (|nonzero[3:0])};
   assign incoming.row      = stage4_address[7:5];
   assign incoming.word     = stage4_address[4:0];
-  assign incoming.alpha    = alpha;
+  assign incoming.alpha    = clipped_alpha;
 
   // ---------------------------------------------------------------------------
   // Word queue, entry 0 is the alpha register
@@ -503,9 +518,6 @@ module resolve
 
   // ---------------------------------------------------------------------------
   // Final stage: drop empty quads, fill the output buffer
-  // This stage keeps 2.5 ns of slack for a threshold compare on head.alpha.
-  // Such a change must also derive head.sent again from the compared values,
-  // since the flags are computed from alpha before any threshold.
 
   entry_t      head;
   logic [42:0] low_beat;
