@@ -54,7 +54,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  While a path's last pass streams out, the next path is written into the other
  bank. Its merge starts once that last pass has ended.
  
-@@ -1049,10 +1059,12 @@
+@@ -1076,10 +1086,12 @@
    changes the whole list in one cycle. A step is an add with the remainder
    carry in every entry, and an insert compares the incoming left end with every
    entry and shifts the entries to its right.
@@ -250,25 +250,32 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/edge_sort_compare.sv
  module edge_sort_compare
    import rast_pkg::*;
  (
-@@ -7,6 +8,19 @@
-   output logic take_first
+@@ -8,20 +9,15 @@
  );
  
--  assign take_first = first.ytop <= second.ytop;
-+  // Top y compares, both ways
-+  // The tie-break is a late change on the routed base, so the base's less-or-equal
-+  // is kept as a net of its own and the ECO adds one gate after it. Equal tops are
-+  // both compares true, and since the last gate already takes top_in_order, the
-+  // reversed compare alone stands for the equality there. It mirrors the base's
-+  // compare, so both reach the last gate together and the loop grows by that gate.
-+  (* keep *) logic top_in_order;
-+  (* keep *) logic top_reversed;
+   // Top y, less and equal apart
+-  // The tie-break change after netlist freeze replaces only the gate that joins the
+-  // two, which adds one gate to the sorter loop and no load on the run heads. Both
+-  // nets are kept, and the join is a kit cell, because ABC otherwise maps the loop
+-  // from the compare's inner nodes and leaves the kept nets without a load.
++  // The base joined the two kept nets in one kit or2. The tie-break replaces only
++  // that gate, so the loop keeps the base's compare and its load on the run heads.
+   (* keep *) logic top_less;
+   (* keep *) logic top_equal;
 +  logic upward_behind;
-+
-+  assign top_in_order  = first.ytop <= second.ytop;
-+  assign top_reversed  = second.ytop <= first.ytop;
+ 
+-  assign top_less  = first.ytop < second.ytop;
+-  assign top_equal = first.ytop == second.ytop;
+-
+-  sky130_fd_sc_hd__or2_2 u_join (
+-    .A (top_less),
+-    .B (top_equal),
+-    .X (take_first)
+-  );
++  assign top_less      = first.ytop < second.ytop;
++  assign top_equal     = first.ytop == second.ytop;
 +  assign upward_behind = first.up && !second.up;
-+  assign take_first    = top_in_order && !(top_reversed && upward_behind);
++  assign take_first    = top_less || (top_equal && !upward_behind);
  
  endmodule
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/README.rst

@@ -125,7 +125,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  
  ===================  ==========  ===========================================
  Output beat          Bits        Meaning
-@@ -1071,8 +1073,12 @@
+@@ -1098,8 +1100,12 @@
  * The handshake state of both links, of the descriptor queue and of the row
    interlock.
  
@@ -452,26 +452,23 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
    end
  
    entry_t      incoming;
-@@ -446,12 +452,46 @@
-     assign alpha[8 * pixel +: 8] = stage4_visible[pixel] ? level : 8'd0;
+@@ -461,12 +467,43 @@
+     );
    end
  
 +  // Threshold
 +  // A pixel is kept when its alpha reaches the threshold, or 1 for a threshold of 0,
 +  // so that a kept pixel is also a non-zero one. A pixel below the threshold is below
 +  // 64, so only its low six bits need clearing.
-+  // The compare reads the clipped alpha, and this stage holds the slack for it. The
-+  // clipped alpha is kept as a net of its own, which synthesis maps the compare
-+  // from, so that the ECO script pairs each base alpha net with the shown alpha
-+  // that replaces it and adds only the compare and the masks on the routed base.
-+  (* keep *) logic [63:0] clipped_alpha;
++  // The compare reads the clipped alpha that the base buffers for it, and this stage
++  // holds the slack for it. The ECO script pairs each buffered alpha net with the
++  // shown alpha that replaces it, and adds only the compare and the masks.
 +  logic [63:0] shown_alpha;
 +  logic [1:0]  shown_sent;
 +  logic [5:0]  least;
 +  logic [7:0]  kept;
 +
-+  assign clipped_alpha = alpha;
-+  assign least         = {stage4_threshold[5:1], stage4_threshold[0] | ~|stage4_threshold[5:1]};
++  assign least = {stage4_threshold[5:1], stage4_threshold[0] | ~|stage4_threshold[5:1]};
 +
 +  for (genvar pixel = 0; pixel < 8; pixel++) begin : g_threshold
 +    logic [7:0] value;
@@ -496,21 +493,11 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
 +  assign incoming.sent     = shown_sent;
    assign incoming.row      = stage4_address[7:5];
    assign incoming.word     = stage4_address[4:0];
--  assign incoming.alpha    = alpha;
+-  assign incoming.alpha    = clipped_alpha;
 +  assign incoming.alpha    = shown_alpha;
  
    // ---------------------------------------------------------------------------
    // Word queue, entry 0 is the alpha register
-@@ -503,9 +543,6 @@
- 
-   // ---------------------------------------------------------------------------
-   // Final stage: drop empty quads, fill the output buffer
--  // This stage keeps 2.5 ns of slack for a threshold compare on head.alpha.
--  // Such a change must also derive head.sent again from the compared values,
--  // since the flags are computed from alpha before any threshold.
- 
-   entry_t      head;
-   logic [42:0] low_beat;
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/seg_input.sv b/rtl/seg_input.sv
 --- a/rtl/seg_input.sv
 +++ b/rtl/seg_input.sv
