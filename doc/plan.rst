@@ -208,6 +208,10 @@ a pair it goes on with the next pair in the next cycle, whichever run that
 record came from. A pass that writes a bank ends in the cycle after its last
 record is taken, and the next pass starts in that cycle.
 
+The compare computes less-than and equality of the two top y values as two kept
+nets and joins them in one kit ``or2`` that drives ``u_edge_sort.first_wins``,
+so the tie-break change after netlist freeze replaces only that gate.
+
 A write pass over n records therefore takes at least n + 4 cycles: the cycle
 that starts it, three more until the first read of each run has returned, and
 one per record. Every cycle in which the compare waits for a head adds one.
@@ -985,24 +989,39 @@ ECO reserves
 ~~~~~~~~~~~~
 
 The two late changes arrive with the clock tree and the placement frozen, so
-the stages they change must already have the slack. The sort-order change
-widens the sorter's compare key by one bit, about one more comparator level,
-and needs 1.5 ns on the compare-and-advance loop. The alpha threshold adds a
-6-bit compare on the head entry of resolve's word queue ahead of the sent
-flags, and needs 2.5 ns on the paths from that entry.
+the stages they change must already have the slack. Each reserve sits on the
+stage where its patch lands, as the rehearsals on the revised placement found.
 
-The flow alone reads ``constraints/eco_reserve.sdc``, which holds the
-register-to-register paths through the compare's result
-(``u_edge_sort.first_wins``, kept by name in synthesis) to the period less
-1.5 ns, and those from resolve's head entry to the period less 2.5 ns. The
-head entry also ends a scan chain, and its path to ``scan_out`` is left out. Sign-off reads only the block's own SDC, so these
-reserves never count against the block. Both stages also stay mapped for
-delay. ``scripts/eco_reserve.tcl`` reports both slacks beyond the reserve on
-every placed database in CI, and fails when either falls below the placed
-allowance of -0.57 ns. On the routed base, in ``make signoff``, it reads the
-sign-off run's extracted parasitics at ss and fails when either slack beyond
-its reserve is below zero, since the ECOs must close on a frozen tree and
-placement.
+==================  =====================================  =======  ===============================
+Change              Paths held                             Reserve  Why
+==================  =====================================  =======  ===============================
+Tie-break (ECO 1)   register to register through           1.5 ns   the patch replaces the or2
+                    ``u_edge_sort.first_wins``                      after the split compare, one
+                                                                    gate on the loop
+Threshold (ECO 2)   ``u_resolve.stage4_*`` to the word     2.5 ns   a 6-bit compare and masks on
+                    queue entries                                   the buffered clipped alpha
+==================  =====================================  =======  ===============================
+
+On run g4 the tie-break cost 1.81 ns in the form that copied the compare
+beside the base's and loaded the run-head multiplexers. The base now keeps the
+less-than and the equality apart, so the patch is one gate, and its cost is
+measured again on the rebuilt placement. If that cost is over 1.2 ns, the
+reserve rises to the cost plus 0.3 ns. The threshold compare lands in
+resolve's alpha stage, off the path from ``pix_ready``. The base buffers each
+bit of the clipped alpha with a kit cell, so that the queue's slot
+multiplexers read it and the patch does not copy them. A keep attribute would
+also hold the net, but synthesis ends the delay-mapped cone of the queue
+entries at a kept net and maps the alpha adders for area.
+
+The flow alone reads ``constraints/eco_reserve.sdc``, which holds both groups
+of paths to the period less their reserves. Sign-off reads only the block's
+own SDC, so these reserves never count against the block. Both stages also
+stay mapped for delay and padded. ``scripts/eco_reserve.tcl`` reports both
+slacks beyond the reserve on every placed database in CI, and fails when
+either falls below the placed allowance of -0.57 ns. On the routed base, in
+``make signoff``, it reads the sign-off run's extracted parasitics at ss and
+fails when either slack beyond its reserve is below zero, since the ECOs must
+close on a frozen tree and placement.
 
 Routing and repair
 ~~~~~~~~~~~~~~~~~~

@@ -54,7 +54,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  While a path's last pass streams out, the next path is written into the other
  bank. Its merge starts once that last pass has ended.
  
-@@ -1076,10 +1086,12 @@
+@@ -1095,10 +1105,11 @@
    changes the whole list in one cycle. A step is an add with the remainder
    carry in every entry, and an insert compares the incoming left end with every
    entry and shifts the entries to its right.
@@ -64,10 +64,9 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
 -  the tie-break ECO.
 +* The sorter's compare and advance takes one record per cycle. The compare of
 +  the two heads' 8-bit keys picks the run whose head goes out, and the next
-+  compare needs that run's new head from the prefetch register. The reversed
-+  compare of the two top y values is computed beside the less-or-equal, which
-+  makes the equality, and joins it with the direction bits in one last gate, so
-+  the tie-break adds one gate to the loop.
++  compare needs that run's new head from the prefetch register. The less-than
++  and the equality of the two top y values are kept apart and join the
++  direction bits in one last gate, so the tie-break adds one gate to the loop.
  * The band walker picks the next two cutting pieces of a quad and marks them
    issued, once per pass.
  * The accumulator adds the passes of a quad, one 16-bit add per cycle.

@@ -110,7 +110,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  inside the block. The descriptor queue holds four paths. ``seg_ready`` stays
  low for an end-of-path packet while the queue is full.
  
-@@ -439,9 +439,11 @@
+@@ -443,9 +443,11 @@
  * even-odd: ``t = m mod 8192``, ``f = t`` when ``t <= 4096`` else
    ``8192 - t``, and ``alpha = floor((255 * f + 2048) / 4096)``.
  
@@ -125,7 +125,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  
  ===================  ==========  ===========================================
  Output beat          Bits        Meaning
-@@ -1098,8 +1100,12 @@
+@@ -1116,8 +1118,12 @@
  * The handshake state of both links, of the descriptor queue and of the row
    interlock.
  
