@@ -30,17 +30,17 @@ The merge compares ``{ytop, up}``, the record's top eight bits, in place of
 direction bit below top y for this, so nothing else in the sorter changes, and
 the compare-and-advance loop keeps one cycle.
 
-The patched compare keeps the base's less-or-equal of top y as a net of its
-own (``top_in_order``) and adds the reversed compare beside it. Both true means
-equal tops, so one last gate joins the two with the direction bits, and the
-reversed compare mirrors the base's, so both arrive together. On run g4's
-global route this still cost 1.81 ns on the loop, because the copy loads the
-run-head multiplexers that the base compare already reads and its gates are
-small and some 100 um from the loop's gate. The logic depth is not the cost.
-Run f1's rehearsal lost 2.1 ns the same way, with the multiplexers copied as
-well. The reserve therefore rises to 2.11 ns, which the base loop misses by
-0.60 ns on g4's database, so the sorter's RTL must change before netlist
-freeze (*ECO rehearsal on run g4*).
+The base computes the less-than and the equality of the two top y values as
+two kept nets and joins them in one kit ``or2`` that drives
+``u_edge_sort.first_wins``. The patch replaces only that gate with
+``top_less | (top_equal & !(first.up & !second.up))``, so the downward edge
+goes first at equal top y and the first run still wins a full tie. The kit
+cell is needed because ABC otherwise maps the loop from the compare's inner
+nodes and leaves both kept nets without a load. On run g4 every earlier form
+of the patch rebuilt or copied the compare on the run heads and cost 1.81 ns
+on the loop (*ECO rehearsal on run g4*), which is why the base changed. The
+reserve is back at 1.5 ns until the split form is rehearsed on the rebuilt
+placement.
 
 The sort order shows at the ports only where a row needs more edges than the
 list holds, because the list drops the edges that find it full. The change
@@ -76,18 +76,17 @@ carry no threshold and the output stage is the base's, so the compare stays
 off the path from ``pix_ready``. The threshold adds 48 flops: 6 in the
 configuration, 24 in the descriptor queue and 18 in the read stages.
 
-The clipped alpha is a kept net in the patched RTL, so that synthesis maps the
-compare from it and the ECO script can pair each base alpha net with the
-shown alpha that replaces it (``ECO_PAIRS=1``). Rehearsed on g4, the patch
-took 510 cells, 48 of them flops, the flow added 552, and the alpha stage went
-from +3.37 to -0.89 ns at best, while the path from ``pix_ready`` kept its
-+0.57 ns. The patch copies the word queue's slot multiplexers, into which the
-base merged the visible bit, and repair on the ECO's nets stops early
-(*ECO rehearsal on run g4*). Comparing in the stage after the queue, as
-before, took 599 cells on run f1 and left the path from ``pix_ready`` 0.87 ns
-short (*ECO rehearsal on run f1*). Neither placement fits the limit of 250
-cells as the script finds the patch. A kept ``alpha`` in the base's resolve
-would bring it to about 200 cells by our estimate.
+The base buffers each bit of the clipped alpha with a kit cell
+(``u_resolve.clipped_alpha``), so that the word queue's slot multiplexers read
+it and cannot absorb the visible select, and the patch inserts its compare and
+masks on these nets. A keep attribute would hold the net as well, but
+synthesis ends the delay-mapped cone of the queue entries at a kept net, which
+took it from 1,754 to 570 cells and left the alpha adders mapped for area.
+Rehearsed on g4 before this change, the patch took 510 cells, 48 of them
+flops, and the alpha stage went from +3.37 to -0.89 ns at best, because the
+patch copied the slot multiplexers (*ECO rehearsal on run g4*). With the
+buffered alpha it should come to about 200 cells, which has not been
+rehearsed yet.
 
 The threshold case (``+test=threshold``) sends pixels whose alpha lies just
 below, at and just above 1, 32 and 63, with thresholds 0, 1, 32, 63 and 40

@@ -148,3 +148,31 @@ What did not run
 * Hold at the fast corner beyond the flow's own repair, and the ``[frozen]``
   check.
 * Run f2's detailed route, which had not finished.
+
+Changes to the base after this rehearsal
+----------------------------------------
+
+Both findings were taken into the base's RTL before netlist freeze, with the
+base's function unchanged (``scripts/eco_equiv.py`` proves both modules equal
+to the earlier RTL, and the bench passes).
+
+* The sorter's compare keeps the less-than and the equality of top y apart and
+  joins them in one kit ``or2``, so ECO 1 replaces that gate alone. A keep
+  attribute on the two nets was not enough, because ABC then mapped
+  ``first_wins`` from inner nodes of the compare. The sorter reserve goes
+  back to 1.5 ns until the split form is rehearsed on the rebuilt placement.
+* Resolve buffers each bit of the clipped alpha with a kit cell, so that
+  ECO 2's compare joins those nets without copying the slot multiplexers.
+
+=========================================  =========  ============  ===============
+Synthesis (``flow/synth.tcl``)             Cells      Area (um2)    Queue cone
+=========================================  =========  ============  ===============
+base before the change                     74,523                   1,754
+split compare, keep attribute only         74,566     583,113       1,754
+split compare with ``or2``, kept alpha     74,252     582,256       570
+split compare with ``or2``, buffered       74,587     583,573       1,754
+alpha (committed)
+=========================================  =========  ============  ===============
+
+The queue cone is the register cone of ``u_resolve.g_queue*.slot_entry*``
+that stays mapped for delay. Neither ECO was rehearsed again on this base.
