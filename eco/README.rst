@@ -30,10 +30,22 @@ The merge compares ``{ytop, up}``, the record's top eight bits, in place of
 direction bit below top y for this, so nothing else in the sorter changes, and
 the compare-and-advance loop keeps one cycle.
 
+The base computes the less-than and the equality of the two top y values as
+two kept nets and joins them in one kit ``or2`` that drives
+``u_edge_sort.first_wins``. The patch replaces only that gate with
+``top_less | (top_equal & !(first.up & !second.up))``, so the downward edge
+goes first at equal top y and the first run still wins a full tie. The kit
+cell is needed because ABC otherwise maps the loop from the compare's inner
+nodes and leaves both kept nets without a load. On run g4 every earlier form
+of the patch rebuilt or copied the compare on the run heads and cost 1.81 ns
+on the loop (*ECO rehearsal on run g4*), which is why the base changed. The
+reserve is back at 1.5 ns until the split form is rehearsed on the rebuilt
+placement.
+
 The sort order shows at the ports only where a row needs more edges than the
 list holds, because the list drops the edges that find it full. The change
 therefore also moves the expected beats of two overflowing sub-cases that were
-already in the bench (R3 of the directed case, and O3 and O4 of the overflow
+already in the bench (R3 of the directed case, and O5 and O6 of the overflow
 case), and the cases patch carries both files again.
 
 The new seam case (``+test=seam``) sends paths whose edges share a top y in
@@ -54,17 +66,27 @@ taken like the fill rule: when the end-of-path packet is accepted, into the
 path's descriptor, for the whole path. A tile packet right after an
 end-of-path packet therefore changes only later paths.
 
-Resolve carries the threshold from the descriptor through its read stages and
-compares it with each pixel's alpha in the stage that scales the sum to alpha.
-There the clip rectangle's visible bit already gates both the alpha and the
-flags that decide whether a beat is sent, so the change narrows that one term
-(``shown`` in ``rtl/resolve.sv``) and needs no threshold in the word queue.
-Comparing on the queue's head, as the plan had reserved, would also have meant
-a threshold in each of the four queue entries and a gate on each of the 64
-alpha bits, about 230 cells against about 130 here, too close to the limit of
-250. The cost is timing: the compare now lies in the stage into the word
-queue, which had 1.95 ns of slack at the slow corner in run f1's placement,
-and not in the stage after the queue, which had 6.47 ns.
+The threshold travels with the fill rule from the descriptor through
+resolve's read stages to the alpha stage, the stage that scales the sum to
+alpha and writes the word queue. There each pixel's clipped alpha is compared
+with it, the low six bits of every alpha below it are cleared and a quad is
+marked to be sent only when one of its values is kept. Bits 7 and 6 need no
+clearing, because an alpha below the threshold is below 64. The queue words
+carry no threshold and the output stage is the base's, so the compare stays
+off the path from ``pix_ready``. The threshold adds 48 flops: 6 in the
+configuration, 24 in the descriptor queue and 18 in the read stages.
+
+The base buffers each bit of the clipped alpha with a kit cell
+(``u_resolve.clipped_alpha``), so that the word queue's slot multiplexers read
+it and cannot absorb the visible select, and the patch inserts its compare and
+masks on these nets. A keep attribute would hold the net as well, but
+synthesis ends the delay-mapped cone of the queue entries at a kept net, which
+took it from 1,754 to 570 cells and left the alpha adders mapped for area.
+Rehearsed on g4 before this change, the patch took 510 cells, 48 of them
+flops, and the alpha stage went from +3.37 to -0.89 ns at best, because the
+patch copied the slot multiplexers (*ECO rehearsal on run g4*). With the
+buffered alpha it should come to about 200 cells, which has not been
+rehearsed yet.
 
 The threshold case (``+test=threshold``) sends pixels whose alpha lies just
 below, at and just above 1, 32 and 63, with thresholds 0, 1, 32, 63 and 40
@@ -80,16 +102,17 @@ Each tree was built as ``make eco1-rtl eco2-rtl`` builds it, and run with
 ==================================  =====================  ===================================
 Tree                                Result                 Notes
 ==================================  =====================  ===================================
-base                                PASS, 8 of 8 runs
-base with ECO 1                     PASS, 9 of 9 runs      ``+test=seam``: 7 paths, 1,463
+base with ECO 1                     PASS, 12 of 12 items   ``+test=seam``: 7 paths, 1,463
                                                            beats, 2,672 cycles
-base with ECO 1 and ECO 2           PASS, 10 of 10 runs    ``+test=threshold``: 10 paths, 722
+base with ECO 1 and ECO 2           PASS, 13 of 13 items   ``+test=threshold``: 10 paths, 722
                                                            beats, 4,712 cycles
-base RTL, ECO 1's bench and seam    FAIL, as it must       seam fails at path 0 (S1)
-case
-ECO 1 RTL, ECO 2's bench and        FAIL, as it must       threshold fails
-threshold case
+base RTL, ECO 1's bench and cases   FAIL, as it must       seam fails at path 0 (S1), and the
+                                                           directed and overflow runs fail
 ==================================  =====================  ===================================
+
+The base tree was not run again with these patches, and neither was ECO 2's
+bench on ECO 1's RTL, which failed on the threshold case with the earlier
+form of the patch.
 
 The coverage rate of the workload run is 3.9363 pixels per cycle on both
 patched trees, as on the base. On the base RTL the seam case stops at the
@@ -110,10 +133,49 @@ them, never the checkout. ``eco/make_patches.sh BASE EDIT1 EDIT2`` takes the
 source changes from such copies. Without arguments it applies the present
 source patches to a copy of the current tree, runs the generator in each
 patched copy and writes all four patches again, which keeps them applying
-while the base moves. ``make eco-patches`` runs it. The source patches keep
+while the base moves. When a source patch no longer applies, the script lists
+the rejected hunks and keeps its copies, so that the hunks can be redone there
+and the patches made from the copies alone. ``make eco-patches`` runs it. The source patches keep
 off the hunks that change most in the base (the band walker and the list),
 and add case files rather than edit the existing ones, except where the
 tie-break moves their expected beats.
+
+Physical ECO
+------------
+
+``flow/eco.tcl`` works on the routed database of the revision before, with
+``scripts/eco_netlist.py`` finding the patch. The script dumps the database's
+netlist, compares it with the patched RTL's netlist by simulation cut at the
+registers (whose names match), rewires the nets that the change moves to
+copies of the new logic, copies what is left of the changed registers' fan-in
+cones, and sweeps the gates left without a load. ABC must then prove the
+patched netlist equal to the patched RTL's at every register, port and macro
+pin. A counterexample joins the simulation and the search runs again, up to
+twelve times.
+
+The flow reads the block's own constraints, without the ECO reserves, since an
+ECO is held to the period alone. It then adds the cells, hangs each new flop
+on the nearest leaf of its own clock (the clock port, or the clock gate of its
+register group) and puts it on the scan chain of the nearest flop, so the
+chains grow and their report is written again. The fill comes out, and the new
+cells are legalized with every start cell locked. Repair may size and buffer
+only the ECO's cells and nets. The changed nets are routed incrementally, and
+the fill and the final views follow. The flow stops when more than 250 cells
+were added or moved, and writes every added, moved and removed cell to
+``build/ECO/changes.txt``.
+
+For a trial on another database the flow reads five variables, none of which
+belongs in a sign-off run: ``ECO_ROUTE_ROUNDS`` (0 leaves the changed nets to
+global routing), ``ECO_CELL_LIMIT``, ``ECO_REUSE_PATCH`` (the patch of the
+last run on the same start), ``ECO_ATTEMPTS`` and ``ECO_ALLOW_UNPROVEN``. Two
+more steer the search and may stay in a real run: ``ECO_PAIRS=1`` pairs base
+nets with their replacements first, and ``ECO_PREFER`` names base nets to
+rewire first (``u_edge_sort.first_wins`` for ECO 1).
+
+The removed cells are the swept gates of the base, whose names only the run on
+the real base database gives. They must join the ``except`` list of the
+``[frozen]`` table of that revision's configuration, with the fill, before its
+sign-off.
 
 Make targets
 ------------

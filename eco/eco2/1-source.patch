@@ -50,15 +50,18 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/interface.rst b/doc/
  
  Where requests meet
  -------------------
-@@ -270,13 +277,14 @@
+@@ -269,14 +276,15 @@
+ Configuration and descriptors
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
  
- **Configuration right after an end-of-path packet.** The end-of-path packet
+-**Configuration right after an end-of-path packet.** The end-of-path packet
 -has already copied the fill rule and the clip rectangle into its path's
 -descriptor. A tile or clip packet in the very next cycle therefore changes only
-+has already copied the fill rule, the threshold and the clip rectangle into
-+its path's descriptor. A tile or clip packet in the very next cycle therefore changes only
- later paths. The host needs no gap.
+-later paths. The host needs no gap.
++**Configuration right after an end-of-path packet.** The end-of-path packet has
++already copied the fill rule, the threshold and the clip rectangle into its
++path's descriptor. A tile or clip packet in the very next cycle therefore
++changes only later paths. The host needs no gap.
  
  **Tile packet inside a path.** The new origin applies to the segments accepted
 -after it, and the earlier segments keep the old one. The new fill rule applies
@@ -81,74 +84,78 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  ==============  ==========  ==========================================
  
  ==============  ==========  ==========================================
-@@ -101,7 +101,8 @@
+@@ -101,18 +101,18 @@
  ==============  ==========  ==========================================
  
  Bits not named above are ignored. After reset the origin is (0, 0), the fill
 -rule is non-zero and the clip rectangle is the whole tile (0, 255, 0, 7). A
+-clip rectangle with ``x_min`` above ``x_max``, or ``y_min`` above ``y_max``,
+-hides every pixel.
 +rule is non-zero, the threshold is 0 and the clip rectangle is the whole tile
-+(0, 255, 0, 7). A
- clip rectangle with ``x_min`` above ``x_max``, or ``y_min`` above ``y_max``,
- hides every pixel.
++(0, 255, 0, 7). A clip rectangle with ``x_min`` above ``x_max``, or ``y_min``
++above ``y_max``, hides every pixel.
  
-@@ -110,10 +111,10 @@
+ Configuration and the path descriptor
+ -------------------------------------
  
  The tile origin is applied to each segment when the segment is accepted, so a
- tile packet in the middle of a path moves the later segments of that path.
+-tile packet in the middle of a path moves the later segments of that path.
 -The fill rule and the clip rectangle are taken when the end-of-path packet is
 -accepted, and apply to the whole path. They travel with the path in its
 -descriptor, so a configuration packet never changes a path that is already
--inside the block. The descriptor queue holds four paths. ``seg_ready`` stays
-+The fill rule, the threshold and the clip rectangle are taken when the
-+end-of-path packet is accepted, and apply to the whole path. They travel with
-+the path in its descriptor, so a configuration packet never changes a path that
-+is already inside the block. The descriptor queue holds four paths. ``seg_ready`` stays
++tile packet in the middle of a path moves the later segments of that path. The
++fill rule, the threshold and the clip rectangle are taken when the end-of-path
++packet is accepted, and apply to the whole path. They travel with the path in
++its descriptor, so a configuration packet never changes a path that is already
+ inside the block. The descriptor queue holds four paths. ``seg_ready`` stays
  low for an end-of-path packet while the queue is full.
  
- A reserved opcode is dropped and sets the error flag of the path that is being
-@@ -362,8 +363,10 @@
+@@ -443,9 +443,11 @@
  * even-odd: ``t = m mod 8192``, ``f = t`` when ``t <= 4096`` else
    ``8192 - t``, and ``alpha = floor((255 * f + 2048) / 4096)``.
  
 -A pixel outside the path's clip rectangle gets alpha 0. A quad whose four
 -alpha values are all 0 is not sent. After row 7 of a path resolve sends the
+-end beat, whose alpha, quad and row fields are 0.
 +A pixel outside the path's clip rectangle gets alpha 0, and so does a pixel
-+whose alpha is below the path's threshold. With a threshold of 32, for
-+example, alpha 31 is sent as 0 and alpha 32 as 32. A threshold of 0 or 1
-+changes nothing. A quad whose four alpha values are all 0 is not sent. After row 7 of a path resolve sends the
- end beat, whose alpha, quad and row fields are 0.
++whose alpha is below the path's threshold. With a threshold of 32, for example,
++alpha 31 is sent as 0 and alpha 32 as 32. A threshold of 0 or 1 changes
++nothing. A quad whose four alpha values are all 0 is not sent. After row 7 of a
++path resolve sends the end beat, whose alpha, quad and row fields are 0.
  
  ===================  ==========  ===========================================
-@@ -728,8 +731,11 @@
+ Output beat          Bits        Meaning
+@@ -1116,8 +1118,12 @@
  * The handshake state of both links, of the descriptor queue and of the row
    interlock.
  
 -Resolve registers alpha one stage ahead of its output register, and that stage
 -keeps 2.5 ns of slack for the threshold ECO.
-+Resolve registers alpha one stage ahead of its output register. Each word
-+carries its path's threshold through the read stages and the word queue, and
-+the stage after the queue compares the word's eight alpha values with it,
-+clears the low six bits of those below it and sends a quad only when one of
-+its values is kept. That stage keeps the slack for the compare.
++Resolve registers alpha one stage ahead of its output register. The path's
++threshold comes with the fill rule from the descriptor through the read stages
++to the alpha stage, which compares each pixel's clipped alpha with it on the
++way into the word queue, clears the low six bits of those below it and marks a
++quad to be sent only when one of its values is kept. The compare stays off the
++path from ``pix_ready``, and the alpha stage keeps the slack for it.
  
  Clock tree
  ----------
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/README.rst b/model/README.rst
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -6,7 +6,7 @@
- setup, the merge sort, stepping terms, the active-edge list, the band walker,
- the lane table, the accumulator and resolve. It takes the 64-bit packets of
+@@ -8,7 +8,7 @@
  ``seg_data`` and returns the 48-bit beats of ``pix_data``, without cycles.
+ The one figure in cycles is a path's sort time (``sort_cycles``), which follows
+ the read and compare rules of the specification's section *Edge sort*.
 -``python3 model/gen_cases.py`` writes the six cases in ``tests/cases`` from
 +``python3 model/gen_cases.py`` writes the seven cases in ``tests/cases`` from
- fixed seeds, with ``AEL_DEPTH`` taken from ``rtl/rast_pkg.sv``, and
- ``python3 -m unittest discover -s model`` runs the self-test. When the RTL
- disagrees, ``python3 model/rast_model.py tests/cases/NAME.in.hex`` lists the
+ fixed seeds, with ``AEL_DEPTH`` taken from ``rtl/rast_pkg.sv`` and the sort
+ time of each timed path in the sort file, and ``python3 -m unittest discover
+ -s model`` runs the self-test. When the RTL disagrees, ``python3
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -51,9 +51,9 @@
+@@ -52,9 +52,9 @@
      def packet(self, value):
          self.items.append(("packet", value))
  
@@ -160,7 +167,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/mod
  
      def clip(self, x_min=0, x_max=255, y_min=0, y_max=7):
          self.packet(model.clip_packet(x_min, x_max, y_min, y_max))
-@@ -629,6 +629,73 @@
+@@ -697,6 +697,73 @@
      return stream
  
  
@@ -234,7 +241,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/mod
  # Checks and output
  
  class Summary:
-@@ -756,7 +823,8 @@
+@@ -848,7 +915,8 @@
      CASES.mkdir(parents=True, exist_ok=True)
      total = Summary()
      builders = [("directed", directed), ("random_a", random_a), ("random_b", random_b),
@@ -293,7 +300,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/mo
  
  
  def clip_packet(x_min, x_max, y_min, y_max):
-@@ -557,13 +562,15 @@
+@@ -624,13 +629,15 @@
      return (1 << 41) | (int(overflow) << 42)
  
  
@@ -310,7 +317,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/mo
              alphas.append(alpha)
          if any(alphas):
              beats.append(pixel_beat(alphas, quad, row))
-@@ -611,7 +618,7 @@
+@@ -678,7 +685,7 @@
          row_values = accumulate(row_passes)
          passes.append(row_passes)
          values.append(row_values)
@@ -322,7 +329,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/mo
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -246,6 +246,31 @@
+@@ -262,6 +262,31 @@
          self.assertEqual(paths[0].clip, (1, 2, 3, 4))
          self.assertTrue(paths[0].op_error)
  
@@ -370,17 +377,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/rast_pkg.sv b/rtl/ra
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/resolve.sv
 --- a/rtl/resolve.sv
 +++ b/rtl/resolve.sv
-@@ -42,7 +42,9 @@
-   // Words between the read request and the output buffer
-   localparam int QUEUE_DEPTH = 4;
- 
-+  // The threshold leads, so that the older fields keep their bit positions.
-   typedef struct packed {
-+    logic [5:0]  threshold;
-     logic        last;
-     logic        overflow;
-     logic [1:0]  sent;
-@@ -325,6 +327,7 @@
+@@ -325,6 +325,7 @@
    logic       stage2_last;
    logic       stage2_overflow;
    logic       stage2_even_odd;
@@ -388,7 +385,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
    logic [7:0] stage2_address;
    logic [7:0] stage2_visible;
  
-@@ -332,6 +335,7 @@
+@@ -332,6 +333,7 @@
    logic       stage3_last;
    logic       stage3_overflow;
    logic       stage3_even_odd;
@@ -396,7 +393,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
    logic [7:0] stage3_address;
    logic [7:0] stage3_visible;
  
-@@ -348,17 +352,19 @@
+@@ -348,17 +350,19 @@
    // Only a read keeps its visible mask, because the next path's row 0 can
    // already be loaded when the end beat issues.
    always_ff @(posedge clk) begin
@@ -427,7 +424,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
    end
  
    // ---------------------------------------------------------------------------
-@@ -399,6 +405,7 @@
+@@ -399,6 +403,7 @@
    logic             stage4_overflow;
    logic [7:0]       stage4_address;
    logic [7:0]       stage4_visible;
@@ -435,7 +432,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
    logic [7:0][12:0] stage4_folded;
    logic [7:0]       stage4_carry;
    logic             stage4_clk;
-@@ -419,12 +426,13 @@
+@@ -419,12 +424,13 @@
    );
  
    always_ff @(posedge stage4_clk) begin
@@ -455,67 +452,29 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
    end
  
    entry_t      incoming;
-@@ -446,12 +454,13 @@
-     assign alpha[8 * pixel +: 8] = stage4_visible[pixel] ? level : 8'd0;
+@@ -461,12 +467,43 @@
+     );
    end
  
--  assign incoming.last     = stage4_last;
--  assign incoming.overflow = stage4_overflow;
--  assign incoming.sent     = {|nonzero[7:4], stage4_last | (|nonzero[3:0])};
--  assign incoming.row      = stage4_address[7:5];
--  assign incoming.word     = stage4_address[4:0];
--  assign incoming.alpha    = alpha;
-+  assign incoming.threshold = stage4_threshold;
-+  assign incoming.last      = stage4_last;
-+  assign incoming.overflow  = stage4_overflow;
-+  assign incoming.sent      = {|nonzero[7:4], stage4_last | (|nonzero[3:0])};
-+  assign incoming.row       = stage4_address[7:5];
-+  assign incoming.word      = stage4_address[4:0];
-+  assign incoming.alpha     = alpha;
- 
-   // ---------------------------------------------------------------------------
-   // Word queue, entry 0 is the alpha register
-@@ -502,12 +511,10 @@
-   end
- 
-   // ---------------------------------------------------------------------------
--  // Final stage: drop empty quads, fill the output buffer
--  // This stage keeps 2.5 ns of slack for a threshold compare on head.alpha.
--  // Such a change must also derive head.sent again from the compared values,
--  // since the flags are computed from alpha before any threshold.
-+  // Final stage: threshold, drop empty quads, fill the output buffer
- 
-   entry_t      head;
++  // Threshold
++  // A pixel is kept when its alpha reaches the threshold, or 1 for a threshold of 0,
++  // so that a kept pixel is also a non-zero one. A pixel below the threshold is below
++  // 64, so only its low six bits need clearing.
++  // The compare reads the clipped alpha that the base buffers for it, and this stage
++  // holds the slack for it. The ECO script pairs each buffered alpha net with the
++  // shown alpha that replaces it, and adds only the compare and the masks.
++  logic [63:0] shown_alpha;
++  logic [1:0]  shown_sent;
 +  logic [5:0]  least;
-   logic [42:0] low_beat;
-   logic [42:0] high_beat;
-   logic [42:0] first_beat;
-@@ -520,10 +527,42 @@
-   assign head       = queue[0];
-   assign queue_take = queue_count != 3'd0 & ~out_valid[1];
- 
--  assign low_beat   = {head.overflow, head.last, head.row, head.word, 1'b0, head.alpha[31:0]};
--  assign high_beat  = {2'b00, head.row, head.word, 1'b1, head.alpha[63:32]};
--  assign low_sent   = head.sent[0];
--  assign high_sent  = head.sent[1];
-+  // A pixel is kept when its alpha reaches the threshold, or 1 for a threshold
-+  // of 0, so that a kept pixel is also a non-zero one. A pixel below the
-+  // threshold is below 64, so only its low six bits need clearing.
-+  assign least = {head.threshold[5:1], head.threshold[0] | ~|head.threshold[5:1]};
++  logic [7:0]  kept;
 +
-+  // The compare is a ripple of majority stages, which this stage has the slack
-+  // for. Its stages, the kept flags, the cleared alpha and the sent flags stay
-+  // nets of their own through synthesis, so that the ECO script finds them when
-+  // it adds this logic to a routed database.
-+  (* keep *) logic [7:0]  kept;
-+  (* keep *) logic [63:0] shown_alpha;
-+  (* keep *) logic [1:0]  shown_sent;
++  assign least = {stage4_threshold[5:1], stage4_threshold[0] | ~|stage4_threshold[5:1]};
 +
 +  for (genvar pixel = 0; pixel < 8; pixel++) begin : g_threshold
 +    logic [7:0] value;
-+    (* keep *) logic [5:0] reach;
++    logic [5:0] reach;
 +
-+    assign value    = head.alpha[8 * pixel +: 8];
++    assign value    = clipped_alpha[8 * pixel +: 8];
 +    assign reach[0] = value[0] | ~least[0];
 +
 +    for (genvar bit_index = 1; bit_index < 6; bit_index++) begin : g_reach
@@ -527,16 +486,18 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
 +    assign shown_alpha[8 * pixel +: 8] = {value[7:6], value[5:0] & {6{kept[pixel]}}};
 +  end
 +
-+  // Both flags narrow the ones that came with the word, which keeps their flops in use.
-+  assign shown_sent = head.sent & {|kept[7:4], head.last | (|kept[3:0])};
-+
-+  assign low_beat   = {head.overflow, head.last, head.row, head.word, 1'b0, shown_alpha[31:0]};
-+  assign high_beat  = {2'b00, head.row, head.word, 1'b1, shown_alpha[63:32]};
-+  assign low_sent   = shown_sent[0];
-+  assign high_sent  = shown_sent[1];
-   assign first_beat = low_sent ? low_beat : high_beat;
-   assign one_beat   = queue_take & (low_sent | high_sent);
-   assign two_beats  = queue_take & low_sent & high_sent;
+   assign incoming.last     = stage4_last;
+   assign incoming.overflow = stage4_overflow;
+-  assign incoming.sent     = {|nonzero[7:4], stage4_last | (|nonzero[3:0])};
++  assign shown_sent        = {|(nonzero[7:4] & kept[7:4]), stage4_last | (|(nonzero[3:0] & kept[3:0]))};
++  assign incoming.sent     = shown_sent;
+   assign incoming.row      = stage4_address[7:5];
+   assign incoming.word     = stage4_address[4:0];
+-  assign incoming.alpha    = clipped_alpha;
++  assign incoming.alpha    = shown_alpha;
+ 
+   // ---------------------------------------------------------------------------
+   // Word queue, entry 0 is the alpha register
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/seg_input.sv b/rtl/seg_input.sv
 --- a/rtl/seg_input.sv
 +++ b/rtl/seg_input.sv
@@ -581,7 +542,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/seg_input.sv b/rtl/s
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -48,6 +48,7 @@
+@@ -51,6 +51,7 @@
  ``+test=reset +seed=3``               random_a    resets in traffic taken from random_b
  ``+test=workload``                    workload    no input gaps, ``pix_ready`` high
  ``+test=seam``                        seam        no input gaps, ``pix_ready`` high
@@ -589,7 +550,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/READM
  ====================================  ==========  =============================================
  
  The seam case holds paths whose edges share a top y in both directions, most
-@@ -56,6 +57,11 @@
+@@ -59,6 +60,11 @@
  S1, S3, S4 and S6 come out differently when equal top y keeps arrival order
  alone, and the generator stops if one of them does not.
  
@@ -601,7 +562,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/READM
  Light gaps drop ``seg_valid`` for one to four cycles after one transfer in
  eight. Heavy gaps drop it for one to twelve cycles after one transfer in four,
  and for 100 to 599 cycles after one in 256, which lets the block run dry in
-@@ -169,6 +175,7 @@
+@@ -246,6 +252,7 @@
  ``+test=reset +seed=3``               64,490   1.6
  ``+test=workload``                    27,211   1.0
  ``+test=seam``                         2,672   0.1
@@ -612,7 +573,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/READM
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/rast_tb.sv b/tb/rast_tb.sv
 --- a/tb/rast_tb.sv
 +++ b/tb/rast_tb.sv
-@@ -554,7 +554,7 @@
+@@ -656,7 +656,7 @@
        load_case(test_name);
        ready_mode = stall ? READY_HEAVY : READY_HIGH;
        gap_mode = stall ? GAPS_HEAVY : GAPS_NONE;
