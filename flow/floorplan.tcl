@@ -13,6 +13,22 @@ read_libraries
 read_constraints
 check_constrained
 
+# ECO hooks
+# The kit cells that the RTL places for the two ECOs are never sized, buffered or
+# removed by repair, so that each patch finds them as the RTL made them.
+set hooks 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $eco_hooks {
+        if {[string match $pattern [plain_name [$inst getName]]]} {
+            $inst setDoNotTouch 1
+            incr hooks
+        }
+    }
+}
+if {$hooks != $eco_hook_count} {
+    error "found $hooks ECO hook cells, expected $eco_hook_count"
+}
+
 # Outline
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]

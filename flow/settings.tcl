@@ -30,6 +30,10 @@ set area_gate_baseline {
 }
 set area_gate_reduction 0.10
 
+# ECO hooks: the sorter compare's join gate and resolve's 64 clipped-alpha buffers
+set eco_hooks {u_edge_sort.u_compare.u_join u_resolve.g_clipped*.u_buffer}
+set eco_hook_count 65
+
 # Logic mapped for delay
 # The sorter's compare loop and resolve's alpha stage keep their slack for the ECO
 # reserves. The alpha stage is the cone of the word queue's entries, where the
