@@ -164,7 +164,7 @@ proc check_supplies {} {
 # database as STAGE_failed.odb for inspection, and make sees no output.
 proc finish_stage {stage checks} {
     global out
-    if {[catch {uplevel 1 $checks} message]} {
+    if {[catch {uplevel 1 $checks; check_eco_hooks} message]} {
         write_db $out/${stage}_failed.odb
         error $message
     }
@@ -497,5 +497,28 @@ proc route_changes {drc_report} {
         if {[$blocked_net getWire] ne "NULL"} {
             odb::dbWire_destroy [$blocked_net getWire]
         }
+    }
+}
+
+# ECO hooks
+# The kit cells that the RTL places for the two ECOs, found by name
+proc eco_hook_cells {} {
+    global eco_hooks
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $eco_hooks {
+            if {[string match $pattern [plain_name [$inst getName]]]} {
+                lappend cells $inst
+            }
+        }
+    }
+    return $cells
+}
+
+proc check_eco_hooks {} {
+    global eco_hook_count
+    set found [llength [eco_hook_cells]]
+    if {$found != $eco_hook_count} {
+        error "found $found ECO hook cells, expected $eco_hook_count"
     }
 }

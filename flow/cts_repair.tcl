@@ -20,7 +20,7 @@ report_clock_skew
 # Setup, then hold at the fast corner
 # The test controls are left free for the hold repair so that shift paths get their
 # hold buffers too, and held at their func values again afterwards.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 legalize
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -13,22 +13,6 @@ read_libraries
 read_constraints
 check_constrained
 
-# ECO hooks
-# The kit cells that the RTL places for the two ECOs are never sized, buffered or
-# removed by repair, so that each patch finds them as the RTL made them.
-set hooks 0
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach pattern $eco_hooks {
-        if {[string match $pattern [plain_name [$inst getName]]]} {
-            $inst setDoNotTouch 1
-            incr hooks
-        }
-    }
-}
-if {$hooks != $eco_hook_count} {
-    error "found $hooks ECO hook cells, expected $eco_hook_count"
-}
-
 # Outline
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
@@ -91,6 +75,18 @@ add_global_connection -net VGND -pin_pattern {^VGND$} -ground
 add_global_connection -net VGND -pin_pattern {^VNB$}
 add_global_connection -net VGND -pin_pattern {^vssd1$}
 global_connect
+
+# ECO hooks
+# The join gate that the RTL places for the tie-break is never sized, cloned or
+# removed. It is held only once its supply pins are connected, which a held cell
+# refuses.
+foreach inst [eco_hook_cells] {
+    if {[plain_name [$inst getName]] in $eco_hooks_held} {
+        $inst setDoNotTouch 1
+    }
+}
+check_eco_hooks
+
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
 define_pdn_grid -name core -voltage_domains CORE -pins met5

@@ -42,7 +42,7 @@ if {$route_repair} {
     repair_design
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -40,10 +40,10 @@ legalize
 # The first pass stops with a few band walker paths left (-0.76 ns in one run). A second
 # pass from the repaired netlist closed them in 12 s.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 legalize
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
 legalize
 global_connect

@@ -490,6 +490,9 @@ foreach {name cells sites} [padded_stages] {
         }
     }
 }
+set hooks [llength [eco_hook_cells]]
+verdict [expr {$hooks == $eco_hook_count}] "ECO hooks" "$hooks of $eco_hook_count kit cells that the RTL places for the ECOs"
+
 verdict [expr {![llength $problems]}] "ECO padding" \
     [expr {[llength $problems] ? "[llength $problems] cells in padded sites: [join [lrange [lsort -unique $problems] 0 4] {; }]" : "$padded padded sites free"}]
 

@@ -39,7 +39,7 @@ STOP_FALL = 0.10
 
 REPORT_CAP = 10000
 
-START = re.compile(r'Start (\d+)(?:st|nd|rd|th) optimization iteration')
+START = re.compile(r'Start (\d+)(?:st|nd|rd|th) [a-z ]*iteration')
 COUNT = re.compile(r'Number of violations = (\d+)')
 BOX = re.compile(r'^\s*bbox = \(\s*(-?[\d.]+),\s*(-?[\d.]+)\s*\) - '
                  r'\(\s*(-?[\d.]+),\s*(-?[\d.]+)\s*\) on Layer (\S+)\s*$')
