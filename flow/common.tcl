@@ -408,3 +408,129 @@ proc report_unit_paths {file} {
     sta::redirect_file_end
     close $channel
 }
+
+# Repair with the clock tree held
+# Runs the repair script with the clock network as the tree stage left it, then legalizes
+# with detailed_placement and the given arguments. The tree's buffers, inverters and
+# delay cells and every clock net are dont_touch, so repair neither resizes nor buffers
+# them and cannot add a load to a clock net. Clock gates and registers may not change
+# size, since repair would otherwise swap them for other masters. The clock gates are
+# left without dont_touch, because the database then refuses a hold buffer on their
+# enable (ODB-0370). Every cell on the clock network is held in place while the
+# legalizer runs, so that the clock nets keep their pins and the incremental route
+# leaves their wires alone. A change to the tree after all that is an error.
+proc hold_clock_tree {repair args} {
+    set block [ord::get_db_block]
+
+    # Clock network from the clk port
+    set kinds {}
+    set tree_cells {}
+    set clock_cells {}
+    set clock_nets {}
+    set queue [list [[$block findBTerm clk] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend clock_nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![dict exists $kinds $master]} {
+                set cell [lindex [get_lib_cells -quiet */$master] 0]
+                set kind sink
+                if {[string match *__sdlclkp_* $master]} {
+                    set kind gate
+                } elseif {$cell ne {} && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+                    set kind buffer
+                }
+                dict set kinds $master $kind
+            }
+            lappend clock_cells $inst
+            switch [dict get $kinds $master] {
+                buffer {
+                    lappend tree_cells $inst
+                    lappend queue [[lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getNet]
+                }
+                gate {
+                    lappend queue [[$inst findITerm GCLK] getNet]
+                }
+            }
+        }
+    }
+    set clock_cells [lsort -unique $clock_cells]
+
+    set state_of {{cells nets} {
+        set state {}
+        foreach inst $cells {
+            dict set state "cell [$inst getName]" [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        foreach net $nets {
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+            dict set state "net [$net getName]" [lsort $loads]
+        }
+        return $state
+    }}
+    set before [apply $state_of $clock_cells $clock_nets]
+
+    # Sizes of gates and registers
+    set held_masters {}
+    foreach {master kind} $kinds {
+        if {$kind eq "buffer" || [[[ord::get_db] findMaster $master] isBlock]} continue
+        foreach cell [get_lib_cells -quiet */[regsub {_[0-9]+$} $master {}]_*] {
+            if {![get_property $cell dont_use]} {
+                lappend held_masters $cell
+            }
+        }
+    }
+    set held_masters [lsort -unique $held_masters]
+    foreach cell $held_masters {
+        set_dont_use $cell
+    }
+    foreach inst $tree_cells {
+        $inst setDoNotTouch 1
+    }
+    foreach net $clock_nets {
+        $net setDoNotTouch 1
+    }
+    puts "Clock tree held: [llength $tree_cells] buffers and inverters, [llength $clock_nets] nets,\
+        [llength $clock_cells] cells in place, [llength $held_masters] masters kept from resizing"
+
+    set failed [catch {
+        uplevel 1 $repair
+        set statuses {}
+        foreach inst $clock_cells {
+            lappend statuses [$inst getPlacementStatus]
+            $inst setPlacementStatus FIRM
+        }
+        detailed_placement {*}$args
+        foreach inst $clock_cells status $statuses {
+            $inst setPlacementStatus $status
+        }
+    } message options]
+
+    # Release, so that later stages and the ECOs can edit the tree's nets
+    foreach inst $tree_cells {
+        $inst setDoNotTouch 0
+    }
+    foreach net $clock_nets {
+        $net setDoNotTouch 0
+    }
+    foreach cell $held_masters {
+        unset_dont_use $cell
+    }
+    if {$failed} {
+        return -options $options $message
+    }
+
+    set after [apply $state_of $clock_cells $clock_nets]
+    set changed {}
+    dict for {name value} $before {
+        if {![dict exists $after $name] || [dict get $after $name] ne $value} {
+            lappend changed $name
+        }
+    }
+    if {[llength $changed]} {
+        error "repair changed [llength $changed] cells or nets of the clock tree, such as [join [lrange $changed 0 4] {, }]"
+    }
+    puts "Clock tree unchanged by repair: [llength $clock_cells] cells, [llength $clock_nets] nets"
+}

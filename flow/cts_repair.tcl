@@ -19,14 +19,17 @@ report_clock_skew
 
 # Setup, then hold at the fast corner
 # The test controls are left free for the hold repair so that shift paths get their
-# hold buffers too, and held at their func values again afterwards.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
+# hold buffers too, and held at their func values again afterwards. Both repairs keep
+# the tree as the tree stage built it (hold_clock_tree).
+hold_clock_tree {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
+hold_clock_tree {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 global_connect
 
 # Reports

@@ -34,19 +34,22 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$} $rout
 # The router starts tracking changes before repair moves or adds cells, so that only
 # their nets are routed again. A buffer that repair puts over a macro can lie further
 # from a free site than the legalizer's default reach of 500 sites (230 um), which
-# failed once (DPL-0036).
+# failed once (DPL-0036). The clock tree is held through repair and legalization, since
+# resized registers and moved tree cells had their clock nets routed again, and the
+# skew with route wires rose from 0.58 to 0.71 ns in run g4.
 if {$route_repair} {
     global_route -start_incremental
-    estimate_parasitics -global_routing
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    detailed_placement -max_displacement $legalize_reach
+    hold_clock_tree {
+        estimate_parasitics -global_routing
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        repair_design
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+        estimate_parasitics -global_routing
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+    } -max_displacement $legalize_reach
     file delete $out/7_congestion_repair.rpt
     global_route -end_incremental -congestion_report_file $out/7_congestion_repair.rpt
 
