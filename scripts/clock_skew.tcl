@@ -183,6 +183,8 @@ if {[info exists ::env(SPEF)]} {
         fail "SPEF $spef leaves [llength $missing] of the [llength $drivers] clock nets unannotated, such as [join [lrange $missing 0 4] {, }]"
     }
     set parasitics "SPEF $spef"
+} elseif {[grt::have_detailed_route [ord::get_db_block]]} {
+    fail "the database is routed, so its extracted parasitics must be given (SPEF)"
 } elseif {[grt::have_routes]} {
     set_wire_parasitics
     estimate_parasitics -global_routing
@@ -191,9 +193,6 @@ if {[info exists ::env(SPEF)]} {
     set_wire_parasitics
     estimate_parasitics -placement
     set parasitics "estimated from placement"
-    if {[grt::have_detailed_route [ord::get_db_block]]} {
-        append parasitics " (the database has detailed routing but no guides, give its SPEF)"
-    }
 }
 
 # Arrivals
@@ -268,16 +267,24 @@ foreach item $balanced_sinks {
 lassign [statistics $timed_sinks] timed_min - timed_max
 
 # Verdict
-set skew_limit 0.25
+# The aims are reported, and only the bound fails. Setup and hold at every corner already
+# carry the tree's skew, so the bound is the 0.50 ns that sign-off puts on the port
+# registers about their mean arrival.
+set skew_aim 0.25
+set insertion_aim 3.0
+set skew_bound 0.50
 set slow_corner ss_100C_1v60
+set aims [format "skew %.3f ns against the aim of %.2f ns (%s), insertion up to %.3f ns against the aim of %.1f ns (%s)" \
+    $skew $skew_aim [expr {$skew <= $skew_aim ? "met" : "missed"}] \
+    $insertion_max $insertion_aim [expr {$insertion_max <= $insertion_aim ? "met" : "missed"}]]
 if {$corner eq $slow_corner} {
-    set passed [expr {$skew <= $skew_limit}]
-    set verdict [format "%s skew %.3f ns against the limit of %.2f ns at %s" \
-        [expr {$passed ? "PASS" : "FAIL"}] $skew $skew_limit $slow_corner]
+    set passed [expr {$skew <= $skew_bound}]
+    set verdict [format "%s skew %.3f ns against the bound of %.2f ns at %s" \
+        [expr {$passed ? "PASS" : "FAIL"}] $skew $skew_bound $slow_corner]
 } else {
     set passed 1
-    set verdict [format "INFO skew %.3f ns at %s, reported only (the %.2f ns limit applies at %s)" \
-        $skew $corner $skew_limit $slow_corner]
+    set verdict [format "INFO skew %.3f ns at %s, reported only (the bound of %.2f ns applies at %s)" \
+        $skew $corner $skew_bound $slow_corner]
 }
 
 # Report
@@ -299,6 +306,9 @@ lappend summary ""
 lappend summary [format "Insertion delay over registers and SRAM pins: min %.3f, mean %.3f, max %.3f ns" \
     $insertion_min $insertion_mean $insertion_max]
 lappend summary [format "Skew over registers and SRAM pins: %.3f ns" $skew]
+if {$corner eq $slow_corner} {
+    lappend summary "Aims: $aims"
+}
 lappend summary [format "Skew without the %d SRAM pins that time no path: %.3f ns" \
     [llength $untimed_pins] [expr {$timed_max - $timed_min}]]
 lappend summary "Buffers and inverters from clk to a sink: $min_levels to $max_levels"
