@@ -418,9 +418,14 @@ proc report_unit_paths {file} {
 # left without dont_touch, because the database then refuses a hold buffer on their
 # enable (ODB-0370). Every cell on the clock network is held in place while the
 # legalizer runs, so that the clock nets keep their pins and the incremental route
-# leaves their wires alone. A change to the tree after all that is an error.
+# leaves their wires alone, unless -movable comes first among the legalizer's
+# arguments. A change to the tree after all that is an error.
 proc hold_clock_tree {repair args} {
     set block [ord::get_db_block]
+    set hold_places [expr {[lindex $args 0] ne "-movable"}]
+    if {!$hold_places} {
+        set args [lrange $args 1 end]
+    }
 
     # Clock network from the clk port
     set kinds {}
@@ -459,10 +464,14 @@ proc hold_clock_tree {repair args} {
     }
     set clock_cells [lsort -unique $clock_cells]
 
-    set state_of {{cells nets} {
+    set state_of {{cells nets places} {
         set state {}
         foreach inst $cells {
-            dict set state "cell [$inst getName]" [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            set value [[$inst getMaster] getName]
+            if {$places} {
+                lappend value {*}[$inst getLocation] [$inst getOrient]
+            }
+            dict set state "cell [$inst getName]" $value
         }
         foreach net $nets {
             set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
@@ -470,7 +479,7 @@ proc hold_clock_tree {repair args} {
         }
         return $state
     }}
-    set before [apply $state_of $clock_cells $clock_nets]
+    set before [apply $state_of $clock_cells $clock_nets $hold_places]
 
     # Sizes of gates and registers
     set held_masters {}
@@ -493,17 +502,18 @@ proc hold_clock_tree {repair args} {
         $net setDoNotTouch 1
     }
     puts "Clock tree held: [llength $tree_cells] buffers and inverters, [llength $clock_nets] nets,\
-        [llength $clock_cells] cells in place, [llength $held_masters] masters kept from resizing"
+        [expr {$hold_places ? [llength $clock_cells] : 0}] cells in place, [llength $held_masters] masters kept from resizing"
 
     set failed [catch {
         uplevel 1 $repair
+        set held [expr {$hold_places ? $clock_cells : {}}]
         set statuses {}
-        foreach inst $clock_cells {
+        foreach inst $held {
             lappend statuses [$inst getPlacementStatus]
             $inst setPlacementStatus FIRM
         }
         detailed_placement {*}$args
-        foreach inst $clock_cells status $statuses {
+        foreach inst $held status $statuses {
             $inst setPlacementStatus $status
         }
     } message options]
@@ -522,7 +532,7 @@ proc hold_clock_tree {repair args} {
         return -options $options $message
     }
 
-    set after [apply $state_of $clock_cells $clock_nets]
+    set after [apply $state_of $clock_cells $clock_nets $hold_places]
     set changed {}
     dict for {name value} $before {
         if {![dict exists $after $name] || [dict get $after $name] ne $value} {

@@ -20,16 +20,18 @@ report_clock_skew
 # Setup, then hold at the fast corner
 # The test controls are left free for the hold repair so that shift paths get their
 # hold buffers too, and held at their func values again afterwards. Both repairs keep
-# the tree as the tree stage built it (hold_clock_tree).
+# the tree's cells, sizes and loads (hold_clock_tree), but the legalizer may move them.
+# Nothing is routed yet, and held in place they kept repair's cells out of the ECO
+# padding around resolve (DPL-0011 on tree t5).
 hold_clock_tree {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-}
+} -movable
 estimate_parasitics -placement
 hold_clock_tree {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-}
+} -movable
 global_connect
 
 # Reports
