@@ -462,28 +462,40 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 }
 
 # Reset tree
-# The synchronizer's output passes the scan bypass multiplexer and then reaches every
-# asynchronous reset and set. The buffers that repair put on that net give way to bins
-# in each region, fed from one buffer per region on the centre line.
-set last_stage [lindex $synchronizer_stages end]
-set stage_cell {}
+# The synchronizer's output passes the scan bypass and then reaches every asynchronous
+# reset and set. Synthesis builds the bypass as an inverter and an o21ai, so the net is
+# found from the reset pins back through buffers, not from the synchronizer forward (a
+# walk forward stopped at the inverter and built the tree for its one load in run g3).
+# The buffers that repair put on that net give way to bins in each region, fed from one
+# buffer per region on the centre line.
+proc is_buffer_cell {inst} {
+    return [get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]
+}
+
+set reset_roots {}
 foreach inst [$block getInsts] {
-    if {[has_prefix [$inst getName] $last_stage] && [$inst findITerm CLK] ne "NULL"} {
-        set stage_cell $inst
+    set synchronizer 0
+    foreach stage $synchronizer_stages {
+        if {[has_prefix [$inst getName] $stage]} {
+            set synchronizer 1
+        }
+    }
+    if {$synchronizer} continue
+    foreach pin_name {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        while {[set driver [$net getFirstOutput]] ne "NULL" && [is_buffer_cell [$driver getInst]]} {
+            set net [[input_of [$driver getInst]] getNet]
+        }
+        dict incr reset_roots [$net getName]
     }
 }
-if {$stage_cell eq {}} {
-    error "reset tree: no register $last_stage"
+if {[dict size $reset_roots] != 1} {
+    error "reset tree: the asynchronous resets and sets come from [dict size $reset_roots] nets ([join [dict keys $reset_roots] {, }]), not one"
 }
-set reset_net {}
-foreach iterm [[[$stage_cell findITerm Q] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm CLK] eq "NULL"} {
-        set reset_net [[output_of [$iterm getInst]] getNet]
-    }
-}
-if {$reset_net eq {}} {
-    error "reset tree: $last_stage drives no multiplexer"
-}
+set reset_net [$block findNet [lindex [dict keys $reset_roots] 0]]
+puts "Reset net [$reset_net getName]: [lindex [dict values $reset_roots] 0] asynchronous resets and sets"
 set reset_buffers {}
 set reset_loads {}
 set queue [list $reset_net]
@@ -492,7 +504,7 @@ while {[llength $queue]} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]} {
+        if {[is_buffer_cell $inst]} {
             lappend reset_buffers $inst
             lappend queue [[output_of $inst] getNet]
         } else {
