@@ -35,6 +35,7 @@ Run    Repair at global route                       Skew before   Skew after    
 =====  ===========================================  ============  ============  ========  ========  ======
 h1     as in g4                                     0.555         0.559         -0.36     -4.51     +0.05
 h2     tree held (``hold_clock_tree``)              0.555         0.555         -0.83     -9.75     +0.05
+h3     tree held, registers free to change size     0.555         stopped       stopped   stopped   stopped
 =====  ===========================================  ============  ============  ========  ========  ======
 
 The route with thirty rounds lowered the skew of g3's tree from 0.576 to
@@ -141,6 +142,17 @@ h2 read -0.83 ns against h1's -0.36 ns. The worst paths of h2 run from
 ``u_active_list.g_entry[6].piece_q[37]`` to the enables of entry 6's gates,
 through ``_098037_`` (``o2111ai_2``), whose net to ``_098068_`` was routed with
 704 um of guides in h2 and 407 um in h1 (1.8 ns of slew).
+
+Run h3 tried the hold with the registers free to change size, to see whether
+that part costs the setup. Its repair made the same choices as h1's (1,356
+cells resized, 314 buffers, -0.292 ns and TNS -36.7 ns before the incremental
+route), and the hold's check stopped a first attempt
+of it on 167 resized registers, as it should. With the check loosened for the
+trial, the incremental route stopped with ``GRT-0116`` (congestion left after
+its rounds), so h3 has no skew or setup after repair. Registers that grow in
+place while their neighbours on the clock network stay fixed crowd the list
+region more than either h1 or h2 did. The rule stays as in h2, and the setup
+it costs is open.
 
 The skew check
 --------------
@@ -254,7 +266,9 @@ What was not run
 
 * g4's own database before repair does not exist, so the g4 table splits the
   rise into nets, not into route and repair.
-* h1 to h3 ran on g3's tree database, made before the hold existed in the
+* h3 did not finish (``GRT-0116``), so the setup cost of keeping register
+  sizes is measured only as h2 against h1, on one start.
+* h1 and h2 ran on g3's tree database, made before the hold existed in the
   tree's repair. The hold in ``flow/cts_repair.tcl`` ran only on tree t5.
 * No detailed routing and no extraction of the revised flow: every figure
   above except f1's uses global-route or placement wires.
