@@ -171,7 +171,7 @@ $(BUILD)/8_route.odb: $$(call stage,8_route)
 # Repair with extracted parasitics, then the timing-repair stage on the repaired route,
 # both by flow/route_repair.tcl
 9_route_repair.after   := 8_route kit
-9_route_repair.inputs  := flow/route_repair.tcl $(SDC)
+9_route_repair.inputs  := flow/route_repair.tcl flow/extract.tcl $(SDC)
 9_route_repair.outputs := $(BUILD)/9_route_repair.odb
 
 $(BUILD)/9_route_repair.odb: $$(call stage,9_route_repair)
@@ -180,7 +180,7 @@ $(BUILD)/9_route_repair.odb: $$(call stage,9_route_repair)
 	$(STAMP) end 9_route_repair
 
 10_timing_repair.after   := 9_route_repair kit
-10_timing_repair.inputs  := flow/route_repair.tcl $(SDC)
+10_timing_repair.inputs  := flow/route_repair.tcl flow/extract.tcl $(SDC)
 10_timing_repair.outputs := $(BUILD)/10_timing_repair.odb
 
 $(BUILD)/10_timing_repair.odb: $$(call stage,10_timing_repair)

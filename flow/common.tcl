@@ -469,12 +469,12 @@ proc unroute_changed {start_cells} {
 }
 
 # Extracted parasitics
-# One set of RC rules serves both corners, whose delays differ by the cells alone.
-proc read_extracted_parasitics {spef} {
-    global rcx_rules
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $spef
+# The database is extracted in a session of its own (flow/extract.tcl), and this one
+# reads the SPEF. One set of RC rules serves both corners, whose delays differ by the
+# cells alone.
+proc read_extracted_parasitics {db spef} {
+    exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -exit -no_init -threads $::env(THREADS) \
+        flow/extract.tcl >@ stdout 2>@ stderr
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }

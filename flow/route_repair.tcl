@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 
 # Timing as routed
-read_extracted_parasitics $out/${stage}_start.spef
+read_extracted_parasitics $out/$start_stage.odb $out/${stage}_start.spef
 puts "As routed, with extracted parasitics:"
 report_worst_slack -max
 report_worst_slack -min
@@ -50,8 +50,14 @@ if {$changed} {
 check_antennas -report_file $out/${stage}_antennas.rpt
 global_connect
 
-# Timing after repair, extracted again
-read_extracted_parasitics $out/$stage.spef
+finish_stage $stage {
+    check_placement
+    check_supplies
+    check_constrained
+}
+
+# Timing after repair, from the written database extracted again
+read_extracted_parasitics $out/$stage.odb $out/$stage.spef
 puts "After repair, with extracted parasitics:"
 report_unit_paths $out/${stage}_paths.rpt
 report_worst_slack -max
@@ -59,9 +65,3 @@ report_worst_slack -min
 report_tns -max
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
-
-finish_stage $stage {
-    check_placement
-    check_supplies
-    check_constrained
-}
