@@ -77,13 +77,14 @@ add_global_connection -net VGND -pin_pattern {^vssd1$}
 global_connect
 
 # ECO hooks
-# The join gate that the RTL places for the tie-break is never sized, cloned or
-# removed. It is held only once its supply pins are connected, which a held cell
-# refuses.
-foreach inst [eco_hook_cells] {
-    if {[plain_name [$inst getName]] in $eco_hooks_held} {
-        $inst setDoNotTouch 1
+# The nets of the join gate that the RTL places for the tie-break are never buffered,
+# so the gate is never cloned or moved off them.
+foreach name $eco_hook_nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "no ECO hook net $name"
     }
+    $net setDoNotTouch 1
 }
 check_eco_hooks
 

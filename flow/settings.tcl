@@ -31,11 +31,12 @@ set area_gate_baseline {
 set area_gate_reduction 0.10
 
 # ECO hooks: the sorter compare's join gate and resolve's 64 clipped-alpha buffers
-# Only the join gate is held dont_touch. A held buffer stops repair_design when it
-# wants to buffer the buffer's input net (RSZ-3006), so the buffers are kept by running
-# setup repair without buffer removal, and every stage's checks count the hooks.
+# They are not held dont_touch, because repair_design then stops when it wants to
+# buffer a net into one (RSZ-3006). The join gate's nets are held instead, so that
+# repair can size the gate but neither buffer nor clone it, and the buffers are kept by
+# running setup repair without buffer removal. Every stage's checks count the hooks.
 set eco_hooks {u_edge_sort.u_compare.u_join u_resolve.g_clipped*.u_buffer}
-set eco_hooks_held {u_edge_sort.u_compare.u_join}
+set eco_hook_nets {u_edge_sort.u_compare.top_less u_edge_sort.u_compare.top_equal u_edge_sort.first_wins}
 set eco_hook_count 65
 
 # Logic mapped for delay
