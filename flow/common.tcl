@@ -516,9 +516,26 @@ proc eco_hook_cells {} {
 }
 
 proc check_eco_hooks {} {
-    global eco_hook_count
+    global eco_hook_count eco_join
     set found [llength [eco_hook_cells]]
     if {$found != $eco_hook_count} {
         error "found $found ECO hook cells, expected $eco_hook_count"
+    }
+    set block [ord::get_db_block]
+    lassign $eco_join gate_name less_name equal_name out_name
+    set gate [$block findInst $gate_name]
+    set nets {}
+    foreach pin {A B X} {
+        set net [[$gate findITerm $pin] getNet]
+        lappend nets [expr {$net eq "NULL" ? "none" : [$net getName]}]
+    }
+    if {[lsort [lrange $nets 0 1]] ne [lsort [list $less_name $equal_name]] || [lindex $nets 2] ne $out_name} {
+        error "the ECO join gate $gate_name joins [lrange $nets 0 1] into [lindex $nets 2]"
+    }
+    foreach name [list $less_name $equal_name] {
+        set loads [lmap iterm [[$block findNet $name] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} {
+            error "the ECO hook net $name has [llength $loads] loads, where the join gate should be its only one"
+        }
     }
 }

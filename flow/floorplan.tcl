@@ -76,16 +76,6 @@ add_global_connection -net VGND -pin_pattern {^VNB$}
 add_global_connection -net VGND -pin_pattern {^vssd1$}
 global_connect
 
-# ECO hooks
-# The nets of the join gate that the RTL places for the tie-break are never buffered,
-# so the gate is never cloned or moved off them.
-foreach name $eco_hook_nets {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-        error "no ECO hook net $name"
-    }
-    $net setDoNotTouch 1
-}
 check_eco_hooks
 
 set_voltage_domain -name CORE -power VPWR -ground VGND
