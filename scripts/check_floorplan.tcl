@@ -188,6 +188,7 @@ set scan_flops [lmap inst [$block getInsts] {expr {[string first $scan_flop_pref
 set problems {}
 set lengths {}
 set chained {}
+set chain_ends {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set input [$block findBTerm "scan_in\[$chain\]"]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
@@ -223,6 +224,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend lengths [llength $members]
     if {[llength $members]} {
         set last [plain_name [[lindex $members end] getName]]
+        dict set chain_ends $chain [list [llength $members] [plain_name [[lindex $members 0] getName]] $last]
         if {[string first [lindex $synchronizer_stages 0] $last] == 0} {
             lappend problems "chain $chain ends on the synchronizer's first stage"
         }
@@ -246,6 +248,17 @@ set allowed [expr {max(2, int(0.01 * $mean))}]
 if {$spread > $allowed} {
     lappend problems "lengths differ by $spread flops (allowed $allowed)"
 }
+# With CHAINS_OUT set, the traced chains are written in the form of the global placement
+# stage's report, for a database whose report was not kept.
+if {[info exists ::env(CHAINS_OUT)]} {
+    set report [open $::env(CHAINS_OUT) w]
+    dict for {chain ends} $chain_ends {
+        lassign $ends length first last
+        puts $report "chain $chain: $length flops, $first to $last"
+    }
+    close $report
+}
+
 verdict [expr {[llength $lengths] == $scan_chains && $mean > 0 && ![llength $problems]}] "scan chains" \
     [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "$scan_chains chains of [join $lengths {, }] flops"}]
 
