@@ -316,7 +316,7 @@ if {$tap_spread > $tap_tolerance} {
 # the list region.
 set tree_nets {}
 dict for {region tap} $taps {
-    lappend tree_nets [[lindex $tap 1] getName]
+    lappend tree_nets [[[output_of [lindex $tap 1]] getNet] getName]
 }
 foreach gate $gates {
     lappend tree_nets [[sta::sta_to_db_net [output_net $gate]] getName]
