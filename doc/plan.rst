@@ -651,11 +651,15 @@ Gated units         496,614      454,386       -8.5%
 The gate is missed. Mapping for area alone reaches -11.5% with ``amap``
 everywhere it is allowed, but then the lanes and the list miss placed timing
 by up to 2.9 ns, and with the mapping that placed timing needs the five units
-come to -8.5%. The next step that the architecture names is a change of the
-list's microarchitecture (the fields that only the lanes read kept in a table
-that does not move with the entries), which has not been made. Until then
-``make check-area`` fails, and the synthesis stage records the figure and goes
-on.
+come to -8.5%. The gate stood for "the list region routes", and the detailed
+route now decides that instead (see *Routing and repair*): run f2 routed the
+list region to no violations in 22 rounds. The gate stays here as measured and
+missed, ``make check-area`` keeps reporting it and fails, and the synthesis
+stage records the figure and goes on. The list's step cones may be mapped for
+delay where placed timing needs it, as long as the region densities hold. The
+list's microarchitecture change (the fields that only the lanes read kept in a
+table that does not move with the entries) starts only on the route's result,
+by the rule in *Routing and repair*.
 
 The lanes now hold the pass register of each lane and the walker's far-end
 adders that feed it (see *Band walker*), which run f1 counted to the walker.
@@ -780,6 +784,12 @@ per window. The entries of run f1 are not columns: their register boxes are
 Note that the bound is not enough on its own. In run f1's global route more
 than 90% of the windows whose count exceeded 0.8 of their tracks overflowed,
 and those windows held about 95% of the overflow along the cuts.
+
+The array of the revised flow misses the bound inside its entry columns
+(1.218 nets per track at a horizontal cut of entry 8, run g3), and the count
+stays in ``make check-budget`` as measured and missed. Like the area gate, it
+stood for the route result, and run f2 routed the list region without
+violations (*Routing and repair*).
 
 Macros
 ~~~~~~
@@ -1041,6 +1051,12 @@ What is left of setup closes in the base flow, never in the two ECOs. After
 detailed routing, repair runs with extracted parasitics (setup at ss, hold at
 ss and ff, slew and capacitance) and routes what it changed; the same stage
 then runs once more on the repaired route as the base's timing-repair stage.
+The database is extracted in a session of its own, because OpenRCX reorders
+the wires it reads and the router then stops on them (DRT-1010). With the
+extracted parasitics loaded, repair sizes and clones gates but cannot buffer
+(RSZ-0075 on every net it tried in run f2). The router after a repair takes
+about as long as the first detailed route, since it goes over every tile
+again.
 Antenna repair follows, with diodes placed after the ECO padding is set, then
 fill. Every legalization after a repair sets the ECO padding again, because
 repair adds buffers to the padded stages, and ``scripts/check_floorplan.tcl``
