@@ -335,10 +335,11 @@ if {[catch {
 }
 
 # Region densities
-# Standard cells, taps and repair buffers included, over rows: the array with its gather
-# strip west of the list split, and the lanes' part of the list region east of it. Each
-# may stand 0.02 over its target, for what legalization and repair move across a
-# boundary. The lanes must leave the array to the list and the walker.
+# Standard cells, taps and repair buffers included and fill left out, over rows: the
+# array with its gather strip west of the list split, and the lanes' part of the list
+# region east of it. Each may stand 0.02 over its target, for what legalization and
+# repair move across a boundary. The lanes must leave the array to the list and the
+# walker.
 proc region_area {west east} {
     global block core
     set west [expr {[$core xMin] + [ord::microns_to_dbu $west]}]
@@ -355,7 +356,7 @@ proc region_area {west east} {
     set units [dict create]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} continue
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         if {$x < $west || $x >= $east} continue
