@@ -7,34 +7,38 @@ setup uncertainty and scan flops, from the flow's own estimate before routing.
 Hold, overflow and DRC are given once a run reaches the stage that measures
 them.
 
-======  =======  ====================  ========  ======  ========  ========  ========  ======  ==========
-Run     Commit   Stage reached         WNS (ns)  TNS     Hold      Overflow  DRC       Cells   Area (um2)
-======  =======  ====================  ========  ======  ========  ========  ========  ======  ==========
-c1      7071efd  Yosys count, AEL 24   n/a       n/a     n/a       n/a       n/a       75,422  n/a
-c2      737aea1  Yosys count, AEL 16   n/a       n/a     n/a       n/a       n/a       65,506  n/a
-b1      7071efd  bench                 n/a       n/a     n/a       n/a       n/a       n/a     n/a
-b3      737aea1  bench and mutants     n/a       n/a     n/a       n/a       n/a       n/a     n/a
-r1      737aea1  placed and repaired   -0.32     -0.96   not run   not run   not run   97,232  701,070
-r2      3268a02  placed and repaired   -0.87     -2572   not run   not run   not run   97,232  701,070
-r3      b222f19  placed and repaired   -0.005    -0.00   not run   not run   not run   97,232  701,070
-g1      b222f19  global route          -4.92     -3922   not run   39,038    not run   97,232  701,070
-g2      5733b57  global-route trials   -4.02     -3160   not run   8,436     not run   97,232  701,070
-p3      c52978f  placed and repaired   0.00      0.00    not run   7,154     not run   97,232  701,070
-t1      c52978f  clock tree, repair    -0.60     -1.24   0.05      n/a       not run   97,232  701,070
-f1      9b4aad4  routed, signoff run   -7.32     -8797   -0.89     8,785     138,883   97,232  701,070
-s1      c1d4637  synthesis trials      n/a       n/a     n/a       n/a       n/a       74,899  n/a
-p4      867aa37  placed and repaired   -0.03     -0.13   not run   not run   not run   70,572  n/a
-p5      80b3d45  repair, stopped       -8.46     n/a     not run   not run   not run   63,254  n/a
-p6      b397ab1  placed and repaired   -2.91     -2653   not run   not run   not run   65,724  n/a
-p7      b6fcedf  placed and repaired   -1.13     -34.2   not run   not run   not run   70,939  n/a
-p8      f95b664  placed and repaired   -1.05     n/a     not run   not run   not run   70,898  n/a
-p9      6b3fc70  placed and repaired   -1.36     -73.6   not run   not run   not run   71,896  n/a
-p10     fa3e47d  array, repaired       -0.03     -0.07   not run   not run   not run   74,899  n/a
-t2, t3  68ba361  tree on f1's netlist  -0.05     n/a     0.05      8,147     not run   97,232  701,070
-p12     904dcca  array, repaired       -0.13     -0.21   not run   not run   not run   74,899  n/a
-g3      904dcca  tree t4, global route -1.90     -908    -0.02     315       not run   74,899  n/a
-g4      933724b  global route, repair  -0.40     -4.8    0.04      0         not run   74,899  n/a
-======  =======  ====================  ========  ======  ========  ========  ========  ======  ==========
+======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
+Run     Commit   Stage reached           WNS (ns)  TNS     Hold      Overflow  DRC       Cells   Area (um2)
+======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
+c1      7071efd  Yosys count, AEL 24     n/a       n/a     n/a       n/a       n/a       75,422  n/a
+c2      737aea1  Yosys count, AEL 16     n/a       n/a     n/a       n/a       n/a       65,506  n/a
+b1      7071efd  bench                   n/a       n/a     n/a       n/a       n/a       n/a     n/a
+b3      737aea1  bench and mutants       n/a       n/a     n/a       n/a       n/a       n/a     n/a
+r1      737aea1  placed and repaired     -0.32     -0.96   not run   not run   not run   97,232  701,070
+r2      3268a02  placed and repaired     -0.87     -2572   not run   not run   not run   97,232  701,070
+r3      b222f19  placed and repaired     -0.005    -0.00   not run   not run   not run   97,232  701,070
+g1      b222f19  global route            -4.92     -3922   not run   39,038    not run   97,232  701,070
+g2      5733b57  global-route trials     -4.02     -3160   not run   8,436     not run   97,232  701,070
+p3      c52978f  placed and repaired     0.00      0.00    not run   7,154     not run   97,232  701,070
+t1      c52978f  clock tree, repair      -0.60     -1.24   0.05      n/a       not run   97,232  701,070
+f1      9b4aad4  routed, signoff run     -7.32     -8797   -0.89     8,785     138,883   97,232  701,070
+s1      c1d4637  synthesis trials        n/a       n/a     n/a       n/a       n/a       74,899  n/a
+p4      867aa37  placed and repaired     -0.03     -0.13   not run   not run   not run   70,572  n/a
+p5      80b3d45  repair, stopped         -8.46     n/a     not run   not run   not run   63,254  n/a
+p6      b397ab1  placed and repaired     -2.91     -2653   not run   not run   not run   65,724  n/a
+p7      b6fcedf  placed and repaired     -1.13     -34.2   not run   not run   not run   70,939  n/a
+p8      f95b664  placed and repaired     -1.05     n/a     not run   not run   not run   70,898  n/a
+p9      6b3fc70  placed and repaired     -1.36     -73.6   not run   not run   not run   71,896  n/a
+p10     fa3e47d  array, repaired         -0.03     -0.07   not run   not run   not run   74,899  n/a
+t2, t3  68ba361  tree on f1's netlist    -0.05     n/a     0.05      8,147     not run   97,232  701,070
+p12     904dcca  array, repaired         -0.13     -0.21   not run   not run   not run   74,899  n/a
+g3      904dcca  tree t4, global route   -1.90     -908    -0.02     315       not run   74,899  n/a
+g4      933724b  global route, repair    -0.40     -4.8    0.04      0         not run   74,899  n/a
+h1, h2  a34f501  g3's tree, repair       -0.36     -4.5    0.05      n/a       not run   74,899  n/a
+f2      12eaedd  g4 routed, signoff run  -1.109    -108    0.011     0         0         74,899  n/a
+p14     4096291  placed, ECO hooks       -0.06     -0.29   not run   not run   not run   74,612  n/a
+g5      063783f  p14's tree, route       -1.32     -341    0.04      0         not run   74,612  n/a
+======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
 area after scan insertion, which sets the outline.
@@ -59,3 +63,16 @@ Records:
   rebuilt (t2 and t3); its global route (8,147 gcells) is of that placement.
 * ``g3.rst``: placement p12 with the array, tree t4 and global route g3, the
   first pass of the revised flow.
+* ``clock_g4.rst``: the skew of g4 traced through repair at global route (h1,
+  h2 and h3 from g3's tree, h2 with the tree held; its setup is -0.83 ns), the
+  reset tree found again (tree t5 on p10's placement), recovery and removal.
+* ``f2.rst``: g4's database through detailed routing, the repair with
+  extracted parasitics that was stopped, and the sign-off run of the route
+  itself. Its timing and hold are the sign-off run's, its DRC count the
+  router's (the kit's deck found 7 markers).
+* p14 is the placement of the RTL with the ECO hook cells, and g5 its tree
+  (reset tree built for 918 loads, insertion 4.12 to 4.68 ns, skew 0.557 ns at
+  placement) and global route with jumpers. Setup with global-route wires is
+  -1.32 ns, on the enables of the list entries' clock gates (525 endpoints),
+  already -0.77 ns after the tree's repair, against -0.02 ns for t4. It is not
+  diagnosed yet, and its detailed route would be refused by the gate.

@@ -157,7 +157,8 @@ Setup passes at tt (+0.92 ns) and ff (+3.47 ns) in func, and in shift at
 every corner (+16.99 ns at ss).
 
 With the reserved bits listed, the run was repeated on the same GDS and
-database with ``--record`` (``runs/signoff.csv`` holds its figures). Its
+database with ``--record`` (``runs/signoff.csv`` held its figures until run
+f2's replaced them). Its
 verdict is SIGNOFF OPEN: 22 checks pass, and routing, antenna, drc, lvs,
 slack, clocks and electrical fail with the same figures, each under a row of
 ``signoff/pending``.
