@@ -74,5 +74,11 @@ Records:
   (reset tree built for 918 loads, insertion 4.12 to 4.68 ns, skew 0.557 ns at
   placement) and global route with jumpers. Setup with global-route wires is
   -1.32 ns, on the enables of the list entries' clock gates (525 endpoints),
-  already -0.77 ns after the tree's repair, against -0.02 ns for t4. It is not
-  diagnosed yet, and its detailed route would be refused by the gate.
+  already -0.77 ns after the tree's repair, against -0.02 ns for t4. The
+  worst path leaves ``g_entry[10].piece_q[52]`` at 5.70 ns, passes the
+  entries' compare, then a chain of eight repair buffers across the array
+  (10.73 to 12.98 ns) and five more buffers on one fan-out net, and ends on
+  ``g_entry[12]``'s piece gate enable at 15.48 ns, whose clock arrives 0.18 ns
+  before the launching register's. Why repair strung the chain here and not
+  in g4 is not traced, and the detailed route of g5 would be refused by the
+  gate.
