@@ -23,8 +23,9 @@ report_tns -max
 report_unit_paths $out/${stage}_start_paths.rpt
 
 # Repair
-# Nets that repair does not touch keep their extracted parasitics. New and changed
-# nets get estimates from the wire RC, which sit close to the extracted values here.
+# Nets that repair does not touch keep their extracted parasitics. With the SPEF
+# loaded, repair sizes, clones and swaps pins but inserts no setup buffer (RSZ-0075 on
+# every try in run f2), since it has no estimate to buffer a net with.
 set_wire_parasitics
 set start_cells [note_cells]
 remove_fillers
