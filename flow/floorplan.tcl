@@ -75,9 +75,6 @@ add_global_connection -net VGND -pin_pattern {^VGND$} -ground
 add_global_connection -net VGND -pin_pattern {^VNB$}
 add_global_connection -net VGND -pin_pattern {^vssd1$}
 global_connect
-
-check_eco_hooks
-
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
 define_pdn_grid -name core -voltage_domains CORE -pins met5

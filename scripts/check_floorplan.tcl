@@ -504,10 +504,12 @@ foreach {name cells sites} [padded_stages] {
         }
     }
 }
-set hooks [llength [eco_hook_cells]]
-verdict [expr {$hooks == $eco_hook_count}] "ECO hooks" "$hooks of $eco_hook_count kit cells that the RTL places for the ECOs"
-
 verdict [expr {![llength $problems]}] "ECO padding" \
     [expr {[llength $problems] ? "[llength $problems] cells in padded sites: [join [lrange [lsort -unique $problems] 0 4] {; }]" : "$padded padded sites free"}]
+
+# ECO hooks, by the check that every stage of the flow ends with
+set failed [catch check_eco_hooks message]
+verdict [expr {!$failed}] "ECO hooks" \
+    [expr {$failed ? $message : "$eco_hook_count kit cells that the RTL places for the ECOs, the join gate on its nets"}]
 
 finish
