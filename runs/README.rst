@@ -66,6 +66,9 @@ Records:
 * ``clock_g4.rst``: the skew of g4 traced through repair at global route (h1,
   h2 and h3 from g3's tree, h2 with the tree held; its setup is -0.83 ns), the
   reset tree found again (tree t5 on p10's placement), recovery and removal.
+* ``eco/trial_g4.rst`` (beside the patches): both ECOs rehearsed on g4's
+  database, which led to the split compare and the buffered clipped alpha
+  in the RTL.
 * ``f2.rst``: g4's database through detailed routing, the repair with
   extracted parasitics that was stopped, and the sign-off run of the route
   itself. Its timing and hold are the sign-off run's, its DRC count the
