@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Diodes stay out of the sites padded for the ECOs, so the padding is set before the
 # repair legalizes them.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_npc_padding
 set_density_padding
 for {set round 1} {$round <= $antenna_rounds_routed} {incr round} {
     set violations [check_antennas]

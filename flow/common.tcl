@@ -338,6 +338,43 @@ proc padded_stages {} {
 # Repair adds buffers to the padded stages, and a cell joins a stage by its fan-out, so
 # the stages are found again before every legalization. Cells added since the last
 # padding would otherwise get none, and their neighbours take the sites beside them.
+# Setup repair
+# Buffer removal stays on, since it takes the repeater chains of earlier repairs off the
+# critical paths: the repair after the tree of run g5 ran without it and ended at
+# -0.684 ns (TNS -140.7 ns), and with it, on the same tree, at -0.260 ns (TNS -21.5 ns,
+# 34 buffers removed). The ECO hook buffers are held dont_touch for the setup repair
+# alone, so that it neither removes nor resizes them; repair_design and hold repair run
+# with them free, because repair_design stops with RSZ-3006 when it buffers the input of
+# a held cell.
+proc repair_setup {} {
+    global setup_margin
+    set held {}
+    foreach inst [eco_hook_cells] {
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__buf_2"} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    set failed [catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} message]
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    if {$failed} {
+        error $message
+    }
+}
+
+# Cells that break the kit's npc.2 rule beside some neighbours keep a free site on each
+# side before every legalization: conb_1 (beside o21ai_0 and and3_1), and and2_0, which
+# gave the seven npc.2 markers of run f2, each beside an o21ai_0.
+set npc_padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+proc set_npc_padding {} {
+    global npc_padded_masters
+    foreach master $npc_padded_masters {
+        set_placement_padding -masters $master -left 1 -right 1
+    }
+}
+
 proc legalize {args} {
     set_density_padding
     detailed_placement {*}$args
@@ -439,6 +476,35 @@ proc note_cells {} {
         dict set cells [$inst getName] [list [$inst getOrigin] [[$inst getMaster] getName] [$inst getOrient]]
     }
     return $cells
+}
+
+# Legalization on a routed database
+# Only the cells that repair added, resized or cloned may move. The others are locked
+# for the legalizer and placed again after it, so that their wires stay as routed. In
+# run f2 the legalizer also moved unchanged cells (1,794 cells new, moved or resized),
+# and the router then took eight rounds to come down to 8,190 violations. If the
+# legalizer cannot place the changed cells among locked ones, every cell may move, and
+# the log says so.
+proc legalize_changed {start_cells args} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $start_cells $name] &&
+            [dict get $start_cells $name] eq [list [$inst getOrigin] [[$inst getMaster] getName] [$inst getOrient]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "Legalizing with [llength $locked] unchanged cells locked"
+    set failed [catch {legalize {*}$args} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        puts "Legalization among locked cells failed ($message); legalizing with every cell movable"
+        legalize {*}$args
+    }
 }
 
 proc unroute_changed {start_cells} {

@@ -6,7 +6,7 @@ read_db $out/5_repair.odb
 read_libraries
 read_constraints
 set_wire_parasitics
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_npc_padding
 set_density_padding
 
 # The tree is judged as scripts/clock_skew.tcl judges it: propagated arrivals at the

@@ -12,7 +12,7 @@ read_libraries
 set ::clock_tree_built 1
 read_constraints
 set_wire_parasitics
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_npc_padding
 set_density_padding
 estimate_parasitics -placement
 report_clock_skew
@@ -20,7 +20,7 @@ report_clock_skew
 # Setup, then hold at the fast corner
 # The test controls are left free for the hold repair so that shift paths get their
 # hold buffers too, and held at their func values again afterwards.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_setup
 legalize
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -251,7 +251,7 @@ global_connect
 
 # Placement
 # Every start cell is locked while the new cells are legalized, so that only they move.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_npc_padding
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_places [$inst getName]]} {

@@ -8,7 +8,7 @@ read_libraries
 set ::clock_tree_built 1
 read_constraints
 set_wire_parasitics
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_npc_padding
 set_density_padding
 # The padded ECO stages are found by their fan-in, which now holds the clock stage's hold
 # buffers too, so the cells are legalized once more with that padding before routing.
@@ -42,7 +42,7 @@ if {$route_repair} {
     repair_design
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+    repair_setup
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -7,8 +7,8 @@ read_constraints
 set_wire_parasitics
 
 # Tie cells
-# conb_1 beside some cells breaks the kit's npc.2 rule, so it keeps a site free on each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# conb_1 keeps a site free on each side (npc.2, see set_npc_padding).
+set_npc_padding
 repair_tie_fanout -separation $tie_separation sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation $tie_separation sky130_fd_sc_hd__conb_1/HI
 
@@ -40,10 +40,10 @@ legalize
 # The first pass stops with a few band walker paths left (-0.76 ns in one run). A second
 # pass from the repaired netlist closed them in 12 s.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_setup
 legalize
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_setup
 
 legalize
 global_connect

@@ -34,15 +34,15 @@ foreach {layer reserve} $route_reserve {
     set_global_routing_layer_adjustment $layer $reserve
 }
 global_route -start_incremental
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_npc_padding
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_setup
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-legalize -max_displacement $legalize_reach
+legalize_changed $start_cells -max_displacement $legalize_reach
 set changed [unroute_changed $start_cells]
 global_route -end_incremental
 if {$changed} {

@@ -33,9 +33,9 @@ set area_gate_reduction 0.10
 # ECO hooks: the sorter compare's join gate and resolve's 64 clipped-alpha buffers
 # Nothing of them is held dont_touch, because repair then stops instead of going round
 # them (RSZ-3006 when it buffers a net into a held cell, ODB-0372 when it swaps a pin of
-# a held net). The buffers are kept by running setup repair without buffer removal, and
-# every stage's checks count the hooks and confirm that the join gate still joins its
-# two nets alone and drives the loop's net.
+# a held net). The buffers are held dont_touch for setup repair alone (repair_setup in
+# flow/common.tcl), and every stage's checks count the hooks and confirm that the join
+# gate still joins its two nets alone and drives the loop's net.
 set eco_hooks {u_edge_sort.u_compare.u_join u_resolve.g_clipped*.u_buffer}
 set eco_join {u_edge_sort.u_compare.u_join u_edge_sort.u_compare.top_less u_edge_sort.u_compare.top_equal u_edge_sort.first_wins}
 set eco_hook_count 65
