@@ -34,33 +34,51 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$} $rout
 # The router starts tracking changes before repair moves or adds cells, so that only
 # their nets are routed again. A buffer that repair puts over a macro can lie further
 # from a free site than the legalizer's default reach of 500 sites (230 um), which
-# failed once (DPL-0036).
+# failed once (DPL-0036). The incremental route after the first round lengthens some
+# nets that repair had not seen as critical: on p14's placement (run b1) one round left
+# -0.62 ns, with a nand3_1 driving 76 fF of rerouted net in 1.7 ns on the worst path.
+# A second round, sizing against the rerouted nets, runs when setup is still short.
 if {$route_repair} {
-    global_route -start_incremental
-    estimate_parasitics -global_routing
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    estimate_parasitics -global_routing
-    repair_setup
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    legalize -max_displacement $legalize_reach
-    file delete $out/7_congestion_repair.rpt
-    global_route -end_incremental -congestion_report_file $out/7_congestion_repair.rpt
-
-    # The incremental route prints no totals. It writes its report only where gcells
-    # overflow, so the gate takes the overflow listed there.
-    if {[file exists $out/7_congestion_repair.rpt]} {
-        set channel [open $out/7_congestion_repair.rpt]
-        set listed [regexp -all -inline {overflow:(\d+)} [read $channel]]
-        close $channel
-        set route_overflow 0
-        foreach {match count} $listed {
-            incr route_overflow $count
+    for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+        global_route -start_incremental
+        estimate_parasitics -global_routing
+        if {$round > 1} {
+            set wns [sta::worst_slack -max]
+            puts [format "Repair round %d starts at %.3f ns of setup" $round $wns]
+            if {$wns >= 0} {
+                global_route -end_incremental
+                break
+            }
         }
-        set route_overflow [expr {max($route_overflow, 1)}]
+        if {$round == 1} {
+            unset_case_analysis [get_ports {scan_en test_mode}]
+            repair_design
+            set_case_analysis 0 [get_ports {scan_en test_mode}]
+            estimate_parasitics -global_routing
+        }
+        repair_setup
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+        legalize -max_displacement $legalize_reach
+        set report $out/7_congestion_repair_$round.rpt
+        file delete $report
+        global_route -end_incremental -congestion_report_file $report
+
+        # The incremental route prints no totals. It writes its report only where gcells
+        # overflow, so the gate takes the overflow listed there.
+        if {[file exists $report]} {
+            set channel [open $report]
+            set listed [regexp -all -inline {overflow:(\d+)} [read $channel]]
+            close $channel
+            set round_overflow 0
+            foreach {match count} $listed {
+                incr round_overflow $count
+            }
+            set route_overflow [expr {max($round_overflow, 1)}]
+        } else {
+            set route_overflow 0
+        }
     }
 }
 

@@ -10,6 +10,8 @@ set route_reserve {met1 0.20 met2 0.20 met3 0.20 met4 0.20}
 set route_congestion_rounds 30
 # Repair with route parasitics, see flow/global_route.tcl
 set route_repair 1
+# Rounds of it; the second runs only while setup is still short
+set route_repair_rounds 2
 # How far the legalizer may move a cell after repair at global route (um, x and y)
 set legalize_reach {1000 200}
 # Antenna repair by jumpers at global route
