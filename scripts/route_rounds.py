@@ -107,13 +107,21 @@ class Rounds:
     def __init__(self, out, log):
         self.out = out
         self.log = log
-        self.regions = read_regions(os.path.join(out, '8_route_regions.txt'))
+        self._regions = None
         self.printed = {}
         self.history = []
         self.problems = []
-        log.write('round printed markers ' + ' '.join(name for name, *_ in self.regions) +
-                  ' outside note\n')
-        log.flush()
+
+    @property
+    def regions(self):
+        # flow/detail_route.tcl writes the regions once it has read the database, so
+        # they are read when the first round ends, not when the router starts.
+        if self._regions is None:
+            self._regions = read_regions(os.path.join(self.out, '8_route_regions.txt'))
+            self.log.write('round printed markers ' +
+                           ' '.join(name for name, *_ in self._regions) + ' outside note\n')
+            self.log.flush()
+        return self._regions
 
     def record(self, round_number):
         """Logs one finished round, and returns the reason to stop the router, if any."""
@@ -165,6 +173,10 @@ def recount(out, log_path, rounds):
 
 
 def route(out, command, rounds):
+    # A regions file left by an earlier run must not stand in for this run's.
+    regions = os.path.join(out, '8_route_regions.txt')
+    if os.path.exists(regions):
+        os.remove(regions)
     process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                text=True, bufsize=1)
     current = None
