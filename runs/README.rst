@@ -38,6 +38,9 @@ h1, h2  a34f501  g3's tree, repair       -0.36     -4.5    0.05      n/a       n
 f2      12eaedd  g4 routed, signoff run  -1.109    -108    0.011     0         0         74,899  n/a
 p14     4096291  placed, ECO hooks       -0.06     -0.29   not run   not run   not run   74,612  n/a
 g5      063783f  p14's tree, route       -1.32     -341    0.04      0         not run   74,612  n/a
+g5a     e49730c  p14's tree, repair      -0.081    -0.26   0.05      0         not run   74,612  n/a
+p15     e49730c  placed and repaired     -0.03     -0.08   not run   not run   not run   74,612  n/a
+g6      e49730c  p15's tree, route       -0.054    -0.32   0.05      0         not run   74,612  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -82,6 +85,8 @@ Records:
   entries' compare, then a chain of eight repair buffers across the array
   (10.73 to 12.98 ns) and five more buffers on one fan-out net, and ends on
   ``g_entry[12]``'s piece gate enable at 15.48 ns, whose clock arrives 0.18 ns
-  before the launching register's. Why repair strung the chain here and not
-  in g4 is not traced, and the detailed route of g5 would be refused by the
-  gate.
+  before the launching register's. The detailed route of g5 would be refused
+  by the gate.
+* ``g6.rst``: why g5 lost setup (its repair ran without buffer removal), the
+  two repair changes that followed, g5a (g5's tree repaired again) and the
+  rebuild p15 and g6, which passes the route gate.
