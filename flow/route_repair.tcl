@@ -45,7 +45,20 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 legalize_changed $start_cells -max_displacement $legalize_reach
 set changed [unroute_changed $start_cells]
 global_route -end_incremental
+
+# Route
+# Every signal net is routed again from its guides. Routing only the changed nets
+# settled near 7,000 violations in runs f2 and f3, where the first route of the same
+# database had ended clean.
 if {$changed} {
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+    }
+    puts "Routing all $unrouted signal nets again from their guides"
     route_changes $out/${stage}_drc.rpt
 }
 check_antennas -report_file $out/${stage}_antennas.rpt
