@@ -41,6 +41,7 @@ g5      063783f  p14's tree, route       -1.32     -341    0.04      0         n
 g5a     e49730c  p14's tree, repair      -0.081    -0.26   0.05      0         not run   74,612  n/a
 p15     e49730c  placed and repaired     -0.03     -0.08   not run   not run   not run   74,612  n/a
 g6      e49730c  p15's tree, route       -0.054    -0.32   0.05      0         not run   74,612  n/a
+f3      21c05c5  f2 repaired, locked     -0.271    n/a     0.050     n/a       7,098     74,899  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -87,6 +88,9 @@ Records:
   ``g_entry[12]``'s piece gate enable at 15.48 ns, whose clock arrives 0.18 ns
   before the launching register's. The detailed route of g5 would be refused
   by the gate.
+* ``f3.rst``: the repair stage on f2's route again, with the unchanged cells
+  locked for legalization; its reroute settled near 7,000 violations as f2's
+  did. Its timing is repair's own estimate with the SPEF, before the reroute.
 * ``g6.rst``: why g5 lost setup (its repair ran without buffer removal), the
   two repair changes that followed, g5a (g5's tree repaired again) and the
   rebuild p15 and g6, which passes the route gate.
