@@ -11,6 +11,12 @@ if {[ord::get_db_block] eq "NULL"} {
     fail "no database was loaded (give it with -db)"
 }
 read_libraries
+
+# A database with its clock tree (the tree stage's trunk driver clk_trunk_0) is timed
+# with propagated clocks, as sign-off times it. With ideal clocks, run g6's global
+# route read +0.06 ns beyond the sorter loop's reserve where the propagated clock
+# gives -0.02 ns.
+set ::clock_tree_built [expr {[[ord::get_db_block] findInst clk_trunk_0] ne "NULL"}]
 read_constraints
 
 # Parasitics
@@ -45,7 +51,8 @@ foreach {name reserve selection} $groups {
         fail "no timed path for the $name"
     }
     set slack [get_property [lindex $paths 0] slack]
-    puts [format "eco_reserve: %-13s reserve %.2f ns, slack beyond it %+.2f ns" $name $reserve $slack]
+    puts [format "eco_reserve: %-13s reserve %.2f ns, slack beyond it %+.2f ns (%s clock)" $name $reserve $slack \
+        [expr {$::clock_tree_built ? "propagated" : "ideal"}]]
     if {$slack < $allowance} {
         lappend short $name
     }
