@@ -69,6 +69,9 @@ Records:
 * ``eco/trial_g4.rst`` (beside the patches): both ECOs rehearsed on g4's
   database, which led to the split compare and the buffered clipped alpha
   in the RTL.
+* ``eco/trial_g6.rst``: both ECOs rehearsed again on g6's database, the first
+  with that RTL. ECO 1 costs 1.43 ns on the sorter loop, and ECO 2 still
+  copies the word queue's multiplexers (658 cells).
 * ``f2.rst``: g4's database through detailed routing, the repair with
   extracted parasitics that was stopped, and the sign-off run of the route
   itself. Its timing and hold are the sign-off run's, its DRC count the
