@@ -40,6 +40,7 @@ that drives the loop's ``o21ai_4`` (``_070659_``) in place of
 (``_073236_``), so that gate goes with the ``or2_4`` (``u_join``), and both
 kept nets, ``top_less`` and ``first_wins``, are left without a driver or a
 load. Repair found no setup violation against the period and sized nothing.
+Run again without ``ECO_PREFER``, the search found the same three cells.
 
 =====================================  ==========  ==========
 Loop endpoints (``u_edge_sort.``)      g6 (ns)     ECO 1 (ns)
@@ -196,8 +197,8 @@ What did not run
 
 * Detailed routing, extraction, antenna repair, GDS and ``signoff run`` of
   either ECO. The figures rest on global-route parasitics.
-* A search for ECO 1 without ``ECO_PREFER``, and any form of ECO 2 other than
-  the one in ``eco/eco2``.
+* Any form of ECO 2 other than the one in ``eco/eco2``, and ECO 2 with new
+  flops on flop leaves of the clock tree alone.
 * The scan flush and the gate-level bench of either ECO netlist.
 * Repair toward the reserves or with a margin. The flow repairs against the
   period, so it left ECO 1's three gates at sizes 0 and 1 with +0.052 ns.
