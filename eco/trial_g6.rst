@@ -72,12 +72,12 @@ patch through the up bit of reader 0's head::
 
 On g6 the same path left the less-than's ``nand2_1`` at 10.150 ns and the
 ``or2_4`` at 10.783 ns, and ``_070659_`` switched at 11.194 ns. After the
-patch it switches at 12.594 ns, and the 1.40 ns difference runs unchanged to
-the endpoint. It goes to three places. The up bits never fed the base's
+patch it switches at 12.594 ns, and the rest of the path is unchanged, so the
+endpoint sees 1.43 ns less. The 1.40 ns goes to three places. The up bits never fed the base's
 compare, so their multiplexer was never sized for the loop, and the first
 run's up bit arrives at 9.83 ns behind a select that crosses 460 um of the
 strip. Then come three size-0 and size-1 gates, 2.0 ns in all, where the
-``or2_4`` took 0.63 ns. Finally, the ``nand3_1`` drives the 195 um to the
+base's last gate, the ``or2_4``, took 0.63 ns. Finally, the ``nand3_1`` drives the 195 um to the
 loop's ``o21ai_4`` with a 0.94 ns edge, which costs that gate another
 0.33 ns. Read through each input of the patch, the worst slack is +0.052 ns
 through the up bits, +0.243 ns through ``top_equal`` and +0.771 ns through
