@@ -1005,23 +1005,30 @@ stage where its patch lands, as the rehearsals on the revised placement found.
 ==================  =====================================  =======  ===============================
 Change              Paths held                             Reserve  Why
 ==================  =====================================  =======  ===============================
-Tie-break (ECO 1)   register to register through           1.5 ns   the patch replaces the or2
-                    ``u_edge_sort.first_wins``                      after the split compare, one
-                                                                    gate on the loop
+Tie-break (ECO 1)   register to register through           1.73 ns  the patch replaces the or2
+                    ``u_edge_sort.first_wins``                      after the split compare
+                                                                    (three cells on run g6)
 Threshold (ECO 2)   ``u_resolve.stage4_*`` to the word     2.5 ns   a 6-bit compare and masks on
                     queue entries                                   the buffered clipped alpha
 ==================  =====================================  =======  ===============================
 
 On run g4 the tie-break cost 1.81 ns in the form that copied the compare
 beside the base's and loaded the run-head multiplexers. The base now keeps the
-less-than and the equality apart, so the patch is one gate, and its cost is
-measured again on the rebuilt placement. If that cost is over 1.2 ns, the
-reserve rises to the cost plus 0.3 ns. The threshold compare lands in
+less-than and the equality apart, so the patch only replaces the end of the
+compare. The rule is that the reserve rises to the measured cost plus 0.3 ns
+when that cost is over 1.2 ns. On run g6 the split form cost 1.43 ns in three
+cells: the patch's last gate also takes the less-than's last gate, and the
+first run's up bit, which never fed the base's compare, reaches it late. The
+reserve is therefore 1.73 ns. Runs up to g6 and f4 were built with 1.5 ns.
+The threshold compare lands in
 resolve's alpha stage, off the path from ``pix_ready``. The base buffers each
 bit of the clipped alpha with a kit cell, so that the queue's slot
 multiplexers read it and the patch does not copy them. A keep attribute would
 also hold the net, but synthesis ends the delay-mapped cone of the queue
-entries at a kept net and maps the alpha adders for area.
+entries at a kept net and maps the alpha adders for area. On run g6 the patch still
+copied the multiplexers (658 cells against 250, the alpha stage 2.01 ns short),
+because synthesis of the patched RTL merges the masks into them. The patch
+needs its masked bits held by kit cells as well, which has not been tried.
 
 The flow alone reads ``constraints/eco_reserve.sdc``, which holds both groups
 of paths to the period less their reserves. Sign-off reads only the block's

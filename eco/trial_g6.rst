@@ -179,7 +179,8 @@ rule of more than 1.5 ns, so by that rule the reserve holds, with 0.07 ns to
 spare. The reason written in ``constraints/eco_reserve.sdc``, and the
 specification's section *ECO reserves*, give the rule as more than 1.2 ns
 instead. By that rule the reserve rises to 1.73 ns. The two texts disagree,
-and this record does not settle which one stands. Note also that g6's loop
+and this record does not settle which one stands. The specification's rule
+was kept, so the reserve is now 1.73 ns. Note also that g6's loop
 already has +1.481 ns, 0.02 ns inside the 1.5 ns reserve, and would be
 -0.25 ns against 1.73 ns, where the routed base must reach zero.
 
@@ -190,7 +191,10 @@ ECO 2 does not fit in 250 cells in its present form (658 added), and the
 reads the constraints, so it times g6 with an ideal clock. It reports +0.06
 and +0.61 ns beyond the two reserves, where the propagated clock gives -0.02
 and +0.19 ns. On ECO 1's database it stops with "no timed path for the sorter
-loop", because ``u_edge_sort.first_wins`` no longer carries the loop.
+loop", because ``u_edge_sort.first_wins`` no longer carries the loop. The
+first fault is mended (the script now times any database with its clock
+tree by propagated clocks). The second stays, and matters once the ECO
+revisions are checked against their reserves.
 
 What did not run
 ----------------

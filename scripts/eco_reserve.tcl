@@ -41,7 +41,7 @@ if {[info exists ::env(SPEF)]} {
     set allowance [expr {-0.05 * [get_property [get_clocks clk] period]}]
 }
 set groups [list \
-    "sorter loop"   1.5  [list -through [get_nets u_edge_sort.first_wins] -to [all_registers]] \
+    "sorter loop"   1.73 [list -through [get_nets u_edge_sort.first_wins] -to [all_registers]] \
     "resolve alpha" 2.5  [list -from [get_cells u_resolve.stage4_*] -to [get_cells {u_resolve.g_queue*.slot_entry*}]] \
 ]
 set short {}
