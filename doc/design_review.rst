@@ -265,9 +265,10 @@ are named by their plusargs.
      - The slack against each reserve must be at least zero on the routed
        base, read by ``scripts/eco_reserve.tcl`` in ``make signoff``. If the
        loop cannot hold a raised reserve, the sorter's RTL changes before
-       netlist freeze.
-     - ``scripts/eco_reserve.tcl`` in ``make signoff``, and the ECO 1
-       rehearsal on the revised placement (``eco/README.rst``)
+       netlist freeze. It did: the compare is split, and on run g6 the patch
+       cost 1.43 ns, so the reserve is 1.73 ns from the next rebuild on.
+     - ``scripts/eco_reserve.tcl`` in ``make signoff`` (it now times with
+       propagated clocks), and the ECO 1 rehearsals on runs g4 and g6
    * - G3
      - The reserve constraint tightens only paths from the word queue's head,
        while the threshold compare lands before the queue, in a stage that
@@ -276,9 +277,11 @@ are named by their plusargs.
      - high
      - The stage where the compare lands is mapped for delay and padded, the
        constraint names its endpoints, and the rehearsal counts repeaters,
-       hold cells and moved cells against the 250-cell limit.
-     - The ECO 2 rehearsal on the revised placement (``eco/README.rst``),
-       and the reserve slack in ``make signoff``
+       hold cells and moved cells against the 250-cell limit. On run g6 the
+       patch still took 658 cells and missed the stage by 2.01 ns, because it
+       copies the queue's multiplexers. This stays open.
+     - The ECO 2 rehearsals on runs g4 and g6, and the reserve slack in
+       ``make signoff``
    * - G4
      - Diodes placed in the room that the padding leaves would take the
        sites padded for the ECOs. They stay in the frozen placement, and the
