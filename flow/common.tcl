@@ -535,14 +535,15 @@ proc unroute_changed {start_cells} {
 }
 
 # Extracted parasitics
-# The database is extracted in a session of its own (flow/extract.tcl), and this one
-# reads the SPEF. One set of RC rules serves both corners, whose delays differ by the
-# cells alone.
+# The database is extracted in a session of its own for each corner (flow/extract.tcl),
+# with the kit's rules for that corner, and this one reads the two SPEF files.
 proc read_extracted_parasitics {db spef} {
-    exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -exit -no_init -threads $::env(THREADS) \
-        flow/extract.tcl >@ stdout 2>@ stderr
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    foreach corner {slow fast} {
+        set corner_spef [file rootname $spef]_$corner.spef
+        exec env EXTRACT_DB=$db EXTRACT_SPEF=$corner_spef EXTRACT_CORNER=$corner \
+            openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+        read_spef -corner $corner $corner_spef
+    }
 }
 
 # Detailed route of what changed

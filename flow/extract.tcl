@@ -7,5 +7,5 @@ source flow/settings_route.tcl
 
 read_db $::env(EXTRACT_DB)
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -ext_model_file [dict get $rcx_rules $::env(EXTRACT_CORNER)]
 write_spef $::env(EXTRACT_SPEF)

@@ -43,6 +43,17 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 legalize_changed $start_cells -max_displacement $legalize_reach
+
+# Antenna diodes
+# Diodes for the nets over the ratio on the route being replaced, so that the full
+# route below takes them too and the antenna stage has only what is left. They are
+# placed with the ECO padding set, before the incremental global route ends, so that
+# their nets get guides.
+set antenna_nets [check_antennas]
+puts "$antenna_nets nets over the antenna ratio as routed"
+if {$antenna_nets} {
+    repair_antennas -ratio_margin $antenna_margin
+}
 set changed [unroute_changed $start_cells]
 global_route -end_incremental
 

@@ -33,4 +33,10 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 
 # Repair with extracted parasitics
 # OpenRCX rules of the platform, for the corner that the kit's typical wires give
-set rcx_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# The kit's OpenRCX rules of the slow and fast corners, the ones sign-off extracts with.
+# The platform's single typical set read run f4's worst list path 0.5 ns better than
+# sign-off did at ss.
+set rcx_rules [dict create \
+    slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre \
+]
