@@ -296,5 +296,9 @@ are named by their plusargs.
      - The requirements aim CI at 20 minutes on every landing, and the
        revision had raised it to 30.
      - medium
-     - CI keeps its aim of 20 minutes.
+     - CI keeps its aim of 20 minutes. It took 24.5 and 20.6 minutes in two
+       rehearsals at the end of the first session on the revised flow, then
+       18.6 minutes in the landing's own run, and 18.7 and 18.8 minutes in
+       rehearsals on clean clones with a detailed route running beside them
+       (commits ``f95f914`` and ``341e658``).
      - The CI time in each landing's closing note
