@@ -49,7 +49,7 @@ slack                 setup -1.566 ns at ss (451 of 23,885 endpoints, 130.5 ns i
                       ``g_entry[8].piece_q[60]`` to ``g_entry[8]``'s piece gate enable;
                       +2.72 ns at tt, +3.71 ns at ff; hold at least +0.012 ns (ff)
 clocks                port-register skew 0.277 ns (at most 0.5); clock-pin slew 215.1 ps at tt
-                      on 24 of 11,686 pins (at most 150), all in resolve's ``stage4`` tree
+                      on 24 of 11,686 pins (at most 150), in resolve's stage 4 and touched-row trees
 electrical            at ss 696 pins over the slew limit (worst 2.066 ns) and 133 over
                       capacitance; at tt and ff two SRAM outputs over capacitance (31.9 fF)
 power, ir             115.9 mW on the workload at tt; static drop 0.060% and 0.064%
