@@ -92,5 +92,25 @@ register's. The repair stage's sizing takes the flow's figure to -0.064 ns by it
 estimate (84 cells resized, 4 buffers, 3 clones, 90 hold buffers), and its
 route of every net again is run f5.
 
+The clock pins over 150 ps sit on leaves of resolve's gated trees whose
+registers spread over up to 115 x 446 um, while their edges at placement were
+under the tree stage's limit of 0.22 ns at ss. Of p15's register leaves, 296
+span more than 200 um (half perimeter). A trial of the tree stage on p15 that
+split every such leaf into bins, as slow leaves are split, added 1,471
+buffers (against 136) and raised the skew with placement wires from 0.384 to
+0.510 ns and the insertion by 0.2 ns, so it was not kept. The slew misses are
+still open.
+
+Extraction
+----------
+
+The flow's own extraction of f4 read the list's worst path at -1.02 ns with
+the ECO reserves held, and sign-off -1.57 ns. Read on the same final database
+with the same constraints, the flow's SPEF gives -1.019 ns and sign-off's ss
+SPEF -1.565 ns on that path. The flow extracted with the platform's typical
+OpenRCX rules, and sign-off with the kit's ``max`` rules at ss and ``min`` at
+ff. From commit ``341e658`` the flow extracts each corner with the rules that
+sign-off uses.
+
 .. image:: final_f4.png
    :width: 100%
