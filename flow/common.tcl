@@ -41,12 +41,16 @@ proc read_libraries {} {
 
 # Parasitic estimates before routing
 proc set_wire_parasitics {} {
-    global layer_rc signal_rc_layers clock_rc_layers
-    foreach {layer resistance capacitance} $layer_rc {
-        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    global layer_rc signal_rc_layers clock_rc_layers corner_rc_scale
+    dict for {corner scale} $corner_rc_scale {
+        lassign $scale resistance_scale capacitance_scale
+        foreach {layer resistance capacitance} $layer_rc {
+            set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $resistance_scale}] \
+                -capacitance [expr {$capacitance * $capacitance_scale}]
+        }
+        set_wire_rc -corner $corner -signal -layers $signal_rc_layers
+        set_wire_rc -corner $corner -clock -layers $clock_rc_layers
     }
-    set_wire_rc -signal -layers $signal_rc_layers
-    set_wire_rc -clock -layers $clock_rc_layers
 }
 
 # Constraints

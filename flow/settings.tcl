@@ -69,6 +69,12 @@ set layer_rc {
     met4 1.567e-04 1.48128e-04
     met5 1.781e-05 1.54087e-04
 }
+# The values above are the platform's typical ones. Each corner scales them by the ratio
+# of its extraction with the kit's rules to the typical extraction, summed over every
+# net of run f4's route: resistance 1.355 and capacitance 1.064 at ss (max rules),
+# 0.761 and 0.860 at ff (min rules). With the typical values the route gate read
+# -0.054 ns on g6 and sign-off -1.566 ns on its route.
+set corner_rc_scale {slow {1.355 1.064} fast {0.761 0.860}}
 set signal_rc_layers {met2 met3}
 set clock_rc_layers {met3 met4}
 
