@@ -300,5 +300,7 @@ are named by their plusargs.
        rehearsals at the end of the first session on the revised flow, then
        18.6 minutes in the landing's own run, and 18.7 and 18.8 minutes in
        rehearsals on clean clones with a detailed route running beside them
-       (commits ``f95f914`` and ``341e658``).
+       (commits ``f95f914`` and ``341e658``), and 20.2 minutes at ``5224877``,
+       whose placement repair works against the slower wires of the ss
+       corner, again with a route beside it.
      - The CI time in each landing's closing note
