@@ -42,18 +42,19 @@ repair_setup
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-legalize_changed $start_cells -max_displacement $legalize_reach
 
 # Antenna diodes
 # Diodes for the nets over the ratio on the route being replaced, so that the full
-# route below takes them too and the antenna stage has only what is left. They are
-# placed with the ECO padding set, before the incremental global route ends, so that
-# their nets get guides.
+# route below takes them too and the antenna stage has only what is left. They go in
+# before the incremental global route ends, so that their nets get guides. The diode
+# placement does not keep the padding (run f5, legalized before the diodes went in,
+# ended with 41 cells in breach of it), so the changed cells are legalized after it.
 set antenna_nets [check_antennas]
 puts "$antenna_nets nets over the antenna ratio as routed"
 if {$antenna_nets} {
     repair_antennas -ratio_margin $antenna_margin
 }
+legalize_changed $start_cells -max_displacement $legalize_reach
 set changed [unroute_changed $start_cells]
 global_route -end_incremental
 
