@@ -43,6 +43,7 @@ p15     e49730c  placed and repaired     -0.03     -0.08   not run   not run   n
 g6      e49730c  p15's tree, route       -0.054    -0.32   0.05      0         not run   74,612  n/a
 f3      21c05c5  f2 repaired, locked     -0.271    n/a     0.050     n/a       7,098     74,899  n/a
 f4      8467799  g6 routed, signoff run  -1.566    -130.5  0.012     0         0         74,604  n/a
+f5      341e658  f4 repaired, signoff    -0.666    -36.6   0.010     0         0         74,604  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -97,6 +98,9 @@ Records:
   did. Its timing is repair's own estimate with the SPEF, before the reroute.
 * ``f4.rst``: g6's database routed in detail (16 rounds, no violations) and
   signed off as routed. Its timing and hold are the sign-off run's.
+* ``f5.rst``: the repair stage on f4's route with sign-off's extraction,
+  diodes and a full route, and its sign-off run (setup -0.666 ns, 126
+  antenna nets, DRC, LVS and routing clean).
 * ``g6.rst``: why g5 lost setup (its repair ran without buffer removal), the
   two repair changes that followed, g5a (g5's tree repaired again) and the
   rebuild p15 and g6, which passes the route gate.

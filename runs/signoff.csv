@@ -1,16 +1,16 @@
 name,figure,value
 rast_top,bench_coverage_pixels_per_cycle,3.9363
 rast_top,bench_output_pixels_per_cycle,3.9586
-rast_top,cell_area_um2,765751
+rast_top,cell_area_um2,772984
 rast_top,core_area_um2,3.58878e+06
 rast_top,die_area_um2,3.68277e+06
-rast_top,excepted_endpoints,1846
+rast_top,excepted_endpoints,1872
 rast_top,exceptions,3
-rast_top,hold_slack_ns,0.010521
+rast_top,hold_slack_ns,0.010155
 rast_top,max_delays_ns,51.36
 rast_top,period_ns,11.36
-rast_top,power_mw,116.043
-rast_top,setup_slack_ns,-1.10897
-rast_top,synth_cells,74891
-rast_top,timed_endpoints,49715
-rast_top,wire_length_um,3.74867e+06
+rast_top,power_mw,115.965
+rast_top,setup_slack_ns,-0.665541
+rast_top,synth_cells,74604
+rast_top,timed_endpoints,49728
+rast_top,wire_length_um,3.75779e+06
