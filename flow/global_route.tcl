@@ -35,7 +35,7 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$} $rout
 # their nets are routed again. A buffer that repair puts over a macro can lie further
 # from a free site than the legalizer's default reach of 500 sites (230 um), which
 # failed once (DPL-0036). The incremental route after the first round lengthens some
-# nets that repair had not seen as critical: on p14's placement (run b1) one round left
+# nets that repair had not seen as critical: on p14's placement (run g5a) one round left
 # -0.62 ns, with a nand3_1 driving 76 fF of rerouted net in 1.7 ns on the worst path.
 # A second round, sizing against the rerouted nets, runs when setup is still short.
 if {$route_repair} {
