@@ -484,11 +484,10 @@ proc note_cells {} {
 
 # Legalization on a routed database
 # Only the cells that repair added, resized or cloned may move. The others are locked
-# for the legalizer and placed again after it, so that their wires stay as routed. In
-# run f2 the legalizer also moved unchanged cells (1,794 cells new, moved or resized),
-# and the router then took eight rounds to come down to 8,190 violations. If the
-# legalizer cannot place the changed cells among locked ones, every cell may move, and
-# the log says so.
+# for the legalizer and placed again after it, so that the placement stays the one that
+# repair timed. In run f2 the legalizer also moved unchanged cells (1,794 cells new,
+# moved or resized against 741 with the lock in run f3). If the legalizer cannot place
+# the changed cells among locked ones, every cell may move, and the log says so.
 proc legalize_changed {start_cells args} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -1,4 +1,4 @@
-# Repair with extracted parasitics, and the route of what it changed
+# Repair with extracted parasitics, and the route after it
 source flow/common.tcl
 source flow/settings_clock.tcl
 source flow/settings_route.tcl
