@@ -32,7 +32,6 @@ set route_gate_setup -0.57
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Repair with extracted parasitics
-# OpenRCX rules of the platform, for the corner that the kit's typical wires give
 # The kit's OpenRCX rules of the slow and fast corners, the ones sign-off extracts with.
 # The platform's single typical set read run f4's worst list path 0.5 ns better than
 # sign-off did at ss.
