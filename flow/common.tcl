@@ -488,10 +488,14 @@ proc note_cells {} {
 # repair timed. In run f2 the legalizer also moved unchanged cells (1,794 cells new,
 # moved or resized against 741 with the lock in run f3). If the legalizer cannot place
 # the changed cells among locked ones, every cell may move, and the log says so.
+# Antenna diodes stay movable even where unchanged: repair_antennas places them without
+# the padding, so a diode that an earlier round placed can stand in a padded site (40 in
+# the ECO stages' padding on run f5), and only moving it frees the site.
 proc legalize_changed {start_cells args} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
         set name [$inst getName]
         if {[dict exists $start_cells $name] &&
             [dict get $start_cells $name] eq [list [$inst getOrigin] [[$inst getMaster] getName] [$inst getOrient]]} {
