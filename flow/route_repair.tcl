@@ -22,7 +22,7 @@ report_worst_slack -min
 report_tns -max
 report_unit_paths $out/${stage}_start_paths.rpt
 
-# Repair
+# Parasitics for repair
 # Nets that repair does not touch keep their extracted parasitics. With the SPEF
 # loaded, repair sizes, clones and swaps pins but inserts no setup buffer (RSZ-0075 on
 # every try in run f2), since it has no estimate to buffer a net with.
@@ -34,6 +34,21 @@ foreach {layer reserve} $route_reserve {
     set_global_routing_layer_adjustment $layer $reserve
 }
 global_route -start_incremental
+# Antenna diodes
+# Diodes for the nets over the ratio on the route being replaced, so that the full
+# route below takes them too and the antenna stage has only what is left. They go in
+# before the incremental global route ends, so that their nets get guides, and before
+# repair, so that repair sees their load: in run f5 they went in after it, and 137 of
+# sign-off's 288 slew misses at ss were diode pins. The diode placement does not keep
+# the padding (run f5 ended with 41 cells in breach of it), so the changed cells are
+# legalized after both.
+set antenna_nets [check_antennas]
+puts "$antenna_nets nets over the antenna ratio as routed"
+if {$antenna_nets} {
+    repair_antennas -ratio_margin $antenna_margin
+}
+
+# Repair
 set_npc_padding
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
@@ -43,17 +58,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Antenna diodes
-# Diodes for the nets over the ratio on the route being replaced, so that the full
-# route below takes them too and the antenna stage has only what is left. They go in
-# before the incremental global route ends, so that their nets get guides. The diode
-# placement does not keep the padding (run f5, legalized before the diodes went in,
-# ended with 41 cells in breach of it), so the changed cells are legalized after it.
-set antenna_nets [check_antennas]
-puts "$antenna_nets nets over the antenna ratio as routed"
-if {$antenna_nets} {
-    repair_antennas -ratio_margin $antenna_margin
-}
+# Legalization of the new, resized and diode cells among the locked others
 legalize_changed $start_cells -max_displacement $legalize_reach
 set changed [unroute_changed $start_cells]
 global_route -end_incremental
