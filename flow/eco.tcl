@@ -168,7 +168,9 @@ proc eco_clock {flop root_name} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
-            if {[$master isSequential]} {
+            # A clock gate is sequential too, but a net that feeds only gates is no leaf for
+            # a free register (the rehearsal on g6 hung new registers on a gates' net).
+            if {[$master isSequential] && ![string match *dlclkp* [$master getName]]} {
                 incr sinks
             } elseif {[string match *clkbuf* [$master getName]] || [string match *clkinv* [$master getName]]} {
                 foreach output [$inst getITerms] {
