@@ -100,8 +100,15 @@ proc free_place {x y} {
     set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
     set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
     set halo [ord::microns_to_dbu $macro_halo]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
+    if {![info exists ::macro_insts]} {
+        set ::macro_insts {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                lappend ::macro_insts $inst
+            }
+        }
+    }
+    foreach inst $::macro_insts {
         set box [$inst getBBox]
         set x1 [expr {[$box xMin] - $halo - $margin}]
         set y1 [expr {[$box yMin] - $halo - $margin}]
