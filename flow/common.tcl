@@ -40,16 +40,27 @@ proc read_libraries {} {
 }
 
 # Parasitic estimates before routing
-proc set_wire_parasitics {} {
+# With no argument, for the flow's two corners. A session that reads one corner's
+# Liberty alone (scripts/clock_skew.tcl) names the corner whose scale it takes, or
+# typical for the values unscaled.
+proc set_wire_parasitics {{single ""}} {
     global layer_rc signal_rc_layers clock_rc_layers corner_rc_scale
-    dict for {corner scale} $corner_rc_scale {
+    if {$single eq ""} {
+        set scales $corner_rc_scale
+    } elseif {$single eq "typical"} {
+        set scales {{} {1.0 1.0}}
+    } else {
+        set scales [list {} [dict get $corner_rc_scale $single]]
+    }
+    foreach {corner scale} $scales {
+        set corner_args [expr {$corner eq "" ? {} : [list -corner $corner]}]
         lassign $scale resistance_scale capacitance_scale
         foreach {layer resistance capacitance} $layer_rc {
-            set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $resistance_scale}] \
+            set_layer_rc {*}$corner_args -layer $layer -resistance [expr {$resistance * $resistance_scale}] \
                 -capacitance [expr {$capacitance * $capacitance_scale}]
         }
-        set_wire_rc -corner $corner -signal -layers $signal_rc_layers
-        set_wire_rc -corner $corner -clock -layers $clock_rc_layers
+        set_wire_rc {*}$corner_args -signal -layers $signal_rc_layers
+        set_wire_rc {*}$corner_args -clock -layers $clock_rc_layers
     }
 }
 
