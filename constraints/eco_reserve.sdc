@@ -3,7 +3,8 @@
 # The two late changes land on the sorter's compare-and-advance loop and on resolve's
 # alpha stage with the tree and the placement frozen, so both must keep slack for them.
 # Each group's paths are held to the period less its reserve, so that placement, repair
-# and routing leave the slack there.
+# and routing leave the slack there. scripts/eco_reserve.tcl reads the reserves and the
+# paths from the variables set here.
 set period [expr {[get_property [get_clocks clk] period]}]
 
 # Sorter loop
@@ -14,7 +15,8 @@ set period [expr {[get_property [get_clocks clk] period]}]
 # 0.3 ns. Register to register only, because the loop's registers also lie on scan
 # chains.
 set sorter_loop [get_nets u_edge_sort.first_wins]
-set_max_delay [expr {$period - 1.73}] -through $sorter_loop -to [all_registers]
+set sorter_loop_reserve 1.73
+set_max_delay [expr {$period - $sorter_loop_reserve}] -through $sorter_loop -to [all_registers]
 
 # Resolve alpha stage
 # The threshold compare lands on each pixel's clipped alpha on the way into the word
@@ -23,4 +25,5 @@ set_max_delay [expr {$period - 1.73}] -through $sorter_loop -to [all_registers]
 # register.
 set resolve_alpha_stage [get_cells u_resolve.stage4_*]
 set resolve_queue [get_cells {u_resolve.g_queue*.slot_entry*}]
-set_max_delay [expr {$period - 2.5}] -from $resolve_alpha_stage -to $resolve_queue
+set resolve_alpha_reserve 2.5
+set_max_delay [expr {$period - $resolve_alpha_reserve}] -from $resolve_alpha_stage -to $resolve_queue

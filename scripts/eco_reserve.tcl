@@ -40,9 +40,10 @@ if {[info exists ::env(SPEF)]} {
     }
     set allowance [expr {-0.05 * [get_property [get_clocks clk] period]}]
 }
+# The reserves and their paths, as constraints/eco_reserve.sdc sets them
 set groups [list \
-    "sorter loop"   1.73 [list -through [get_nets u_edge_sort.first_wins] -to [all_registers]] \
-    "resolve alpha" 2.5  [list -from [get_cells u_resolve.stage4_*] -to [get_cells {u_resolve.g_queue*.slot_entry*}]] \
+    "sorter loop"   $::sorter_loop_reserve   [list -through $::sorter_loop -to [all_registers]] \
+    "resolve alpha" $::resolve_alpha_reserve [list -from $::resolve_alpha_stage -to $::resolve_queue] \
 ]
 set short {}
 foreach {name reserve selection} $groups {
