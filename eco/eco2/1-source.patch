@@ -125,7 +125,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  
  ===================  ==========  ===========================================
  Output beat          Bits        Meaning
-@@ -1116,8 +1118,12 @@
+@@ -1139,8 +1141,12 @@
  * The handshake state of both links, of the descriptor queue and of the row
    interlock.
  
