@@ -452,7 +452,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
    end
  
    entry_t      incoming;
-@@ -461,12 +467,43 @@
+@@ -461,12 +467,53 @@
      );
    end
  
@@ -460,9 +460,10 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
 +  // A pixel is kept when its alpha reaches the threshold, or 1 for a threshold of 0,
 +  // so that a kept pixel is also a non-zero one. A pixel below the threshold is below
 +  // 64, so only its low six bits need clearing.
-+  // The compare reads the clipped alpha that the base buffers for it, and this stage
-+  // holds the slack for it. The ECO script pairs each buffered alpha net with the
-+  // shown alpha that replaces it, and adds only the compare and the masks.
++  // Each cleared bit is a kit and2 on the buffered clipped alpha. Written as plain
++  // logic, the masks merge into the word queue's slot multiplexers and leave no net
++  // for the ECO script to pair with the clipped alpha, so the patch copies the
++  // multiplexers. A keep attribute would end the queue's delay-mapped cone there.
 +  logic [63:0] shown_alpha;
 +  logic [1:0]  shown_sent;
 +  logic [5:0]  least;
@@ -482,8 +483,17 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/rtl/resolve.sv b/rtl/res
 +                              | ((value[bit_index] | ~least[bit_index]) & reach[bit_index - 1]);
 +    end
 +
-+    assign kept[pixel]                 = value[7] | value[6] | reach[5];
-+    assign shown_alpha[8 * pixel +: 8] = {value[7:6], value[5:0] & {6{kept[pixel]}}};
++    assign kept[pixel] = value[7] | value[6] | reach[5];
++
++    for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_mask
++      sky130_fd_sc_hd__and2_2 u_mask (
++        .A (value[bit_index]),
++        .B (kept[pixel]),
++        .X (shown_alpha[8 * pixel + bit_index])
++      );
++    end
++
++    assign shown_alpha[8 * pixel + 6 +: 2] = value[7:6];
 +  end
 +
    assign incoming.last     = stage4_last;
