@@ -150,7 +150,8 @@ proc eco_scan {flop after following} {
 }
 
 # A new flop joins the nearest leaf of the clock tree below its root: the clock port
-# or a clock gate's output.
+# or a clock gate's output. The walk passes the tree's delay cells as well, because
+# balancing puts clkdlybuf4s cells between the taps and their leaf buffers.
 proc eco_clock {flop root_name} {
     global dirty_nets
     set flop_inst [eco_find_inst $flop]
@@ -172,7 +173,7 @@ proc eco_clock {flop root_name} {
             # a free register (the rehearsal on g6 hung new registers on a gates' net).
             if {[$master isSequential] && ![string match *dlclkp* [$master getName]]} {
                 incr sinks
-            } elseif {[string match *clkbuf* [$master getName]] || [string match *clkinv* [$master getName]]} {
+            } elseif {[regexp {clkbuf|clkinv|clkdlybuf} [$master getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend frontier [$output getNet]
