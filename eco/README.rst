@@ -79,14 +79,24 @@ configuration, 24 in the descriptor queue and 18 in the read stages.
 The base buffers each bit of the clipped alpha with a kit cell
 (``u_resolve.clipped_alpha``), so that the word queue's slot multiplexers read
 it and cannot absorb the visible select, and the patch inserts its compare and
-masks on these nets. A keep attribute would hold the net as well, but
-synthesis ends the delay-mapped cone of the queue entries at a kept net, which
-took it from 1,754 to 570 cells and left the alpha adders mapped for area.
-Rehearsed on g4 before this change, the patch took 510 cells, 48 of them
-flops, and the alpha stage went from +3.37 to -0.89 ns at best, because the
-patch copied the slot multiplexers (*ECO rehearsal on run g4*). With the
-buffered alpha it should come to about 200 cells, which has not been
-rehearsed yet.
+masks on these nets. Each of the 48 masks is a kit ``and2_2``
+(``u_resolve.g_threshold[*].g_mask[*].u_mask``) as well. Written as plain
+logic, the masks merged into the slot multiplexers in synthesis, so the ECO
+script found no masked net to pair with the clipped alpha and copied the
+multiplexers (658 cells on g6, *ECO rehearsal on run g6*). A keep attribute
+would hold the nets too, but synthesis ends the delay-mapped cone of the queue
+entries at a kept net, which took it from 1,754 to 570 cells and left the
+alpha adders mapped for area. With the kit cells the cone has 1,958 cells and
+keeps the adders.
+
+On g7 the masks have their nets, but the search pairs only one mask in each
+pixel and still copies the multiplexers for the other 40 bits and
+``sent[0]``: 601 cells, and the alpha stage 2.75 ns short of the period
+(*ECO rehearsal on run g7*). The cause is in the pairing of
+``scripts/eco_netlist.py``, which takes the adder's output ahead of the hook
+buffer as the start net and then refuses the pixel's other masks once the
+pixel's compare reads that net. With all 48 masks paired the patch would come
+to about 210 cells before repair.
 
 The threshold case (``+test=threshold``) sends pixels whose alpha lies just
 below, at and just above 1, 32 and 63, with thresholds 0, 1, 32, 63 and 40
@@ -110,9 +120,11 @@ base RTL, ECO 1's bench and cases   FAIL, as it must       seam fails at path 0 
                                                            directed and overflow runs fail
 ==================================  =====================  ===================================
 
-The base tree was not run again with these patches, and neither was ECO 2's
-bench on ECO 1's RTL, which failed on the threshold case with the earlier
-form of the patch.
+The ECO 2 row was run again once the masks became kit cells, with the same
+result. The ECO 1 row is from before that change, which does not touch ECO 1's
+patches. The base tree was not run again with these patches, and neither was
+ECO 2's bench on ECO 1's RTL, which failed on the threshold case with the
+earlier form of the patch.
 
 The coverage rate of the workload run is 3.9363 pixels per cycle on both
 patched trees, as on the base. On the base RTL the seam case stops at the
