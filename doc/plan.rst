@@ -1020,6 +1020,8 @@ when that cost is over 1.2 ns. On run g6 the split form cost 1.43 ns in three
 cells: the patch's last gate also takes the less-than's last gate, and the
 first run's up bit, which never fed the base's compare, reaches it late. The
 reserve is therefore 1.73 ns. Runs up to g6 and f4 were built with 1.5 ns.
+On run g7, the first built with 1.73 ns, the same three cells and two from
+repair cost 1.61 ns with global-route wires, and the loop kept +0.06 ns.
 The threshold compare lands in
 resolve's alpha stage, off the path from ``pix_ready``. The base buffers each
 bit of the clipped alpha with a kit cell, so that the queue's slot
@@ -1028,7 +1030,10 @@ also hold the net, but synthesis ends the delay-mapped cone of the queue
 entries at a kept net and maps the alpha adders for area. On run g6 the patch still
 copied the multiplexers (658 cells against 250, the alpha stage 2.01 ns short),
 because synthesis of the patched RTL merges the masks into them. The patch
-needs its masked bits held by kit cells as well, which has not been tried.
+now holds each masked bit in a kit ``and2_2``. On run g7 the masks kept their
+nets, but the ECO script paired only one mask in each pixel and copied the
+multiplexers for the other 40 bits (601 cells, the alpha stage 2.75 ns short),
+which is a limit of the script's pairing and stays open.
 
 The flow alone reads ``constraints/eco_reserve.sdc``, which holds both groups
 of paths to the period less their reserves. Sign-off reads only the block's

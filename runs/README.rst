@@ -44,6 +44,8 @@ g6      e49730c  p15's tree, route       -0.054    -0.32   0.05      0         n
 f3      21c05c5  f2 repaired, locked     -0.271    n/a     0.050     n/a       7,098     74,899  n/a
 f4      8467799  g6 routed, signoff run  -1.566    -130.5  0.012     0         0         74,604  n/a
 f5      341e658  f4 repaired, signoff    -0.666    -36.6   0.010     0         0         74,604  n/a
+p16     4ad0f3e  placed and repaired     -0.03     -0.05   not run   not run   not run   74,587  n/a
+g7      4ad0f3e  p16's tree, route       -0.121    -0.49   0.05      0         not run   74,587  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -75,6 +77,9 @@ Records:
 * ``eco/trial_g4.rst`` (beside the patches): both ECOs rehearsed on g4's
   database, which led to the split compare and the buffered clipped alpha
   in the RTL.
+* ``eco/trial_g7.rst``: both ECOs rehearsed on g7's global route, ECO 2 with
+  its masks as kit cells. ECO 1 costs 1.61 ns on the loop (inside 1.73 ns);
+  ECO 2 still takes 601 cells, because the script pairs one mask a pixel.
 * ``eco/trial_g6.rst``: both ECOs rehearsed again on g6's database, the first
   with that RTL. ECO 1 costs 1.43 ns on the sorter loop, and ECO 2 still
   copies the word queue's multiplexers (658 cells).
@@ -101,6 +106,9 @@ Records:
 * ``f5.rst``: the repair stage on f4's route with sign-off's extraction,
   diodes and a full route, and its sign-off run (setup -0.666 ns, 126
   antenna nets, DRC, LVS and routing clean).
+* ``g7.rst``: the rebuild p16 and g7 with the 1.73 ns reserve and the wire
+  RC per corner, gate splitting in the tree stage and repair margins at
+  global route, both tried and not kept.
 * ``g6.rst``: why g5 lost setup (its repair ran without buffer removal), the
   two repair changes that followed, g5a (g5's tree repaired again) and the
   rebuild p15 and g6, which passes the route gate.
