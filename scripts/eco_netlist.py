@@ -450,6 +450,8 @@ class Engine:
         self.pool = []
         self.gate_memo = {}
         self.stimulus = stimulus_for(seed, patterns)
+        self.kept_buffers = {name for name, cell in start.cells.items()
+                             if len(cell.get("inputs", ())) == 1 and plain(name) in target.cells}
 
         # The target with its new registers at 0 behaves as the start does, because
         # an ECO's new state resets to the old behaviour. A target net that depends on
@@ -474,14 +476,19 @@ class Engine:
         self.start_sources = {key: net for net, key in self.S.sources.items()}
 
     def preference(self, net):
-        """Of equal start nets, a register output first, then one not driven by a buffer."""
-        if net in self.S.sources:
-            return (0, net)
+        """Of equal start nets, the output of a buffer that the target keeps by name (a kit
+        cell of the RTL) first, then a register output, then one not driven by a buffer.
+        New logic thus joins a kit buffer at its output, where the RTL hooks the change on,
+        and not at its input upstream."""
         driver = self.S.netlist.driver.get(net)
-        if driver is None or driver[0] == "<port>":
+        if driver is not None and driver[0] in self.kept_buffers:
+            return (0, net)
+        if net in self.S.sources:
             return (1, net)
+        if driver is None or driver[0] == "<port>":
+            return (2, net)
         cell = self.S.netlist.cells[driver[0]]
-        return (2 if len(cell.get("inputs", ())) != 1 else 3, net)
+        return (3 if len(cell.get("inputs", ())) != 1 else 4, net)
 
     # What differs
     def differing(self):
@@ -521,7 +528,7 @@ class Engine:
             depth += 1
         return found
 
-    def fanout(self, net):
+    def fanout(self, net, skip=()):
         netlist = self.S.netlist
         cells = set()
         endpoints = []
@@ -533,7 +540,7 @@ class Engine:
                 continue
             seen.add(item)
             for cell, pin in netlist.loads.get(item, ()):
-                if "function_key" in netlist.cells[cell]:
+                if "function_key" in netlist.cells[cell] and cell not in skip:
                     if cell not in cells:
                         cells.add(cell)
                         frontier.extend(netlist.cells[cell]["pins"][out]
@@ -820,11 +827,12 @@ class Engine:
         raise SystemExit(f"clock source {driver[0]} is not in the start")
 
     def rewire_loads(self, start_net, new_net):
-        """Every functional load moves. Scan inputs stay, or the chains would change."""
+        """Every functional load of the start moves. Scan inputs stay, or the chains would
+        change, and so do the patch's own cells, which were built on the net's value."""
         self.used.add(new_net)
         netlist = self.S.netlist
         for cell, pin in list(netlist.loads.get(start_net, ())):
-            if pin in SCAN_PINS or not self.functional(cell):
+            if pin in SCAN_PINS or cell in self.patch.new_cells or not self.functional(cell):
                 continue
             self.patch.rewires.append((cell, pin, new_net))
 
@@ -913,7 +921,7 @@ class Engine:
         return found
 
     def pair_gain(self, start_net, value, changed, endpoint_nets):
-        cells, reached = self.fanout(start_net)
+        cells, reached = self.fanout(start_net, skip=self.patch.new_cells)
         values = dict(self.S.values)
         values[start_net] = value
         self.S.evaluate(values, cells)
@@ -950,11 +958,12 @@ class Engine:
             scored.sort(key=lambda item: -item[0])
             # Several pairs go in at once when their fan-outs are apart. No pair may
             # change a net that a copied cone already reads, since that cone was
-            # built for the net's old function.
+            # built for the net's old function. The start net itself keeps its value,
+            # so a copy that reads it stays on it while the start's own loads move.
             taken = set()
             applied = 0
             for _, gain, cost, start_net, target_net, reached in scored:
-                if reached & taken or (reached - {start_net}) & self.used or start_net in self.used:
+                if reached & taken or (reached - {start_net}) & self.used:
                     continue
                 taken |= reached
                 new_net = self.realize(target_net, taken - {start_net})
