@@ -89,14 +89,16 @@ entries at a kept net, which took it from 1,754 to 570 cells and left the
 alpha adders mapped for area. With the kit cells the cone has 1,958 cells and
 keeps the adders.
 
-On g7 the masks have their nets, but the search pairs only one mask in each
-pixel and still copies the multiplexers for the other 40 bits and
-``sent[0]``: 601 cells, and the alpha stage 2.75 ns short of the period
-(*ECO rehearsal on run g7*). The cause is in the pairing of
-``scripts/eco_netlist.py``, which takes the adder's output ahead of the hook
-buffer as the start net and then refuses the pixel's other masks once the
-pixel's compare reads that net. With all 48 masks paired the patch would come
-to about 210 cells before repair.
+On g7 the search pairs all 48 masks on the hook buffers' outputs and copies no
+slot multiplexer (*ECO rehearsal on run g7*). It does so because
+``scripts/eco_netlist.py`` takes the output of a kit buffer before its input
+where both carry the value, and because a pair may move the loads of a start
+net that a copy already reads, since the copy stays on that net. The patch is
+287 cells (48 flops, 48 masks, 146 cells for the eight compares and 45 others)
+and repair adds 27, so ECO 2 adds 314 cells, 64 more than the limit. The
+compares are large, about 18 cells for each pixel, because synthesis maps them
+for delay inside the queue's cone. The alpha stage ends 0.744 ns short of the
+period at the sent bits and 0.105 ns short at the alpha bits.
 
 The threshold case (``+test=threshold``) sends pixels whose alpha lies just
 below, at and just above 1, 32 and 63, with thresholds 0, 1, 32, 63 and 40

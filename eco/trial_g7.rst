@@ -229,3 +229,165 @@ What did not run
   and the base tree with either patch.
 * The scan flush and the gate-level bench of either ECO netlist, and
   ``scripts/eco_reserve.tcl`` on either database.
+
+ECO 2 with the pairing changed
+------------------------------
+
+The pairing in ``scripts/eco_netlist.py`` changed in two ways (commit
+``60b6f1e``). Of start nets with equal values, the output of a buffer that the
+patched netlist keeps by name (``u_resolve.g_clipped[*].u_buffer``) now ranks
+first, so the pairs and the copied logic both take
+``u_resolve.clipped_alpha[b]`` and not ``u_resolve.alpha[b]``. A pair may also
+take a start net that a copy already reads. The start net keeps its value, so
+the copy stays on it and only the start's own loads move to the new net.
+
+We first kept the refusal and let a refused pair fall back to the next start
+net of the same value. With the new order that still paired only 8 masks (540
+cells), because the compare copy then reads the buffer outputs, and the other
+candidate, the buffer's input, has them in its fan-out. That fallback was not
+kept.
+
+ECO 1 was run again as above. Its search finds the same three cells, and the
+written DEF and netlist equal the earlier ones::
+
+    round 0: u_edge_sort.first_wins takes eco1_net_6 (target net, 3 cells), 452 values fixed
+    ABC: the patched start and the target are equivalent at 13229 endpoints
+    ECO eco1: 5 cells added (2 by repair), 0 start cells moved, 2 removed
+
+ECO 2 then ran from ECO 1's database with the command above
+(``ECO_PAIRS=1 ECO_ROUTE_ROUNDS=0``, 4 threads), first with the limit of 250
+cells::
+
+    pair 0: u_resolve.clipped_alpha[42] takes eco2_net_160 for n783 (38 cells), 2833 values fixed
+    pair 1: u_resolve.clipped_alpha[41] takes eco2_net_162 for n788 (38 cells), 2588 values fixed
+    ...
+    pair 39: u_resolve.g_queue[3].next[73] takes eco2_net_504 for n394 (102 cells), 1786 values fixed
+    ...
+    pair 48: u_resolve.clipped_alpha[45] takes eco2_net_522 for n766 (38 cells), 153 values fixed
+    round 2: net1260 takes eco2_net_524 (target net, 1 cells), 311 values fixed
+    round 3: net1168 takes eco2_net_526 (target net, 1 cells), 31 values fixed
+    ABC: the patched start and the target are equivalent at 13283 endpoints
+    patch: 287 new cells (48 flops), 200 pins rewired, 38 dead cells removed, 48 flops put on scan chains
+    ECO eco2: 314 cells added (27 by repair), 0 start cells moved, 40 removed
+    Error: eco.tcl, 354 ECO eco2 adds or moves 314 cells, more than 250
+
+All 48 masks now pair on the hook buffers' outputs, no slot multiplexer is
+copied and no hook buffer is removed. The flow stopped at the limit, as it
+must, and was run again with ``ECO_REUSE_PATCH=1 ECO_CELL_LIMIT=100000`` to
+read the timing. Repair again stopped in ``repair_design`` (``RSZ-3006`` on
+``u_resolve.stage4_visible[4]``), after six wire buffers. Its setup step
+inserted 8 buffers and sized 47 cells, and hold repair inserted 13 delay
+cells.
+
+===============================================  ===============  ===============
+Figure                                           ECO 2 before     ECO 2 now
+===============================================  ===============  ===============
+Patch cells (flops)                              540 (48)         287 (48)
+Cells added (by repair)                          601 (61)         314 (27)
+Start cells moved                                0                0
+Removed, of them ECO hook buffers                368, 40          40, 0
+Alpha stage (``eco/stage_slack.tcl``)            -2.746           -0.744
+Of it, to the alpha bits                         -2.746           -0.105
+Threshold register to the queue entries          -0.516           +0.302
+Descriptor to ``stage2_threshold``               +1.804           +5.089
+From ``pix_ready``                               +0.541           +0.541
+Band walker to the lanes                         +0.049           +0.049
+Sorter loop                                      +0.064           +0.067
+Worst setup (TNS)                                -2.746 (-45.6)   -0.744 (-3.60)
+Endpoints below zero                             80               20
+Worst hold at ss, at ff                          +0.122, +0.011   +0.157, +0.011
+===============================================  ===============  ===============
+
+On ECO 1's database the same endpoints read +3.273 ns (alpha bits) and
++3.827 ns (sent bits). Of the ten endpoints that ECO 2 adds below zero, seven
+are the sent bits of the queue slots (``slot_entry[72]`` and ``[73]``, -0.131
+to -0.744 ns) and one is an alpha bit. The other two lie outside resolve
+(``u_active_list.g_entry[5].u_piece_gate`` at -0.041 ns and
+``u_edge_sort.u_prep.out_data[96]`` at -0.028 ns) and were not traced. Hold at
+ff is the same scan input as before (``u_edge_sort.left_first[6]``).
+
+Why it is still over 250 cells
+------------------------------
+
+The patch now holds only what the patched netlist has for the change. We
+sorted its cells by the target cone that each was copied from, in a second run
+of the search on the same inputs, which gave the same 287 cells:
+
+================================================================  =====
+Part                                                              Cells
+================================================================  =====
+New flops (6 configuration, 24 descriptor queue, 18 read stages)  48
+Masks                                                             48
+Compares of the eight pixels, with the least value                146
+Descriptor queue's read multiplexer                               24
+Sent bits                                                         9
+Inverters and gates of the search's rounds                        12
+Repair (6 wire buffers, 8 setup buffers, 13 hold delay cells)     27
+Total                                                             314
+================================================================  =====
+
+The compares are large because synthesis maps them inside the word queue's
+delay-mapped cone. In the patched netlist each pixel's ``kept`` has 17.5 cells
+of its own on average, and 14 more are shared by all eight (the least value
+and six buffers on the threshold bits). The estimate of about 210 cells took
+115 for the compares, the least value, the sent bits and the read multiplexer,
+and these come to 191. The patch alone is therefore 37 cells over the limit
+before repair adds anything. Only a smaller compare or fewer new flops in the
+patched netlist would bring it under, and both are changes to the patch.
+
+Why the alpha stage misses
+--------------------------
+
+The worst path ends at ``sent[0]`` of queue slot 1::
+
+    9.327  _062630_/Y (a21oi_4)               adder's last gate
+    9.966  u_resolve.g_clipped[17].u_buffer/X (buf_4)
+   12.719  eco2_cell_246/Y (nand2_1)          kept[2], eight compare gates from 10.853
+   13.447  eco2_cell_523/Y (inv_1)            round 2's gate, 54 fF
+   13.916  wire1310/X (buf_6)                 base repeater
+   14.205  wire1309/X (buf_6)                 base repeater
+   15.159  _061138_/Y (nand4_2)               base sent[0] gate, 1.02 ns slew
+   15.764  g_queue[1].slot_entry[72]/D, slack -0.744
+
+The compare of pixel 2 takes 2.75 ns. Round 2 then joins the pixel's kept
+value into the base's sent logic at ``net1260``, in the middle of a chain of
+five repeaters (``wire1313`` to ``wire1309``) that carries one input of the
+base's ``sent[0]`` gate ``_061138_`` north from (2197, 147 um). The round's
+inverter stands at (2796, 519 um), ``wire1310`` at (2580, 468 um) and the
+``nand4_2`` at (2838, 560 um), so the signal runs about 220 um west and then
+back east, 1.49 ns for the inverter and the two repeaters. The rounds pick
+among the nets of such a chain, which all carry one value, in Python's set
+order, which follows Python's string hashing and so changes between runs.
+With another ``PYTHONHASHSEED`` the search on the same inputs joined the chain
+at ``net1262``, two repeaters further south, with the same 287 cells. Joining
+at the chain's last net, beside the gate, would save most of the detour. That
+was not tried.
+
+The alpha bits miss by 0.105 ns::
+
+   10.631  u_resolve.g_clipped[7].u_buffer/X (buf_2)   164 fF, 0.70 ns slew
+   11.973  eco2_cell_313/Y (a211oi_4)                  first compare gate, 1.16 ns slew
+   12.705  eco2_cell_282/Y (nand2_8)                   kept[0], 153 fF
+   13.939  rebuffer3588/X (buf_2)                      after three buf_12 of repair
+   14.422  eco2_cell_517/X (and2_4)                    mask of bit 5
+   15.064  g_queue[0].slot_entry[5]/D, slack -0.105
+
+Bits 7 and 6 have no mask, so the hook buffer of bit 7, a ``buf_2``, now
+drives the compare beside its slot multiplexers (0.84 ns), and repair may not
+size it. From its output the compare takes 2.07 ns, the wire from ``kept[0]``
+to the six masks 1.23 ns through repair's four buffers, and the mask 0.48 ns.
+The stage loses 3.38 ns on this endpoint and 4.57 ns on the sent bits, against
+its reserve of 2.5 ns.
+
+What did not run after the change
+---------------------------------
+
+* Detailed routing, extraction, antenna repair, GDS and ``signoff run`` of
+  either ECO. The figures rest on global-route parasitics.
+* The scan flush and the gate-level bench of the new ECO 2 netlist, and
+  ``scripts/eco_reserve.tcl``.
+* Any change to where the rounds join a repeater chain, to the patches or to
+  the placement of the threshold's flops.
+* The table's rows other than the alpha stage, the sorter loop, setup and
+  hold were read with ``find_timing_paths`` in a session of our own, as
+  before, and are not kept.
