@@ -243,9 +243,12 @@ if {[info exists ::env(ECO_PAIRS)] && $::env(ECO_PAIRS)} {
 if {[info exists ::env(ECO_PREFER)]} {
     lappend engine_options --prefer {*}$::env(ECO_PREFER)
 }
-# ECO_REUSE_PATCH takes the patch of the last run on the same start.
+# ECO_REUSE_PATCH takes the patch of the last run on the same start. The search picks
+# among nets of equal value in set order, which follows Python's string hashing: on
+# g7, another seed joined ECO 2's sent bits two repeaters further along, so the seed is
+# fixed.
 if {![info exists ::env(ECO_REUSE_PATCH)] || !$::env(ECO_REUSE_PATCH)} {
-    exec python3 scripts/eco_netlist.py --start $eco_out/start.tsv --target $eco_out/synth.v \
+    exec env PYTHONHASHSEED=0 python3 scripts/eco_netlist.py --start $eco_out/start.tsv --target $eco_out/synth.v \
         --liberty {*}$liberty --prefix $eco --out $eco_out/patch.tcl {*}$engine_options \
         --chains $eco_out/scan_chains.rpt >@ stdout 2>@ stderr
 }
