@@ -361,7 +361,9 @@ order, which follows Python's string hashing and so changes between runs.
 With another ``PYTHONHASHSEED`` the search on the same inputs joined the chain
 at ``net1262``, two repeaters further south, with the same 287 cells. Joining
 at the chain's last net, beside the gate, would save most of the detour. That
-was not tried.
+was not tried. The flow now runs the search with ``PYTHONHASHSEED=0`` (commit
+``f3eeab3``), so that a patch repeats; the figures here come from runs before
+that, with the seed unset, and were not taken again with the fixed seed.
 
 The alpha bits miss by 0.105 ns::
 
