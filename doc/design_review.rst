@@ -266,7 +266,9 @@ are named by their plusargs.
        base, read by ``scripts/eco_reserve.tcl`` in ``make signoff``. If the
        loop cannot hold a raised reserve, the sorter's RTL changes before
        netlist freeze. It did: the compare is split, and on run g6 the patch
-       cost 1.43 ns, so the reserve is 1.73 ns from the next rebuild on.
+       cost 1.43 ns, so the reserve is 1.73 ns from the next rebuild on. On
+       run g7, built with 1.73 ns, the patch cost 1.61 ns with global-route
+       wires and the loop kept +0.06 ns.
      - ``scripts/eco_reserve.tcl`` in ``make signoff`` (it now times with
        propagated clocks), and the ECO 1 rehearsals on runs g4 and g6
    * - G3
@@ -279,8 +281,11 @@ are named by their plusargs.
        constraint names its endpoints, and the rehearsal counts repeaters,
        hold cells and moved cells against the 250-cell limit. On run g6 the
        patch still took 658 cells and missed the stage by 2.01 ns, because it
-       copies the queue's multiplexers. This stays open.
-     - The ECO 2 rehearsals on runs g4 and g6, and the reserve slack in
+       copied the queue's multiplexers. With the masks as kit cells and the
+       ECO search pairing on the hook buffers' outputs, it took 314 cells on
+       run g7 (287 in the patch, 146 of them the eight compares) and missed
+       the stage by 0.744 ns with global-route wires. This stays open.
+     - The ECO 2 rehearsals on runs g4, g6 and g7, and the reserve slack in
        ``make signoff``
    * - G4
      - Diodes placed in the room that the padding leaves would take the
