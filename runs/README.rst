@@ -46,6 +46,8 @@ f4      8467799  g6 routed, signoff run  -1.566    -130.5  0.012     0         0
 f5      341e658  f4 repaired, signoff    -0.666    -36.6   0.010     0         0         74,604  n/a
 p16     4ad0f3e  placed and repaired     -0.03     -0.05   not run   not run   not run   74,587  n/a
 g7      4ad0f3e  p16's tree, route       -0.121    -0.49   0.05      0         not run   74,587  n/a
+f6      93dc406  f5 timing repair        -0.049    -18.9   0.050     n/a       102       74,604  n/a
+f7      90c38eb  g7 repaired, signoff    -1.069    -72.2   0.009     0         0         74,579  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -106,6 +108,12 @@ Records:
 * ``f5.rst``: the repair stage on f4's route with sign-off's extraction,
   diodes and a full route, and its sign-off run (setup -0.666 ns, 126
   antenna nets, DRC, LVS and routing clean).
+* ``f6.rst``: the timing-repair stage on f5's route; its route had not
+  converged when the session ended (102 violations after 23 rounds). Its
+  timing is repair's own estimate before that route.
+* ``f7.rst``: g7 through the repair stage with the diodes ahead of repair,
+  and its sign-off run (setup -1.069 ns, skew 1.097 ns, slew misses 98,
+  both ECO reserves held).
 * ``g7.rst``: the rebuild p16 and g7 with the 1.73 ns reserve and the wire
   RC per corner, gate splitting in the tree stage and repair margins at
   global route, both tried and not kept.
