@@ -255,7 +255,10 @@ are named by their plusargs.
        within hours. The change starts on the detailed route's result, by the
        rule in *Detailed routing*.
      - The router's log by round and region (``scripts/route_rounds.py``)
-       and setup after repair with extracted parasitics, in run f2's record
+       and setup after repair with extracted parasitics, in the records of
+       runs f2, f5 and f7; the timing-repair stage in run f6's record, whose
+       route had not converged when it was stopped. Setup is still short
+       (-0.666 ns on f5, -1.069 ns on f7), so this stays open.
    * - G2
      - After the tree the sorter loop keeps +0.01 ns beyond its 1.5 ns. The
        route gate reads timing with the reserve constraint, so the loop can
@@ -296,7 +299,10 @@ are named by their plusargs.
        padding first, so diodes and repair buffers stay out of the padded
        sites. ``scripts/check_floorplan.tcl`` confirms that they are free.
      - ``scripts/check_floorplan.tcl`` on the routed base in ``make
-       signoff``, seen to fail with a cell moved into a padded site
+       signoff``, seen to fail with a cell moved into a padded site. It
+       found 40 diodes in the padding on run f5, whose diodes went in after
+       the legalization, and none on run f7, where the diodes stay movable
+       and are legalized with the repair
    * - G5
      - The requirements aim CI at 20 minutes on every landing, and the
        revision had raised it to 30.
@@ -307,5 +313,6 @@ are named by their plusargs.
        rehearsals on clean clones with a detailed route running beside them
        (commits ``f95f914`` and ``341e658``), and 20.2 minutes at ``5224877``,
        whose placement repair works against the slower wires of the ss
-       corner, again with a route beside it.
+       corner, again with a route beside it, and 20.8 minutes at
+       ``f7cc328`` with two detailed routes beside it.
      - The CI time in each landing's closing note
