@@ -51,6 +51,19 @@ parasitics since the wire RC per corner (STA-0107, no scene named slow); it
 reads one corner's Liberty, and now takes that corner's scale (commit
 ``4fb81db``).
 
+Two tree-stage runs on 4 threads separate the placement from the wire RC.
+p16's placement with the unscaled RC gave 0.703 ns in the stage's own report,
+and p15's (g6's) with the scaled RC gave 0.423 ns, against 0.759 and 0.384 ns
+for g7 and g6 themselves. So the rise comes with p16's placement, and the
+scaled RC adds about 0.05 ns. On p16 the earliest sinks are two lanes-tap
+registers (``u_resolve.stage1_overflow``, ``u_accumulator.sum[22]``, 3.881 ns)
+and the band walker's free registers on the list tap (3.998 ns), where that
+tap's mean is 4.33 ns; the latest are resolve's touched rows (4.639 ns). The
+balancing brings each group's mean to the target, so a group's own spread
+stays, and on p16 the list tap's 72 free registers spread over about 0.5 ns.
+A balance by each leaf's arrival, not only each group's mean, would address
+it; it was not tried.
+
 Gate splitting, tried and not kept
 ----------------------------------
 
