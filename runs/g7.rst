@@ -61,8 +61,13 @@ and the band walker's free registers on the list tap (3.998 ns), where that
 tap's mean is 4.33 ns; the latest are resolve's touched rows (4.639 ns). The
 balancing brings each group's mean to the target, so a group's own spread
 stays, and on p16 the list tap's 72 free registers spread over about 0.5 ns.
-A balance by each leaf's arrival, not only each group's mean, would address
-it; it was not tried.
+A balance by each leaf's arrival was tried once on p16 (4 threads): after the
+group rounds, each clock net that drives registers alone and arrives more than
+0.1 ns before the target got the nearest delay cell ahead of its buffer, in up
+to six rounds (127 delay cells). Skew rose from 0.759 to 0.975 ns: the
+earliest registers (3.858 ns) hang on nets that also drive buffers, which the
+rule leaves alone, and the delay cells, chosen by the mean, took some leaves
+past the latest group (4.833 ns). It was not kept.
 
 Gate splitting, tried and not kept
 ----------------------------------
