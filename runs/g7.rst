@@ -88,7 +88,7 @@ Trial  Form                                             Result
        own tree from the tree builder                   4.50 to 4.64 ns before balancing, against
                                                         4.03 to 4.31 ns for g6's tree; stopped
 2      the same copies in the strongest gate cell       groups at 4.65 to 5.17 ns before
-       (``sdlclkp_4``), driving their registers          balancing and 699 delay cells in the
+       (``sdlclkp_4``), driving their registers         balancing and 699 delay cells in the
        directly; gate bins in levels                    first round; stopped
 3      trial 2 without balancing                        10,225 registers on a slow edge, 2,849
                                                         bin buffers added
@@ -96,7 +96,7 @@ Trial  Form                                             Result
        one ``clkbuf_16`` at its registers' centre       balancing: the clusters, cut by count
                                                         alone, spread over hundreds of um
 5      copies of at most 32 registers within 200 um,    659 copies and 784 leaf buffers;
-       each driving one ``clkbuf_16``                    insertion 4.838 to 5.567 ns, skew
+       each driving one ``clkbuf_16``                   insertion 4.838 to 5.567 ns, skew
                                                         0.730 ns, 2,156 delay cells (p16's own
                                                         tree: 3.881 to 4.639 ns, 0.759 ns, 248)
 =====  ===============================================  ==========================================
