@@ -314,5 +314,7 @@ are named by their plusargs.
        (commits ``f95f914`` and ``341e658``), and 20.2 minutes at ``5224877``,
        whose placement repair works against the slower wires of the ss
        corner, again with a route beside it, and 20.8 minutes at
-       ``f7cc328`` with two detailed routes beside it.
+       ``f7cc328`` with two detailed routes beside it and 21.6 minutes at
+       ``76adea4`` with little else running, over the aim again (pending row
+       ``ci_time``).
      - The CI time in each landing's closing note
