@@ -13,6 +13,7 @@ if {![info exists ::env(CORNER)] || $::env(CORNER) ni $corners} {
     fail "set CORNER to one of $corners"
 }
 set corner $::env(CORNER)
+set wire_corner [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
 
 if {[ord::get_db_block] eq "NULL"} {
     fail "no database was loaded (give it with -db)"
@@ -186,11 +187,11 @@ if {[info exists ::env(SPEF)]} {
 } elseif {[grt::have_detailed_route [ord::get_db_block]]} {
     fail "the database is routed, so its extracted parasitics must be given (SPEF)"
 } elseif {[grt::have_routes]} {
-    set_wire_parasitics [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
+    set_wire_parasitics $wire_corner
     estimate_parasitics -global_routing
     set parasitics "estimated from global routing"
 } else {
-    set_wire_parasitics [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
+    set_wire_parasitics $wire_corner
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
