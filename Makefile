@@ -24,7 +24,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PLACED := $(BUILD)/5_repair.odb
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 
-.PHONY: synth floorplan place cts global-route route route-repair antenna final signoff ci-flow ci check-floorplan check-area check-reserve check-budget check-x scan-flush early kit adopt clean FORCE
+.PHONY: synth floorplan place cts global-route route route-repair antenna final signoff ci-flow ci-function ci check-floorplan check-area check-reserve check-budget check-x scan-flush early kit adopt clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -273,12 +273,15 @@ check-x: $(BUILD)/synth.v $(RTL) tb/rast_x_tb.sv scripts/check_x.sh
 	WORK_DIR=build/check_x/rtl bash scripts/check_x.sh
 	NETLIST=$(BUILD)/synth.v WORK_DIR=build/check_x/synth bash scripts/check_x.sh
 
-ci:
+# The function checks need no build, so they run beside the flow, and the scan flush
+# beside the early sign-off. Each job's output is printed whole when it ends.
+ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) ci-flow
+
+ci:
+	$(MAKE) --output-sync=target -j 2 ci-function ci-flow
 	$(MAKE) check-x
-	$(MAKE) scan-flush
-	$(MAKE) early
+	$(MAKE) --output-sync=target -j 2 scan-flush early
 	@echo "5 passed, 0 failed"
 
 # Stamps for a build made before the stamps, by the flow of commit FROM
