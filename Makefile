@@ -289,5 +289,22 @@ adopt: kit
 clean:
 	rm -rf $(BUILD) $(KIT)
 
+# Hand-off views of a routed database
+# GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty for each corner
+# and the SDC for each mode, written into VIEWS_DIR by scripts/views.sh. The target takes
+# the database as it stands and never asks for the flow's stages, so it serves a build
+# copied or made elsewhere: make the final views first (make final, or the ECO's own
+# target), then make views, or make views VIEWS_DB=... VIEWS_NETLIST=... VIEWS_GDS=...
+# VIEWS_DIR=... for another revision. views-check reads the views back.
+VIEWS_DB      ?= $(BUILD)/final.odb
+VIEWS_NETLIST ?= $(BUILD)/final.v
+VIEWS_GDS     ?= $(BUILD)/final.gds
+VIEWS_DIR     ?= $(BUILD)/views
+
+.PHONY: views views-check
+views: flow/views.tcl scripts/views.sh
+	VIEWS_DB=$(VIEWS_DB) VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_GDS=$(VIEWS_GDS) VIEWS_DIR=$(VIEWS_DIR) \
+	    bash scripts/views.sh
+
 # The two ECOs (eco/README.rst)
 include eco/eco.mk

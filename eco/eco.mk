@@ -11,7 +11,8 @@ ECO1_PATCHES   := $(sort $(wildcard eco/eco1/*.patch))
 ECO2_PATCHES   := $(sort $(wildcard eco/eco2/*.patch))
 
 .PHONY: eco1-rtl eco2-rtl eco-bench eco1-synth eco2-synth eco1 eco2 eco-final \
-        eco1-signoff eco2-signoff eco2-scan-flush eco-patches eco-clean
+        eco1-signoff eco2-signoff eco2-scan-flush eco-patches eco-clean \
+        eco1-views eco2-views eco1-views-check eco2-views-check
 
 eco1-rtl: build/eco1/tree/.patched
 eco2-rtl: build/eco2/tree/.patched
@@ -104,6 +105,23 @@ eco1-signoff: build/eco1/eco1.gds build/eco1/tree/.patched
 
 eco2-signoff: build/eco2/eco2.gds build/eco2/tree/.patched
 	$(call eco_signoff,eco2)
+
+# Hand-off views of each revision, by the base's views targets, from the revision's
+# database, netlist and GDS as they stand (make eco1 or eco2 first)
+eco_views = VIEWS_DB=build/$(1)/$(1).odb VIEWS_NETLIST=build/$(1)/$(1).v VIEWS_GDS=build/$(1)/$(1).gds \
+    VIEWS_DIR=build/$(1)/views
+
+eco1-views:
+	$(MAKE) views $(call eco_views,eco1)
+
+eco2-views:
+	$(MAKE) views $(call eco_views,eco2)
+
+eco1-views-check:
+	$(MAKE) views-check $(call eco_views,eco1)
+
+eco2-views-check:
+	$(MAKE) views-check $(call eco_views,eco2)
 
 eco-clean:
 	rm -rf build/eco1 build/eco2 build/eco
