@@ -306,5 +306,9 @@ views: flow/views.tcl scripts/views.sh
 	VIEWS_DB=$(VIEWS_DB) VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_GDS=$(VIEWS_GDS) VIEWS_DIR=$(VIEWS_DIR) \
 	    bash scripts/views.sh
 
+# The read-back needs KLayout's Python module, which $(PYTHON_EXE) has.
+views-check: scripts/views_check.py scripts/views_check.tcl
+	VIEWS_DIR=$(VIEWS_DIR) $(PYTHON_EXE) scripts/views_check.py
+
 # The two ECOs (eco/README.rst)
 include eco/eco.mk
