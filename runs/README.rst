@@ -117,6 +117,9 @@ Records:
 * ``g7.rst``: the rebuild p16 and g7 with the 1.73 ns reserve and the wire
   RC per corner, gate splitting in the tree stage and repair margins at
   global route, both tried and not kept.
+* ``views_f7.rst``: the hand-off views of run f7's database (GDS, LEF, netlists,
+  SPEF and Liberty per corner, SDC per mode) and their read-back, with the
+  ports' arcs at each corner.
 * ``g6.rst``: why g5 lost setup (its repair ran without buffer removal), the
   two repair changes that followed, g5a (g5's tree repaired again) and the
   rebuild p15 and g6, which passes the route gate.
