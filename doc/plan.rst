@@ -527,6 +527,42 @@ regions each leave a channel along the core's centre line. The two channels
 line up and meet the list region, so the main data path and the clock trunk
 run straight from the west pins to the east pins without passing a macro.
 
+What decided the floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: ../runs/final_f7.png
+   :width: 100%
+
+The picture is the routed layout of run f7 (``runs/f7.rst``), west on the
+left. The sort banks fill the west end, the list region is the dense band in
+the middle, and the four CRB macros stand at the east end.
+
+The neighbours fix most of it. The block fills a strip between the glyph cache
+and the display timing block, so the outline is long and narrow and the long
+edges abut them with no signal pins. The pins can only go on the short edges,
+the edge stream on the west and the compositor link on the east, and the data
+then has to cross the whole length. We lay the units out in the order in which
+the data passes them, so that no bus runs back against the flow.
+
+The eight macros take 1.90 of the core's 3.59 mm2. The edge-sort buffer is
+the first thing a segment reaches and the CRB the last before resolve, so the
+sort banks sit at the west end and the CRB at the east end. Each pair of
+macro rows is split north and south around a centre channel that holds the
+logic of its region, lines up with the pins and carries the clock trunk. The
+CRB uses both ports of every macro, so its macros also keep channels on every
+side, and lane k sits beside macro k, which is the only one it talks to.
+
+The list gets the middle of the strip and no macro, because every entry
+compares with the incoming edge and with its neighbour and feeds all four
+lanes. That bus needs the full height of the strip to spread. Run f1 showed
+what happens otherwise: the lanes could not fit beside the CRB and spilled
+west, the list was packed into a band a third of the core high, and global
+route overflowed by 8,785 gcells there. The regions therefore have area
+targets of their own, the list's registers are placed as an array of entry
+columns over the full height, and the lanes are held to the east part of the
+list region and the CRB channels (`Area by region`_, `List array`_). On run f7
+the list region routes without a violation.
+
 Outline
 ~~~~~~~
 
