@@ -25,24 +25,6 @@ proc read_corner {corner args} {
     read_spef {*}$args $views/rast_top_$corner.spef
 }
 
-# Constraints of one mode
-# Only the SDC that sign-off reads; constraints/eco_reserve.sdc belongs to the flow. As in
-# read_constraints, a warning while reading stops the session.
-proc read_mode {mode sdc} {
-    set ::SIGNOFF_MODE $mode
-    set ::clock_tree_built 1
-    utl::teeStringBegin
-    set failed [catch {read_sdc $sdc} message]
-    set log [utl::teeStringEnd]
-    if {$failed} {
-        error "views: $sdc in $mode: $message"
-    }
-    set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $log]
-    if {[llength $warnings]} {
-        error "views: [llength $warnings] warnings while reading $sdc in $mode:\n[join $warnings \n]"
-    }
-}
-
 switch $step {
     extract {
         # Parasitics, as flow/extract.tcl makes them
@@ -54,7 +36,7 @@ switch $step {
     abstract {
         # Abstract and netlists
         # Every layer that the block uses is one obstruction over the whole outline, since
-        # chip routing stays off met1 to met4 here. Tap and fill cells carry no logic.
+        # no chip routing passes over the block. Tap and fill cells carry no logic.
         write_abstract_lef -bloat_occupied_layers $views/rast_top.lef
         write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $views/rast_top.v
         write_verilog -include_pwr_gnd -remove_cells [list $tap_cell {*}$fill_cells] $views/rast_top_pg.v
@@ -63,12 +45,26 @@ switch $step {
         # Constraints of a mode, written out
         # The port budgets refer to the register nearest the mean clock arrival at every
         # corner, so all three corners are loaded with their parasitics.
-        set mode $::env(VIEWS_MODE)
         define_corners {*}[dict keys $view_rules]
         foreach corner [dict keys $view_rules] {
             read_corner $corner -corner $corner
         }
-        read_mode $mode constraints/rast_top.sdc
+
+        # Only the SDC that sign-off reads, since constraints/eco_reserve.sdc belongs to
+        # the flow. As in read_constraints, a warning while reading stops the session.
+        set mode $::env(VIEWS_MODE)
+        set ::SIGNOFF_MODE $mode
+        set ::clock_tree_built 1
+        utl::teeStringBegin
+        set failed [catch {read_sdc constraints/rast_top.sdc} message]
+        set log [utl::teeStringEnd]
+        if {$failed} {
+            error "views: constraints in $mode: $message"
+        }
+        set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $log]
+        if {[llength $warnings]} {
+            error "views: [llength $warnings] warnings while reading the constraints in $mode:\n[join $warnings \n]"
+        }
         write_sdc -no_timestamp $views/rast_top_$mode.sdc
     }
     model {
