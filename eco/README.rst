@@ -210,4 +210,7 @@ Target                          What it does
 ``make eco1-signoff``           ``signoff run signoff/rast_top_eco1.toml`` from the ECO 1 tree
 ``make eco2-signoff``           the same for ECO 2
 ``make eco-patches``            ``eco/make_patches.sh``, the patches made again on the current tree
+``make eco1-views``             the hand-off views of ECO 1's database in ``build/eco1/views``
+``make eco2-views``             the same for ECO 2, in ``build/eco2/views``
+``make eco1-views-check``       their read-back, and ``eco2-views-check`` for ECO 2
 ==============================  ================================================================

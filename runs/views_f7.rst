@@ -2,11 +2,14 @@ Views of run f7: the hand-off views of the base and their read-back
 ===================================================================
 
 The views were written by ``make views THREADS=3`` (``flow/views.tcl`` and
-``scripts/views.sh`` at commit ``756d5b7``) from run f7's final database,
-netlist and GDS (``runs/f7.rst``, repaired at ``90c38eb``), and read back by
-``make views-check`` at commit ``5814781``. The nine OpenROAD sessions took
-4 min 16 s. Run f7 is not signed off, so these are views of the best routed
-base so far, not of a released block.
+``scripts/views.sh``) from run f7's final database, netlist and GDS
+(``runs/f7.rst``, repaired at ``90c38eb``), and read back by ``make
+views-check``. They were made at commit ``756d5b7`` in 4 min 16 s and again at
+``7a340e3`` in 4 min 0 s, which gave the same LEF, Liberty and SDC files byte
+for byte and SPEF files of the same sizes. The read-back below ran at
+``5814781`` and again at ``7a340e3`` with the same output. Run f7 is not
+signed off, so these are views of the best routed base so far, not of a
+released block.
 
 What was made
 -------------
