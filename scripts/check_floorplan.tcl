@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed rast_top database, from the repository root:
+# Floorplan and scan targets of a placed or routed rast_top database, from the repository root:
 #   openroad -exit -no_init -db build/rast_top/5_repair.odb scripts/check_floorplan.tcl
 source flow/settings.tcl
 
@@ -8,6 +8,19 @@ proc verdict {passed item detail} {
     puts [format "%-5s %-14s %s" [expr {$passed ? "pass" : "FAIL"}] $item $detail]
     if {!$passed} {
         incr failures
+    }
+}
+
+# Rules of the placed array
+# The specification sets the array's columns, row groups and densities for the placed
+# design, and CI judges them there. Repair after placement adds and moves cells, so on a
+# routed database they are printed with their figures but not judged.
+proc placement_verdict {passed item detail} {
+    global routed
+    if {$routed} {
+        puts [format "%-5s %-14s %s" note $item "$detail (judged on the placed design)"]
+    } else {
+        verdict $passed $item $detail
     }
 }
 
@@ -30,6 +43,7 @@ if {$block eq "NULL"} {
     verdict 0 database "no database was loaded (give it with -db)"
     finish
 }
+set routed [grt::have_detailed_route $block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
@@ -326,10 +340,10 @@ if {[catch {
                 [ord::dbu_to_microns [expr {$low - [$core yMin]}]] [ord::dbu_to_microns [expr {$high - [$core yMin]}]]]
         }
     }
-    verdict [expr {![llength $outside]}] "array columns" \
+    placement_verdict [expr {![llength $outside]}] "array columns" \
         [expr {[llength $outside] ? "[llength $outside] registers outside their column, such as [lindex $outside 0]" \
             : "[llength $registers] registers in $entries columns"}]
-    verdict [expr {![llength $out_of_group]}] "array rows" \
+    placement_verdict [expr {![llength $out_of_group]}] "array rows" \
         [expr {[llength $out_of_group] ? "[llength $out_of_group] registers outside their row group, such as [lindex $out_of_group 0]" \
             : "[dict size $slots] row groups in order, every register within four rows of its group"}]
 }
@@ -384,12 +398,12 @@ if {[info exists entries]} {
         }
     }
     set limit [expr {$array_density + $tolerance}]
-    verdict [expr {$density <= $limit && $lanes <= 0.05 * $cells}] "array density" \
+    placement_verdict [expr {$density <= $limit && $lanes <= 0.05 * $cells}] "array density" \
         [format "%.3f (limit %.3f), lanes %.1f%% of its cells (limit 5%%), x %.1f to %.1f um" \
             $density $limit [expr {100 * $lanes / max($cells, 1)}] $array_start $array_end]
     lassign [region_area $array_end $lanes_end] density
     set limit [expr {$place_density + $tolerance}]
-    verdict [expr {$density <= $limit}] "lane density" \
+    placement_verdict [expr {$density <= $limit}] "lane density" \
         [format "%.3f (limit %.3f), x %.1f to %.1f um" $density $limit $array_end $lanes_end]
 } else {
     verdict 0 "region density" "no array, so no regions to measure"
