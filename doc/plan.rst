@@ -961,8 +961,10 @@ fenced group.
 Placed, the array must keep every register in its column and within four rows
 of its group, the array's cells at most 0.52 of its rows with under 5% of them
 from the lanes, and the lanes' part of the list region at most 0.62
-(``scripts/check_floorplan.tcl``). On the area-mapped netlist (attempt a6 of
-``runs/a.rst``) they are:
+(``scripts/check_floorplan.tcl``). Repair after placement adds and moves
+cells, so on a routed database the check prints these figures without judging
+them, and judges the ECO padding there. On the area-mapped netlist (attempt a6
+of ``runs/a.rst``) they are:
 
 =======================================  ================  ==========================
 Figure                                   Array (a6)        Run f1's placement (b0)
