@@ -70,11 +70,15 @@ eco2-synth: build/eco2/synth.v
 # database for ECO 1 and ECO 1's for ECO 2.
 ECO_FLOW := flow/eco.tcl scripts/eco_netlist.py $(SETTINGS) $(SDC) $(KIT_VIEWS)
 
+# The search is steered as in the rehearsals on g6 and g7: ECO 1 rewires the sorter's
+# kept compare result first, and ECO 2 pairs each clipped alpha net with its mask.
 build/eco1/eco1.odb: $(BUILD)/final.odb build/eco1/synth.v $(ECO_FLOW)
-	ECO=eco1 ECO_START=$(BUILD)/final.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee build/eco1/eco1.log
+	ECO=eco1 ECO_START=$(BUILD)/final.odb ECO_PREFER=u_edge_sort.first_wins \
+	    $(OPENROAD) flow/eco.tcl 2>&1 | tee build/eco1/eco1.log
 
 build/eco2/eco2.odb: build/eco1/eco1.odb build/eco2/synth.v $(ECO_FLOW)
-	ECO=eco2 ECO_START=build/eco1/eco1.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee build/eco2/eco2.log
+	ECO=eco2 ECO_START=build/eco1/eco1.odb ECO_PAIRS=1 \
+	    $(OPENROAD) flow/eco.tcl 2>&1 | tee build/eco2/eco2.log
 
 build/eco%.gds: build/eco%.odb scripts/stream_gds.py
 	klayout -zz -rd def=$(basename $<).def -rd gds=$@ -rd top=$(TOP) \
