@@ -188,8 +188,13 @@ rewire first (``u_edge_sort.first_wins`` for ECO 1).
 
 The removed cells are the swept gates of the base, whose names only the run on
 the real base database gives. They must join the ``except`` list of the
-``[frozen]`` table of that revision's configuration, with the fill, before its
-sign-off.
+``[frozen]`` table of that revision's configuration before its sign-off. The
+fill placed again is no change to that check and stays off the list.
+
+Both ECOs ran on run f7's routed database, which is not signed off
+(``eco/run_f7.rst``). ECO 1 adds 5 cells and signs off as f7 does, with
+nothing new failing. ECO 2 adds 318 cells, and its incremental route was
+stopped before it converged.
 
 Make targets
 ------------
