@@ -160,7 +160,11 @@ Clock nets that the new flops join                              28    7.7
 ==============================================================  ====  =====
 
 Most of the work is therefore the patch's own rewiring, and the scan enables
-and clock nets add a fifth. No ``DRT-1231`` appeared before the stop.
+and clock nets add a fifth. A second attempt on 2 threads took 9.4 minutes
+for pin access and reached 6,036,600 kB at 60% of the first round, with
+4,056 violations as on 4 threads, and was stopped as well. The threads thus
+do not set the memory, and ECO 1's first round, with 30 violations, took
+nearly as much. No ``DRT-1231`` appeared in either attempt.
 
 The timing was then read on a third run with ``ECO_ROUTE_ROUNDS=0``, which
 leaves the changed nets to global routing (1.8 minutes, 2,823,784 kB):
@@ -223,8 +227,8 @@ What failed and what did not run
   kB. The router takes up a net that keeps its wire only where it finds a
   violation, so a net that gains or loses a pin must lose all of its wire,
   and ECO 2 takes the wire off 347 nets. A smaller patch is the main cure.
-* ``DRT-1231`` did not appear in ECO 1's route or in the part of ECO 2's that
-  ran, so its cause on f1 was not traced further and ``flow/eco.tcl`` keeps
+* ``DRT-1231`` did not appear in ECO 1's route or in the parts of ECO 2's
+  that ran, so its cause on f1 was not traced further and ``flow/eco.tcl`` keeps
   its retry. f1's own route still had 138,883 violations.
 * ECO 2's detailed route, GDS and sign-off. Its except list has not met a
   real run. It still names ``FILLER_*``, which ECO 1's run found to match no
@@ -232,4 +236,4 @@ What failed and what did not run
   (``changes.txt`` of the run names them).
 * ECO 1's route peaked at 6,159,564 kB, at the edge of the 6 GB that one job
   may take on this machine. The design held about 3.6 million kB before the
-  rounds began. A run on fewer threads was not tried.
+  rounds began.
