@@ -64,14 +64,19 @@ reason = "Reserved bits [47:43] of the output beat, 0 by the specification (Outp
 start = "build/eco1/eco1.odb"
 keep = ["clock_tree", "placement", "pins", "outline"]
 except = [
-    "FILLER_*",
     "u_seg_input.threshold*",
     "u_seg_input.g_desc*.descriptor[24]*", "u_seg_input.g_desc*.descriptor[25]*",
     "u_seg_input.g_desc*.descriptor[26]*", "u_seg_input.g_desc*.descriptor[27]*",
     "u_seg_input.g_desc*.descriptor[28]*", "u_seg_input.g_desc*.descriptor[29]*",
     "u_resolve.stage2_threshold*", "u_resolve.stage3_threshold*", "u_resolve.stage4_threshold*",
+    "_061009_", "_061013_", "_061017_", "_061021_", "_061025_", "_061026_", "_061080_",
+    "_061085_", "_061087_", "_061091_", "_061092_", "_061093_", "_061099_", "_061104_",
+    "_061105_", "_061107_", "_061113_", "_061122_", "_061123_",
+    "wire1043", "wire1219", "wire1221", "wire1311", "wire2937", "wire2938", "wire2942",
+    "wire2943", "wire3593",
+    "hold2867", "hold3484",
 ]
-reason = "Fill is taken out for the ECO and placed again around its cells. The threshold's 48 flops are new sinks on existing clock leaves: the configuration register on the tile packet's gated clock, the descriptor bits on their entries' gated clocks, stages 2 and 3 on the free clock and stage 4 on its gated clock."
+reason = "The threshold's 48 flops are new sinks on existing clock leaves: the configuration register on the tile packet's gated clock, the descriptor bits on their entries' gated clocks, stages 2 and 3 on the free clock and stage 4 on its gated clock. The patch sweeps the 19 gates and 9 repeaters of the base that lose their loads to it, and the two hold delay cells on the scan hops that the new flops split lose their loads too. The ECO moves no start cell."
 
 [[goal]]
 figure = "eco_cells"
