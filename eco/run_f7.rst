@@ -186,7 +186,8 @@ Hold                                           +0.038           -0.009
 Global-route estimates do not agree with the extraction on the routed base
 (ECO 1 reads setup -0.329 ns against -1.069 ns extracted, and the loop
 -0.109 ns against +0.277 ns), so only the difference between the columns
-counts. The hold figure of ECO 2 was not traced. The alpha stage now misses from the threshold register itself::
+counts. The hold figure of ECO 2 was not traced. The alpha stage now misses
+from the threshold register itself::
 
     8.045  u_resolve.stage4_threshold[1]$_DFF_P_/Q (sdfxtp_1)   187 fF, 2.72 ns slew
     9.654  eco2_cell_47/Y (inv_1)                                8 loads
@@ -197,9 +198,25 @@ counts. The hold figure of ECO 2 was not traced. The alpha stage now misses from
 
 The new register is a ``sdfxtp_1`` that drives 187 fF over the global route
 to the compares, 2.83 ns from clock to output, and repair left it at that
-size. The scan flush of ``eco2.v`` passes on
-all eight chains, 11,734 flops in chains of 1,460 to 1,495. ECO 2's sign-off
-was not run. Its database has no detailed routes on the changed nets, so
+size.
+
+The frozen check and the goals alone (``--only frozen,goals``) on this
+database failed as ECO 1's first run did, on the cells that the ECO removes
+and on ``FILLER_*``, and on the cell count (``eco_cells``, 318 against at
+most 250)::
+
+    fail placement: 30 changes: _061009_ (removed), _061013_ (removed), _061017_ (removed), _061021_ (removed), _061025_ (removed) and 25 more
+    fail listed: 1 frozen.except names that match no change: FILLER_*
+    note: clock_tree: frozen.except allows 48 changes
+
+The 30 are the 19 gates and 9 repeaters that the patch sweeps and two hold
+delay cells on the scan hops that new flops split. With them listed and
+``FILLER_*`` gone, the check passes (48 clock-tree and 30 placement changes
+allowed). Placement and the clock tree do not depend on the route, so the
+list holds for a routed ECO 2 with this patch.
+
+The scan flush of ``eco2.v`` passes on all eight chains, 11,734 flops in
+chains of 1,460 to 1,495. ECO 2's full sign-off was not run. Its database has no detailed routes on the changed nets, so
 routing, LVS and extraction would fail on opens that say nothing about the
 change.
 
@@ -228,12 +245,9 @@ What failed and what did not run
   violation, so a net that gains or loses a pin must lose all of its wire,
   and ECO 2 takes the wire off 347 nets. A smaller patch is the main cure.
 * ``DRT-1231`` did not appear in ECO 1's route or in the parts of ECO 2's
-  that ran, so its cause on f1 was not traced further and ``flow/eco.tcl`` keeps
-  its retry. f1's own route still had 138,883 violations.
-* ECO 2's detailed route, GDS and sign-off. Its except list has not met a
-  real run. It still names ``FILLER_*``, which ECO 1's run found to match no
-  change, and it lists the 48 flops but none of the 30 removed cells
-  (``changes.txt`` of the run names them).
+  that ran, so its cause on f1 was not traced further and ``flow/eco.tcl``
+  keeps its retry. f1's own route still had 138,883 violations.
+* ECO 2's detailed route, GDS and full sign-off.
 * ECO 1's route peaked at 6,159,564 kB, at the edge of the 6 GB that one job
   may take on this machine. The design held about 3.6 million kB before the
   rounds began.
