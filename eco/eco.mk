@@ -71,11 +71,15 @@ eco2-synth: build/eco2/synth.v
 # database for ECO 1 and ECO 1's for ECO 2.
 ECO_FLOW := flow/eco.tcl scripts/eco_netlist.py $(SETTINGS) $(SDC) $(KIT_VIEWS)
 
+# The search is steered as in the rehearsals on g6 and g7: ECO 1 rewires the sorter's
+# kept compare result first, and ECO 2 pairs each clipped alpha net with its mask.
 build/eco1/eco1.odb: $(BUILD)/final.odb build/eco1/synth.v $(ECO_FLOW)
-	ECO=eco1 ECO_START=$(BUILD)/final.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee build/eco1/eco1.log
+	ECO=eco1 ECO_START=$(BUILD)/final.odb ECO_PREFER=u_edge_sort.first_wins \
+	    $(OPENROAD) flow/eco.tcl 2>&1 | tee build/eco1/eco1.log
 
 build/eco2/eco2.odb: build/eco1/eco1.odb build/eco2/synth.v $(ECO_FLOW)
-	ECO=eco2 ECO_START=build/eco1/eco1.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee build/eco2/eco2.log
+	ECO=eco2 ECO_START=build/eco1/eco1.odb ECO_PAIRS=1 \
+	    $(OPENROAD) flow/eco.tcl 2>&1 | tee build/eco2/eco2.log
 
 build/eco%.gds: build/eco%.odb scripts/stream_gds.py
 	klayout -zz -rd def=$(basename $<).def -rd gds=$@ -rd top=$(TOP) \
@@ -92,12 +96,16 @@ eco2-scan-flush: build/eco2/eco2.odb tb/scan_flush_tb.sv scripts/scan_flush.sh
 	NETLIST=build/eco2/eco2.v CHAINS=build/eco2/scan_chains.rpt WORK_DIR=build/eco2/scan_flush bash scripts/scan_flush.sh
 
 # Sign-off of each revision, run from its patched tree so that design.json, the
-# bench and the equivalence see the patched RTL
 # bench and the equivalence see the patched RTL. The tree takes the checkout's
-# constraints and sign-off files first, which its copy may predate.
+# constraints and sign-off files first, which its copy may predate. The run records its
+# figures as the base's does, and the figures file goes back to the checkout even when
+# the verdict fails, because its record check would otherwise find no row for the
+# revision.
 define eco_signoff
-	cp --parents -t build/$(1)/tree constraints/rast_top.sdc signoff/rast_top.limits.toml signoff/rast_top_$(1).toml
-	cd build/$(1)/tree && signoff run signoff/rast_top_$(1).toml -j $(THREADS) --out ../signoff
+	cp --parents -t build/$(1)/tree constraints/rast_top.sdc signoff/rast_top.limits.toml \
+	    signoff/rast_top_$(1).toml runs/signoff.csv
+	cd build/$(1)/tree && signoff run signoff/rast_top_$(1).toml -j $(THREADS) --record --out ../signoff; \
+	    status=$$?; cp runs/signoff.csv $(CURDIR)/runs/signoff.csv; exit $$status
 endef
 
 eco1-signoff: build/eco1/eco1.gds build/eco1/tree/.patched
