@@ -64,10 +64,8 @@ set changed [unroute_changed $start_cells]
 global_route -end_incremental
 
 # Route
-# Every signal net is routed again from its guides. Routing only the changed nets
-# settled near 7,000 violations in runs f2 and f3, where the first route of the same
-# database had ended clean.
-if {$changed} {
+# See reroute_all_stages in flow/settings_route.tcl.
+if {$changed && $stage in $reroute_all_stages} {
     set unrouted 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -76,6 +74,8 @@ if {$changed} {
         }
     }
     puts "Routing all $unrouted signal nets again from their guides"
+}
+if {$changed} {
     route_changes $out/${stage}_drc.rpt
 }
 check_antennas -report_file $out/${stage}_antennas.rpt

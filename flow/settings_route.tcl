@@ -39,3 +39,10 @@ set rcx_rules [dict create \
     slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
     fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre \
 ]
+
+# Route after repair on a routed base
+# The first repair routes every signal net again from its guides, because routing only
+# its changes stalled near 7,000 violations (runs f2, f3, 741 cells changed). The
+# timing-repair stage after it changes far fewer cells and routes only their nets, so
+# that the wires that repair timed as extracted stay as they are.
+set reroute_all_stages {9_route_repair}
