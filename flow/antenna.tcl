@@ -9,15 +9,20 @@ read_constraints
 set_thread_count $::env(THREADS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Diodes stay out of the sites padded for the ECOs, so the padding is set before the
-# repair legalizes them.
+# Diodes stay out of the sites padded for the ECOs.
 set_npc_padding
 set_density_padding
 for {set round 1} {$round <= $antenna_rounds_routed} {incr round} {
     set violations [check_antennas]
     puts "Antenna round $round: $violations nets break the rule"
     if {!$violations} break
+    set start_cells [note_cells]
     repair_antennas -ratio_margin $antenna_margin
+
+    # The diode placement does not keep the padding (run f8 ended with a diode in a
+    # register's), so the diodes are legalized again among the locked others.
+    legalize_changed $start_cells -max_displacement $legalize_reach
+    unroute_changed $start_cells
     route_changes $out/11_antenna_drc.rpt
 }
 check_antennas -report_file $out/11_antennas.rpt
