@@ -257,8 +257,10 @@ are named by their plusargs.
      - The router's log by round and region (``scripts/route_rounds.py``)
        and setup after repair with extracted parasitics, in the records of
        runs f2, f5 and f7; the timing-repair stage in run f6's record, whose
-       route had not converged when it was stopped. Setup is still short
-       (-0.666 ns on f5, -1.069 ns on f7), so this stays open.
+       route had not converged when it was stopped, and in run f8's, where
+       it routed only its changes and took f7's route from -1.06 to -0.69 ns.
+       Setup is still short (-0.684 ns on f8, on the list gates' enables), so
+       this stays open.
    * - G2
      - After the tree the sorter loop keeps +0.01 ns beyond its 1.5 ns. The
        route gate reads timing with the reserve constraint, so the loop can
@@ -287,9 +289,11 @@ are named by their plusargs.
        copied the queue's multiplexers. With the masks as kit cells and the
        ECO search pairing on the hook buffers' outputs, it took 314 cells on
        run g7 (287 in the patch, 146 of them the eight compares) and missed
-       the stage by 0.744 ns with global-route wires. This stays open.
-     - The ECO 2 rehearsals on runs g4, g6 and g7, and the reserve slack in
-       ``make signoff``
+       the stage by 0.744 ns with global-route wires. On f7's routed base it
+       took 318 cells, and its detailed route was stopped unfinished. This
+       stays open.
+     - The ECO 2 rehearsals on runs g4, g6 and g7, the ECO 2 run on f7
+       (``eco/run_f7.rst``), and the reserve slack in ``make signoff``
    * - G4
      - Diodes placed in the room that the padding leaves would take the
        sites padded for the ECOs. They stay in the frozen placement, and the
@@ -301,8 +305,10 @@ are named by their plusargs.
      - ``scripts/check_floorplan.tcl`` on the routed base in ``make
        signoff``, seen to fail with a cell moved into a padded site. It
        found 40 diodes in the padding on run f5, whose diodes went in after
-       the legalization, and none on run f7, where the diodes stay movable
-       and are legalized with the repair
+       the legalization, and none on runs f7 and f8, where the diodes stay
+       movable and are legalized with the repair. The antenna stage's own
+       placement check caught one diode of its first run on f8 against a
+       padded register, and the stage now legalizes its diodes the same way
    * - G5
      - The requirements aim CI at 20 minutes on every landing, and the
        revision had raised it to 30.

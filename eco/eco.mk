@@ -103,7 +103,7 @@ eco2-scan-flush: build/eco2/eco2.odb tb/scan_flush_tb.sv scripts/scan_flush.sh
 # revision.
 define eco_signoff
 	cp --parents -t build/$(1)/tree constraints/rast_top.sdc signoff/rast_top.limits.toml \
-	    signoff/rast_top_$(1).toml runs/signoff.csv
+	    signoff/rast_top_$(1).toml signoff/pending runs/signoff.csv
 	cd build/$(1)/tree && signoff run signoff/rast_top_$(1).toml -j $(THREADS) --record --out ../signoff; \
 	    status=$$?; cp runs/signoff.csv $(CURDIR)/runs/signoff.csv; exit $$status
 endef

@@ -48,6 +48,8 @@ p16     4ad0f3e  placed and repaired     -0.03     -0.05   not run   not run   n
 g7      4ad0f3e  p16's tree, route       -0.121    -0.49   0.05      0         not run   74,587  n/a
 f6      93dc406  f5 timing repair        -0.049    -18.9   0.050     n/a       102       74,604  n/a
 f7      90c38eb  g7 repaired, signoff    -1.069    -72.2   0.009     0         0         74,579  n/a
+f8      49d93da  f7 stage 10, signoff    -0.684    -23.9   0.038     0         0         74,579  n/a
+f9      7427208  f7 repair, leaf split   -0.67     -20.9   -0.01     n/a       0         74,579  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -114,6 +116,11 @@ Records:
 * ``f7.rst``: g7 through the repair stage with the diodes ahead of repair,
   and its sign-off run (setup -1.069 ns, skew 1.097 ns, slew misses 98,
   both ECO reserves held).
+* ``f8.rst``: f7's route through the timing-repair stage, which routes only
+  what it changed, the antenna stage and sign-off (setup -0.684 ns, no
+  antenna net, 62 slew misses); and f9, the timing-repair stage with the
+  clock leaves split after routing, whose second round did not finish
+  routing. f9's timing is that of its first round, extracted.
 * ``g7.rst``: the rebuild p16 and g7 with the 1.73 ns reserve and the wire
   RC per corner, gate splitting in the tree stage and repair margins at
   global route, both tried and not kept.

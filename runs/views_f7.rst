@@ -127,3 +127,22 @@ What was not checked
   estimates.
 * The views of the two ECO revisions (``make eco1-views`` and ``eco2-views``)
   were not made, since those databases do not exist yet.
+
+Views of run f8
+---------------
+
+The same targets ran on run f8's final database (``runs/f8.rst``) at commit
+``8fff176``, in a build folder that held f8's ``final.odb``, ``final.v`` and
+``final.gds``. ``make views`` took about 4 minutes and ``make views-check``
+passed::
+
+    GDS top cell rast_top, 540 cells, 51 layers, box (0.000, 0.000) to (3302.340, 1115.200)
+    GDS box equals the LEF's SIZE 3302.34 BY 1115.2
+    SPEF: 82843 nets at every corner
+    SDC: clk and the case analysis of each mode present
+    views_check: PASS
+
+At ss the arcs moved by a few picoseconds against f7's: ``seg_valid`` setup
+-1.996 ns and hold 2.403 ns (f7 -1.999 and 2.406 ns), clock to ``pix_valid``
+6.132 to 6.167 ns (f7 up to 6.176 ns). The views of f8 were not committed,
+like those of f7, and the ECO revisions' views were not made.
