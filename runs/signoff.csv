@@ -1,19 +1,19 @@
 name,figure,value
 rast_top,bench_coverage_pixels_per_cycle,3.9363
 rast_top,bench_output_pixels_per_cycle,3.9586
-rast_top,cell_area_um2,772450
+rast_top,cell_area_um2,775549
 rast_top,core_area_um2,3.58878e+06
 rast_top,die_area_um2,3.68277e+06
-rast_top,excepted_endpoints,1878
+rast_top,excepted_endpoints,1882
 rast_top,exceptions,3
-rast_top,hold_slack_ns,0.00866
+rast_top,hold_slack_ns,0.038339
 rast_top,max_delays_ns,51.36
 rast_top,period_ns,11.36
-rast_top,power_mw,115.628
-rast_top,setup_slack_ns,-1.06866
+rast_top,power_mw,115.672
+rast_top,setup_slack_ns,-0.684444
 rast_top,synth_cells,74579
-rast_top,timed_endpoints,49731
-rast_top,wire_length_um,3.69088e+06
+rast_top,timed_endpoints,49733
+rast_top,wire_length_um,3.69934e+06
 rast_top_eco1,bench_coverage_pixels_per_cycle,3.9363
 rast_top_eco1,bench_output_pixels_per_cycle,3.9586
 rast_top_eco1,cell_area_um2,772468
