@@ -16,17 +16,17 @@ rast_top,timed_endpoints,49733
 rast_top,wire_length_um,3.69934e+06
 rast_top_eco1,bench_coverage_pixels_per_cycle,3.9363
 rast_top_eco1,bench_output_pixels_per_cycle,3.9586
-rast_top_eco1,cell_area_um2,772468
+rast_top_eco1,cell_area_um2,775568
 rast_top_eco1,core_area_um2,3.58878e+06
 rast_top_eco1,die_area_um2,3.68277e+06
 rast_top_eco1,eco_cells,5
-rast_top_eco1,excepted_endpoints,1878
+rast_top_eco1,excepted_endpoints,1882
 rast_top_eco1,exceptions,3
-rast_top_eco1,hold_slack_ns,0.008658
+rast_top_eco1,hold_slack_ns,0.038339
 rast_top_eco1,max_delays_ns,51.36
 rast_top_eco1,period_ns,11.36
-rast_top_eco1,power_mw,115.628
-rast_top_eco1,setup_slack_ns,-1.06866
+rast_top_eco1,power_mw,115.673
+rast_top_eco1,setup_slack_ns,-0.684445
 rast_top_eco1,synth_cells,74559
-rast_top_eco1,timed_endpoints,49731
-rast_top_eco1,wire_length_um,3.69133e+06
+rast_top_eco1,timed_endpoints,49733
+rast_top_eco1,wire_length_um,3.6998e+06
