@@ -120,6 +120,9 @@ as the specification sets them, and prints them as notes on a routed one. Run
 from that commit on f8's final database it passes, with the ECO padding free
 (4,738 sites).
 
+.. image:: final_f8.png
+   :width: 100%
+
 Run f9: clock leaves split after routing
 ----------------------------------------
 
@@ -142,16 +145,26 @@ first round, route                 363 nets, clean after 17 rounds
 after the first round              setup -0.67 ns (TNS -20.9 ns), hold -0.01 ns;
                                    skew 1.093 ns
 second round                       repair to -0.197 ns by its estimate, 13 hold
-                                   buffers, 339 cells changed, 187 nets
-second round, route                12,000 violations to 225 in 13 rounds, the
-                                   later rounds on one thread, 8 min each
+                                   buffers, 339 cells changed, 187 nets; no
+                                   register edge over the limit
+second round, route                9,551 violations after the first round, 10
+                                   after the 23rd and 8 after the 29th; stopped
 =================================  ===========================================
 
-The split mends the clock-pin slew but shifts the arrivals of the registers
-it touches, which cost 0.06 ns of hold (+0.05 to -0.01 ns) that the first
-round's hold repair had already left behind. The second round's route had
-not converged at the end of this record's runs. F9 is therefore not a base,
-and the split stays on its branch until a run completes with it.
+The router's count in the second round::
 
-.. image:: final_f8.png
-   :width: 100%
+    9551 4311 3524 2164 1349 1042 745 685 637 574 350 276 225 156 103 98 95 95
+    86 74 70 70 10 10 10 10 10 8 8
+
+From the 22nd round on, every other round worked on the stubborn tiles for
+about 9 minutes on six or seven cores, and the count stayed at 8 to 10. The
+route was stopped after 2 h 10 min, so f9 has no database after its second
+round, no antenna stage and no sign-off.
+
+With the split, the first round ended with hold at -0.01 ns, where f8's round
+without it ended at +0.05 ns. The split runs after hold repair and shifts the
+arrivals of the registers it touches, so that repair does not see it. The
+split mends the clock-pin slew, but it stays on its branch until a run
+completes with it. Moving it ahead of repair needs parasitics for the new
+clock nets, which the stage does not have while it times the rest as
+extracted.
