@@ -411,24 +411,25 @@ cells against the limit of 250 (``eco/README.rst``).
 What is still open
 ------------------
 
-The base is not signed off. Sign-off of run f7 ends SIGNOFF OPEN, with 24
-checks passed and routing, LVS and DRC clean. Each open item stands in
-``signoff/pending`` with its figure:
+The base is not signed off. Run f8, f7's route after the timing-repair and
+antenna stages (``runs/f8.rst``), is now the best routed base. Its sign-off
+ends SIGNOFF OPEN, with 25 checks passed and routing, LVS, DRC and antenna
+clean. Its views were made and read back as well (``runs/views_f7.rst``), and
+its port arcs lie within a few picoseconds of f7's above. Each open item
+stands in ``signoff/pending`` with its figure:
 
-* Setup at ss is -1.069 ns on 257 endpoints (72.2 ns in all), on the list
-  entries' clock-gate enables and step paths, of which up to 0.61 ns is clock
-  skew. Hold, recovery and removal pass at every corner. No port path fails.
-* The clock tree has 1.097 ns of skew at ss against the bound of 0.50 ns and
-  up to 4.953 ns of insertion against the aim of 3.0 ns. 18 register clock
-  pins in resolve's stage 4 tree reach 253.4 ps of slew at tt against 150 ps.
-* 98 pins over the slew limit and 19 over capacitance at ss, and one CRB SRAM
-  output over capacitance at tt (28.03 fF for 27.56 fF).
-* 121 nets break an antenna rule after the diodes of the repair stage. The
-  antenna stage has not run on a routed base.
-* The floorplan check fails on the list array's density (0.561 against 0.520)
-  and one list register 3.6 um out of its column.
-* ECO 2 as rehearsed exceeds its cell limit, and neither ECO has run on a
-  routed base, so the revision with both ECOs and its views do not exist yet.
+* Setup at ss is -0.684 ns on 140 endpoints (23.9 ns in all) on f8, on the
+  list entries' clock-gate enables and step paths and the walker's gather.
+  Hold, recovery and removal pass at every corner. No port path fails.
+* The clock tree has 1.096 ns of skew at ss on f8 against the bound of
+  0.50 ns and up to 4.950 ns of insertion against the aim of 3.0 ns. 18
+  register clock pins in resolve's stage 4 tree reach 248.0 ps of slew at tt
+  against 150 ps.
+* 62 pins over the slew limit and 12 over capacitance at ss, and one CRB
+  SRAM output over capacitance at tt (28.11 fF for 27.56 fF), on f8.
+* ECO 1 has run on f7 and f8 and adds no failure of its own. ECO 2 takes 318
+  cells against its limit of 250 on f7, so the revision with both ECOs and
+  its views do not exist yet.
 
 Until these close, the views describe the best routed base, and the chip
 should expect the block's internal timing, not its pins, outline or power
