@@ -273,7 +273,10 @@ are named by their plusargs.
        netlist freeze. It did: the compare is split, and on run g6 the patch
        cost 1.43 ns, so the reserve is 1.73 ns from the next rebuild on. On
        run g7, built with 1.73 ns, the patch cost 1.61 ns with global-route
-       wires and the loop kept +0.06 ns.
+       wires and the loop kept +0.06 ns. On the routed bases f7 and f8 it
+       cost 1.654 and 1.795 ns, so the reserve is 2.1 ns from the next
+       rebuild on. A placement with it reads -0.26 ns beyond it, within the
+       placed allowance, and has not been routed.
      - ``scripts/eco_reserve.tcl`` in ``make signoff`` (it now times with
        propagated clocks), and the ECO 1 rehearsals on runs g4 and g6
    * - G3

@@ -1043,7 +1043,7 @@ stage where its patch lands, as the rehearsals on the revised placement found.
 ==================  =====================================  =======  ===============================
 Change              Paths held                             Reserve  Why
 ==================  =====================================  =======  ===============================
-Tie-break (ECO 1)   register to register through           1.73 ns  the patch replaces the or2
+Tie-break (ECO 1)   register to register through           2.1 ns   the patch replaces the or2
                     ``u_edge_sort.first_wins``                      after the split compare
                                                                     (three cells on run g6)
 Threshold (ECO 2)   ``u_resolve.stage4_*`` to the word     2.5 ns   a 6-bit compare and masks on
@@ -1059,7 +1059,9 @@ cells: the patch's last gate also takes the less-than's last gate, and the
 first run's up bit, which never fed the base's compare, reaches it late. The
 reserve is therefore 1.73 ns. Runs up to g6 and f4 were built with 1.5 ns.
 On run g7, the first built with 1.73 ns, the same three cells and two from
-repair cost 1.61 ns with global-route wires, and the loop kept +0.06 ns.
+repair cost 1.61 ns with global-route wires, and the loop kept +0.06 ns. On
+the routed bases the patch cost 1.654 ns (f7) and 1.795 ns (f8), so the
+reserve is 2.1 ns from the next rebuild on.
 The threshold compare lands in
 resolve's alpha stage, off the path from ``pix_ready``. The base buffers each
 bit of the clipped alpha with a kit cell, so that the queue's slot

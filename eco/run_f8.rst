@@ -49,8 +49,11 @@ Hold                                   +0.038          +0.038
 ECO 1 costs 1.795 ns on the loop here, against 1.654 ns on f7 and the
 reserve of 1.73 ns. The loop still closes (+0.140 ns), because f8 kept 0.205 ns
 beyond the reserve. The rule for the reserve is the measured cost plus 0.3 ns
-when the cost passes 1.5 ns, which now gives 2.1 ns. That change waits for
-the next rebuild, as the reserves' changes do. The worst patched path now
+when the cost passes 1.5 ns, which now gives 2.1 ns. The constraint in
+``constraints/eco_reserve.sdc`` now holds 2.1 ns, and the next rebuild takes it.
+A placement made with it (``make ci-flow`` on 8 threads) reads -0.26 ns
+beyond the new reserve with ideal clocks, within the placed allowance of 5%
+of the period, and placed setup -0.35 ns. It has not been routed. The worst patched path now
 starts at ``u_edge_sort.source``.
 
 Sign-off, from the patched tree::
