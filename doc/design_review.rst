@@ -324,6 +324,8 @@ are named by their plusargs.
        whose placement repair works against the slower wires of the ss
        corner, again with a route beside it, and 20.8 minutes at
        ``f7cc328`` with two detailed routes beside it and 21.6 minutes at
-       ``76adea4`` with little else running, over the aim again (pending row
-       ``ci_time``).
+       ``76adea4`` with little else running, over the aim again. With the
+       function checks run beside the flow, it took 19.96 minutes at
+       ``c85397d`` with nothing else running and 20.2 minutes at ``8f72df8``
+       beside an ECO sign-off and a detailed route.
      - The CI time in each landing's closing note
