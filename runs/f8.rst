@@ -59,14 +59,14 @@ stage. The stage now legalizes the diodes of each round among the locked
 unchanged cells before their nets are routed (``49d93da``), as the repair
 stage does. Run again from the same database:
 
-=====  ==============  ======  =================================
+=====  ===============  ======  =================================
 Round  Nets over ratio  Diodes  Route rounds (violations)
-=====  ==============  ======  =================================
+=====  ===============  ======  =================================
 1      27               230     12 (1,292 to 0)
 2      4                56      6 (831 to 0)
 3      1                10      4 (387 to 0)
 end    0
-=====  ==============  ======  =================================
+=====  ===============  ======  =================================
 
 The stage's placement check passed.
 
