@@ -8,6 +8,7 @@ BUILD   := build/$(TOP)
 KIT     := build/kit
 THREADS ?= 8
 export THREADS
+PYTHON_EXE ?= python3
 
 # Yosys's abc hangs when TERM is unset and TMPDIR is long
 export TMPDIR := /tmp

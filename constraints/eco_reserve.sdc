@@ -11,9 +11,10 @@ set period [expr {[get_property [get_clocks clk] period]}]
 # The base splits the loop's compare into less and equal, joined in one kit or2, so the
 # tie-break replaces that gate and adds one gate to the loop (design review G2). The
 # 1.81 ns rehearsed on run g4 was the form that copied the compare beside the base's.
-# The split form cost 1.43 ns on run g6 and 1.795 ns on run f8's routed base, over the
-# reserve of 1.73 ns then, so the reserve is the routed cost plus 0.3 ns. Register to
-# register only, because the loop's registers also lie on scan chains.
+# The split form cost 1.43 ns on run g6, which set the reserve to 1.73 ns, and 1.795 ns
+# on run f8's routed base, which is over it. The reserve is therefore that cost plus
+# 0.3 ns. Register to register only, because the loop's registers also lie on scan
+# chains.
 set sorter_loop [get_nets u_edge_sort.first_wins]
 set sorter_loop_reserve 2.1
 set_max_delay [expr {$period - $sorter_loop_reserve}] -through $sorter_loop -to [all_registers]

@@ -275,8 +275,8 @@ are named by their plusargs.
        run g7, built with 1.73 ns, the patch cost 1.61 ns with global-route
        wires and the loop kept +0.06 ns. On the routed bases f7 and f8 it
        cost 1.654 and 1.795 ns, so the reserve is 2.1 ns from the next
-       rebuild on. A placement with it reads -0.26 ns beyond it, within the
-       placed allowance, and has not been routed.
+       rebuild on. Two placements with it read -0.26 and +0.02 ns beyond it,
+       within the placed allowance, and neither has been routed.
      - ``scripts/eco_reserve.tcl`` in ``make signoff`` (it now times with
        propagated clocks), and the ECO 1 rehearsals on runs g4 and g6
    * - G3
@@ -311,7 +311,7 @@ are named by their plusargs.
        the legalization, and none on runs f7 and f8, where the diodes stay
        movable and are legalized with the repair. The antenna stage's own
        placement check caught one diode of its first run on f8 against a
-       padded register, and the stage now legalizes its diodes the same way
+       padded register, and the stage now legalizes its diodes the same way.
    * - G5
      - The requirements aim CI at 20 minutes on every landing, and the
        revision had raised it to 30.

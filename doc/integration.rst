@@ -389,7 +389,7 @@ so the LEF and the chip's floorplan serve both.
 ===========  ============================================================  ==========================================
 Revision     Change seen at the ports                                      Views
 ===========  ============================================================  ==========================================
-Base         none                                                          ``build/rast_top/views``, run f7
+Base         none                                                          ``build/rast_top/views``, runs f7 and f8
 ECO 1        at equal top y a downward edge is merged ahead of an upward   ``make eco1-views``, not yet made
              one; the beats differ only where a row needs more edges than
              the list holds
@@ -404,9 +404,11 @@ port register, and ECO 2's compare stays off the path from ``pix_ready``, so
 the arcs at the ports are expected to stay. The netlist, the SPEF and the GDS
 change with every ECO, and each revision's views must come from its own
 database, never from the base's.
-Neither ECO has run on a routed base yet. Rehearsed on run g7, ECO 1 costs
-1.61 ns on the sorter loop inside its 1.73 ns reserve, and ECO 2 takes 314
-cells against the limit of 250 (``eco/README.rst``).
+
+ECO 1 has run on the routed bases f7 and f8, and ECO 2 on f7 (``eco/run_f7.rst``,
+``eco/run_f8.rst``). On f8, ECO 1 costs 1.795 ns on the sorter loop, over its
+1.73 ns reserve, and the loop keeps +0.140 ns. ECO 2 takes 318 cells on f7,
+over the specification's limit of 250 cells.
 
 What is still open
 ------------------
@@ -427,9 +429,10 @@ stands in ``signoff/pending`` with its figure:
   against 150 ps.
 * 62 pins over the slew limit and 12 over capacitance at ss, and one CRB
   SRAM output over capacitance at tt (28.11 fF for 27.56 fF), on f8.
-* ECO 1 has run on f7 and f8 and adds no failure of its own. ECO 2 takes 318
-  cells against its limit of 250 on f7, so the revision with both ECOs and
-  its views do not exist yet.
+* ECO 1 has run on f7 and f8 and adds no failing class of its own, but it
+  costs 1.795 ns on f8 against the sorter loop's reserve of 1.73 ns. ECO 2
+  takes 318 cells on f7, over the specification's limit of 250 cells, so the
+  revision with both ECOs and its views do not exist yet.
 
 Until these close, the views describe the best routed base, and the chip
 should expect the block's internal timing, not its pins, outline or power

@@ -1054,14 +1054,15 @@ On run g4 the tie-break cost 1.81 ns in the form that copied the compare
 beside the base's and loaded the run-head multiplexers. The base now keeps the
 less-than and the equality apart, so the patch only replaces the end of the
 compare. The rule is that the reserve rises to the measured cost plus 0.3 ns
-when that cost is over 1.2 ns. On run g6 the split form cost 1.43 ns in three
+when that sum is over the reserve. On run g6 the split form cost 1.43 ns in three
 cells: the patch's last gate also takes the less-than's last gate, and the
 first run's up bit, which never fed the base's compare, reaches it late. The
 reserve is therefore 1.73 ns. Runs up to g6 and f4 were built with 1.5 ns.
 On run g7, the first built with 1.73 ns, the same three cells and two from
-repair cost 1.61 ns with global-route wires, and the loop kept +0.06 ns. On
-the routed bases the patch cost 1.654 ns (f7) and 1.795 ns (f8), so the
-reserve is 2.1 ns from the next rebuild on.
+repair cost 1.61 ns with global-route wires, and the loop kept +0.06 ns. By
+the rule g7's cost asked for 1.91 ns, which was left until a routed base
+measured it. On the routed bases the patch cost 1.654 ns (f7) and 1.795 ns (f8), so
+the reserve is 2.1 ns from the next rebuild on.
 The threshold compare lands in
 resolve's alpha stage, off the path from ``pix_ready``. The base buffers each
 bit of the clipped alpha with a kit cell, so that the queue's slot

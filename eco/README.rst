@@ -192,11 +192,12 @@ the real base database gives. They must join the ``except`` list of the
 fill placed again is no change to that check and stays off the list.
 
 Both ECOs ran on run f7's routed database, which is not signed off
-(``eco/run_f7.rst``). ECO 1 adds 5 cells and signs off as f7 does, with
-nothing new failing. ECO 2 adds 318 cells, and its incremental route was
+(``eco/run_f7.rst``). ECO 1 adds 5 cells, and its sign-off fails only f7's
+open classes, with f7's figures. ECO 2 adds 318 cells, and its incremental route was
 stopped before it converged. ECO 1 ran again on run f8's base
 (``eco/run_f8.rst``): 5 cells, 1.795 ns on the sorter loop, which keeps
-+0.140 ns, and SIGNOFF OPEN with only the base's open classes.
++0.140 ns but is over its 1.73 ns reserve, and SIGNOFF OPEN with only the
+base's open classes.
 
 Make targets
 ------------

@@ -98,14 +98,17 @@ eco2-scan-flush: build/eco2/eco2.odb tb/scan_flush_tb.sv scripts/scan_flush.sh
 # Sign-off of each revision, run from its patched tree so that design.json, the
 # bench and the equivalence see the patched RTL. The tree takes the checkout's
 # constraints and sign-off files first, which its copy may predate. The run records its
-# figures as the base's does, and the figures file goes back to the checkout even when
-# the verdict fails, because its record check would otherwise find no row for the
-# revision.
+# figures as the base's does, and the revision's rows go back to the checkout's figures
+# file even when the verdict fails, because its record check would otherwise find no row
+# for the revision. Only those rows go back, so that rows recorded meanwhile stay.
 define eco_signoff
 	cp --parents -t build/$(1)/tree constraints/rast_top.sdc signoff/rast_top.limits.toml \
 	    signoff/rast_top_$(1).toml signoff/pending runs/signoff.csv
 	cd build/$(1)/tree && signoff run signoff/rast_top_$(1).toml -j $(THREADS) --record --out ../signoff; \
-	    status=$$?; cp runs/signoff.csv $(CURDIR)/runs/signoff.csv; exit $$status
+	    status=$$?; \
+	    grep -v '^rast_top_$(1),' $(CURDIR)/runs/signoff.csv > $(CURDIR)/runs/signoff.csv.new; \
+	    grep '^rast_top_$(1),' runs/signoff.csv >> $(CURDIR)/runs/signoff.csv.new; \
+	    mv $(CURDIR)/runs/signoff.csv.new $(CURDIR)/runs/signoff.csv; exit $$status
 endef
 
 eco1-signoff: build/eco1/eco1.gds build/eco1/tree/.patched

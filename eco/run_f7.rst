@@ -216,7 +216,8 @@ allowed). Placement and the clock tree do not depend on the route, so the
 list holds for a routed ECO 2 with this patch.
 
 The scan flush of ``eco2.v`` passes on all eight chains, 11,734 flops in
-chains of 1,460 to 1,495. ECO 2's full sign-off was not run. Its database has no detailed routes on the changed nets, so
+chains of 1,460 to 1,495. ECO 2's full sign-off was not run. Its database
+has no detailed routes on the changed nets, so
 routing, LVS and extraction would fail on opens that say nothing about the
 change.
 
@@ -238,8 +239,8 @@ tree with ECO 1's ``rtl/``, and it fails the threshold case alone::
 What failed and what did not run
 --------------------------------
 
-* ECO 2 adds 318 cells against the limit of 250, and its alpha stage misses
-  by about 1.3 ns from the threshold register.
+* ECO 2 adds 318 cells against the specification's limit of 250 cells, and
+  its alpha stage misses by about 1.3 ns from the threshold register.
 * ECO 2's incremental route was stopped with 6,862 violations, at 7,282,228
   kB. The router takes up a net that keeps its wire only where it finds a
   violation, so a net that gains or loses a pin must lose all of its wire,
@@ -248,6 +249,5 @@ What failed and what did not run
   that ran, so its cause on f1 was not traced further and ``flow/eco.tcl``
   keeps its retry. f1's own route still had 138,883 violations.
 * ECO 2's detailed route, GDS and full sign-off.
-* ECO 1's route peaked at 6,159,564 kB, at the edge of the 6 GB that one job
-  may take on this machine. The design held about 3.6 million kB before the
-  rounds began.
+* ECO 1's route peaked at 6,159,564 kB. The design held about 3.6 million kB
+  before the rounds began.

@@ -8,7 +8,8 @@ patched tree and its synthesis are the ones of the run on f7
 As on f7, the base's database had no stage stamps in its build folder, so the
 ECO, its GDS and its sign-off were started by hand with the commands of
 ``eco/eco.mk``, ``flow/eco.tcl`` on 4 threads and the sign-off on 8. ECO 2 was
-not run on f8. On f7 it took 318 cells against the limit of 250, and its
+not run on f8. On f7 it took 318 cells against the specification's limit of
+250 cells, and its
 route was stopped unfinished (``eco/run_f7.rst``).
 
 ::
@@ -48,12 +49,15 @@ Hold                                   +0.038          +0.038
 
 ECO 1 costs 1.795 ns on the loop here, against 1.654 ns on f7 and the
 reserve of 1.73 ns. The loop still closes (+0.140 ns), because f8 kept 0.205 ns
-beyond the reserve. The rule for the reserve is the measured cost plus 0.3 ns
-when the cost passes 1.5 ns, which now gives 2.1 ns. The constraint in
+beyond the reserve. By the specification's rule (*ECO reserves*) the reserve
+rises to the measured cost plus 0.3 ns when that sum is over it, which now
+gives 2.1 ns. The constraint in
 ``constraints/eco_reserve.sdc`` now holds 2.1 ns, and the next rebuild takes it.
-A placement made with it (``make ci-flow`` on 8 threads) reads -0.26 ns
-beyond the new reserve with ideal clocks, within the placed allowance of 5%
-of the period, and placed setup -0.35 ns. It has not been routed. The worst patched path now
+Two placements made with it from the flow inputs of ``c85397d`` (``make
+ci-flow`` on 8 threads, and CI's rehearsal at ``c85397d``) read -0.26 and
++0.02 ns beyond the new reserve with ideal clocks, within the placed allowance
+of 5% of the period, with placed setup -0.35 and -0.10 ns. Synthesis does not
+repeat exactly between clean clones. Neither placement has been routed. The worst patched path now
 starts at ``u_edge_sort.source``.
 
 Sign-off, from the patched tree::

@@ -19,8 +19,9 @@ for {set round 1} {$round <= $antenna_rounds_routed} {incr round} {
     set start_cells [note_cells]
     repair_antennas -ratio_margin $antenna_margin
 
-    # The diode placement does not keep the padding (run f8 ended with a diode in a
-    # register's), so the diodes are legalized again among the locked others.
+    # The diode placement does not keep the padding (the stage's first run on f8 put a
+    # diode in the ECO padding of a register in resolve's alpha stage), so the diodes
+    # are legalized again among the locked others.
     legalize_changed $start_cells -max_displacement $legalize_reach
     unroute_changed $start_cells
     route_changes $out/11_antenna_drc.rpt

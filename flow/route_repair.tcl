@@ -35,7 +35,7 @@ foreach {layer reserve} $route_reserve {
 }
 global_route -start_incremental
 # Antenna diodes
-# Diodes for the nets over the ratio on the route being replaced, so that the full
+# Diodes for the nets over the ratio on the route being replaced, so that the
 # route below takes them too and the antenna stage has only what is left. They go in
 # before the incremental global route ends, so that their nets get guides, and before
 # repair, so that repair sees their load: in run f5 they went in after it, and 137 of

@@ -49,7 +49,7 @@ g7      4ad0f3e  p16's tree, route       -0.121    -0.49   0.05      0         n
 f6      93dc406  f5 timing repair        -0.049    -18.9   0.050     n/a       102       74,604  n/a
 f7      90c38eb  g7 repaired, signoff    -1.069    -72.2   0.009     0         0         74,579  n/a
 f8      49d93da  f7 stage 10, signoff    -0.684    -23.9   0.038     0         0         74,579  n/a
-f9      7427208  f7 repair, leaf split   -0.67     -20.9   -0.01     n/a       0         74,579  n/a
+f9      7427208  f7 repair, leaf split   -0.67     -20.9   -0.01     n/a       0, 8      74,579  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -120,7 +120,8 @@ Records:
   what it changed, the antenna stage and sign-off (setup -0.684 ns, no
   antenna net, 62 slew misses); and f9, the timing-repair stage with the
   clock leaves split after routing, whose second round did not finish
-  routing. f9's timing is that of its first round, extracted.
+  routing. f9's timing is that of its first round, extracted, and its DRC
+  figures are its two rounds' routes (the second stopped at 8).
 * ``g7.rst``: the rebuild p16 and g7 with the 1.73 ns reserve and the wire
   RC per corner, gate splitting in the tree stage and repair margins at
   global route, both tried and not kept.

@@ -79,7 +79,12 @@ Sign-off
 
 The antenna check finds no net over the rule, and it fails only because
 ``signoff/pending`` still held a row for it, which the tool asks to remove.
-The row is gone since.
+Sign-off was run again on the same database at ``3d6236a``, without that row
+and with the floorplan check described below::
+
+    SIGNOFF OPEN rast_top (not signed off): 25 passed; open: slack, clocks, electrical
+
+Its figures equal the first run's and are those of ``runs/signoff.csv``.
 
 ====================  ====================  ====================
 Check                 f7                    f8
@@ -98,6 +103,7 @@ insertion at ss       3.856 to 4.953 ns     3.854 to 4.950 ns
 ECO reserves          +0.20, +1.35 ns       +0.20, +1.33 ns
 power (workload, tt)  115.6 mW              115.7 mW
 IR drop               0.060%, 0.064%        0.060%, 0.064%
+recovery, removal     +4.20, +0.73 ns       +4.16, +0.73 ns
 ====================  ====================  ====================
 
 The worst path is a list entry's clock-gate enable, as before::
@@ -116,9 +122,33 @@ and the skew check fails at 1.096 ns (0.597 ns at tt, 0.373 ns at ff). The
 floorplan check of ``49d93da`` failed on the array's columns, row groups and
 density (0.563 against 0.520, one register out of its column, one out of its
 row group). From ``45485dd`` the check judges those on the placed design only,
-as the specification sets them, and prints them as notes on a routed one. Run
-from that commit on f8's final database it passes, with the ECO padding free
-(4,738 sites).
+as the specification sets them, and prints them as notes on a routed one. In
+the sign-off run at ``3d6236a`` it passes, with the ECO padding free (4,738
+sites).
+
+Clock skew by stage
+-------------------
+
+The tree's skew grows after the tree stage. The arrivals at ss without the
+derates, by ``scripts/clock_skew.tcl`` and a dump of every sink from the same
+session:
+
+================================  ========  =====================================
+Database                          Skew      Parasitics
+================================  ========  =====================================
+g7's tree stage (``4ad0f3e``)     0.759 ns  placement estimate, scaled per corner
+g7's global route                 0.939 ns  global-route estimate
+g7's detailed route (f7's start)  1.107 ns  extracted at the start of f7's repair
+f7 after repair                   1.093 ns  extracted
+f8                                1.096 ns  sign-off's extraction
+================================  ========  =====================================
+
+Between the tree stage and f7's repaired route, the mean arrival of the
+walker's registers moved from 4.363 to 4.636 ns, the sorter's from 4.369 to
+4.692 ns and the list entries' by 0.2 to 0.3 ns, while the lanes' moved from
+4.364 to 4.485 ns and resolve's from 4.354 to 4.457 ns. Routing thus slows the
+clock most in the dense middle of the block, which the tree stage's estimate
+does not see.
 
 .. image:: final_f8.png
    :width: 100%
@@ -141,6 +171,7 @@ Step                               Result
 =================================  ===========================================
 first round, split                 56 registers on 7 leaves, 33 buffers; every
                                    register edge within 0.22 ns at ss after it
+                                   (sign-off's check at tt was not run)
 first round, route                 363 nets, clean after 17 rounds
 after the first round              setup -0.67 ns (TNS -20.9 ns), hold -0.01 ns;
                                    skew 1.093 ns
@@ -164,7 +195,7 @@ round, no antenna stage and no sign-off.
 With the split, the first round ended with hold at -0.01 ns, where f8's round
 without it ended at +0.05 ns. The split runs after hold repair and shifts the
 arrivals of the registers it touches, so that repair does not see it. The
-split mends the clock-pin slew, but it stays on its branch until a run
-completes with it. Moving it ahead of repair needs parasitics for the new
+split brings every register edge within the tree stage's limit, but it stays
+on its branch until a run completes with it. Moving it ahead of repair needs parasitics for the new
 clock nets, which the stage does not have while it times the rest as
 extracted.

@@ -126,7 +126,7 @@ What was not checked
   in them rest on the kit's typical-only model, so the SRAM paths are
   estimates.
 * The views of the two ECO revisions (``make eco1-views`` and ``eco2-views``)
-  were not made, since those databases do not exist yet.
+  were not made.
 
 Views of run f8
 ---------------

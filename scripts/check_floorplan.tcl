@@ -18,7 +18,7 @@ proc verdict {passed item detail} {
 proc placement_verdict {passed item detail} {
     global routed
     if {$routed} {
-        puts [format "%-5s %-14s %s" note $item "$detail (judged on the placed design)"]
+        puts [format "%-5s %-14s %s" note $item "$detail (not judged on a routed database)"]
     } else {
         verdict $passed $item $detail
     }
