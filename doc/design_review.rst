@@ -275,8 +275,8 @@ are named by their plusargs.
        run g7, built with 1.73 ns, the patch cost 1.61 ns with global-route
        wires and the loop kept +0.06 ns. On the routed bases f7 and f8 it
        cost 1.654 and 1.795 ns, so the reserve is 2.1 ns from the next
-       rebuild on. Two placements with it read -0.26 and +0.02 ns beyond it,
-       within the placed allowance, and neither has been routed.
+       rebuild on. Three placements with it read -0.26, +0.02 and -0.05 ns
+       beyond it, within the placed allowance, and none has been routed.
      - ``scripts/eco_reserve.tcl`` in ``make signoff`` (it now times with
        propagated clocks), and the ECO 1 rehearsals on runs g4 and g6
    * - G3
@@ -325,7 +325,7 @@ are named by their plusargs.
        corner, again with a route beside it, and 20.8 minutes at
        ``f7cc328`` with two detailed routes beside it and 21.6 minutes at
        ``76adea4`` with little else running, over the aim again. With the
-       function checks run beside the flow, it took 19.96 minutes at
-       ``c85397d`` with nothing else running and 20.2 minutes at ``8f72df8``
-       beside an ECO sign-off and a detailed route.
+       function checks run beside the flow, it took 18.3 and 19.96 minutes at
+       ``275da6d`` and ``c85397d`` with nothing else running and 20.2
+       minutes at ``8f72df8`` beside an ECO sign-off and a detailed route.
      - The CI time in each landing's closing note

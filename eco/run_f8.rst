@@ -53,11 +53,12 @@ beyond the reserve. By the specification's rule (*ECO reserves*) the reserve
 rises to the measured cost plus 0.3 ns when that sum is over it, which now
 gives 2.1 ns. The constraint in
 ``constraints/eco_reserve.sdc`` now holds 2.1 ns, and the next rebuild takes it.
-Two placements made with it from the flow inputs of ``c85397d`` (``make
-ci-flow`` on 8 threads, and CI's rehearsal at ``c85397d``) read -0.26 and
-+0.02 ns beyond the new reserve with ideal clocks, within the placed allowance
-of 5% of the period, with placed setup -0.35 and -0.10 ns. Synthesis does not
-repeat exactly between clean clones. Neither placement has been routed. The worst patched path now
+Three placements made with it (``make ci-flow`` on 8 threads from the flow
+inputs of ``c85397d``, and CI's rehearsals at ``c85397d`` and ``275da6d``)
+read -0.26, +0.02 and -0.05 ns beyond the new reserve with ideal clocks,
+within the placed allowance of 5% of the period, with placed setup -0.35,
+-0.10 and -0.08 ns. Synthesis does not repeat exactly between clean clones.
+None of them has been routed. The worst patched path now
 starts at ``u_edge_sort.source``.
 
 Sign-off, from the patched tree::
