@@ -67,13 +67,14 @@ proc set_wire_parasitics {{single ""}} {
 # Constraints
 # Every STA warning while the SDC is read stops the flow, so that a name that matches
 # nothing is an error and not a silently dropped constraint.
-proc read_constraints {} {
+proc read_constraints {{mode ""} {files {constraints/rast_top.sdc constraints/eco_reserve.sdc}}} {
     global flow_mode
-    set ::SIGNOFF_MODE $flow_mode
+    set ::SIGNOFF_MODE [expr {$mode eq "" ? $flow_mode : $mode}]
     utl::teeStringBegin
     set failed [catch {
-        read_sdc constraints/rast_top.sdc
-        read_sdc constraints/eco_reserve.sdc
+        foreach file $files {
+            read_sdc $file
+        }
     } message]
     set log [utl::teeStringEnd]
     if {$failed} {

@@ -32,11 +32,12 @@ set route_gate_setup -0.57
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Repair with extracted parasitics
-# The kit's OpenRCX rules of the slow and fast corners, the ones sign-off extracts with.
-# The platform's single typical set read run f4's worst list path 0.5 ns better than
-# sign-off did at ss.
+# The kit's OpenRCX rules of each corner, the ones sign-off extracts with. Repair reads
+# the slow and fast ones, the hand-off views all three. The platform's single typical set
+# read run f4's worst list path 0.5 ns better than sign-off did at ss.
 set rcx_rules [dict create \
     slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    typical $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
     fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre \
 ]
 

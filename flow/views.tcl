@@ -6,15 +6,6 @@ set step $::env(VIEWS_STEP)
 set views $::env(VIEWS_DIR)
 read_db $::env(VIEWS_DB)
 
-# Corners
-# The flow extracts only its slow and fast corners (rcx_rules). The typical views take
-# the kit's nominal rules, which sign-off also extracts tt with.
-set view_rules [dict create \
-    ss_100C_1v60 [dict get $rcx_rules slow] \
-    tt_025C_1v80 $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
-    ff_n40C_1v95 [dict get $rcx_rules fast] \
-]
-
 # The SRAMs have a typical view only, read at every corner.
 proc read_corner {corner args} {
     global cell_views kit_views sram_masters views
@@ -26,13 +17,6 @@ proc read_corner {corner args} {
 }
 
 switch $step {
-    extract {
-        # Parasitics, as flow/extract.tcl makes them
-        set corner $::env(VIEWS_CORNER)
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file [dict get $view_rules $corner]
-        write_spef $views/rast_top_$corner.spef
-    }
     abstract {
         # Abstract and netlists
         # Every layer that the block uses is one obstruction over the whole outline, since
@@ -45,26 +29,17 @@ switch $step {
         # Constraints of a mode, written out
         # The port budgets refer to the register nearest the mean clock arrival at every
         # corner, so all three corners are loaded with their parasitics.
-        define_corners {*}[dict keys $view_rules]
-        foreach corner [dict keys $view_rules] {
+        set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+        define_corners {*}$corners
+        foreach corner $corners {
             read_corner $corner -corner $corner
         }
 
         # Only the SDC that sign-off reads, since constraints/eco_reserve.sdc belongs to
-        # the flow. As in read_constraints, a warning while reading stops the session.
+        # the flow.
         set mode $::env(VIEWS_MODE)
-        set ::SIGNOFF_MODE $mode
         set ::clock_tree_built 1
-        utl::teeStringBegin
-        set failed [catch {read_sdc constraints/rast_top.sdc} message]
-        set log [utl::teeStringEnd]
-        if {$failed} {
-            error "views: constraints in $mode: $message"
-        }
-        set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $log]
-        if {[llength $warnings]} {
-            error "views: [llength $warnings] warnings while reading the constraints in $mode:\n[join $warnings \n]"
-        }
+        read_constraints $mode constraints/rast_top.sdc
         write_sdc -no_timestamp $views/rast_top_$mode.sdc
     }
     model {

@@ -25,9 +25,10 @@ export VIEWS_DB=$database VIEWS_DIR=$views
 
 step() {
   local log=$views/log/$1.log
+  local script=$2
   echo "== $1"
-  shift
-  env "$@" openroad -exit -no_init -threads "$threads" flow/views.tcl > "$log" 2>&1 ||
+  shift 2
+  env "$@" openroad -exit -no_init -threads "$threads" "$script" > "$log" 2>&1 ||
     { tail -n 20 "$log"; fail "$log"; }
   grep -h "^\[ERROR" "$log" && fail "$log has errors"
   return 0
@@ -35,20 +36,26 @@ step() {
 
 # Layout, abstract and netlists
 cp "$layout" "$views/rast_top.gds"
-step abstract VIEWS_STEP=abstract
+step abstract flow/views.tcl VIEWS_STEP=abstract
 
 # The netlist without supplies must be the one that the flow wrote from this database.
 cmp -s "$views/rast_top.v" "$netlist" || fail "$views/rast_top.v differs from $netlist"
 
-# Parasitics, constraints by mode, then timing models by corner
+# Parasitics by the flow's extraction, constraints by mode, then timing models by corner
 for corner in $corners; do
-  step "extract_$corner" VIEWS_STEP=extract VIEWS_CORNER="$corner"
+  case $corner in
+    ss_*) rules=slow ;;
+    tt_*) rules=typical ;;
+    ff_*) rules=fast ;;
+  esac
+  step "extract_$corner" flow/extract.tcl EXTRACT_DB="$database" EXTRACT_CORNER=$rules \
+    EXTRACT_SPEF="$views/rast_top_$corner.spef"
 done
 for mode in $modes; do
-  step "sdc_$mode" VIEWS_STEP=sdc VIEWS_MODE="$mode"
+  step "sdc_$mode" flow/views.tcl VIEWS_STEP=sdc VIEWS_MODE="$mode"
 done
 for corner in $corners; do
-  step "model_$corner" VIEWS_STEP=model VIEWS_CORNER="$corner"
+  step "model_$corner" flow/views.tcl VIEWS_STEP=model VIEWS_CORNER="$corner"
 done
 
 ls -l "$views"/rast_top*
