@@ -16,9 +16,10 @@ What was made
 
 Each view is written in a session of its own where the tools need it. The
 parasitics are extracted the way ``flow/extract.tcl`` does it, with the kit's
-max rules at ss and min rules at ff. That script knows only the flow's slow and
-fast corners, so the typical SPEF takes the kit's nominal rules
-(``rules.openrcx.sky130A.nom.calibre``), as sign-off does for tt. Each mode's
+max rules at ss and min rules at ff. The typical SPEF takes the kit's nominal
+rules (``rules.openrcx.sky130A.nom.calibre``), as sign-off does for tt. Since
+``975f8e3`` the views run ``flow/extract.tcl`` itself, whose rules now include
+the typical set, and f8's views made that way are the same as before. Each mode's
 SDC is ``constraints/rast_top.sdc`` read with ``SIGNOFF_MODE`` set and the tree
 built, then written out. The three corners are loaded with their SPEF while it
 is read, so the port budgets refer to one register that lies near the mean
