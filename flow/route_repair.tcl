@@ -2,6 +2,7 @@
 source flow/common.tcl
 source flow/settings_clock.tcl
 source flow/settings_route.tcl
+source flow/clock_edit.tcl
 
 # The stage runs twice: after detailed routing (9_route_repair), and again as the
 # timing-repair stage on the repaired route (10_timing_repair).
@@ -57,6 +58,20 @@ repair_setup
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Registers on slow edges
+# Routing slows the edges of leaves that reach far. In run f7 six registers of resolve's
+# stage 4 tree took 0.39 ns at ss, where the tree stage had kept every edge within the
+# limit with placement parasitics. Their leaves are split as in the tree stage, after
+# repair, which has then timed the clock as extracted.
+set core [$block getCoreArea]
+set register_clocks {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [$pin instance] ref_name] ni $sram_masters} {
+        lappend register_clocks $pin
+    }
+}
+split_slow_edges $register_clocks clk_routed_[lindex [split $stage _] 0]
 
 # Legalization of the new, resized and diode cells among the locked others
 legalize_changed $start_cells -max_displacement $legalize_reach
