@@ -198,7 +198,28 @@ $(BUILD)/11_antenna.odb: $$(call stage,11_antenna)
 	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/11_antenna.log
 	$(STAMP) end 11_antenna
 
-final.after   := 11_antenna kit
+# The closure stage: flow/route_repair.tcl once more on the antenna stage's database, so
+# that the last repair sees the diodes and the route of both stages before it, and the
+# antenna stage after it
+12_closure.after   := 11_antenna kit
+12_closure.inputs  := flow/route_repair.tcl flow/extract.tcl $(SDC)
+12_closure.outputs := $(BUILD)/12_closure.odb
+
+$(BUILD)/12_closure.odb: $$(call stage,12_closure)
+	$(STAMP) begin 12_closure
+	REPAIR_FROM=11_antenna REPAIR_STAGE=12_closure $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/12_closure.log
+	$(STAMP) end 12_closure
+
+13_antenna.after   := 12_closure kit
+13_antenna.inputs  := flow/antenna.tcl $(SDC)
+13_antenna.outputs := $(BUILD)/13_antenna.odb
+
+$(BUILD)/13_antenna.odb: $$(call stage,13_antenna)
+	$(STAMP) begin 13_antenna
+	ANTENNA_FROM=12_closure ANTENNA_STAGE=13_antenna $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/13_antenna.log
+	$(STAMP) end 13_antenna
+
+final.after   := 13_antenna kit
 final.inputs  := flow/final.tcl $(SDC)
 final.outputs := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
 
@@ -228,6 +249,7 @@ global-route: $(BUILD)/7_global_route.odb
 route: $(BUILD)/8_route.odb
 route-repair: $(BUILD)/10_timing_repair.odb
 antenna: $(BUILD)/11_antenna.odb
+closure: $(BUILD)/13_antenna.odb
 final: $(BUILD)/final.gds
 
 # Whole sign-off of the final layout with the project's own checks, outside ci

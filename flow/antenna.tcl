@@ -2,7 +2,11 @@
 source flow/common.tcl
 source flow/settings_route.tcl
 
-read_db $out/10_timing_repair.odb
+# The stage runs after the timing-repair stage (11_antenna) and after the closure stage
+# (13_antenna).
+set start_stage [expr {[info exists ::env(ANTENNA_FROM)] ? $::env(ANTENNA_FROM) : "10_timing_repair"}]
+set stage [expr {[info exists ::env(ANTENNA_STAGE)] ? $::env(ANTENNA_STAGE) : "11_antenna"}]
+read_db $out/$start_stage.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints
@@ -24,12 +28,12 @@ for {set round 1} {$round <= $antenna_rounds_routed} {incr round} {
     # are legalized again among the locked others.
     legalize_changed $start_cells -max_displacement $legalize_reach
     unroute_changed $start_cells
-    route_changes $out/11_antenna_drc.rpt
+    route_changes $out/${stage}_drc.rpt
 }
-check_antennas -report_file $out/11_antennas.rpt
+check_antennas -report_file $out/${stage}_antennas.rpt
 global_connect
 
-finish_stage 11_antenna {
+finish_stage $stage {
     check_placement
     check_supplies
 }

@@ -570,20 +570,78 @@ proc read_extracted_parasitics {db spef} {
 # change did not touch, because wires around the pin block every access. That net's
 # wires go too, and the router starts again.
 proc route_changes {drc_report} {
+    global route_end_iter route_retries
+    set block [ord::get_db_block]
+    set retry 0
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_end_iter} message]
         set log [utl::teeStringEnd]
-        if {!$failed} break
-        if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> blocked_inst blocked_pin]} {
-            error "detailed route failed: $message"
+        if {$failed} {
+            if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> blocked_inst blocked_pin]} {
+                error "detailed route failed: $message"
+            }
+            set blocked_net [[[$block findInst $blocked_inst] findITerm $blocked_pin] getNet]
+            puts "No access to $blocked_inst/$blocked_pin, routing [$blocked_net getName] again"
+            if {[$blocked_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$blocked_net getWire]
+            }
+            continue
         }
-        set blocked_net [[[[ord::get_db_block] findInst $blocked_inst] findITerm $blocked_pin] getNet]
-        puts "No access to $blocked_inst/$blocked_pin, routing [$blocked_net getName] again"
-        if {[$blocked_net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$blocked_net getWire]
+        # Violations left after the router's last round
+        set nets [drc_report_nets $drc_report]
+        set count [drc_report_count $drc_report]
+        if {!$count} return
+        if {$retry >= $route_retries} {
+            error "detailed route left $count violations after $retry retries (see $drc_report)"
+        }
+        incr retry
+        set unrouted 0
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr unrouted
+            }
+        }
+        if {!$unrouted} {
+            error "detailed route left $count violations on no signal net that can be routed again (see $drc_report)"
+        }
+        puts "Detailed route left $count violations: routing their $unrouted nets again (retry $retry of $route_retries)"
+    }
+}
+
+# The router's violation report: one 'violation type' line for each, and the nets and
+# cells that it involves on its 'srcs:' line, names escaped as in the database
+proc drc_report_count {report} {
+    set count 0
+    set ch [open $report]
+    foreach line [split [read $ch] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
         }
     }
+    close $ch
+    return $count
+}
+
+proc drc_report_nets {report} {
+    set nets {}
+    set ch [open $report]
+    foreach line [split [read $ch] \n] {
+        set line [string trim $line]
+        if {![string match "srcs:*" $line]} continue
+        foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                dict set nets $name 1
+            } elseif {![string match *:* $source]} {
+                dict set nets $source 1
+            }
+        }
+    }
+    close $ch
+    return [dict keys $nets]
 }
 
 # ECO hooks

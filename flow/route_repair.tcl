@@ -4,8 +4,9 @@ source flow/settings_clock.tcl
 source flow/settings_route.tcl
 source flow/clock_edit.tcl
 
-# The stage runs twice: after detailed routing (9_route_repair), and again as the
-# timing-repair stage on the repaired route (10_timing_repair).
+# The script runs after detailed routing (9_route_repair), as the timing-repair stage on
+# the repaired route (10_timing_repair), and as the closure stage after the antenna
+# stage (12_closure).
 set start_stage $::env(REPAIR_FROM)
 set stage $::env(REPAIR_STAGE)
 read_db $out/$start_stage.odb
@@ -49,21 +50,14 @@ if {$antenna_nets} {
     repair_antennas -ratio_margin $antenna_margin
 }
 
-# Repair
-set_npc_padding
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_setup
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
 # Registers on slow edges
 # Routing slows the edges of leaves that reach far. In run f7 six registers of resolve's
 # stage 4 tree took 0.39 ns at ss, where the tree stage had kept every edge within the
-# limit with placement parasitics. Their leaves are split as in the tree stage, after
-# repair, which has then timed the clock as extracted.
+# limit with placement parasitics. Their leaves are split as in the tree stage, with the
+# clock timed as extracted. The split goes ahead of repair, so that hold repair sees the
+# arrivals that it moves: after it, in run f9, hold ended at -0.01 ns. The new leaf
+# nets have no extracted parasitics, so repair times them by their pin loads alone;
+# they span at most one cluster.
 set core [$block getCoreArea]
 set register_clocks {}
 foreach pin [all_registers -clock_pins] {
@@ -72,6 +66,20 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 split_slow_edges $register_clocks clk_routed_[lindex [split $stage _] 0]
+
+# Repair
+# Slew and capacitance are repaired with a margin, because the route that follows and the
+# antenna stage's diodes add load that repair does not see: f8's sign-off found 62 slew
+# and 12 capacitance misses at ss after its repair had left none, most within 20% of the
+# limit.
+set_npc_padding
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_setup
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legalization of the new, resized and diode cells among the locked others
 legalize_changed $start_cells -max_displacement $legalize_reach

@@ -47,3 +47,16 @@ set rcx_rules [dict create \
 # timing-repair stage after it changes far fewer cells and routes only their nets, so
 # that the wires that repair timed as extracted stay as they are.
 set reroute_all_stages {9_route_repair}
+
+# Margins of slew and capacitance repair on a routed base, in percent of the limit (see
+# flow/route_repair.tcl)
+set routed_slew_margin 20
+set routed_cap_margin 20
+
+# Detailed route of the changes on a routed base
+# The router stops after this many rounds. Where violations are left, the wires of their
+# nets are taken out and those nets routed again, up to route_retries times. In run f9
+# the second timing-repair round's route held at 8 to 10 met1 shorts from its 22nd round
+# on, each round about 9 minutes on the stubborn tiles, and was stopped after 29.
+set route_end_iter 20
+set route_retries 3
