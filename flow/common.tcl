@@ -362,7 +362,7 @@ proc padded_stages {} {
 # alone, so that it neither removes nor resizes them; repair_design and hold repair run
 # with them free, because repair_design stops with RSZ-3006 when it buffers the input of
 # a held cell.
-proc repair_setup {} {
+proc repair_setup {args} {
     global setup_margin
     set held {}
     foreach inst [eco_hook_cells] {
@@ -371,7 +371,7 @@ proc repair_setup {} {
             lappend held $inst
         }
     }
-    set failed [catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} message]
+    set failed [catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$args} message]
     foreach inst $held {
         $inst setDoNotTouch 0
     }
@@ -562,6 +562,14 @@ proc read_extracted_parasitics {db spef} {
         exec env EXTRACT_DB=$db EXTRACT_SPEF=$corner_spef EXTRACT_CORNER=$corner \
             openroad -exit -no_init -threads $::env(THREADS) flow/extract.tcl >@ stdout 2>@ stderr
         read_spef -corner $corner $corner_spef
+    }
+}
+
+# The extraction read again. Repair times a net whose pins it changes without wires
+# (EST-0027) until this is done.
+proc reread_extracted_parasitics {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file rootname $spef]_$corner.spef
     }
 }
 

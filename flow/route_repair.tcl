@@ -76,10 +76,30 @@ set_npc_padding
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_setup
+reread_extracted_parasitics $out/${stage}_start.spef
+
+# Setup repair
+# Repair times every net whose pins it changes without wires (EST-0027) until the
+# extraction is read again, and a pin swap leaves the net's extracted parasitics
+# unusable. On f8's start the stock moves read -0.070 ns, and -0.464 ns once the
+# extraction was read again (-0.69 ns after the route); with gate sizing alone, read
+# again after each round, the rounds read -0.330 and -0.262 ns, and a third round
+# nothing more.
+for {set round 1} {$round <= $routed_setup_rounds} {incr round} {
+    repair_setup -sequence $routed_setup_moves
+    reread_extracted_parasitics $out/${stage}_start.spef
+    puts "Setup repair round $round, with the extraction read again:"
+    report_worst_slack -max
+    report_tns -max
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+reread_extracted_parasitics $out/${stage}_start.spef
+puts "After repair, with the extraction read again (new nets without wires):"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
 
 # Legalization of the new, resized and diode cells among the locked others
 legalize_changed $start_cells -max_displacement $legalize_reach

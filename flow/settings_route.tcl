@@ -60,3 +60,8 @@ set routed_cap_margin 20
 # on, each round about 9 minutes on the stubborn tiles, and was stopped after 29.
 set route_end_iter 20
 set route_retries 3
+
+# Setup repair on a routed base: rounds of gate sizing, with the extraction read again
+# after each (see flow/route_repair.tcl)
+set routed_setup_rounds 2
+set routed_setup_moves sizeup
