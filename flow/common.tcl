@@ -578,12 +578,13 @@ proc reread_extracted_parasitics {spef} {
 # change did not touch, because wires around the pin block every access. That net's
 # wires go too, and the router starts again.
 proc route_changes {drc_report} {
-    global route_end_iter route_retries
+    global route_end_iter route_retries route_retry_end_iter
     set block [ord::get_db_block]
     set retry 0
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_end_iter} message]
+        set rounds [expr {$retry ? $route_retry_end_iter : $route_end_iter}]
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $rounds} message]
         set log [utl::teeStringEnd]
         if {$failed} {
             if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> blocked_inst blocked_pin]} {

@@ -86,7 +86,7 @@ reread_extracted_parasitics $out/${stage}_start.spef
 # again after each round, the rounds read -0.330 and -0.262 ns, and a third round
 # nothing more.
 for {set round 1} {$round <= $routed_setup_rounds} {incr round} {
-    repair_setup -sequence $routed_setup_moves
+    repair_setup -sequence $routed_setup_moves {*}$routed_setup_options
     reread_extracted_parasitics $out/${stage}_start.spef
     puts "Setup repair round $round, with the extraction read again:"
     report_worst_slack -max

@@ -50,8 +50,8 @@ set reroute_all_stages {9_route_repair}
 
 # Margins of slew and capacitance repair on a routed base, in percent of the limit (see
 # flow/route_repair.tcl)
-set routed_slew_margin 20
-set routed_cap_margin 20
+set routed_slew_margin 10
+set routed_cap_margin 10
 
 # Detailed route of the changes on a routed base
 # The router stops after this many rounds. Where violations are left, the wires of their
@@ -60,8 +60,10 @@ set routed_cap_margin 20
 # on, each round about 9 minutes on the stubborn tiles, and was stopped after 29.
 set route_end_iter 20
 set route_retries 3
+set route_retry_end_iter 8
 
 # Setup repair on a routed base: rounds of gate sizing, with the extraction read again
 # after each (see flow/route_repair.tcl)
 set routed_setup_rounds 2
 set routed_setup_moves sizeup
+set routed_setup_options -skip_pin_swap
