@@ -252,9 +252,15 @@ antenna: $(BUILD)/11_antenna.odb
 closure: $(BUILD)/13_antenna.odb
 final: $(BUILD)/final.gds
 
-# Whole sign-off of the final layout with the project's own checks, outside ci
+# Whole sign-off of the base with the project's own checks, then of both ECO revisions,
+# outside ci. Each revision is signed off even when the one before it fails, and the
+# target fails when any of the three does.
 signoff: $(BUILD)/final.gds
-	THREADS=$(THREADS) bash scripts/run_signoff.sh
+	THREADS=$(THREADS) bash scripts/run_signoff.sh; base=$$?; \
+	    $(MAKE) eco1-signoff; eco1=$$?; \
+	    $(MAKE) eco2-signoff; eco2=$$?; \
+	    echo "sign-off: base $$base, eco1 $$eco1, eco2 $$eco2 (0 is a pass)"; \
+	    test $$base -eq 0 -a $$eco1 -eq 0 -a $$eco2 -eq 0
 
 # Checks on the placed design
 check-floorplan: $(PLACED)

@@ -1102,15 +1102,36 @@ as lower bounds and the rule waits for exact counts.
 
 What is left of setup closes in the base flow, never in the two ECOs. After
 detailed routing, repair runs with extracted parasitics (setup at ss, hold at
-ss and ff, slew and capacitance) and routes what it changed; the same stage
-then runs once more on the repaired route as the base's timing-repair stage.
-The database is extracted in a session of its own, because OpenRCX reorders
-the wires it reads and the router then stops on them (DRT-1010). With the
-extracted parasitics loaded, repair sizes and clones gates but cannot buffer
-(RSZ-0075 on every net it tried in run f2). The router after a repair takes
-about as long as the first detailed route, since it goes over every tile
-again.
-Antenna repair follows, with diodes placed after the ECO padding is set, then
+ss and ff, slew and capacitance) and routes what it changed. The same stage
+then runs once more on the repaired route as the base's timing-repair stage,
+and a third time, as the closure stage, on the antenna stage's database, with
+an antenna stage of its own after it. The database is extracted in a session
+of its own, because OpenRCX reorders the wires it reads and the router then
+stops on them (DRT-1010). With the extracted parasitics loaded, repair sizes
+and clones gates but cannot buffer (RSZ-0075 on every net it tried in run
+f2).
+
+Repair times every net whose pins it changes without wires (EST-0027) until
+the extraction is read again, and a pin swap leaves the net's extracted
+parasitics unusable. On run f8's timing-repair stage the stock moves read
+-0.070 ns by repair's own estimate, -0.464 ns with the extraction read again
+and -0.69 ns after the route. Setup repair on a routed base therefore sizes
+gates only, in two rounds, and reads the extraction again after each round:
+on the same start the rounds read -0.330 and -0.262 ns, and a third round
+gained nothing. Slew and capacitance are repaired with a margin of 10%,
+because the route after repair and the antenna diodes add load that repair
+does not see (f8's sign-off found 62 slew misses at ss after its repair had
+left none, most within 20% of the limit). A margin of 20% resized 357 cells
+and added 141 buffers on f8's antenna stage, 10% resized 110 and added 56,
+and every net of a resized cell is routed again. Clock leaves whose registers see an
+edge slower than the tree stage's 0.22 ns at ss are split ahead of repair, as
+the tree stage splits them, so that hold repair sees the arrivals they move.
+
+The router on a routed base stops after 20 rounds. The nets of the
+violations left then lose their wires and are routed again, up to three
+times, and the stage fails if violations remain (in run f9 a route held at 8
+to 10 shorts from its 22nd round on, at about 9 minutes a round). Antenna
+repair follows, with diodes placed after the ECO padding is set, then
 fill. Every legalization after a repair sets the ECO padding again, because
 repair adds buffers to the padded stages, and ``scripts/check_floorplan.tcl``
 checks on the final database that the padded sites hold no other cell
