@@ -10,7 +10,7 @@ set -euo pipefail
 
 root=$(git rev-parse --show-toplevel)
 cd "$root"
-work=${ECO_PATCH_WORK:-build/eco/patches}
+work=$(realpath -m "${ECO_PATCH_WORK:-build/eco/patches}")
 rm -rf "$work"
 mkdir -p "$work"
 

@@ -30,7 +30,7 @@ for {set round 1} {$round <= $antenna_rounds_routed} {incr round} {
     unroute_changed $start_cells
     route_changes $out/${stage}_drc.rpt
 }
-check_antennas -report_file $out/${stage}_antennas.rpt
+check_antennas -report_file $out/[lindex [split $stage _] 0]_antennas.rpt
 global_connect
 
 finish_stage $stage {

@@ -286,6 +286,30 @@ def directed(depth):
     stream.end()
     stream.tile(64, 32, True)
 
+    # The edge of row 3 waits in the head through the steps of rows 0 to 2, and its
+    # place is then decided by the compare with the held head, two pixels right of the
+    # sixth entry.
+    stream.label("H1 edge waiting for a later row, inserted just right of the sixth of eight entries")
+    stream.tile(0, 0, False)
+    stream.clip()
+    for left in (10, 30, 50, 70):
+        stream.polygon(rectangle(left, 0, left + 10, 8))
+    stream.polygon(rectangle(61, 3.25, 65, 5.5))
+    stream.end()
+
+    # Two left ends at x = 100 from row 2, inserted back to back while the second
+    # loads into the head, and two edges that cross in row 4 as the second pair of the
+    # list, so that the first swap pass after that step has nothing to swap.
+    stream.label("H2 equal left ends inserted back to back, and a crossing in an odd pair")
+    stream.tile(0, 0, False)
+    stream.clip()
+    stream.polygon(rectangle(100, 2, 110, 6))
+    stream.polygon(rectangle(100, 2.5, 120, 5))
+    stream.end()
+    stream.polygon(rectangle(10, 0, 300, 8))
+    stream.polygon([(50, 0), (70, 0), (50, 8), (70, 8)])
+    stream.end()
+
     stream.label("R1 row-top ordering path at tile origin 0")
     stream.tile(0, 0, False)
     stream.clip()

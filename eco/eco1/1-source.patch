@@ -54,7 +54,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  While a path's last pass streams out, the next path is written into the other
  bank. Its merge starts once that last pass has ended.
  
-@@ -1118,10 +1128,11 @@
+@@ -1185,10 +1195,11 @@
    changes the whole list in one cycle. A step is an add with the remainder
    carry in every entry, and an insert compares the incoming left end with every
    entry and shifts the entries to its right.
@@ -85,7 +85,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/README.rst b/model
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -603,6 +603,100 @@
+@@ -627,6 +627,100 @@
      return stream
  
  
@@ -186,7 +186,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/mod
  # Checks and output
  
  class Summary:
-@@ -754,7 +848,7 @@
+@@ -778,7 +872,7 @@
      CASES.mkdir(parents=True, exist_ok=True)
      total = Summary()
      builders = [("directed", directed), ("random_a", random_a), ("random_b", random_b),

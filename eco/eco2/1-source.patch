@@ -125,7 +125,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  
  ===================  ==========  ===========================================
  Output beat          Bits        Meaning
-@@ -1139,8 +1141,12 @@
+@@ -1206,8 +1208,12 @@
  * The handshake state of both links, of the descriptor queue and of the row
    interlock.
  
@@ -167,7 +167,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/mod
  
      def clip(self, x_min=0, x_max=255, y_min=0, y_max=7):
          self.packet(model.clip_packet(x_min, x_max, y_min, y_max))
-@@ -697,6 +697,73 @@
+@@ -721,6 +721,73 @@
      return stream
  
  
@@ -241,7 +241,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/mod
  # Checks and output
  
  class Summary:
-@@ -848,7 +915,8 @@
+@@ -872,7 +939,8 @@
      CASES.mkdir(parents=True, exist_ok=True)
      total = Summary()
      builders = [("directed", directed), ("random_a", random_a), ("random_b", random_b),
