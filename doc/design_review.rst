@@ -260,7 +260,12 @@ are named by their plusargs.
        route had not converged when it was stopped, and in run f8's, where
        it routed only its changes and took f7's route from -1.06 to -0.69 ns.
        Setup is still short (-0.684 ns on f8, on the list gates' enables), so
-       this stays open.
+       this stays open. The closure stage (runs f10 to f12) found that
+       repair's own estimate read a routed base 0.4 ns too well and now reads
+       the extraction again after each round of gate sizing. The list change
+       that the route result calls for was written and reviewed, and its
+       first global route failed the route gate, so it waits on branch
+       ``list-change`` (run g8).
    * - G2
      - After the tree the sorter loop keeps +0.01 ns beyond its 1.5 ns. The
        route gate reads timing with the reserve constraint, so the loop can

@@ -154,6 +154,17 @@ off the hunks that change most in the base (the band walker and the list),
 and add case files rather than edit the existing ones, except where the
 tie-break moves their expected beats.
 
+The script failed on its default work folder, which it named relative to the
+checkout and then read from inside the copies (``eco1.source: No such file or
+directory``, reported as a patch that does not apply). It now makes the folder
+absolute. It then refreshed the patches once after the directed cases H1 and
+H2 were added to the base, which changes ``tests/cases/directed.*`` under the
+cases patches: the source patches moved by their offsets, ECO 1's cases patch
+took the new expected beats, and ``make eco-bench`` passed on both patched
+trees. On the list change of branch ``list18`` one hunk of ECO 1's source
+patch, in *Loops* of the specification, no longer applied; it was redone in
+the kept copy and the patches made from the copies, as the script directs.
+
 Physical ECO
 ------------
 
@@ -216,7 +227,7 @@ Target                          What it does
 ``make eco1``, ``make eco2``    the physical ECO and its GDS, ``build/ECO/ECO.{odb,def,v,gds}``
 ``make eco2-scan-flush``        the scan flush of the ECO 2 netlist, with its longer chains
 ``make eco1-signoff``           ``signoff run signoff/rast_top_eco1.toml`` from the ECO 1 tree
-``make eco2-signoff``           the same for ECO 2
+``make eco2-signoff``           the same for ECO 2; ``make signoff`` runs both after the base
 ``make eco-patches``            ``eco/make_patches.sh``, the patches made again on the current tree
 ``make eco1-views``             the hand-off views of ECO 1's database in ``build/eco1/views``
 ``make eco2-views``             the same for ECO 2, in ``build/eco2/views``

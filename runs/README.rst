@@ -50,6 +50,10 @@ f6      93dc406  f5 timing repair        -0.049    -18.9   0.050     n/a       1
 f7      90c38eb  g7 repaired, signoff    -1.069    -72.2   0.009     0         0         74,579  n/a
 f8      49d93da  f7 stage 10, signoff    -0.684    -23.9   0.038     0         0         74,579  n/a
 f9      7427208  f7 repair, leaf split   -0.67     -20.9   -0.01     n/a       0, 8      74,579  n/a
+f10     56a36ab  f8 closure, stopped     -0.148    n/a     0.050     n/a       2,794     74,579  n/a
+f11     708f407  f8 closure, routing     -0.33     -2.13   0.05      n/a       2,568     74,579  n/a
+f12     70186ce  f8 closure, routing     -0.43     -4.97   0.05      n/a       707       74,579  n/a
+g8      75461a2  list change, route      -1.312    -34.7   0.05      0         not run   74,497  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -122,6 +126,14 @@ Records:
   clock leaves split after routing, whose second round did not finish
   routing. f9's timing is that of its first round, extracted, and its DRC
   figures are its two rounds' routes (the second stopped at 8).
+* ``f10.rst``: the closure stage on f8's antenna database (f10 to f12), and
+  why repair's own estimate on a routed base read 0.4 ns better than the
+  extraction read again. Their timing is repair's estimate (f10) or the
+  extraction read again before the route (f11, f12), and their DRC figure is
+  the router's count when they were stopped or the session ended.
+* ``g8.rst``: the list change of branch ``list-change`` placed and globally
+  routed. It fails the route gate on step paths that the tree's skew between
+  an entry's gated groups sets, and stays off main.
 * ``g7.rst``: the rebuild p16 and g7 with the 1.73 ns reserve and the wire
   RC per corner, gate splitting in the tree stage and repair margins at
   global route, both tried and not kept.
