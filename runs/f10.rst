@@ -77,7 +77,7 @@ The router's count by round::
 f10's route was stopped after 10 rounds (about 8 minutes each, mostly met1
 shorts and spacing) to give its cores to f12, since f11 does the same work
 with repair's estimate read again, and f12 routes half as many nets. The
-router's rounds took 5 to 13 minutes with two or three cores busy: a few tiles
+router's rounds took 5 to 30 minutes with two or three cores busy: a few tiles
 set each round's length, where f8's timing-repair stage routed 356 nets in
 22 rounds of under 2 minutes. There, 670 of the 812 changed cells were
 diodes, each on one net; here most changed cells are resized gates, each with
