@@ -598,8 +598,7 @@ proc route_changes {drc_report} {
             continue
         }
         # Violations left after the router's last round
-        set nets [drc_report_nets $drc_report]
-        set count [drc_report_count $drc_report]
+        lassign [read_drc_report $drc_report] count nets
         if {!$count} return
         if {$retry >= $route_retries} {
             error "detailed route left $count violations after $retry retries (see $drc_report)"
@@ -622,35 +621,28 @@ proc route_changes {drc_report} {
 }
 
 # The router's violation report: one 'violation type' line for each, and the nets and
-# cells that it involves on its 'srcs:' line, names escaped as in the database
-proc drc_report_count {report} {
+# cells that it involves on its 'srcs:' line, names escaped as in the database. Returns
+# the count of violations and the nets named.
+proc read_drc_report {report} {
     set count 0
-    set ch [open $report]
-    foreach line [split [read $ch] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr count
-        }
-    }
-    close $ch
-    return $count
-}
-
-proc drc_report_nets {report} {
     set nets {}
     set ch [open $report]
     foreach line [split [read $ch] \n] {
         set line [string trim $line]
-        if {![string match "srcs:*" $line]} continue
-        foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
-            if {[regexp {^net:(.+)$} $source -> name]} {
-                dict set nets $name 1
-            } elseif {![string match *:* $source]} {
-                dict set nets $source 1
+        if {[string match "violation type:*" $line]} {
+            incr count
+        } elseif {[string match "srcs:*" $line]} {
+            foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    dict set nets $name 1
+                } elseif {![string match *:* $source]} {
+                    dict set nets $source 1
+                }
             }
         }
     }
     close $ch
-    return [dict keys $nets]
+    return [list $count [dict keys $nets]]
 }
 
 # ECO hooks
