@@ -45,8 +45,12 @@ set rcx_rules [dict create \
 # The first repair routes every signal net again from its guides, because routing only
 # its changes stalled near 7,000 violations (runs f2, f3, 741 cells changed). The
 # timing-repair stage after it changes far fewer cells and routes only their nets, so
-# that the wires that repair timed as extracted stay as they are.
-set reroute_all_stages {9_route_repair}
+# that the wires that repair timed as extracted stay as they are. The closure stage routes
+# every net again too: routing only its changes (351 to 739 cells, 826 to 1,796 nets)
+# began at 34,155 to 50,692 violations and took 20 to 45 minutes a round near the end,
+# with 647 to 2,568 left after 12 to 15 rounds (runs f10 to f12), where routing every
+# net of f7 from its guides ended clean after 23 rounds in 90 minutes.
+set reroute_all_stages {9_route_repair 12_closure}
 
 # Margins of slew and capacitance repair on a routed base, in percent of the limit (see
 # flow/route_repair.tcl)
