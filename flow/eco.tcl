@@ -376,6 +376,22 @@ foreach net [lsort -unique $dirty_nets] {
 puts "ECO $eco: $rerouted nets to route again"
 global_route -end_incremental
 
+# An ECO that rewires many nets routes every signal net again from its guides
+# (ECO_ROUTE_ALL=1). ECO 2's incremental route on f7 began at 10,249 violations and was
+# stopped at 6,862 in its second round, 7.3 GB in, where a route of every net from its
+# guides ended clean on f7's base in 23 rounds. The guides, the placement and the clock
+# tree stay as they are.
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "ECO $eco: routing all $rerouted signal nets again from their guides"
+}
+
 # A trial may set ECO_ROUTE_ROUNDS to 0, which leaves the changed nets to global
 # routing alone.
 # The router can stop on a pin without an access point (DRT-1231) on a net that the
