@@ -526,6 +526,21 @@ proc legalize_changed {start_cells args} {
     }
 }
 
+# Wires taken off nets, so that the router routes them again from their guides. Supply
+# nets keep theirs. Returns how many of the nets had a wire.
+proc unroute_nets {nets} {
+    set unrouted 0
+    foreach net $nets {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
+    }
+    return $unrouted
+}
+
 proc unroute_changed {start_cells} {
     set changed 0
     set nets {}
@@ -541,14 +556,7 @@ proc unroute_changed {start_cells} {
             }
         }
     }
-    set unrouted 0
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr unrouted
-        }
-    }
+    set unrouted [unroute_nets [dict values $nets]]
     puts "$changed cells new, moved or resized; $unrouted nets to route again"
     return $changed
 }
@@ -592,9 +600,7 @@ proc route_changes {drc_report} {
             }
             set blocked_net [[[$block findInst $blocked_inst] findITerm $blocked_pin] getNet]
             puts "No access to $blocked_inst/$blocked_pin, routing [$blocked_net getName] again"
-            if {[$blocked_net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$blocked_net getWire]
-            }
+            unroute_nets [list $blocked_net]
             continue
         }
         # Violations left after the router's last round
@@ -604,15 +610,14 @@ proc route_changes {drc_report} {
             error "detailed route left $count violations after $retry retries (see $drc_report)"
         }
         incr retry
-        set unrouted 0
+        set violating {}
         foreach name $nets {
             set net [$block findNet $name]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr unrouted
+            if {$net ne "NULL"} {
+                lappend violating $net
             }
         }
+        set unrouted [unroute_nets $violating]
         if {!$unrouted} {
             error "detailed route left $count violations on no signal net that can be routed again (see $drc_report)"
         }

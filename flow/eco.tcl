@@ -364,15 +364,13 @@ foreach inst [concat $added $moved] {
         }
     }
 }
-set rerouted 0
+set live_nets {}
 foreach net [lsort -unique $dirty_nets] {
-    if {[catch {$net getName}]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
+    if {![catch {$net getName}]} {
+        lappend live_nets $net
     }
 }
+set rerouted [unroute_nets $live_nets]
 puts "ECO $eco: $rerouted nets to route again"
 global_route -end_incremental
 
@@ -382,13 +380,7 @@ global_route -end_incremental
 # guides ended clean on f7's base in 23 rounds. The guides, the placement and the clock
 # tree stay as they are.
 if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
+    set rerouted [unroute_nets [$block getNets]]
     puts "ECO $eco: routing all $rerouted signal nets again from their guides"
 }
 
@@ -407,9 +399,7 @@ for {set attempt 1} {$eco_route_rounds > 0} {incr attempt} {
     }
     set blocked_net [[[eco_find_inst $blocked_inst] findITerm $blocked_pin] getNet]
     puts "ECO $eco: no access to $blocked_inst/$blocked_pin, routing [$blocked_net getName] again"
-    if {[$blocked_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$blocked_net getWire]
-    }
+    unroute_nets [list $blocked_net]
 }
 check_antennas -report_file $eco_out/${eco}_antennas.rpt
 

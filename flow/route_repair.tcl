@@ -109,13 +109,7 @@ global_route -end_incremental
 # Route
 # See reroute_all_stages in flow/settings_route.tcl.
 if {$changed && $stage in $reroute_all_stages} {
-    set unrouted 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr unrouted
-        }
-    }
+    set unrouted [unroute_nets [$block getNets]]
     puts "Routing all $unrouted signal nets again from their guides"
 }
 if {$changed} {
