@@ -211,7 +211,7 @@ chain's length and end flops to ``build/rast_top/scan_chains.rpt``.
 Clock skew and insertion delay
 ------------------------------
 
-We measure the tree with our own script, one corner per session, from the
+The project's own script measures the tree, one corner per session, from the
 repository root on a database that holds the clock tree:
 
 .. code-block:: sh

@@ -45,7 +45,7 @@ Inside, a path moves through these units:
 Units of measure
 ----------------
 
-All arithmetic is on integers. We use these units throughout.
+All arithmetic is on integers, in these units throughout.
 
 ============  ====================================  ==========================
 Name          Unit                                  Used for
@@ -129,7 +129,7 @@ A segment is moved into tile coordinates in U4:
 
 Then it is turned top-down. When ``Y1 > Y0`` the edge runs downward, its
 winding is +1 and ``up`` is 0; otherwise the points are swapped, the winding
-is -1 and ``up`` is 1. We call the top point (XT, YT) and the bottom point
+is -1 and ``up`` is 1. The top point is called (XT, YT) and the bottom point
 (XB, YB), with ``DX = XB - XT`` and ``DY = YB - YT``.
 
 A segment is dropped, and writes no record, when any of these holds:
@@ -541,7 +541,7 @@ The neighbours fix most of it. The block fills a strip between the glyph cache
 and the display timing block, so the outline is long and narrow and the long
 edges abut them with no signal pins. The pins can only go on the short edges,
 the edge stream on the west and the compositor link on the east, and the data
-then has to cross the whole length. We lay the units out in the order in which
+then has to cross the whole length. The units are laid out in the order in which
 the data passes them, so that no bus runs back against the flow.
 
 The eight macros take 1.90 of the core's 3.59 mm2. The edge-sort buffer is
@@ -591,7 +591,7 @@ A macro that stands flush with the core edge keeps only the inner part of its
 halo. The low-word sort macros touch two core edges, the high-word sort macros
 one and the CRB macros none, which gives the three terms of the halo row.
 
-At 3:1 the height is sqrt(3,588,500 / 3) = 1,093.7 um, which we round to 402
+At 3:1 the height is sqrt(3,588,500 / 3) = 1,093.7 um, rounded to 402
 rows of 2.72 um (1,093.44 um). The width is then 3,588,500 / 1,093.44 =
 3,281.8 um, rounded up to 7,135 sites of 0.46 um (3,282.10 um). The rows of
 this outline measure 1,558,212 um2, so the utilization is
@@ -775,7 +775,7 @@ Cut count of the list region
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The list and the walker must route within their own part of the list region,
-so we count the nets that have to cross each cut of it and set them against
+so the nets that have to cross each cut of it are counted and set against
 the tracks there. Cuts lie every 10 um in x and in y. Each is counted over its
 whole length and also in windows of 150 um that overlap by half, because a
 long cut averages a narrow band away. Inside an entry column the horizontal
@@ -1022,7 +1022,7 @@ Left for logic, wire and data OCV        9.50              11.36 - 0.35 - 0.35 -
 Logic and wire in one stage              9.05              8.82 from an ``sdfrtp_1``
 =======================================  ================  ==========================================
 
-We size every stage at seven levels of full adders or 4-to-1 multiplexers
+Every stage is sized at seven levels of full adders or 4-to-1 multiplexers
 (8.4 ns), which leaves about 0.6 ns for wire. Placed timing, with scan flops,
 clock gates, OCV and uncertainty, must be within 5% of the period (WNS no worse
 than -0.57 ns) before routing starts.
@@ -1142,7 +1142,7 @@ SRAM read path
 
 The macros launch read data on the falling edge of their clock. Their Liberty,
 which exists for the typical corner only, gives 0.34 to 0.53 ns from that edge
-depending on the load, and we add 10% because the model is typical only. With
+depending on the load, and 10% is added because the model is typical only. With
 the worst value the data is at the macro's pins 5.68 + 0.58 = 6.26 ns after the
 rising edge. The register beside the macro then has 11.36 - 6.26 - 0.35 - 0.35
 = 4.40 ns, from which its setup is taken. These figures rest on the
@@ -1204,7 +1204,7 @@ Clock tree
 Plan
 ~~~~
 
-``clk`` enters at the middle of the west edge. A trunk of our own runs east
+``clk`` enters at the middle of the west edge. A trunk of the block's own runs east
 along the core's centre line (y = 546.72) to the middle of the core, where it
 splits into a west and an east branch of equal depth. The west branch feeds
 the taps of the sort region, and the east branch those of the list region and
@@ -1230,7 +1230,7 @@ to the common arrival like the registers. The port registers are balanced to
 the mean arrival like every other sink, because the port budgets count from
 it.
 
-We aim at 0.25 ns of skew over all sinks at the slow corner with extracted
+The aim is 0.25 ns of skew over all sinks at the slow corner with extracted
 parasitics, and at no more than 3.0 ns of insertion delay. Two sinks in
 neighbouring regions share the trunk only up to their taps, and the rest of
 each clock path is their own. At 3.0 ns of insertion and taps at about
@@ -1419,11 +1419,11 @@ IR drop
 ~~~~~~~
 
 The limit is 3% of the supply per rail, which is 54 mV at the typical corner
-(1.80 V), with 5 mW taken for each SRAM macro. We count from the met5 straps,
-since they are the supply pins. For the standard cells we assume
+(1.80 V), with 5 mW taken for each SRAM macro. Drop counts from the met5 straps,
+since they are the supply pins. For the standard cells the estimate assumes
 100 mW/mm2, four times the average density of the logic in the power estimate
 below. For a macro the drop depends on where its current enters the ring, and
-we bound it by the case in which all of it enters at the middle of a met3 side,
+it is bounded by the case in which all of it enters at the middle of a met3 side,
 which only the ring's corners feed.
 
 =====================================  =======================================================  ===============

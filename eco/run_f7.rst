@@ -3,7 +3,7 @@ ECO runs on run f7
 
 Both ECOs ran on f7's routed database (``final.odb`` of g7's route, repaired
 at ``90c38eb``), the best routed base so far. f7 is not signed off, so the
-revisions cannot be either. What we judge here is whether each ECO adds a
+revisions cannot be either. What is judged here is whether each ECO adds a
 failure that f7 does not have. The scripts are those of ``913a5d8`` with the
 changes below, and ``flow/eco.tcl`` ran on 4 threads with the default 64
 route rounds.
@@ -141,7 +141,7 @@ cells over the limit and is a miss. It was run again on the same patch with
 
 That run's incremental route did not come close. After the first round the
 router found 10,249 violations (4,489 shorts on met1 and 2,722 on met2), with
-50,800 um more wire than ECO 1. We stopped it at 80% of the second round
+50,800 um more wire than ECO 1. It was stopped at 80% of the second round
 (6,862 violations), 14.5 minutes in, because it had reached 7,282,228 kB.
 The flow takes off the whole wire of every net that gains or loses a pin,
 and ECO 2 touches many. The flow counted 226 nets to route again, and 347 of
@@ -227,7 +227,7 @@ Bench
 ``make eco-bench`` passes on both patched trees: 12 of 12 items on ECO 1's
 tree and 13 of 13 on ECO 2's, with the coverage rate at 3.9363 pixels per
 cycle on both. To show that the revision before each change fails its new
-case, we ran ``signoff run signoff/rast_top.toml --only design,bench`` on
+case, ``signoff run signoff/rast_top.toml --only design,bench`` ran on
 two scratch copies. The first is ECO 1's tree with the base's ``rtl/``, and
 it fails 5 of 12 items: the seam case at the first sub-case as in the
 rehearsal (``beat 72 of path 0``), and both runs each of the directed and

@@ -112,7 +112,7 @@ Three causes stand out:
   the visible bit and the alpha polarity into them, so only 8 of the 48
   masked alpha nets could be rewired whole, and 113 queue inputs took a
   copied cone. Had the base kept resolve's alpha as a net (``(* keep *)`` on
-  ``alpha``), the patch would be, by our estimate, about 18 cells a pixel and
+  ``alpha``), the patch would be, by this record's estimate, about 18 cells a pixel and
   the 48 flops, some 200 cells.
 * Synthesis rebuilt the compare from the adder's partial sums past the kept
   clipped alpha, at 43 cells a pixel, until the delay-mapped cones ended at

@@ -14,7 +14,7 @@ ss_100C_1v60 and the propagated clock, read from the written database by
 -0.33 ns) and hold +0.039 ns, the latter at ff on a scan input. The other
 paths in the tables (the threshold's registers, ``pix_ready``, the walker,
 hold by corner and the count of failing endpoints) were read in the same
-setting with ``find_timing_paths``, in a session of our own that is not kept.
+setting with ``find_timing_paths``, in a separate session that is not kept.
 
 ECO 1, the tie-break
 --------------------
@@ -241,7 +241,7 @@ first, so the pairs and the copied logic both take
 take a start net that a copy already reads. The start net keeps its value, so
 the copy stays on it and only the start's own loads move to the new net.
 
-We first kept the refusal and let a refused pair fall back to the next start
+The first form kept the refusal and let a refused pair fall back to the next start
 net of the same value. With the new order that still paired only 8 masks (540
 cells), because the compare copy then reads the buffer outputs, and the other
 candidate, the buffer's input, has them in its fan-out. That fallback was not
@@ -309,8 +309,8 @@ ff is the same scan input as before (``u_edge_sort.left_first[6]``).
 Why it is still over 250 cells
 ------------------------------
 
-The patch now holds only what the patched netlist has for the change. We
-sorted its cells by the target cone that each was copied from, in a second run
+The patch now holds only what the patched netlist has for the change. Its
+cells were sorted by the target cone that each was copied from, in a second run
 of the search on the same inputs, which gave the same 287 cells:
 
 ================================================================  =====
@@ -391,5 +391,5 @@ What did not run after the change
 * Any change to where the rounds join a repeater chain, to the patches or to
   the placement of the threshold's flops.
 * The table's rows other than the alpha stage, the sorter loop, setup and
-  hold were read with ``find_timing_paths`` in a session of our own, as
+  hold were read with ``find_timing_paths`` in a separate session, as
   before, and are not kept.

@@ -71,7 +71,7 @@ proc free_place {x y} {
     return [list $x $y]
 }
 
-# Drivers of our own
+# New drivers
 # A new cell near (x, y) um takes the loads off their net and drives them from a new
 # net named after it. Verilog keeps nets and instances in one name space, so the net
 # gets a suffix.

@@ -196,7 +196,7 @@ set synchronizer_stages {u_reset_sync.stage[0] u_reset_sync.stage[1]}
 #
 # Column pitch. An entry with its copy and outline measured about 13,800 um2 after
 # repair in run f1, or 25.2 um of core height at 0.50. The vertical tracks of one column
-# must carry the nets that cross its row groups, which allows 30 to 33 um, so we take
+# must carry the nets that cross its row groups, which allows 30 to 33 um, so the copy takes
 # 68 sites and leave the rest of the column to the gather's AND gates beside the copy.
 # The array ends at the split of the list region, where run f1's list and walker after
 # repair (290,625 um2) come to 0.50, and the gather takes the 31.0 um east of entry 15.

@@ -23,7 +23,7 @@ module active_list
   output logic                   row_ovf
 );
 
-  // We keep excess = remainder + r16 - dy rather than the remainder itself. The next step
+  // The entry keeps excess = remainder + r16 - dy rather than the remainder itself. The next step
   // then carries one exactly when excess is not negative, with no compare before the adder.
   typedef struct packed {
     logic signed [23:0] xl;
@@ -76,7 +76,7 @@ module active_list
   assign in_r16_minus_dy = in_data.r16 - in_data.dy;
   assign in_excess = in_data.rnext + in_r16_minus_dy;
 
-  // A leftward edge with r16 = 0 steps by exactly -s, the complement of s plus one. We load
+  // A leftward edge with r16 = 0 steps by exactly -s, the complement of s plus one. It loads
   // its excess and r16_minus_dy as zero, so its carry stays set while the edge is listed.
   assign in_exact_step = in_leftward & (in_data.r16 == 8'd0);
 

@@ -215,7 +215,7 @@ module band_walker
 
   // Row handshake
   //
-  // We outline a row as soon as the list presents it, but take it into the
+  // A row is outlined as soon as the list presents it, but taken into the
   // copy only in the second cycle after the expander has issued the previous
   // row's last pass. That pass is then in the select stage, and the gather
   // reads the old copy for it in that same cycle.

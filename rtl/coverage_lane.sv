@@ -161,8 +161,8 @@ module coverage_lane
     return result;
   endfunction
 
-  // The 14 rows of gm' * M go down to two in six carry-save levels. We keep
-  // the carry chain out of this stage because it is the lane's longest.
+  // The 14 rows of gm' * M go down to two in six carry-save levels. The carry
+  // chain stays out of this stage because it is the lane's longest.
   function automatic product_t product_stage(input squared_t squared);
     product_t          result;
     logic [13:0][37:0] rows;

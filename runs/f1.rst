@@ -5,7 +5,7 @@ Run f1 took the frozen RTL (commit ``8e0315a``) from synthesis through the
 clock tree, global and detailed routing, fill and a streamed GDS, and then
 through the whole sign-off run, to find every remaining miss. The flow is
 that of commit ``9b4aad4``, on 8 threads up to the clock tree, 12 for global
-route and 14 for detailed route and sign-off. We ran it knowing that it would
+route and 14 for detailed route and sign-off. It ran in the knowledge that it would
 not come out clean: global route still overflows, and the repairs that need a
 clean route are switched off.
 
@@ -89,7 +89,7 @@ Detailed route and GDS
 
 The router's first round on 14 threads took about 25 minutes and left 202,388
 violations, nearly all in the list region, and the next three brought them to
-138,883 (1 h 38 min in all). We stopped there (``route_rounds``), since the
+138,883 (1 h 38 min in all). It was stopped there (``route_rounds``), since the
 count fell by about 5% a round. Wire length is 5.25 m, on met1 to met4 only,
 with 830,023 vias. Fill placed 152,414 filler cells. The GDS is streamed with
 the kit's cell and SRAM layouts (``scripts/stream_gds.py``).

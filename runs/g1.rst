@@ -5,7 +5,7 @@ Run g1 global-routed the placed database of r3 (commit ``b222f19``) on met1 to
 met4, with 45%, 35%, 10% and 35% of the tracks held back on met1 to met4, to
 see whether the placement can be routed before starting on the clock tree.
 It cannot yet. A first attempt with 50 congestion rounds was still reporting
-overflow after 30 rounds and 40 minutes, and we stopped it. ``flow/global_route.tcl``
+overflow after 30 rounds and 40 minutes, and was stopped. ``flow/global_route.tcl``
 now stops after five rounds and keeps the overflow so that it can be read::
 
     Layer     Resource  Demand  Usage (%)  Max H / Max V / Total Overflow

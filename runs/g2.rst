@@ -2,7 +2,7 @@ Global-route trials on the list region
 ======================================
 
 Run g1 left 39,038 gcells of overflow between the sort banks and the CRB, so
-before building the clock tree we tried the causes one at a time on global
+before the clock tree was built the causes were tried one at a time on global
 route alone, five congestion rounds each. Every trial started from the same
 netlist (commit ``5733b57``), on eight threads or four, and the figures are the
 router's own totals from its congestion report.
@@ -11,8 +11,8 @@ Where the overflow comes from
 -----------------------------
 
 In g1 the worst gcells lie in a band about 150 um high on the core's centre
-line, from x = 1,350 to 2,400 um, and they overflow in both directions. We
-counted the nets whose pins span a vertical cut at x = 1,800 um inside that
+line, from x = 1,350 to 2,400 um, and they overflow in both directions. The
+nets were counted whose pins span a vertical cut at x = 1,800 um inside that
 band and sorted them by the unit of the registers they feed:
 
 ==============================  =====
@@ -62,12 +62,12 @@ a gain of 7% at 0.60 and a loss of 10% at 0.555. A lower target density of
 0.555, just above the 0.54 that the free area allows, cut the overflow by 17%
 before repair and 15% after it.
 
-We also tried to hold the list and the walker at a density of 0.45 by padding
+A trial also held the list and the walker at a density of 0.45 by padding
 their cells. The global placer ignores cell padding (the placed positions came
 out identical), and padding that only the legalizer sees would push cells
-hundreds of microns from their global places, so we dropped it. The sorter and
+hundreds of microns from their global places, so it was dropped. The sorter and
 resolve keep their padding, which the legalizer honours, for the ECOs.
 
-What we kept: the stock reserve of 20% on every layer, ten congestion rounds
+What was kept: the stock reserve of 20% on every layer, ten congestion rounds
 and a target density of 0.555. The placement p3 has WNS 0.00 ns at the slow
 corner after repair. The worst of the overflow is still in the list region.

@@ -29,7 +29,7 @@ seg_input              506   900
 The exact-area lanes carry two 14x24 multipliers and two squarers each, the
 list holds 158 bits and about 1,165 cells per entry, and the sorter's stepping
 stage runs three dividers in each of four engines. The customer accepts a
-depth of 16 to 32, so we took 16, which gave 65,506 cells (run c2), the
+depth of 16 to 32, so 16 was taken, which gave 65,506 cells (run c2), the
 nearest to the plan in that range. The delay-mapped netlist of the flow has
 97,232 cells, still inside the 117,000 that the size check allows.
 
@@ -64,7 +64,7 @@ The repair report of r2 also listed recovery paths from ``test_mode``, because
 the flow lifts the case analysis during repair so that shift paths are
 repaired too; with the functional case analysis of sign-off those paths are
 constant. A second ``repair_timing`` pass on the repaired netlist closed the
-remaining paths in a few seconds (r3), which we adopted::
+remaining paths in a few seconds (r3), which was adopted::
 
     Scene slow: worst setup slack by unit pair
     u_active_list -> u_active_list                   0.000

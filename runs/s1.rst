@@ -4,7 +4,7 @@ Area recovery (run s1) and its placements (p4 to p6)
 Run f1 mapped every gate for delay, and the five units that share the list
 and CRB regions came to 496,614 um2 in its synthesized netlist. The
 specification's area gate (*Area gate*) asks for at least 10% less, measured
-on the synthesized netlist before placement. We tried the mapping choices one
+on the synthesized netlist before placement. The mapping choices were tried one
 at a time on the netlist of commit ``f918fc9`` and then on the RTL with the
 pass registers and the copy gates (``2514fa4``), measured each by unit with
 ``scripts/unit_area.tcl``, and placed the kept ones.
@@ -35,7 +35,7 @@ script, most likely because constants and unused outputs no longer propagate
 across unit boundaries. So the delay set is chosen inside the flat netlist
 instead: the cells whose source attribute names a delay-mapped source,
 together with the unnamed arithmetic cells that feed them. Half adders on
-``ha_1`` made the netlist larger. We did not trace why, and left them out.
+``ha_1`` made the netlist larger; the cause was not traced, and they were left out.
 
 The pass registers of the four lanes and the per-entry copy gates (review row
 R2 and the lane-input decision of the revision) added 501 flops and about
@@ -89,7 +89,7 @@ output stages, which the ECO reserve needs. The delay targets of ``map -D``
 and ``&nf`` made no difference to their results here, and both missed the
 gate.
 
-To judge a mapping before placing it we timed each netlist without wires at
+To judge a mapping before placing it, each netlist was timed without wires at
 the slow corner. The lanes' rounding registers read +2.65 ns with ``map -a``,
 -1.48 ns with ``amap`` and +2.20 ns with the kept mapping. The same figure is
 useless for the list, whose enables fan out to hundreds of loads before

@@ -10,7 +10,7 @@ the registers that launch into them, which gave the hold misses at their data
 pins. The reset net was buffered by placement repair only, and sign-off read
 -0.15 ns of removal.
 
-The fix is a tree of our own down to the taps (``flow/cts.tcl``). An
+The fix is the block's own tree down to the taps (``flow/cts.tcl``). An
 inverter at the pin drives a trunk of ``clkinv_16`` along the centre line to
 the middle of the core, where a west and an east branch inverter split it.
 Each region has a register tap and a gate tap, four inverters from the pin.
@@ -23,7 +23,7 @@ its own port. The reset synchronizer's output gets binned ``buf_4`` leaves
 under one ``buf_16`` per region.
 
 Run f1's placed database had been rebuilt for other work by the time these
-runs started, so both runs use a placement rebuilt in our own build from run
+runs started, so both runs use a placement rebuilt in a separate build from run
 f1's flow and netlist (97,232 cells, 107 gates), on 3 threads. Run t2 is
 commit 3fc02b0. Run t3 (commit 68ba361) adds a ``clkbuf_16`` driver at each
 SRAM clock pin and buffers for registers on slow edges. In t2 the unused

@@ -1,7 +1,7 @@
 Area budget and cut count of run f1
 ===================================
 
-We measured run f1's placements against the two budgets of the specification,
+Run f1's placements were measured against the two budgets of the specification,
 *Area by region* and *Cut count of the list region*, and compared the cut count
 with run f1's global route. The scripts are those of commit ``70f62bf``
 (``scripts/area_budget.tcl`` and ``scripts/cut_count.tcl``), run on two
@@ -71,7 +71,7 @@ overlap.
 Comparison with global route
 ----------------------------
 
-To compare the count with the router, we ran the cut count on the clock-tree
+To compare the count with the router, the cut count ran on the clock-tree
 database, the one that global route read, with cuts on the 6.9 um gcell
 boundaries (``CUT_AREA="1431.98 2.92 1967.60 1093.44" CUT_PITCH=6.9``). A short
 Python script, not kept, then read the router's congestion report

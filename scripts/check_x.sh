@@ -24,7 +24,7 @@ fi
 sources+=("$cells/primitives.v" "$cells/sky130_fd_sc_hd.v")
 
 # Icarus rejects the SRAM models because they name the memory array before
-# declaring it, so we use build copies with the declaration moved up.
+# declaring it, so the check uses build copies with the declaration moved up.
 for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8; do
   awk '/^reg \[DATA_WIDTH-1:0\] *mem / { next }
        /^  reg  csb0_reg;/ { print "reg [DATA_WIDTH-1:0]    mem [0:RAM_DEPTH-1];" }

@@ -73,7 +73,7 @@ module rast_tb;
   bit          force_ready_low = 1'b0;
   bit          checking = 1'b1;
 
-  // The calling process runs on after $finish in Verilator. We print only
+  // The calling process runs on after $finish in Verilator. The bench prints only
   // the first failure and check the flag before the pass line.
   bit failed = 1'b0;
 

@@ -64,7 +64,7 @@ module rast_x_tb;
     if (checking) begin
       checked_edges++;
       // A reduction XOR is X when any bit is X or Z. Icarus 13 gives a wrong
-      // $isunknown on a concatenation, so we avoid it here.
+      // $isunknown on a concatenation, so it is avoided here.
       // Once the chains are stitched, scan_out carries the last register of each
       // chain, which need not be reset, so netlists with chains leave it out.
       if (^{seg_ready, pix_valid, chains_stitched ? 8'h00 : scan_out} === 1'bx) begin
