@@ -62,14 +62,26 @@ proc eco_dump {file} {
 set new_cells {}
 set dirty_nets {}
 
+# Names as the database keeps them: a flat name (one with the hierarchy's dots) has its
+# brackets escaped, as the netlist reader writes them. The patch names new cells as the
+# patched synthesis does, with plain brackets, and 48 flops of ECO 2 on f8 kept them
+# that way, so that sign-off's extraction named them in a form that its power run could
+# not find.
+proc eco_db_name {name} {
+    if {[string first . $name] < 0 || [string first \\ $name] >= 0} {
+        return $name
+    }
+    return [string map {\[ \\\[ \] \\\]} $name]
+}
+
 proc eco_net {name} {
     global block
-    odb::dbNet_create $block $name
+    odb::dbNet_create $block [eco_db_name $name]
 }
 
 proc eco_cell {name master x y} {
     global block db new_cells
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [eco_db_name $name]]
     if {$inst eq "NULL"} {
         error "eco: cannot create $name ($master)"
     }
@@ -80,7 +92,7 @@ proc eco_cell {name master x y} {
 
 proc eco_find_inst {name} {
     global block
-    set inst [$block findInst $name]
+    set inst [$block findInst [eco_db_name $name]]
     if {$inst eq "NULL"} {
         error "eco: no instance $name"
     }
@@ -89,7 +101,7 @@ proc eco_find_inst {name} {
 
 proc eco_find_net {name} {
     global block
-    set net [$block findNet $name]
+    set net [$block findNet [eco_db_name $name]]
     if {$net eq "NULL"} {
         error "eco: no net $name"
     }
