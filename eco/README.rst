@@ -187,7 +187,17 @@ cells are legalized with every start cell locked. Repair may size and buffer
 only the ECO's cells and nets. The changed nets are routed incrementally, and
 the fill and the final views follow. The flow stops when more than 250 cells
 were added or moved, and writes every added, moved and removed cell to
-``build/ECO/changes.txt``.
+``build/ECO/changes.txt``. New cells and nets take the database's form of a
+flat name, with the brackets escaped.
+
+ECO 2 departs from the incremental route. Its patch rewires so many nets that
+the incremental route on f7 was stopped at 6,862 violations, so it routes
+every signal net again from its guides (``ECO_ROUTE_ALL=1`` in its rule), with
+the guides, the placement and the clock tree as they were. That is not the
+incremental routing that the ECO plan asks for, and it loses the base's
+antenna repair: ``flow/eco_antenna.tcl`` then adds diodes in rounds, with
+every other cell locked, routes their nets and fills again, and the diodes
+join the ECO's list of changes and its cell count.
 
 For a trial on another database the flow reads five variables, none of which
 belongs in a sign-off run: ``ECO_ROUTE_ROUNDS`` (0 leaves the changed nets to
@@ -208,7 +218,11 @@ open classes, with f7's figures. ECO 2 adds 318 cells, and its incremental route
 stopped before it converged. ECO 1 ran again on run f8's base
 (``eco/run_f8.rst``): 5 cells, 1.795 ns on the sorter loop, which keeps
 +0.140 ns but is over its 1.73 ns reserve, and SIGNOFF OPEN with only the
-base's open classes.
+base's open classes. ECO 2 ran on f8's ECO 1 with every net routed again
+(``eco/run_f8.rst``): routed clean, and its first sign-off failed, on its cell
+count, the base's open classes and failures that the flow caused (the names
+of its new flops, behind the power and IR errors, and the antenna repair that
+the route lost), which ``eco_db_name`` and ``flow/eco_antenna.tcl`` address.
 
 Make targets
 ------------

@@ -77,10 +77,13 @@ build/eco1/eco1.odb: $(BUILD)/final.odb build/eco1/synth.v $(ECO_FLOW)
 	ECO=eco1 ECO_START=$(BUILD)/final.odb ECO_PREFER=u_edge_sort.first_wins \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee build/eco1/eco1.log
 
-# ECO 2 rewires too many nets for an incremental route (see ECO_ROUTE_ALL in flow/eco.tcl).
-build/eco2/eco2.odb: build/eco1/eco1.odb build/eco2/synth.v $(ECO_FLOW)
+# ECO 2 rewires too many nets for an incremental route (see ECO_ROUTE_ALL in flow/eco.tcl),
+# and the route of every net loses the base's antenna repair, so diodes follow
+# (flow/eco_antenna.tcl).
+build/eco2/eco2.odb: build/eco1/eco1.odb build/eco2/synth.v $(ECO_FLOW) flow/eco_antenna.tcl
 	ECO=eco2 ECO_START=build/eco1/eco1.odb ECO_PAIRS=1 ECO_ROUTE_ALL=1 \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee build/eco2/eco2.log
+	ECO=eco2 $(OPENROAD) flow/eco_antenna.tcl 2>&1 | tee build/eco2/eco2_antenna.log
 
 build/eco%.gds: build/eco%.odb scripts/stream_gds.py
 	klayout -zz -rd def=$(basename $<).def -rd gds=$@ -rd top=$(TOP) \

@@ -71,3 +71,105 @@ The open classes are the base's, with the same figures: setup -0.684 ns on
 140 endpoints, clock-pin slew 247.95 ps on 18 pins, 62 slew and 12
 capacitance misses at ss and one SRAM output at tt. ECO 1 adds no failure of
 its own. ``runs/signoff.csv`` holds the revision's figures from this run.
+
+ECO 2 on f8
+-----------
+
+ECO 2 ran twice on f8's ECO 1 database (``build/eco1/eco1.odb`` of the run
+above), each started by hand with the command of ``eco/eco.mk`` on 6 threads,
+with ``ECO_CELL_LIMIT=100000`` so that the stage went on past the cell limit,
+which it misses (the stage stops there by default). The patched tree and its
+synthesis were made by ``make build/eco2/synth.v`` at ``48b8ba9`` and serve
+both runs. Since f7 (``eco/run_f7.rst``), where its incremental route was
+stopped at 6,862 violations, ECO 2 routes every signal net again from its
+guides (``ECO_ROUTE_ALL``, ``48b8ba9``)::
+
+    ECO=eco2 ECO_START=build/eco1/eco1.odb ECO_PAIRS=1 ECO_ROUTE_ALL=1 ECO_CELL_LIMIT=100000 \
+        openroad -exit -no_init -threads 6 flow/eco.tcl
+
+    patch: 287 new cells (48 flops), 200 pins rewired, 28 dead cells removed, 48 flops put on scan chains
+    ECO eco2: 318 cells added (31 by repair), 0 start cells moved, 30 removed
+    ECO eco2: 226 nets to route again
+    ECO eco2: routing all 82361 signal nets again from their guides
+    ECO eco2: 126.3 minutes
+
+The patch is f7's: the same 287 cells, 30 removed cells and repair's 31
+(9 wire buffers before ``RSZ-3006`` ended ``repair_design``, 9 setup buffers
+and 13 hold buffers). The route of every net ended clean after 28 rounds in
+2 h 0 min (peak 7.7 GB)::
+
+    83431 60603 56618 16649 5573 2858 1841 1415 1100 891 553 300 147 84 55 25 21 21 13 13 6 6 1 1 1 1 1 0
+
+The first run's sign-off (``make eco2-signoff`` with ``-o`` on the hand-run
+database, from the patched tree)::
+
+    SIGNOFF FAIL rast_top_eco2 (not signed off): 21 passed; failed: antenna, power, ir, parasitics, slack, clocks, electrical, goals
+
+==========================  ==============================================================
+Check                       First run of ECO 2 on f8
+==========================  ==============================================================
+frozen                      pass: clock tree, placement, pins and outline, with the 48
+                            flops and 30 removed cells of the except list
+routing, LVS, DRC           clean
+equiv, rtl, gatesim, bench  pass
+antenna                     78 nets over the rule (worst ratio 955 on met3, limit 400)
+power, IR drop              error: the extraction names the 48 new flops in a form that
+                            the power run cannot find
+parasitics                  133 of 83,134 nets with no or partial parasitics, at all
+                            three corners
+setup at ss                 -0.596 ns on 117 endpoints (TNS -21.2 ns), from
+                            ``g_entry[8].piece_q[44]`` to ``g_entry[8]``'s edge gate
+                            enable (f8: -0.684 ns, 140 endpoints)
+hold                        -0.211 ns at ss, -0.183 ns at tt, -0.129 ns at ff, from
+                            ``stage3_threshold[2]`` to ``stage4_threshold[2]``
+clock-pin slew at tt        350.4 ps on 24 of 11,734 pins, ``stage4_folded[12]``
+                            (f8: 248.0 ps on 18)
+slew, capacitance at ss     91 and 15 pins (f8: 62 and 12); one SRAM output at tt
+goals                       ``eco_cells`` 318 against at most 250
+==========================  ==============================================================
+
+Two of its failures were the flow's own:
+
+* ``flow/eco.tcl`` created the 48 new flops with the names of the patched
+  synthesis, whose brackets are plain, where the database keeps a flat name
+  with its brackets escaped. The extraction then named them in a form that
+  the power run could not match (96 instance and pin names not found), and
+  the same names stand at the head of the parasitics check's list. The ECO now
+  creates and finds cells and nets by the database's form of their names
+  (``eco_db_name``, ``0208bdd``).
+* A route of every net loses the wires that the base's antenna stage had left
+  within the rule. ``flow/eco_antenna.tcl`` now follows ECO 2's route: it
+  takes the fill out, adds diodes in rounds as the base's antenna stage does,
+  with every cell of the database locked, routes their nets and fills again,
+  and writes the diodes to the ECO's list of changes, since they count against
+  its limit. It ran on the first run's database (4 threads, 1 h 55 min):
+
+  =====  ==========  ======  ==========================================
+  Round  Nets over   Diodes  Router's count by round
+  =====  ==========  ======  ==========================================
+  1      78          421     3314 731 561 261 170 132 113 82 68 58 55 55 0
+  2      11          130     3521 1275 1199 673 320 221 155 155 143 129 73
+                             47 45 45 0
+  3      1           11      1885 779 748 689 516 449 305 288 258 258 205
+                             61 26 0
+  =====  ==========  ======  ==========================================
+
+  It ended with no net over the rule and 562 diodes, at the base's margin of
+  30% (``antenna_margin``), where one diode a net would have served 90 nets.
+  Its placement check then failed (``DPL-0033``, the padding of 172 cells),
+  because the new diodes were legalized with the density padding that keeps
+  sites free for the ECOs, and the ECO's own cells fill those sites. The
+  database was not written. The diodes are now legalized with the cells' own
+  spacing alone, as ``flow/eco.tcl`` legalizes its cells, and a session that
+  repeats the first round's diodes and legalization on the same database and
+  stops before the route passed the check, with the 421 diodes of round 1 in
+  place. The whole stage has not
+  been run again with that change.
+
+The hold misses sit on the threshold's own stages: stage 3's flops are on the
+free clock and stage 4's on resolve's stage 4 gate. Sign-off timed their nets
+without parasitics, since it could not match their names, and why the ECO's
+hold repair left them was not traced. The clock-pin slew grew on resolve's
+stage 4 leaf, which the six flops of ``stage4_threshold`` join. Setup is
+0.09 ns better than f8's on the same list paths, which ECO 2 does not touch;
+every net was routed again, and the difference was not traced further.
