@@ -265,7 +265,9 @@ are named by their plusargs.
        the extraction again after each round of gate sizing. The list change
        that the route result calls for was written and reviewed, and its
        first global route failed the route gate, so it waits on branch
-       ``list-change`` (run g8).
+       ``list-change`` (run g8). Run f13 routed every net again after the
+       closure stage's repair; that route had not finished when the session
+       ended (``runs/f13.rst``), so no closure database exists.
    * - G2
      - After the tree the sorter loop keeps +0.01 ns beyond its 1.5 ns. The
        route gate reads timing with the reserve constraint, so the loop can

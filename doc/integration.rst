@@ -393,7 +393,7 @@ Base         none                                                          ``bui
 ECO 1        at equal top y a downward edge is merged ahead of an upward   ``make eco1-views``, not yet made
              one; the beats differ only where a row needs more edges than
              the list holds
-ECO 2        tile packet bits [37:32], reserved in the base, become a      ``make eco2-views``, not yet made
+ECO 2        tile packet bits [37:32], reserved in the base, become a      ``make eco2-views``, made on f8's ECO 2
              per-path alpha threshold (reset value 0, which leaves alpha
              as it is); alpha below it is sent as 0
 ===========  ============================================================  ==========================================
@@ -405,10 +405,15 @@ the arcs at the ports are expected to stay. The netlist, the SPEF and the GDS
 change with every ECO, and each revision's views must come from its own
 database, never from the base's.
 
-ECO 1 has run on the routed bases f7 and f8, and ECO 2 on f7 (``eco/run_f7.rst``,
-``eco/run_f8.rst``). On f8, ECO 1 costs 1.795 ns on the sorter loop, over its
-1.73 ns reserve, and the loop keeps +0.140 ns. ECO 2 takes 318 cells on f7,
-over the specification's limit of 250 cells.
+ECO 1 has run on the routed bases f7 and f8, and ECO 2 on f7 and f8
+(``eco/run_f7.rst``, ``eco/run_f8.rst``). On f8, ECO 1 costs 1.795 ns on the
+sorter loop, over its 1.73 ns reserve, and the loop keeps +0.140 ns. ECO 2
+takes 318 cells, over the specification's limit of 250 cells; on f8 it was
+routed and signed off, and fails (its alpha stage misses by 2.07 ns from the
+threshold registers, with the antenna, electrical, clock-pin slew and hold
+misses of ``eco/run_f8.rst``). Its views were made from that database as
+routed, before any antenna repair, and read back; they show the revision's
+ports and arcs, not a revision that can ship.
 
 What is still open
 ------------------
@@ -431,8 +436,8 @@ stands in ``signoff/pending`` with its figure:
   SRAM output over capacitance at tt (28.11 fF for 27.56 fF), on f8.
 * ECO 1 has run on f7 and f8 and adds no failing class of its own, but it
   costs 1.795 ns on f8 against the sorter loop's reserve of 1.73 ns. ECO 2
-  takes 318 cells on f7, over the specification's limit of 250 cells, so the
-  revision with both ECOs and its views do not exist yet.
+  takes 318 cells, over the specification's limit of 250 cells, and its
+  revision on f8 fails sign-off, so no revision with both ECOs can ship yet.
 
 Until these close, the views describe the best routed base, and the chip
 should expect the block's internal timing, not its pins, outline or power

@@ -173,3 +173,57 @@ hold repair left them was not traced. The clock-pin slew grew on resolve's
 stage 4 leaf, which the six flops of ``stage4_threshold`` join. Setup is
 0.09 ns better than f8's on the same list paths, which ECO 2 does not touch;
 every net was routed again, and the difference was not traced further.
+
+The second run of ECO 2 (``flow/eco.tcl`` of ``0208bdd``, with the same tree,
+synthesis and patch) named its 48 flops as the database does and otherwise
+repeated the first: the same 318 cells, and the route of every net with the
+same count in every round, clean after 28 rounds (123.2 minutes in all). For
+time, its sign-off ran on its database as routed, without the antenna stage
+(``make eco2-signoff`` on 8 threads, with ``-o`` on the hand-run database)::
+
+    SIGNOFF FAIL rast_top_eco2 (not signed off): 24 passed; failed: antenna, slack, clocks, electrical, goals
+
+==========================  ==============================================================
+Check                       Second run of ECO 2 on f8
+==========================  ==============================================================
+frozen                      pass
+routing, LVS, DRC           clean
+equiv, rtl, gatesim, bench  pass
+parasitics, power, IR drop  pass (the names now match the extraction)
+antenna                     78 nets over the rule, as in the first run (the antenna stage
+                            was not run on this database)
+setup at ss                 -2.068 ns on 227 endpoints (TNS -86.7 ns), from
+                            ``stage4_threshold[1]`` to ``g_queue[1].slot_entry[72]``
+hold                        -0.009 ns at ss, -0.080 ns at tt, -0.059 ns at ff, from
+                            ``g_crb[0].u_crb.rd_data[7]`` to ``stage4_folded[7]``
+clock-pin slew at tt        368.2 ps on 24 of 11,734 pins, ``stage4_threshold[0]``
+slew, capacitance at ss     146 and 33 pins, the worst at the threshold flops (3.32 ns
+                            at ``stage3_threshold[4]/D``, 229.7 fF on
+                            ``stage2_threshold[4]/Q`` against 102.5 fF)
+goals                       ``eco_cells`` 318 against at most 250
+==========================  ==============================================================
+
+With the flops' nets extracted, the first run's setup figure (-0.596 ns) is
+seen to have left out the ECO's own stage: the threshold registers are
+``sdfxtp_1`` cells driving up to 230 fF over the route, and the alpha stage
+misses by 2.07 ns from them, as the global-route estimate on f7 had shown
+(-1.34 ns). The ECO's repair did not reach them: ``repair_design`` stopped at
+its first ``RSZ-3006`` (a net of the ECO whose loads are start cells, which it
+may not buffer), and the wrapper in ``flow/eco.tcl`` ends the step there. The
+hold misses now lie on a base path into resolve's stage 4, whose leaf the six
+``stage4_threshold`` flops join, and that leaf also carries the 24 slow clock
+pins. The views of this revision were made by ``make eco2-views`` and read
+back by ``make eco2-views-check`` (PASS), from the database as routed without
+the antenna stage. ``runs/signoff.csv`` holds this run's figures for
+``rast_top_eco2`` (power 115.83 mW on the workload).
+
+What failed and what was not run
+--------------------------------
+
+* ECO 2 misses its cell limit (318, and 562 diodes more where the antenna
+  stage ran), its alpha stage (-2.07 ns), electrical limits, clock-pin slew
+  and hold. Its repair stops at the first net that it may not buffer.
+* The antenna stage ran on the first run's database only, and its placement
+  fix was checked only up to its first round's legalization; no database of
+  ECO 2 both routed and antenna-clean has been signed off.
+* ECO 1 was not run again on a new base this session.

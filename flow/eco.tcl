@@ -388,9 +388,10 @@ global_route -end_incremental
 
 # An ECO that rewires many nets routes every signal net again from its guides
 # (ECO_ROUTE_ALL=1). ECO 2's incremental route on f7 began at 10,249 violations and was
-# stopped at 6,862 in its second round, 7.3 GB in, where a route of every net from its
-# guides ended clean on f7's base in 23 rounds. The guides, the placement and the clock
-# tree stay as they are.
+# stopped at 6,862 in its second round, 7.3 GB in; a route of every net from its guides
+# ended clean on f8's ECO 1 in 28 rounds (2 hours on 6 threads, 7.7 GB). The guides, the
+# placement and the clock tree stay as they are. The base's antenna repair is lost with
+# the wires, so flow/eco_antenna.tcl follows.
 if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
     set rerouted [unroute_nets [$block getNets]]
     puts "ECO $eco: routing all $rerouted signal nets again from their guides"

@@ -49,7 +49,9 @@ set rcx_rules [dict create \
 # every net again too: routing only its changes (351 to 739 cells, 826 to 1,796 nets)
 # began at 34,155 to 50,692 violations and took 20 to 45 minutes a round near the end,
 # with 647 to 2,568 left after 12 to 15 rounds (runs f10 to f12), where routing every
-# net of f7 from its guides ended clean after 23 rounds in 90 minutes.
+# net of f7 from its guides ended clean after 23 rounds in 90 minutes. Routed so after
+# f12's repair (run f13), the stage fell as f7's route did for five rounds, then far more
+# slowly, and had not finished either: neither way has yet routed a closure database.
 set reroute_all_stages {9_route_repair 12_closure}
 
 # Margins of slew and capacitance repair on a routed base, in percent of the limit (see

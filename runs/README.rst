@@ -54,6 +54,7 @@ f10     56a36ab  f8 closure, stopped     -0.148    n/a     0.050     n/a       2
 f11     708f407  f8 closure, routing     -0.33     -2.13   0.05      n/a       2,568     74,579  n/a
 f12     70186ce  f8 closure, routing     -0.43     -4.97   0.05      n/a       707       74,579  n/a
 g8      75461a2  list change, route      -1.312    -34.7   0.05      0         not run   74,497  n/a
+f13     c98b717  f8 closure, every net   -0.43     -4.97   0.05      n/a       1,435     74,579  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -131,6 +132,10 @@ Records:
   extraction read again. Their timing is repair's estimate (f10) or the
   extraction read again before the route (f11, f12), and their DRC figure is
   the router's count when they were stopped or the session ended.
+* ``f13.rst``: the closure stage on f8's antenna database again, with f12's
+  repair and a route of every net. Its timing is the extraction read again
+  before the route, and its DRC figure the router's count when the session
+  ended.
 * ``g8.rst``: the list change of branch ``list-change`` placed and globally
   routed. It fails the route gate on step paths that the tree's skew between
   an entry's gated groups sets, and stays off main.

@@ -30,3 +30,19 @@ rast_top_eco1,setup_slack_ns,-0.684445
 rast_top_eco1,synth_cells,74559
 rast_top_eco1,timed_endpoints,49733
 rast_top_eco1,wire_length_um,3.6998e+06
+rast_top_eco2,bench_coverage_pixels_per_cycle,3.9363
+rast_top_eco2,bench_output_pixels_per_cycle,3.9586
+rast_top_eco2,cell_area_um2,778488
+rast_top_eco2,core_area_um2,3.58878e+06
+rast_top_eco2,die_area_um2,3.68277e+06
+rast_top_eco2,eco_cells,318
+rast_top_eco2,excepted_endpoints,1894
+rast_top_eco2,exceptions,3
+rast_top_eco2,hold_slack_ns,-0.079664
+rast_top_eco2,max_delays_ns,51.36
+rast_top_eco2,period_ns,11.36
+rast_top_eco2,power_mw,115.83
+rast_top_eco2,setup_slack_ns,-2.06761
+rast_top_eco2,synth_cells,74928
+rast_top_eco2,timed_endpoints,49937
+rast_top_eco2,wire_length_um,3.74217e+06
