@@ -215,7 +215,15 @@ hold misses now lie on a base path into resolve's stage 4, whose leaf the six
 pins. The views of this revision were made by ``make eco2-views`` and read
 back by ``make eco2-views-check`` (PASS), from the database as routed without
 the antenna stage. ``runs/signoff.csv`` holds this run's figures for
-``rast_top_eco2`` (power 115.83 mW on the workload).
+``rast_top_eco2`` (power 115.83 mW on the workload). The read-back's last
+lines::
+
+    Liberty ff_n40C_1v95: linked, 14 port paths timed
+    GDS top cell rast_top, 540 cells, 51 layers, box (0.000, 0.000) to (3302.340, 1115.200)
+    GDS box equals the LEF's SIZE 3302.34 BY 1115.2
+    SPEF: 83134 nets at every corner
+    SDC: clk and the case analysis of each mode present
+    views_check: PASS
 
 What failed and what was not run
 --------------------------------
