@@ -155,7 +155,8 @@ Two of its failures were the flow's own:
   =====  ==========  ======  ==========================================
 
   It ended with no net over the rule and 562 diodes, at the base's margin of
-  30% (``antenna_margin``), where one diode a net would have served 90 nets.
+  30% (``antenna_margin``), where one diode for each net repaired would have
+  been 90.
   Its placement check then failed (``DPL-0033``, the padding of 172 cells),
   because the new diodes were legalized with the density padding that keeps
   sites free for the ECOs, and the ECO's own cells fill those sites. The

@@ -54,7 +54,7 @@ f10     56a36ab  f8 closure, stopped     -0.148    n/a     0.050     n/a       2
 f11     708f407  f8 closure, routing     -0.33     -2.13   0.05      n/a       2,568     74,579  n/a
 f12     70186ce  f8 closure, routing     -0.43     -4.97   0.05      n/a       707       74,579  n/a
 g8      75461a2  list change, route      -1.312    -34.7   0.05      0         not run   74,497  n/a
-f13     c98b717  f8 closure, every net   -0.43     -4.97   0.05      n/a       1,435     74,579  n/a
+f13     c98b717  f8 closure, every net   -0.43     -4.97   0.05      n/a       800       74,579  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell

@@ -41,17 +41,17 @@ The route started from 80,985 signal nets without wires, on the guides of
 the stage's incremental global route. Its count by round, beside f7's route
 of every net after the first repair (``runs/f7.rst``, 81,103 nets)::
 
-    f13  91565 66246 61797 19122 7730 4893 3959 2805 2583 1892 1318 855 684 598 572 563 547 1435 (19th round: 1379 at 90% of its tiles after 53 minutes, stopped)
+    f13  91565 66246 61797 19122 7730 4893 3959 2805 2583 1892 1318 855 684 598 572 563 547 1435 800 (20th round running when stopped)
     f7   79976 57763 54100 15041 4883 2293 1208 869 672 579 367 207 139 72 54 37 27 27 24 24 24 3 0
 
 Up to the fifth round the two routes ran alike. From there f13 fell far more
-slowly (855 after 12 rounds, where f7 had 207), and its rounds 16 and 17
-took 19 and 21 minutes with the process using about one core (CPU time
+slowly (855 after 12 rounds, where f7 had 207), and its rounds 16, 17 and 19
+took 19, 21 and 76 minutes with the process using about one core (CPU time
 about equal to elapsed time), so a few stubborn tiles set their length. Where
 those tiles lie was not read: the router writes its violation report only
 after its last round. The run was stopped at the end of the session in its
-19th round, 90% through its tiles after 53 minutes with 1,379 violations, so
-the stage's retry of the nets left after 20 rounds was not reached.
+20th round, with 800 violations after 19 rounds (f7: 24), so the stage's
+retry of the nets left after 20 rounds was not reached.
 
 The closure stage therefore has no database on any run, and the antenna
 stage, the final views and the sign-off of a closure database were not run.
