@@ -503,6 +503,26 @@ proc note_cells {} {
 # Antenna diodes stay movable even where unchanged: repair_antennas places them without
 # the padding, so a diode that an earlier round placed can stand in a padded site (40 in
 # the ECO stages' padding on run f5), and only moving it frees the site.
+# Locks every placed cell whose name is a key of the dict `known` (the cells an ECO
+# found), so that a legalization moves only the cells added since; returns them for
+# unlock_cells.
+proc lock_known_cells {known} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $known [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock_cells {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 proc legalize_changed {start_cells args} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -270,13 +270,7 @@ global_connect
 # Placement
 # Every start cell is locked while the new cells are legalized, so that only they move.
 set_npc_padding
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_places [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+set locked [lock_known_cells $start_places]
 detailed_placement
 
 # Repair of the ECO's own nets
@@ -330,9 +324,7 @@ foreach net $held_nets {
     $net setDoNotTouch 0
 }
 detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+unlock_cells $locked
 global_connect
 
 # Cells added and moved

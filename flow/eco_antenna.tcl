@@ -28,20 +28,12 @@ for {set round 1} {$round <= $antenna_rounds_routed} {incr round} {
     if {!$violations} break
     set start_cells [note_cells]
     repair_antennas -ratio_margin $antenna_margin
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
+    set locked [lock_known_cells $start_cells]
     # Only the cells' own spacing is kept (set_npc_padding), as in flow/eco.tcl: the ECO's
     # cells fill sites that the density padding kept free for it, so the padding would
     # fail the placement check (172 cells on ECO 2's first run).
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    unlock_cells $locked
     foreach inst [$block getInsts] {
         if {![dict exists $start_cells [$inst getName]]} {
             lappend added $inst
