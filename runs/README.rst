@@ -136,6 +136,9 @@ Records:
   repair and a route of every net. Its timing is the extraction read again
   before the route, and its DRC figure the router's count when the session
   ended.
+* ``eco/run_f7.rst`` and ``eco/run_f8.rst`` (beside the patches): both ECOs
+  on the routed bases f7 and f8, with their sign-off runs; on f8, ECO 2 routed
+  with every net routed again and signed off twice (both SIGNOFF FAIL).
 * ``g8.rst``: the list change of branch ``list-change`` placed and globally
   routed. It fails the route gate on step paths that the tree's skew between
   an entry's gated groups sets, and stays off main.
