@@ -608,11 +608,17 @@ proc reread_extracted_parasitics {spef} {
 proc route_changes {drc_report} {
     global route_end_iter route_retries route_retry_end_iter
     set block [ord::get_db_block]
+    # ROUTE_DRC_STEP writes the violations every that many rounds as well, to find the
+    # tiles where a route stalls
+    set step {}
+    if {[info exists ::env(ROUTE_DRC_STEP)]} {
+        set step [list -drc_report_iter_step $::env(ROUTE_DRC_STEP)]
+    }
     set retry 0
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set rounds [expr {$retry ? $route_retry_end_iter : $route_end_iter}]
-        set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $rounds} message]
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $rounds {*}$step} message]
         set log [utl::teeStringEnd]
         if {$failed} {
             if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> blocked_inst blocked_pin]} {

@@ -65,16 +65,22 @@ foreach pin [all_registers -clock_pins] {
         lappend register_clocks $pin
     }
 }
-split_slow_edges $register_clocks clk_routed_[lindex [split $stage _] 0]
+if {$stage in $split_edge_stages} {
+    split_slow_edges $register_clocks clk_routed_[lindex [split $stage _] 0]
+} else {
+    puts "The clock tree stays as routed in $stage"
+}
 
 # Repair
-# Slew and capacitance are repaired with a margin, because the route that follows and the
-# antenna stage's diodes add load that repair does not see: f8's sign-off found 62 slew
-# and 12 capacitance misses at ss after its repair had left none, most within 20% of the
-# limit.
+# Slew and capacitance are repaired with a margin before the closure stage, because the
+# route that follows and the antenna stage's diodes add load that repair does not see:
+# f8's sign-off found 62 slew and 12 capacitance misses at ss after its repair had left
+# none, most within 20% of the limit. The closure stage repairs with none (routed_margins
+# in flow/settings_route.tcl).
 set_npc_padding
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+lassign [dict get $routed_margins $stage] slew_margin cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 reread_extracted_parasitics $out/${stage}_start.spef
 

@@ -45,19 +45,33 @@ set rcx_rules [dict create \
 # The first repair routes every signal net again from its guides, because routing only
 # its changes stalled near 7,000 violations (runs f2, f3, 741 cells changed). The
 # timing-repair stage after it changes far fewer cells and routes only their nets, so
-# that the wires that repair timed as extracted stay as they are. The closure stage routes
-# every net again too: routing only its changes (351 to 739 cells, 826 to 1,796 nets)
-# began at 34,155 to 50,692 violations and took 20 to 45 minutes a round near the end,
-# with 647 to 2,568 left after 12 to 15 rounds (runs f10 to f12), where routing every
-# net of f7 from its guides ended clean after 23 rounds in 90 minutes. Routed so after
-# f12's repair (run f13), the stage fell as f7's route did for five rounds, then far more
-# slowly, and had not finished either: neither way has yet routed a closure database.
-set reroute_all_stages {9_route_repair 12_closure}
+# that the wires that repair timed as extracted stay as they are: on f8 it changed 812
+# cells (most of them resized or with pins swapped), routed 356 nets again from 12,876
+# violations, and ended clean after 22 rounds in 37 minutes.
+# The closure stage routed every net again in run f13 after f12's repair, and stalled
+# (547 violations after 17 rounds, 800 after 19, the 19th round alone 76 minutes on one
+# core), where f7's route of every net ended clean after 23 rounds in 90 minutes. Routing
+# only its changes stalled too (runs f10 to f12: 351 to 739 cells, 826 to 1,796 nets,
+# 34,155 to 50,692 violations at the start, 647 to 2,568 left after 12 to 15 rounds of up
+# to 45 minutes). The stall grew with the nets to route, so the closure stage now routes
+# only its changes and changes less (closure_split_edges, routed_margins below).
+set reroute_all_stages {9_route_repair}
 
-# Margins of slew and capacitance repair on a routed base, in percent of the limit (see
-# flow/route_repair.tcl)
-set routed_slew_margin 10
-set routed_cap_margin 10
+# Margins of slew and capacitance repair on a routed base, in percent of the limit, for
+# each stage (see flow/route_repair.tcl). The closure stage repairs the misses that are
+# there, with no margin: at 10% on f8's antenna database repair found 161 slew and 29
+# capacitance misses, where sign-off had 62 and 12, and resized 110 cells and added 56
+# buffers on 73 nets, each net one more to route.
+set routed_margins {
+    9_route_repair   {10 10}
+    10_timing_repair {10 10}
+    12_closure       {0 0}
+}
+
+# Whether a stage splits the clock leaves whose edges routing slowed (see
+# flow/route_repair.tcl). The closure stage leaves the routed clock tree as it is, since
+# each split adds leaf nets of the tree's routing rule to route on a finished base.
+set split_edge_stages {9_route_repair 10_timing_repair}
 
 # Detailed route of the changes on a routed base
 # The router stops after this many rounds. Where violations are left, the wires of their
