@@ -161,9 +161,15 @@ proc eco_scan {flop after following} {
     }
 }
 
-# A new flop joins the nearest leaf of the clock tree below its root: the clock port
-# or a clock gate's output. The walk passes the tree's delay cells as well, because
-# balancing puts clkdlybuf4s cells between the taps and their leaf buffers.
+# A new flop joins the leaf of the clock tree below its root (the clock port or a clock
+# gate's output) that has the register nearest to it, and moves beside that register.
+# The walk passes the tree's delay cells as well, because balancing puts clkdlybuf4s
+# cells between the taps and their leaf buffers. On ECO 2's second run on f8 each flop
+# stayed where its data pins pulled it and joined the leaf whose buffer was nearest: six
+# threshold flops hung on one leaf of resolve's stage 4 from up to 600 um away, which
+# then drove 348 fF, slewed 368 ps at the registers and held a base path 0.080 ns short
+# at tt. Beside a register of the leaf, the flop adds a stub to the leaf's wire, and its
+# data nets, which repair may buffer, take the distance instead.
 proc eco_clock {flop root_name} {
     global dirty_nets
     set flop_inst [eco_find_inst $flop]
@@ -176,15 +182,19 @@ proc eco_clock {flop root_name} {
         set frontier [lrange $frontier 1 end]
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
-        set sinks 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            if {$inst eq $flop_inst} continue
             set master [$inst getMaster]
             # A clock gate is sequential too, but a net that feeds only gates is no leaf for
             # a free register (the rehearsal on g6 hung new registers on a gates' net).
             if {[$master isSequential] && ![string match *dlclkp* [$master getName]]} {
-                incr sinks
+                lassign [$inst getOrigin] sx sy
+                set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+                if {$best eq {} || $distance < [lindex $best 0]} {
+                    set best [list $distance $net $sx $sy]
+                }
             } elseif {[regexp {clkbuf|clkinv|clkdlybuf} [$master getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -193,23 +203,14 @@ proc eco_clock {flop root_name} {
                 }
             }
         }
-        if {$sinks == 0} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            lassign [list $x $y] dx dy
-        } else {
-            lassign [[$driver getInst] getOrigin] dx dy
-        }
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq {} || $distance < [lindex $best 0]} {
-            set best [list $distance $net]
-        }
     }
     if {$best eq {}} {
         error "eco: no clock leaf below $root_name for $flop"
     }
-    [$flop_inst findITerm CLK] connect [lindex $best 1]
-    lappend dirty_nets [lindex $best 1]
+    lassign $best distance leaf sx sy
+    [$flop_inst findITerm CLK] connect $leaf
+    $flop_inst setOrigin $sx $sy
+    lappend dirty_nets $leaf
 }
 
 proc eco_remove {name} {
