@@ -195,9 +195,16 @@ the incremental route on f7 was stopped at 6,862 violations, so it routes
 every signal net again from its guides (``ECO_ROUTE_ALL=1`` in its rule), with
 the guides, the placement and the clock tree as they were. That is not the
 incremental routing that the ECO plan asks for, and it loses the base's
-antenna repair: ``flow/eco_antenna.tcl`` then adds diodes in rounds, with
+antenna repair: ``flow/eco_routed.tcl`` then adds diodes in rounds, with
 every other cell locked, routes their nets and fills again, and the diodes
 join the ECO's list of changes and its cell count.
+
+After each ECO's route, ``flow/eco_routed.tcl`` extracts the routed database,
+repairs the ECO's own cells and nets again with those parasitics (slew and
+capacitance, setup, hold; every other cell and net dont_touch), legalizes
+what it added among the locked others and routes what changed, before the
+antenna rounds. The repair by placement parasitics in ``flow/eco.tcl`` had
+seen 9 of ECO 2's endpoints short where its sign-off read 227.
 
 For a trial on another database the flow reads five variables, none of which
 belongs in a sign-off run: ``ECO_ROUTE_ROUNDS`` (0 leaves the changed nets to
@@ -222,7 +229,7 @@ base's open classes. ECO 2 ran on f8's ECO 1 with every net routed again
 (``eco/run_f8.rst``): routed clean, and its first sign-off failed, on its cell
 count, the base's open classes and failures that the flow caused (the names
 of its new flops, behind the power and IR errors, and the antenna repair that
-the route lost), which ``eco_db_name`` and ``flow/eco_antenna.tcl`` address.
+the route lost), which ``eco_db_name`` and the antenna rounds of ``flow/eco_routed.tcl`` address.
 
 Make targets
 ------------

@@ -73,17 +73,20 @@ ECO_FLOW := flow/eco.tcl scripts/eco_netlist.py $(SETTINGS) $(SDC) $(KIT_VIEWS)
 
 # The search is steered as in the rehearsals on g6 and g7: ECO 1 rewires the sorter's
 # kept compare result first, and ECO 2 pairs each clipped alpha net with its mask.
-build/eco1/eco1.odb: $(BUILD)/final.odb build/eco1/synth.v $(ECO_FLOW)
+# Each then repairs its cells with extracted parasitics and routes what that changed,
+# with antenna repair after it (flow/eco_routed.tcl).
+build/eco1/eco1.odb: $(BUILD)/final.odb build/eco1/synth.v $(ECO_FLOW) flow/eco_routed.tcl
 	ECO=eco1 ECO_START=$(BUILD)/final.odb ECO_PREFER=u_edge_sort.first_wins \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee build/eco1/eco1.log
+	ECO=eco1 $(OPENROAD) flow/eco_routed.tcl 2>&1 | tee build/eco1/eco1_routed.log
 
 # ECO 2 rewires too many nets for an incremental route (see ECO_ROUTE_ALL in flow/eco.tcl),
-# and the route of every net loses the base's antenna repair, so diodes follow
-# (flow/eco_antenna.tcl).
-build/eco2/eco2.odb: build/eco1/eco1.odb build/eco2/synth.v $(ECO_FLOW) flow/eco_antenna.tcl
+# and the route of every net loses the base's antenna repair, so diodes follow in
+# flow/eco_routed.tcl.
+build/eco2/eco2.odb: build/eco1/eco1.odb build/eco2/synth.v $(ECO_FLOW) flow/eco_routed.tcl
 	ECO=eco2 ECO_START=build/eco1/eco1.odb ECO_PAIRS=1 ECO_ROUTE_ALL=1 \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee build/eco2/eco2.log
-	ECO=eco2 $(OPENROAD) flow/eco_antenna.tcl 2>&1 | tee build/eco2/eco2_antenna.log
+	ECO=eco2 $(OPENROAD) flow/eco_routed.tcl 2>&1 | tee build/eco2/eco2_routed.log
 
 build/eco%.gds: build/eco%.odb scripts/stream_gds.py
 	klayout -zz -rd def=$(basename $<).def -rd gds=$@ -rd top=$(TOP) \

@@ -715,3 +715,36 @@ proc check_eco_hooks {} {
         }
     }
 }
+
+# ECO repair
+# A net of the ECO whose loads are start cells cannot take a buffer in front of them
+# (RSZ-3006), and the resizer then ends the whole command. ECO 2's second run on f8
+# stopped its slew and capacitance repair there at its first such net, so that the
+# threshold's flops kept driving up to 230 fF through sdfxtp_1 (-2.068 ns at sign-off).
+# The repair now marks that net dont_touch and runs again, until it ends on its own; any
+# other error stops the ECO.
+proc eco_repair {args} {
+    set skipped {}
+    while {1} {
+        utl::teeStringBegin
+        set failed [catch {{*}$args} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {![regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $log -> name]} {
+            error "ECO: [lindex $args 0] stopped: $message"
+        }
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [llength $skipped] >= 100} {
+            error "ECO: [lindex $args 0] stopped again on $name: $message"
+        }
+        $net setDoNotTouch 1
+        lappend skipped $net
+        puts "ECO: [lindex $args 0] left net $name as it is (RSZ-3006) and runs again"
+    }
+    foreach net $skipped {
+        $net setDoNotTouch 0
+    }
+    puts "ECO: [lindex $args 0] ended, [llength $skipped] nets left as they were"
+}

@@ -303,37 +303,7 @@ foreach net [$block getNets] {
     }
 }
 set before_repair [llength [$block getInsts]]
-# A net of the ECO whose loads are start cells cannot take a buffer in front of them
-# (RSZ-3006), and the resizer then ends the whole command. ECO 2's second run on f8
-# stopped its slew and capacitance repair there at its first such net, so that the
-# threshold's flops kept driving up to 230 fF through sdfxtp_1 (-2.068 ns at sign-off).
-# The repair now marks that net dont_touch and runs again, until it ends on its own; any
-# other error stops the ECO.
-proc eco_repair {args} {
-    set skipped {}
-    while {1} {
-        utl::teeStringBegin
-        set failed [catch {{*}$args} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        if {![regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $log -> name]} {
-            error "ECO: [lindex $args 0] stopped: $message"
-        }
-        set net [$::block findNet $name]
-        if {$net eq "NULL" || [$net isDoNotTouch] || [llength $skipped] >= 100} {
-            error "ECO: [lindex $args 0] stopped again on $name: $message"
-        }
-        $net setDoNotTouch 1
-        lappend skipped $net
-        puts "ECO: [lindex $args 0] left net $name as it is (RSZ-3006) and runs again"
-    }
-    foreach net $skipped {
-        $net setDoNotTouch 0
-    }
-    puts "ECO: [lindex $args 0] ended, [llength $skipped] nets left as they were"
-}
+# eco_repair (flow/common.tcl) goes on past nets it cannot buffer.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 eco_repair repair_design
@@ -408,7 +378,7 @@ global_route -end_incremental
 # stopped at 6,862 in its second round, 7.3 GB in; a route of every net from its guides
 # ended clean on f8's ECO 1 in 28 rounds (2 hours on 6 threads, 7.7 GB). The guides, the
 # placement and the clock tree stay as they are. The base's antenna repair is lost with
-# the wires, so flow/eco_antenna.tcl follows.
+# the wires, so diodes follow in flow/eco_routed.tcl.
 if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
     set rerouted [unroute_nets [$block getNets]]
     puts "ECO $eco: routing all $rerouted signal nets again from their guides"
