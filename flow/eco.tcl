@@ -389,9 +389,12 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
 # The router can stop on a pin without an access point (DRT-1231) on a net that the
 # ECO did not touch, because the wires around the pin block every access. That net's
 # wires go too, and the router starts again.
+# ROUTE_DRC_STEP writes the violations every that many rounds as well (see route_changes
+# in flow/common.tcl).
+set step [expr {[info exists ::env(ROUTE_DRC_STEP)] ? [list -drc_report_iter_step $::env(ROUTE_DRC_STEP)] : {}}]
 for {set attempt 1} {$eco_route_rounds > 0} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $eco_out/${eco}_drc.rpt -droute_end_iter $eco_route_rounds -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $eco_out/${eco}_drc.rpt -droute_end_iter $eco_route_rounds -verbose 1 {*}$step} message]
     set log [utl::teeStringEnd]
     if {!$failed} break
     if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> blocked_inst blocked_pin]} {
