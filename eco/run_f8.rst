@@ -226,6 +226,88 @@ lines::
     SDC: clk and the case analysis of each mode present
     views_check: PASS
 
+Changes to the ECO flow after the second run
+--------------------------------------------
+
+Three changes answer the second run's failures at their causes:
+
+* ``eco_repair`` (now in ``flow/common.tcl``, ``5675eab``) goes on past
+  ``RSZ-3006``: it reads the net that the resizer names, marks it dont_touch
+  and runs the repair again, so that one net whose loads are start cells no
+  longer ends the step. On the third run ``repair_design`` left one net
+  (``u_resolve.stage4_visible[4]``) and then found 21 slew and 1
+  capacitance misses, resized 20 cells and buffered one net.
+* A new flop joins the clock leaf that has the register nearest to it and
+  moves beside that register (``eco_clock``, ``57f15f4``), where it had
+  joined the leaf whose buffer was nearest and stayed where its data pins
+  pulled it, so that six flops hung on one stage 4 leaf from up to 600 um.
+  The legalizer then placed the flops up to 210 um from the registers they
+  were put beside, since the sites there are taken.
+* ``flow/eco_routed.tcl`` (``188c24c``, was ``flow/eco_antenna.tcl``) runs
+  after each ECO's route: it extracts the routed database, repairs the ECO's
+  own cells and nets again with those parasitics (slew and capacitance, then
+  setup by gate sizing in rounds with the extraction read again, then hold;
+  every other cell and net dont_touch), legalizes what it added among the
+  locked others, routes what changed, and then runs the antenna rounds. The
+  stock setup moves stopped there on ``RSZ-0074`` (a buffer tree from global
+  routes for a base net), so setup repair sizes gates only, as the base's
+  repair on a routed database does.
+
+The routed stage on the second run's database
+---------------------------------------------
+
+The stage of ``188c24c`` ran on the second run's database
+(``0208bdd``'s ECO, 318 cells) by hand on 6 threads::
+
+    ECO=eco2 openroad -exit -no_init -threads 6 flow/eco_routed.tcl
+
+===================================  =========================================
+Step                                 Routed stage on the second run
+===================================  =========================================
+as routed, extracted                 setup -2.05 ns (TNS -82.89 ns), hold
+                                     -0.04 ns
+slew and capacitance                 one net left (RSZ-3006), 18 slew misses,
+                                     18 cells resized
+setup, sizing round 1                8 cells sized up: -0.55 ns with the
+                                     extraction read again (TNS -17.09 ns)
+setup, sizing round 2                no move found, -0.55 ns
+hold                                 17 endpoints, 2 hold buffers, -0.04 ns
+                                     left (RSZ-0064: the misses lie on base
+                                     nets, which the stage may not touch)
+route of the changes                 30 cells new, moved or resized;
+                                     987 146 70 43 43 0
+antenna round 1                      75 nets over the rule; its diodes' route
+                                     17307 6761 5515 3195 2083 1408 1088
+                                     648 611 568 261 217 200 (running)
+===================================  =========================================
+
+The session ended in the route of the first antenna round, so the stage did
+not finish, wrote no database and the revision was not signed off through it.
+Sizing 26 of the ECO's cells took the alpha stage from -2.05 to -0.55 ns by
+the stage's own reading; the worst paths left are the base's list paths
+(-0.684 ns at f8's sign-off) and the ECO's threshold paths near them. The hold
+misses left (-0.04 ns) lie on base nets into resolve's stage 4, which the
+stage may not buffer; the clock move above addresses their cause on a new
+run.
+
+ECO 2, third run
+----------------
+
+The third run (``flow/eco.tcl`` of ``57f15f4``, with the same tree, synthesis
+and patch, ``ECO_REUSE_PATCH=1``, ``ECO_CELL_LIMIT=1000``, 6 threads) added
+308 cells (21 by repair) and removed 30. Its route of every net ran behind
+the second run's from the sixth round on::
+
+    third   82197 59452 56322 17384 5489 3080 2027 1548 1335 1083 746 516 421 392 360 256 249 1130 196 (running)
+    second  83431 60603 56618 16649 5573 2858 1841 1415 1100 891 553 300 147 84 55 25 21 21 13 13 6 6 1 1 1 1 1 0
+
+with rounds of up to 25 minutes from the fourteenth on. Where its
+violations lie was not read, since the ECO's route wrote no report before its
+last round; it now writes one every ``ROUTE_DRC_STEP`` rounds (``0267c52``).
+The session ended with the route in its 20th round, so the third run wrote no
+database and was not signed off. Whether the moved flops crowd the sites
+around resolve's stage 4 registers, and so slow the route, was not read.
+
 What failed and what was not run
 --------------------------------
 
@@ -235,4 +317,6 @@ What failed and what was not run
 * The antenna stage ran on the first run's database only, and its placement
   fix was checked only up to its first round's legalization; no database of
   ECO 2 both routed and antenna-clean has been signed off.
-* ECO 1 was not run again on a new base this session.
+* ECO 1 was not run again on a new base, and not through the routed stage.
+* The routed stage's antenna rounds and the sign-off of a database that has
+  been through it did not finish within the session; the third run's route did not finish either.

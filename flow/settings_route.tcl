@@ -54,7 +54,9 @@ set rcx_rules [dict create \
 # only its changes stalled too (runs f10 to f12: 351 to 739 cells, 826 to 1,796 nets,
 # 34,155 to 50,692 violations at the start, 647 to 2,568 left after 12 to 15 rounds of up
 # to 45 minutes). The stall grew with the nets to route, so the closure stage now routes
-# only its changes and changes less (closure_split_edges, routed_margins below).
+# only its changes and changes less (split_edge_stages, routed_margins below). Run f14
+# did so: 145 cells, 396 nets, 20,164 violations at the start, and a stall again, in one
+# 100 x 150 um window of the list region's met1 (runs/f14.rst).
 set reroute_all_stages {9_route_repair}
 
 # Margins of slew and capacitance repair on a routed base, in percent of the limit, for

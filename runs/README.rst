@@ -55,6 +55,7 @@ f11     708f407  f8 closure, routing     -0.33     -2.13   0.05      n/a       2
 f12     70186ce  f8 closure, routing     -0.43     -4.97   0.05      n/a       707       74,579  n/a
 g8      75461a2  list change, route      -1.312    -34.7   0.05      0         not run   74,497  n/a
 f13     c98b717  f8 closure, every net   -0.43     -4.97   0.05      n/a       800       74,579  n/a
+f14     1d73a82  f8 closure, changes     -0.43     -4.74   0.05      n/a       281       74,579  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -136,6 +137,11 @@ Records:
   repair and a route of every net. Its timing is the extraction read again
   before the route, and its DRC figure the router's count when the session
   ended.
+* ``f14.rst``: the closure stage on f8's antenna database, changing less
+  (no margins, no leaf split) and routing only its changes, with the router's
+  violations written every second round and located. Its timing is the
+  extraction read again before the route, and its DRC figure the router's
+  count when the session ended.
 * ``eco/run_f7.rst`` and ``eco/run_f8.rst`` (beside the patches): both ECOs
   on the routed bases f7 and f8, with their sign-off runs; on f8, ECO 2 routed
   with every net routed again and signed off twice (both SIGNOFF FAIL).
