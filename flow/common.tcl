@@ -602,18 +602,22 @@ proc reread_extracted_parasitics {spef} {
 }
 
 # Detailed route of what changed
+# ROUTE_DRC_STEP writes the router's violations every that many rounds as well, to find
+# the tiles where a route stalls: the options for detailed_route, or none
+proc route_drc_step {} {
+    if {[info exists ::env(ROUTE_DRC_STEP)]} {
+        return [list -drc_report_iter_step $::env(ROUTE_DRC_STEP)]
+    }
+    return {}
+}
+
 # The router can stop on a pin without an access point (DRT-1231) on a net that the
 # change did not touch, because wires around the pin block every access. That net's
 # wires go too, and the router starts again.
 proc route_changes {drc_report} {
     global route_end_iter route_retries route_retry_end_iter
     set block [ord::get_db_block]
-    # ROUTE_DRC_STEP writes the violations every that many rounds as well, to find the
-    # tiles where a route stalls
-    set step {}
-    if {[info exists ::env(ROUTE_DRC_STEP)]} {
-        set step [list -drc_report_iter_step $::env(ROUTE_DRC_STEP)]
-    }
+    set step [route_drc_step]
     set retry 0
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin

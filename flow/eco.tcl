@@ -389,9 +389,9 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
 # The router can stop on a pin without an access point (DRT-1231) on a net that the
 # ECO did not touch, because the wires around the pin block every access. That net's
 # wires go too, and the router starts again.
-# ROUTE_DRC_STEP writes the violations every that many rounds as well (see route_changes
-# in flow/common.tcl).
-set step [expr {[info exists ::env(ROUTE_DRC_STEP)] ? [list -drc_report_iter_step $::env(ROUTE_DRC_STEP)] : {}}]
+# ROUTE_DRC_STEP writes the violations every that many rounds as well (route_drc_step in
+# flow/common.tcl).
+set step [route_drc_step]
 for {set attempt 1} {$eco_route_rounds > 0} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $eco_out/${eco}_drc.rpt -droute_end_iter $eco_route_rounds -verbose 1 {*}$step} message]
