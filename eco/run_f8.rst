@@ -278,17 +278,22 @@ route of the changes                 30 cells new, moved or resized;
                                      987 146 70 43 43 0
 antenna round 1                      75 nets over the rule; its diodes' route
                                      17307 6761 5515 3195 2083 1408 1088
-                                     648 611 568 261 217 200 (running)
+                                     648 611 568 261 217 200 (stopped)
 ===================================  =========================================
 
-The session ended in the route of the first antenna round, so the stage did
+The run was stopped at the session's end in the route of the first antenna
+round, so the stage did
 not finish, wrote no database and the revision was not signed off through it.
 Sizing 26 of the ECO's cells took the alpha stage from -2.05 to -0.55 ns by
-the stage's own reading; the worst paths left are the base's list paths
-(-0.684 ns at f8's sign-off) and the ECO's threshold paths near them. The hold
-misses left (-0.04 ns) lie on base nets into resolve's stage 4, which the
-stage may not buffer; the clock move above addresses their cause on a new
-run.
+the stage's own reading; which paths hold the -0.55 ns was not read. Nor were
+the hold misses left (-0.04 ns), which the stage could not buffer; on the
+second run's sign-off the hold miss lay on a base path into resolve's stage
+4, whose leaf the clock move above is meant to leave as the base had it.
+
+A first trial of the stage, on one thread and with the stock setup moves,
+stopped on ``RSZ-0074``, which is why setup repair there sizes gates only;
+its second trial repeated the table's repair and route figures on one thread
+and was stopped in its first antenna round once the run above started.
 
 ECO 2, third run
 ----------------
@@ -298,13 +303,13 @@ and patch, ``ECO_REUSE_PATCH=1``, ``ECO_CELL_LIMIT=1000``, 6 threads) added
 308 cells (21 by repair) and removed 30. Its route of every net ran behind
 the second run's from the sixth round on::
 
-    third   82197 59452 56322 17384 5489 3080 2027 1548 1335 1083 746 516 421 392 360 256 249 1130 196 (running)
+    third   82197 59452 56322 17384 5489 3080 2027 1548 1335 1083 746 516 421 392 360 256 249 1130 196 (stopped)
     second  83431 60603 56618 16649 5573 2858 1841 1415 1100 891 553 300 147 84 55 25 21 21 13 13 6 6 1 1 1 1 1 0
 
 with rounds of up to 25 minutes from the fourteenth on. Where its
 violations lie was not read, since the ECO's route wrote no report before its
 last round; it now writes one every ``ROUTE_DRC_STEP`` rounds (``0267c52``).
-The session ended with the route in its 20th round, so the third run wrote no
+The route was stopped in its 20th round at the session's end, so the third run wrote no
 database and was not signed off. Whether the moved flops crowd the sites
 around resolve's stage 4 registers, and so slow the route, was not read.
 

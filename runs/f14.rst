@@ -51,21 +51,24 @@ Route of the changes
 
 The router's count by round, beside f8's timing-repair stage (356 nets)::
 
-    f14  20164 10267 9104 6486 4208 3424 2853 2106 1888 1685 1174 751 479 424 418 370 327 617 281 (20th round running when the session ended)
+    f14  20164 10267 9104 6486 4208 3424 2853 2106 1888 1685 1174 751 479 424 418 370 327 617 281 (stopped in the 20th round at the session's end)
     f8   12876 4194 3410 1530 806 549 347 283 269 209 92 53 34 34 4 3 3 3 3 2 2 0
 
-Rounds 10 to 19 took 11 to 50 minutes each (the 17th, the router's first with its larger rip-up, rose to 617 and took 4 minutes, the 18th 50). Every violation of rounds 8 to
-14 lies in the list region, and four in five of them in one window of
+Rounds 10 to 19 took 11 to 50 minutes each, except the 17th (4 minutes, in
+which the count rose to 617; f13's route rose in its 17th round too). Every
+violation in the reports after rounds 9, 11, 13, 15 and 17 lies in the list
+region, and four in five of them in one window of
 100 x 150 um (x 1,650 to 1,750 um, y 600 to 750 um): 1,888 after 9 rounds
 (1,157 shorts and 718 metal spacing; 1,576 on met1), 949 of 1,174
-after 11, 402 of 479 after 13 and 279 of 327 after 17, nearly all on met1. The nets named there
+after 11, 402 of 479 after 13, 358 of 418 after 15 and 279 of 327 after
+17, nearly all on met1. The nets named there
 are the list's ``row_pieces`` and the walker's ``copy`` nets and repair
 buffers of earlier stages; the window's cell density on f8's antenna
 database is 0.47 to 0.65, like the list region's around it, so the crowding
 is of wires, not cells. The window lies in the list region whose cut count
 the specification measures (1.218 nets per track against 1.0).
 
-The session ended with the route in its 20th round at 281 violations, so the
+The route was stopped in its 20th round at the session's end, at 281 violations, so the
 stage's retry of the nets left after 20 rounds was not reached, and the stage
 wrote no database. The antenna stage, the final views and the sign-off of a
 closure database were not run, and f8 stays the best routed base.
@@ -74,8 +77,7 @@ Changing less took the start of the route from 34,155 to 20,164 violations
 (f12) and its count after 14 rounds from 707 to 424, and the stall
 remained, now located: the window holds wires of the list's ``row_pieces``
 and the walker's ``copy`` nets that f8's timing-repair stage had routed
-clean, and the closure's changes there make the router rip them up again.
-What the closure changed inside the window was not read (the stage writes no
+clean. Which of the closure's changes disturb them, and how, was not read (the stage writes no
 database between repair and route). Ways that follow from it, none tried: keep
 the stage's repair out of the window or pad the cells it sizes there, or
 route with a larger met1 reserve in the list region; the list change on
