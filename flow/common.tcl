@@ -380,6 +380,56 @@ proc repair_setup {args} {
     }
 }
 
+# Cells held for setup repair on a routed base
+# A cell that repair resizes has every net on it routed again from its guides
+# (unroute_changed), however far that net reaches. In run f14 the closure stage resized
+# 135 cells, and 63 of them sat on nets spanning over 200 um (scan enables of up to 132
+# pins and 660 um, clock leaves, the walker's copy lines): 402 nets went back to the
+# router, whose violations then gathered in the list region's most crowded window and
+# stopped falling after 20 rounds (runs/f14.rst). Every cell on a clock net, or on a
+# routed net whose pins (cell origins and ports) span more than `span` um, is held
+# dont_touch for the setup repair alone; returns the held cells for release_cells.
+proc hold_long_net_cells {span} {
+    set held [dict create]
+    set nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getOrigin] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        if {[llength $xs] < 2} continue
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set long [expr {($width + $height) > [ord::microns_to_dbu $span]}]
+        if {!$long && [$net getSigType] ne "CLOCK"} continue
+        incr nets
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                dict set held [$inst getName] $inst
+            }
+        }
+    }
+    puts "Held for setup repair: [dict size $held] cells on $nets clock nets or nets spanning over $span um"
+    return [dict values $held]
+}
+
+proc release_cells {held} {
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+}
+
 # Cells that break the kit's npc.2 rule beside some neighbours keep a free site on each
 # side before every legalization: conb_1 (beside o21ai_0 and and3_1), and and2_0, which
 # gave the seven npc.2 markers of run f2, each beside an o21ai_0.

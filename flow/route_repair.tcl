@@ -91,6 +91,12 @@ reread_extracted_parasitics $out/${stage}_start.spef
 # extraction was read again (-0.69 ns after the route); with gate sizing alone, read
 # again after each round, the rounds read -0.330 and -0.262 ns, and a third round
 # nothing more.
+# In the stages of held_span_stages, cells on long nets and clock nets are held (see
+# hold_long_net_cells in flow/common.tcl and routed_held_span in flow/settings_route.tcl).
+set held {}
+if {$stage in $held_span_stages} {
+    set held [hold_long_net_cells $routed_held_span]
+}
 for {set round 1} {$round <= $routed_setup_rounds} {incr round} {
     repair_setup -sequence $routed_setup_moves {*}$routed_setup_options
     reread_extracted_parasitics $out/${stage}_start.spef
@@ -98,6 +104,7 @@ for {set round 1} {$round <= $routed_setup_rounds} {incr round} {
     report_worst_slack -max
     report_tns -max
 }
+release_cells $held
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -109,6 +116,9 @@ report_tns -max
 
 # Legalization of the new, resized and diode cells among the locked others
 legalize_changed $start_cells -max_displacement $legalize_reach
+# The repaired placement with the start's wires, before any net is routed again, so
+# that the route's changes can be read against the start (scripts/route_changes.tcl)
+write_db $out/${stage}_repaired.odb
 set changed [unroute_changed $start_cells]
 global_route -end_incremental
 

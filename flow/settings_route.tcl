@@ -84,6 +84,13 @@ set route_end_iter 20
 set route_retries 3
 set route_retry_end_iter 8
 
+# Cells held for setup repair on a routed base (hold_long_net_cells in flow/common.tcl):
+# those on clock nets and on routed nets whose pins span more than this (um), in the
+# stages listed. In run f14 the closure stage's 402 rerouted nets spanned 42,930 um in
+# all; 130 of them spanned over 100 um, and 87 of its 145 changed cells sat on one.
+set routed_held_span 100
+set held_span_stages {12_closure}
+
 # Setup repair on a routed base: rounds of gate sizing, with the extraction read again
 # after each (see flow/route_repair.tcl)
 set routed_setup_rounds 2
