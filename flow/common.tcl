@@ -380,15 +380,15 @@ proc repair_setup {args} {
     }
 }
 
-# Cells held for setup repair on a routed base
+# Cells held for repair on a routed base
 # A cell that repair resizes has every net on it routed again from its guides
 # (unroute_changed), however far that net reaches. In run f14 the closure stage resized
-# 135 cells, and 63 of them sat on nets spanning over 200 um (scan enables of up to 132
-# pins and 660 um, clock leaves, the walker's copy lines): 402 nets went back to the
-# router, whose violations then gathered in the list region's most crowded window and
-# stopped falling after 20 rounds (runs/f14.rst). Every cell on a clock net, or on a
+# 135 cells, on scan enables of up to 130 pins and 660 um, clock leaves and long data
+# lines: 402 nets spanning 44,613 um went back to the router, whose violations then
+# gathered in the list region's most crowded window and stopped falling after 20 rounds
+# (runs/f14.rst, runs/f15.rst). Every cell on a clock net, or on a
 # routed net whose pins (cell origins and ports) span more than `span` um, is held
-# dont_touch for the setup repair alone; returns the held cells for release_cells.
+# dont_touch for the stage's repair; returns the held cells for release_cells.
 proc hold_long_net_cells {span} {
     set held [dict create]
     set nets 0
@@ -420,7 +420,7 @@ proc hold_long_net_cells {span} {
             }
         }
     }
-    puts "Held for setup repair: [dict size $held] cells on $nets clock nets or nets spanning over $span um"
+    puts "Held for repair: [dict size $held] cells on $nets clock nets or nets spanning over $span um"
     return [dict values $held]
 }
 
@@ -770,14 +770,14 @@ proc check_eco_hooks {} {
     }
 }
 
-# ECO repair
-# A net of the ECO whose loads are start cells cannot take a buffer in front of them
+# Repair past held cells
+# A net whose loads are held cells (dont_touch) cannot take a buffer in front of them
 # (RSZ-3006), and the resizer then ends the whole command. ECO 2's second run on f8
 # stopped its slew and capacitance repair there at its first such net, so that the
 # threshold's flops kept driving up to 230 fF through sdfxtp_1 (-2.068 ns at sign-off).
 # The repair now marks that net dont_touch and runs again, until it ends on its own; any
-# other error stops the ECO.
-proc eco_repair {args} {
+# other error stops the stage. The ECO stages and the closure stage hold cells so.
+proc repair_past_held {args} {
     set skipped {}
     while {1} {
         utl::teeStringBegin
@@ -787,18 +787,18 @@ proc eco_repair {args} {
             break
         }
         if {![regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $log -> name]} {
-            error "ECO: [lindex $args 0] stopped: $message"
+            error "Repair: [lindex $args 0] stopped: $message"
         }
         set net [[ord::get_db_block] findNet $name]
         if {$net eq "NULL" || [$net isDoNotTouch] || [llength $skipped] >= 100} {
-            error "ECO: [lindex $args 0] stopped again on $name: $message"
+            error "Repair: [lindex $args 0] stopped again on $name: $message"
         }
         $net setDoNotTouch 1
         lappend skipped $net
-        puts "ECO: [lindex $args 0] left net $name as it is (RSZ-3006) and runs again"
+        puts "Repair: [lindex $args 0] left net $name as it is (RSZ-3006) and runs again"
     }
     foreach net $skipped {
         $net setDoNotTouch 0
     }
-    puts "ECO: [lindex $args 0] ended, [llength $skipped] nets left as they were"
+    puts "Repair: [lindex $args 0] ended, [llength $skipped] nets left as they were"
 }

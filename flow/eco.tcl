@@ -303,14 +303,14 @@ foreach net [$block getNets] {
     }
 }
 set before_repair [llength [$block getInsts]]
-# eco_repair (flow/common.tcl) goes on past nets it cannot buffer.
+# repair_past_held (flow/common.tcl) goes on past nets it cannot buffer.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-eco_repair repair_design
+repair_past_held repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-eco_repair repair_timing -setup -setup_margin $setup_margin -max_passes 4
+repair_past_held repair_timing -setup -setup_margin $setup_margin -max_passes 4
 unset_case_analysis [get_ports {scan_en test_mode}]
-eco_repair repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_past_held repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach inst $held {
     $inst setDoNotTouch 0

@@ -89,7 +89,7 @@ puts "ECO $eco: repair of [dict size $eco_cells] cells and [dict size $touched] 
 set_wire_parasitics
 set_npc_padding
 unset_case_analysis [get_ports {scan_en test_mode}]
-eco_repair repair_design
+repair_past_held repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 reread_extracted_parasitics $eco_out/${eco}_routed.spef
 # Setup repair sizes gates in rounds, with the extraction read again after each, as the
@@ -97,7 +97,7 @@ reread_extracted_parasitics $eco_out/${eco}_routed.spef
 # need a tree from global routes, which the routed database lacks for nets that the
 # repair does not own, and stopped the stock move list on ECO 2's second run (RSZ-0074).
 for {set round 1} {$round <= $routed_setup_rounds} {incr round} {
-    eco_repair repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    repair_past_held repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
         -sequence $routed_setup_moves {*}$routed_setup_options
     reread_extracted_parasitics $eco_out/${eco}_routed.spef
     puts "ECO $eco: setup repair round $round, with the extraction read again:"
@@ -105,7 +105,7 @@ for {set round 1} {$round <= $routed_setup_rounds} {incr round} {
     report_tns -max
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
-eco_repair repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_past_held repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 reread_extracted_parasitics $eco_out/${eco}_routed.spef
 puts "ECO $eco after repair, with the extraction read again (new nets without wires):"
