@@ -380,7 +380,7 @@ proc repair_setup {args} {
     }
 }
 
-# Cells held for repair on a routed base
+# Cells held for setup repair on a routed base
 # A cell that repair resizes has every net on it routed again from its guides
 # (unroute_changed), however far that net reaches. In run f14 the closure stage resized
 # 135 cells, on scan enables of up to 130 pins and 660 um, clock leaves and long data
@@ -388,7 +388,8 @@ proc repair_setup {args} {
 # gathered in the list region's most crowded window and stopped falling after 20 rounds
 # (runs/f14.rst, runs/f15.rst). Every cell on a clock net, or on a
 # routed net whose pins (cell origins and ports) span more than `span` um, is held
-# dont_touch for the stage's repair; returns the held cells for release_cells.
+# dont_touch for the stage's setup repair; returns the held cells for
+# release_cells.
 proc hold_long_net_cells {span} {
     set held [dict create]
     set nets 0
@@ -420,7 +421,7 @@ proc hold_long_net_cells {span} {
             }
         }
     }
-    puts "Held for repair: [dict size $held] cells on $nets clock nets or nets spanning over $span um"
+    puts "Held for setup repair: [dict size $held] cells on $nets clock nets or nets spanning over $span um"
     return [dict values $held]
 }
 

@@ -77,18 +77,10 @@ if {$stage in $split_edge_stages} {
 # f8's sign-off found 62 slew and 12 capacitance misses at ss after its repair had left
 # none, most within 20% of the limit. The closure stage repairs with none (routed_margins
 # in flow/settings_route.tcl).
-# In the stages of held_span_stages, cells on clock nets and on long nets stay as routed
-# through slew, capacitance and setup repair (hold_long_net_cells in
-# flow/common.tcl, routed_held_span in flow/settings_route.tcl), and a net whose loads
-# are held is left as it is (repair_past_held).
-set held {}
-if {$stage in $held_span_stages} {
-    set held [hold_long_net_cells $routed_held_span]
-}
 set_npc_padding
 unset_case_analysis [get_ports {scan_en test_mode}]
 lassign [dict get $routed_margins $stage] slew_margin cap_margin
-repair_past_held repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 reread_extracted_parasitics $out/${stage}_start.spef
 
@@ -99,6 +91,17 @@ reread_extracted_parasitics $out/${stage}_start.spef
 # extraction was read again (-0.69 ns after the route); with gate sizing alone, read
 # again after each round, the rounds read -0.330 and -0.262 ns, and a third round
 # nothing more.
+# In the stages of held_span_stages, cells on clock nets and on long nets stay as routed
+# through setup repair (hold_long_net_cells in flow/common.tcl, routed_held_span in
+# flow/settings_route.tcl). Slew, capacitance and hold repair run with every cell free:
+# held through slew and capacitance repair as well (run f17), the stage left 7 nets as
+# they were, and sign-off found 64 slew and 12 capacitance misses at ss where f15 had 21
+# and 7; held through hold repair, it stopped on the first buffer that it could not put
+# in front of held loads (RSZ-3009).
+set held {}
+if {$stage in $held_span_stages} {
+    set held [hold_long_net_cells $routed_held_span]
+}
 for {set round 1} {$round <= $routed_setup_rounds} {incr round} {
     repair_setup -sequence $routed_setup_moves {*}$routed_setup_options
     reread_extracted_parasitics $out/${stage}_start.spef
@@ -106,8 +109,6 @@ for {set round 1} {$round <= $routed_setup_rounds} {incr round} {
     report_worst_slack -max
     report_tns -max
 }
-# Hold repair runs with every cell free: with held loads it stopped on the first buffer
-# that it could not put in front of them (RSZ-3009, run f17's first start).
 release_cells $held
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

@@ -84,11 +84,11 @@ set route_end_iter 20
 set route_retries 3
 set route_retry_end_iter 8
 
-# Cells held for repair on a routed base (hold_long_net_cells in flow/common.tcl): those
-# on clock nets and on routed nets whose pins span more than this (um), in the stages
-# listed. f14's closure repair sent 402 nets spanning 44,613 um back to the router, 134
-# of them over 100 um (scripts/route_changes.tcl); with the hold, f15's sent 261 nets
-# and 16,366 um, and routed clean in 15 rounds (runs/f15.rst).
+# Cells held for setup repair on a routed base (hold_long_net_cells in
+# flow/common.tcl): those on clock nets and on routed nets whose pins span more than this
+# (um), in the stages listed. f14's closure repair sent 402 nets spanning 44,613 um back
+# to the router, 134 of them over 100 um (scripts/route_changes.tcl); with the hold,
+# f15's sent 261 nets and 16,366 um, and routed clean in 15 rounds (runs/f15.rst).
 set routed_held_span 100
 set held_span_stages {12_closure}
 
