@@ -1118,14 +1118,24 @@ parasitics unusable. On run f8's timing-repair stage the stock moves read
 and -0.69 ns after the route. Setup repair on a routed base therefore sizes
 gates only, in two rounds, and reads the extraction again after each round:
 on the same start the rounds read -0.330 and -0.262 ns, and a third round
-gained nothing. Slew and capacitance are repaired with a margin of 10%,
-because the route after repair and the antenna diodes add load that repair
-does not see (f8's sign-off found 62 slew misses at ss after its repair had
-left none, most within 20% of the limit). A margin of 20% resized 357 cells
-and added 141 buffers on f8's antenna stage, 10% resized 110 and added 56,
-and every net of a resized cell is routed again. Clock leaves whose registers see an
-edge slower than the tree stage's 0.22 ns at ss are split ahead of repair, as
-the tree stage splits them, so that hold repair sees the arrivals they move.
+gained nothing. In the repair and timing-repair stages slew and capacitance
+are repaired with a margin of 10%, because the route after repair and the
+antenna diodes add load that repair does not see (f8's sign-off found 62 slew
+misses at ss after its repair had left none, most within 20% of the limit),
+and clock leaves whose registers see an edge slower than the tree stage's
+0.22 ns at ss are split ahead of repair, as the tree stage splits them, so
+that hold repair sees the arrivals they move.
+
+Every net of a cell that repair adds, resizes or moves loses its whole wire
+and is routed again, however far it reaches. The closure stage therefore
+changes as little as it can: no margin on slew and capacitance, the routed
+clock tree left as it is, and the cells on clock nets and on nets whose pins
+span more than 100 um held for its setup repair. Without that hold its
+sizing sent scan enables, clock leaves and long data lines back to the
+router (402 nets spanning 44,613 um in run f14), whose route stalled in the
+list region's most crowded window; with it, 261 nets routed clean in 15
+rounds (run f15). A margin of 20% had resized 357 cells and added 141
+buffers on f8's antenna stage, and 10% resized 110 and added 56.
 
 The router on a routed base stops after 20 rounds. The nets of the
 violations left then lose their wires and are routed again, up to three

@@ -147,3 +147,17 @@ At ss the arcs moved by a few picoseconds against f7's: ``seg_valid`` setup
 -1.996 ns and hold 2.403 ns (f7 -1.999 and 2.406 ns), clock to ``pix_valid``
 6.132 to 6.167 ns (f7 up to 6.176 ns). The views of f8 were not committed,
 like those of f7, and the ECO revisions' views were not made.
+
+Views of run f15 and of its ECO 1
+---------------------------------
+
+The same targets ran on run f15's final database (``runs/f15.rst``) in its
+build folder, with the views scripts as they stand since ``975f8e3``, and
+``make eco1-views`` and ``make eco1-views-check`` on ECO 1's database on f15
+(``eco/run_f15.rst``). Each took about 4 minutes and each check passed
+(``SPEF: 82849 nets at every corner`` for the base, with the same LEF, GDS
+box and 14 port paths per corner as f8's). At ss the base's arcs lie within
+6 ps of f8's: ``seg_valid`` setup -1.996 ns and hold 2.403 ns, ``pix_ready``
+setup -0.270 ns, clock to ``pix_valid`` 6.135 to 6.170 ns. These views were
+not committed, like those of f7 and f8; ECO 2's views on f15 were not made,
+since ECO 2 did not run on f15.

@@ -1,0 +1,67 @@
+ECO 1 on run f15
+================
+
+Run f15 (``runs/f15.rst``) is the best routed base: f8's antenna database
+through the closure stage and the antenna stage, signed off at -0.578 ns
+(SIGNOFF OPEN on slack, clocks and electrical). ECO 1 ran on its final
+database by hand with ``eco/eco.mk``'s commands and settings on 8 threads
+(``ECO_PREFER=u_edge_sort.first_wins``, ``flow/eco.tcl`` and then
+``flow/eco_routed.tcl`` at commit ``f32a549``, whose ECO scripts differ from
+``851aa56`` in no command), with the patched tree and its synthesis from
+commit ``1d73a82``, whose RTL, patches and synthesis script are those of main.
+The revision's GDS and sign-off followed by ``eco/eco.mk``'s rules
+(``make -o build/eco1/eco1.gds -o build/eco1/tree/.patched eco1-signoff``).
+
+Patch and route
+---------------
+
+The patch is the one of f7 and f8: ``u_edge_sort.u_compare.u_join`` and
+``_073211_`` removed, an ``inv_1``, an ``o21ai_0`` and a ``nand3_1`` in their
+place, and a ``dlymetal6s2s_1`` and a ``clkbuf_2`` from repair::
+
+    ECO eco1: 5 cells added (2 by repair), 0 start cells moved, 2 removed
+    ECO eco1: 7 nets to route again
+    ECO eco1: 9.7 minutes
+
+The router's count by round was 37, 7, 8 and 0; ``DRT-1231`` did not appear.
+The routed stage read -0.55 ns as routed with its own extraction, found
+nothing to repair among the ECO's 5 cells and 12 nets, and no net over the
+antenna rule (6.7 minutes).
+
+Slacks by ``eco/stage_slack.tcl`` with each database's own sign-off SPEF, at
+ss against the full period (``LOOP_NET=eco1_net_6`` for the patched
+database):
+
+=====================================  ==============  ==============
+Figure                                 f15             ECO 1
+=====================================  ==============  ==============
+Sorter loop, to ``occupancy*``         +1.984          +0.273
+to ``m_rec*``                          +2.022          +0.308
+to ``stored*``                         +2.044          +0.333
+Alpha stage                            +3.845          +3.845
+Setup (TNS)                            -0.578 (13.0)   -0.578 (13.0)
+Hold                                   +0.040          +0.040
+=====================================  ==============  ==============
+
+ECO 1 costs 1.711 ns on the loop on f15 (1.795 ns on f8), within the
+1.73 ns reserve that f15 was built with and the 2.1 ns reserve that the
+specification now sets.
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF OPEN rast_top_eco1 (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: lock, rebuilt, levels, faults, record
+
+``frozen`` passes (the except list allows 2 placement changes) and ``goals``
+passes (``eco_cells`` 5). The open classes are the base's, with the same
+figures: setup -0.578 ns on 80 endpoints, 21 slew and 7 capacitance pins at
+ss and one SRAM output at tt, clock-pin slew 247.95 ps on 18 pins. The
+revision's rows of ``runs/signoff.csv`` are this run's.
+
+ECO 2 was not run on f15: on f8 its patch and route of every net took 126
+minutes and its routed stage's antenna rounds did not finish in a session
+(``eco/run_f8.rst``), more than this session had left after f15's sign-off.
+The ``rast_top_eco2`` rows of ``runs/signoff.csv`` stay those of its second
+run on f8.
