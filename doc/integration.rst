@@ -8,9 +8,10 @@ in its section *Floorplan*. The die measures 3,302.34 x 1,115.20 um
 (3,682,770 um2), and the LEF view carries that outline. The edge stream enters
 at the west end and the compositor link leaves at the east end.
 
-Every figure below names the run that made it. The views are those of run f7,
-the best routed base so far, which is not signed off (see `What is still
-open`_).
+Every figure below names the run that made it. Most are those of run f7,
+whose views were the first made; the best routed base is now run f15, which
+is not signed off either, and its views and open items are given where they
+differ (see `What is still open`_).
 
 Placement and abutment
 ----------------------
@@ -405,9 +406,10 @@ the arcs at the ports are expected to stay. The netlist, the SPEF and the GDS
 change with every ECO, and each revision's views must come from its own
 database, never from the base's.
 
-ECO 1 has run on the routed bases f7 and f8, and ECO 2 on f7 and f8
-(``eco/run_f7.rst``, ``eco/run_f8.rst``). On f8, ECO 1 costs 1.795 ns on the
-sorter loop, over its 1.73 ns reserve, and the loop keeps +0.140 ns. ECO 2
+ECO 1 has run on the routed bases f7, f8 and f15, and ECO 2 on f7 and f8
+(``eco/run_f7.rst``, ``eco/run_f8.rst``, ``eco/run_f15.rst``). On f15, ECO 1
+costs 1.711 ns on the sorter loop, within the 1.73 ns reserve that f15 was
+built with, and the loop keeps +0.273 ns (on f8 it cost 1.795 ns). ECO 2
 takes 318 cells, over the specification's limit of 250 cells; on f8 it was
 routed and signed off, and fails (its alpha stage misses by 2.07 ns from the
 threshold registers, with the antenna, electrical, clock-pin slew and hold
@@ -418,26 +420,26 @@ ports and arcs, not a revision that can ship.
 What is still open
 ------------------
 
-The base is not signed off. Run f8, f7's route after the timing-repair and
-antenna stages (``runs/f8.rst``), is now the best routed base. Its sign-off
-ends SIGNOFF OPEN, with 25 checks passed and routing, LVS, DRC and antenna
-clean. Its views were made and read back as well (``runs/views_f7.rst``), and
-its port arcs lie within a few picoseconds of f7's above. Each open item
+The base is not signed off. Run f15, f8's antenna database after the
+closure and antenna stages (``runs/f15.rst``), is now the best routed base.
+Its sign-off ends SIGNOFF OPEN, with 25 checks passed and routing, LVS, DRC
+and antenna clean. Its views were made and read back (``runs/views_f7.rst``),
+and its port arcs lie within a few picoseconds of f7's above. Each open item
 stands in ``signoff/pending`` with its figure:
 
-* Setup at ss is -0.684 ns on 140 endpoints (23.9 ns in all) on f8, on the
-  list entries' clock-gate enables and step paths and the walker's gather.
-  Hold, recovery and removal pass at every corner. No port path fails.
-* The clock tree has 1.096 ns of skew at ss on f8 against the bound of
-  0.50 ns and up to 4.950 ns of insertion against the aim of 3.0 ns. 18
+* Setup at ss is -0.578 ns on 80 endpoints (13.0 ns in all) on f15, the list
+  entries' clock-gate enables at the worst. Hold, recovery and removal pass
+  at every corner. No port path fails.
+* The clock tree has 1.094 ns of skew at ss on f15 against the bound of
+  0.50 ns and up to 4.952 ns of insertion against the aim of 3.0 ns. 18
   register clock pins in resolve's stage 4 tree reach 248.0 ps of slew at tt
   against 150 ps.
-* 62 pins over the slew limit and 12 over capacitance at ss, and one CRB
-  SRAM output over capacitance at tt (28.11 fF for 27.56 fF), on f8.
-* ECO 1 has run on f7 and f8 and adds no failing class of its own, but it
-  costs 1.795 ns on f8 against the sorter loop's reserve of 1.73 ns. ECO 2
-  takes 318 cells, over the specification's limit of 250 cells, and its
-  revision on f8 fails sign-off, so no revision with both ECOs can ship yet.
+* 21 pins over the slew limit and 7 over capacitance at ss, and one CRB SRAM
+  output over capacitance at tt (28.11 fF for 27.56 fF), on f15.
+* ECO 1 on f15 adds no failing class of its own. ECO 2 takes 318 cells, over
+  the specification's limit of 250 cells, and its revision on f8 fails
+  sign-off; it has not run on f15, so no revision with both ECOs can ship
+  yet.
 
 Until these close, the views describe the best routed base, and the chip
 should expect the block's internal timing, not its pins, outline or power

@@ -229,7 +229,11 @@ base's open classes. ECO 2 ran on f8's ECO 1 with every net routed again
 (``eco/run_f8.rst``): routed clean, and its first sign-off failed, on its cell
 count, the base's open classes and failures that the flow caused (the names
 of its new flops, behind the power and IR errors, and the antenna repair that
-the route lost), which ``eco_db_name`` and the antenna rounds of ``flow/eco_routed.tcl`` address.
+the route lost), which ``eco_db_name`` and the antenna rounds of ``flow/eco_routed.tcl`` address. ECO 1 ran a third time on run f15's base, the first through
+the closure stage (``eco/run_f15.rst``): 5 cells, 1.711 ns on the sorter
+loop, which keeps +0.273 ns within the 1.73 ns reserve that f15 was built
+with, and SIGNOFF OPEN with only the base's open classes. ECO 2 did not run
+on f15.
 
 Make targets
 ------------

@@ -380,6 +380,28 @@ proc repair_setup {args} {
     }
 }
 
+# Span of a net's pins: the half perimeter of its cells' origins and its ports, in
+# database units
+proc net_pin_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getOrigin] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # Cells held for setup repair on a routed base
 # A cell that repair resizes has every net on it routed again from its guides
 # (unroute_changed), however far that net reaches. In run f14 the closure stage resized
@@ -393,25 +415,10 @@ proc repair_setup {args} {
 proc hold_long_net_cells {span} {
     set held [dict create]
     set nets 0
+    set limit [ord::microns_to_dbu $span]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            lassign [[$iterm getInst] getOrigin] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            lappend xs [$box xMin]
-            lappend ys [$box yMin]
-        }
-        if {[llength $xs] < 2} continue
-        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        set long [expr {($width + $height) > [ord::microns_to_dbu $span]}]
-        if {!$long && [$net getSigType] ne "CLOCK"} continue
+        if {[net_pin_span $net] <= $limit && [$net getSigType] ne "CLOCK"} continue
         incr nets
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]

@@ -57,6 +57,8 @@ g8      75461a2  list change, route      -1.312    -34.7   0.05      0         n
 f13     c98b717  f8 closure, every net   -0.43     -4.97   0.05      n/a       800       74,579  n/a
 f14     1d73a82  f8 closure, changes     -0.43     -4.74   0.05      n/a       281       74,579  n/a
 f15     f76a6b0  f8 closure, signoff     -0.578    -13.0   0.040     0         0         74,579  n/a
+f17     f32a549  f8 closure, signoff     -0.520    -12.8   0.038     0         0         74,579  n/a
+f18     851aa56  f8 closure split, sign  -0.584    -13.2   -0.079    0         0         74,579  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -146,8 +148,9 @@ Records:
 * ``f15.rst``: why f14's route stalled (its resized cells sent every long
   net on them back to the router), the closure stage with the cells on clock
   nets and long nets held, its route, antenna stage and sign-off (f15), and
-  the same with slew and capacitance repair held too (f17). Their timing and
-  DRC figures are sign-off's.
+  the same with slew and capacitance repair held too (f17) and with the clock
+  leaves split (f18, ``851aa56`` with ``12_closure`` among the split stages).
+  Their timing and DRC figures are sign-off's.
 * ``eco/run_f7.rst`` and ``eco/run_f8.rst`` (beside the patches): both ECOs
   on the routed bases f7 and f8, with their sign-off runs; on f8, ECO 2 routed
   with every net routed again and signed off twice (both SIGNOFF FAIL).

@@ -163,8 +163,60 @@ repair had gained on electrical limits (f8: 62 and 12 pins), so the flow
 keeps f15's form (commit ``851aa56``) and f15 is the base that the ECOs start
 from.
 
+Run f18: the closure stage with the clock leaves split
+------------------------------------------------------
+
+The clock-pin slew comes from leaves of resolve's stage 4 tree that reach up
+to 584 um from their buffer (``runs/f8.rst``). Run f18 (commit ``851aa56``
+with ``12_closure`` added to ``split_edge_stages`` in
+``flow/settings_route.tcl``, the same start, chain and threads) splits those
+leaves in the closure stage ahead of repair, as the repair stages do:
+
+==================================  ===========================================
+Step                                f18
+==================================  ===========================================
+leaf split                          56 registers on 7 leaves, 33 buffers
+slew and capacitance                6 resized, 5 buffers (as f15)
+setup, sizing                       99 cells, -0.47 ns (TNS -12.43)
+hold                                11 hold buffers, +0.05 ns by the estimate
+cells new, resized or moved         141; 259 nets routed again
+route                               clean after 17 rounds, 48 minutes
+after the route, extracted          -0.56 ns (TNS -13.43), hold -0.06 ns
+antenna stage                       3 nets, 23 diodes, clean after 7 rounds
+==================================  ===========================================
+
+The router's count by round::
+
+    5680 2474 2258 1307 903 671 377 299 246 157 122 24 13 2 2 2 0
+
+Sign-off at ``851aa56`` with that setting::
+
+    SIGNOFF FAIL rast_top (not signed off): 25 passed; failed: clocks; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The clock-pin slew at tt passes for the first time: the clocks class fails
+only on its pending row, which the tool asks to remove because nothing
+fails under it any more. Routing, LVS, DRC and antenna pass. Setup reads -0.584 ns on 81 endpoints (the same
+list gate enable), 21 slew and 8 capacitance pins at ss. Hold now fails at
+every corner, in the walker's queue: -0.079 ns at ss on 1 endpoint
+(``u_band_walker.gap_quad[4]`` to ``g_queue[0].stored[38]`` ``SCD``), -0.053
+ns at tt on 6 and -0.049 ns at ff on 10 (``counted[36]`` to
+``g_queue[0].stored[15]``). The split and the hold buffers after it were
+timed by the estimate before the route (+0.05 ns), and the route of the new
+clock leaves and hold buffers took that back; which arrivals moved was not
+read. Own checks on f18: scan flush, four-state reset and the floorplan pass
+(4,755 padded sites free); skew 1.125 ns at ss (f15 1.094 ns), 0.594 ns at
+tt and 0.372 ns at ff; the sorter loop -0.12 ns beyond 2.1 ns, as on f15.
+So f18 trades the clock-pin slew for a hold miss of under 0.08 ns on a
+few walker endpoints, and the flow keeps f15's form (the tree as routed in the
+closure stage) until a hold repair after the closure stage's route exists;
+f15 stays the base that ECO 1 ran on.
+
 What was not run
 ----------------
+
+``scripts/route_changes.tcl`` is a reading, not a check; it stops with an
+error when either database is missing (tried with a path that does not
+exist).
 
 The route's wires were not compared with f8's in the window beyond the
 router's reports. Sign-off's reading of the walker path that the stage's

@@ -8,31 +8,17 @@
 # with the span of each net's pins (cell origins and ports) on the start. A net's whole
 # wire goes back to the router however far it reaches: this is the reading that showed
 # run f14's route stalling on long nets (runs/f15.rst).
+source flow/common.tcl
+
 foreach name {START_DB REPAIRED_DB} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
         error "route_changes: $name is not set or not readable"
     }
 }
 
+# The span of a net's pins in um (net_pin_span in flow/common.tcl)
 proc net_span {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getOrigin] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [$box xMin]
-        lappend ys [$box yMin]
-    }
-    if {[llength $xs] < 2} {
-        return 0.0
-    }
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    return [expr {($width + $height) / 1000.0}]
+    return [expr {[net_pin_span $net] / 1000.0}]
 }
 
 # The start: each cell's place and master, each net's span and pin count
