@@ -408,10 +408,9 @@ proc net_pin_span {net} {
 # 135 cells, on scan enables of up to 130 pins and 660 um, clock leaves and long data
 # lines: 402 nets spanning 44,613 um went back to the router, whose violations then
 # gathered in the list region's most crowded window and stopped falling after 20 rounds
-# (runs/f14.rst, runs/f15.rst). Every cell on a clock net, or on a
-# routed net whose pins (cell origins and ports) span more than `span` um, is held
-# dont_touch for the stage's setup repair; returns the held cells for
-# release_cells.
+# (runs/f14.rst, runs/f15.rst). Every cell on a clock net, or on a routed net whose pins
+# span more than `span` um (net_pin_span), is held dont_touch for the stage's setup
+# repair; returns the held cells for release_cells.
 proc hold_long_net_cells {span} {
     set held [dict create]
     set nets 0
@@ -784,7 +783,7 @@ proc check_eco_hooks {} {
 # stopped its slew and capacitance repair there at its first such net, so that the
 # threshold's flops kept driving up to 230 fF through sdfxtp_1 (-2.068 ns at sign-off).
 # The repair now marks that net dont_touch and runs again, until it ends on its own; any
-# other error stops the stage. The ECO stages and the closure stage hold cells so.
+# other error stops the stage. The ECO stages hold every other cell so.
 proc repair_past_held {args} {
     set skipped {}
     while {1} {
