@@ -543,9 +543,13 @@ proc report_unit_paths {file} {
 # A stage that repairs a routed database notes every cell's place and master first.
 # Afterwards the nets of new, moved and resized cells lose their wires, so that the
 # incremental route gives them new ones.
-proc note_cells {} {
+# Each cell's origin, master and orientation, by name, in the loaded block or in `block`
+proc note_cells {{block ""}} {
+    if {$block eq ""} {
+        set block [ord::get_db_block]
+    }
     set cells [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
         dict set cells [$inst getName] [list [$inst getOrigin] [[$inst getMaster] getName] [$inst getOrient]]
     }
     return $cells

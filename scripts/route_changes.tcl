@@ -21,20 +21,11 @@ proc net_span {net} {
     return [expr {[net_pin_span $net] / 1000.0}]
 }
 
-# The start: each cell's place and master, each net's span and pin count
+# The start: each cell's place and master (note_cells in flow/common.tcl)
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $::env(START_DB)
 set start_block [[$start_db getChip] getBlock]
-set start_cells [dict create]
-foreach inst [$start_block getInsts] {
-    dict set start_cells [$inst getName] \
-        [list [$inst getOrigin] [[$inst getMaster] getName] [$inst getOrient]]
-}
-set start_nets [dict create]
-foreach net [$start_block getNets] {
-    if {[$net isSpecial]} continue
-    dict set start_nets [$net getName] [list [net_span $net] [llength [$net getITerms]]]
-}
+set start_cells [note_cells $start_block]
 
 # The repaired placement
 read_db $::env(REPAIRED_DB)
@@ -56,13 +47,13 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
         set net_name [$net getName]
-        if {[dict exists $start_nets $net_name]} {
-            lassign [dict get $start_nets $net_name] span pins
-        } else {
-            set span [net_span $net]
-            set pins [llength [$net getITerms]]
+        if {[dict exists $nets $net_name]} continue
+        # The span on the start where the net was there, else as repaired
+        set start_net [$start_block findNet $net_name]
+        if {$start_net ne "NULL"} {
+            set net $start_net
         }
-        dict set nets $net_name [list $span $pins]
+        dict set nets $net_name [list [net_span $net] [llength [$net getITerms]]]
     }
 }
 
