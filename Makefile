@@ -210,16 +210,28 @@ $(BUILD)/12_closure.odb: $$(call stage,12_closure)
 	REPAIR_FROM=11_antenna REPAIR_STAGE=12_closure $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/12_closure.log
 	$(STAMP) end 12_closure
 
-13_antenna.after   := 12_closure kit
-13_antenna.inputs  := flow/antenna.tcl $(SDC)
-13_antenna.outputs := $(BUILD)/13_antenna.odb
+# The hold stage: flow/route_repair.tcl on the closure stage's route, repairing slew,
+# capacitance and hold alone with that route extracted, since the closure stage splits
+# clock leaves whose route moves the arrivals its hold repair timed
+13_hold.after   := 12_closure kit
+13_hold.inputs  := flow/route_repair.tcl flow/extract.tcl $(SDC)
+13_hold.outputs := $(BUILD)/13_hold.odb
 
-$(BUILD)/13_antenna.odb: $$(call stage,13_antenna)
-	$(STAMP) begin 13_antenna
-	ANTENNA_FROM=12_closure ANTENNA_STAGE=13_antenna $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/13_antenna.log
-	$(STAMP) end 13_antenna
+$(BUILD)/13_hold.odb: $$(call stage,13_hold)
+	$(STAMP) begin 13_hold
+	REPAIR_FROM=12_closure REPAIR_STAGE=13_hold $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/13_hold.log
+	$(STAMP) end 13_hold
 
-final.after   := 13_antenna kit
+14_antenna.after   := 13_hold kit
+14_antenna.inputs  := flow/antenna.tcl $(SDC)
+14_antenna.outputs := $(BUILD)/14_antenna.odb
+
+$(BUILD)/14_antenna.odb: $$(call stage,14_antenna)
+	$(STAMP) begin 14_antenna
+	ANTENNA_FROM=13_hold ANTENNA_STAGE=14_antenna $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/14_antenna.log
+	$(STAMP) end 14_antenna
+
+final.after   := 14_antenna kit
 final.inputs  := flow/final.tcl $(SDC)
 final.outputs := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
 
@@ -249,7 +261,7 @@ global-route: $(BUILD)/7_global_route.odb
 route: $(BUILD)/8_route.odb
 route-repair: $(BUILD)/10_timing_repair.odb
 antenna: $(BUILD)/11_antenna.odb
-closure: $(BUILD)/13_antenna.odb
+closure: $(BUILD)/14_antenna.odb
 final: $(BUILD)/final.gds
 
 # Whole sign-off of the base with the project's own checks, then of both ECO revisions,

@@ -2,7 +2,7 @@
 source flow/common.tcl
 source flow/settings_route.tcl
 
-read_db $out/13_antenna.odb
+read_db $out/14_antenna.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints

@@ -5,8 +5,10 @@ source flow/settings_route.tcl
 source flow/clock_edit.tcl
 
 # The script runs after detailed routing (9_route_repair), as the timing-repair stage on
-# the repaired route (10_timing_repair), and as the closure stage after the antenna
-# stage (12_closure).
+# the repaired route (10_timing_repair), as the closure stage after the antenna stage
+# (12_closure), and as the hold stage on the closure stage's route (13_hold), which
+# repairs slew, capacitance and hold alone (routed_setup_stages in
+# flow/settings_route.tcl).
 set start_stage $::env(REPAIR_FROM)
 set stage $::env(REPAIR_STAGE)
 read_db $out/$start_stage.odb
@@ -102,7 +104,11 @@ set held {}
 if {$stage in $held_span_stages} {
     set held [hold_long_net_cells $routed_held_span]
 }
-for {set round 1} {$round <= $routed_setup_rounds} {incr round} {
+set setup_rounds [expr {$stage in $routed_setup_stages ? $routed_setup_rounds : 0}]
+if {!$setup_rounds} {
+    puts "No setup repair in $stage"
+}
+for {set round 1} {$round <= $setup_rounds} {incr round} {
     repair_setup -sequence $routed_setup_moves {*}$routed_setup_options
     reread_extracted_parasitics $out/${stage}_start.spef
     puts "Setup repair round $round, with the extraction read again:"

@@ -68,12 +68,20 @@ set routed_margins {
     9_route_repair   {10 10}
     10_timing_repair {10 10}
     12_closure       {0 0}
+    13_hold          {0 0}
 }
 
 # Whether a stage splits the clock leaves whose edges routing slowed (see
-# flow/route_repair.tcl). The closure stage leaves the routed clock tree as it is, since
-# each split adds leaf nets of the tree's routing rule to route on a finished base.
-set split_edge_stages {9_route_repair 10_timing_repair}
+# flow/route_repair.tcl). In the closure stage the split brought sign-off's clock-pin
+# slew within its limit for the first time (run f18), and failed hold by up to 0.079 ns
+# at ss on walker queue endpoints, because hold repair timed the new leaves before their
+# route; the hold stage after it (13_hold) repairs hold on the routed split.
+set split_edge_stages {9_route_repair 10_timing_repair 12_closure}
+
+# The stages that repair setup. The hold stage after the closure stage repairs slew,
+# capacitance and hold alone, with the closure stage's route extracted, so that it
+# changes few cells and sends few nets back to the router.
+set routed_setup_stages {9_route_repair 10_timing_repair 12_closure}
 
 # Detailed route of the changes on a routed base
 # The router stops after this many rounds. Where violations are left, the wires of their
