@@ -437,6 +437,95 @@ proc release_cells {held} {
     }
 }
 
+# Slew and capacitance misses that repair_design leaves on a routed base
+# With the extracted parasitics loaded, repair_design judges the net that it would
+# buffer by its own estimate of the wire, which is shorter than a route that detours, and
+# then counts it repaired without a change: on run f18's closure database it found 10
+# slew and 7 capacitance violations at the slow corner, resized 1 cell and counted none
+# left (run f19's hold stage), and sign-off found 21 slew and 8 capacitance pins at ss.
+# Here the drivers of the misses that the extracted parasitics show at the slow corner
+# are sized up to the next drive of their function where the library has one, and
+# otherwise, or where the driver is on a clock net (a resized register sends its clock
+# leaf back to the router whole), drive their loads through `buffer_cell` placed at their
+# output. Returns the count of drivers changed; legalize_changed and unroute_changed
+# then take them with the stage's other changes.
+proc repair_routed_electrical {buffer_cell} {
+    global dont_use
+    set db [ord::get_db]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -corner slow
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    set misses 0
+    foreach line [split $text \n] {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        if {![regexp {^\s*(\S+)/(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> inst_name port]} {
+            error "repair_routed_electrical: unparsed line: $line"
+        }
+        incr misses
+        set sta_inst [sta::find_instance $inst_name]
+        if {$sta_inst eq "NULL"} {
+            error "repair_routed_electrical: no cell $inst_name"
+        }
+        set net [[[sta::sta_to_db_inst $sta_inst] findITerm $port] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [$net getName] $iterm
+            }
+        }
+    }
+    set resized 0
+    set buffered 0
+    dict for {net_name iterm} $drivers {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set on_clock 0
+        foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net ne "NULL" && [$other_net getSigType] eq "CLOCK"} {
+                set on_clock 1
+            }
+        }
+        set larger ""
+        if {!$on_clock && [regexp {^(.*_)(\d+)$} $master -> family drive]} {
+            set best 0
+            foreach cell [get_lib_cells -quiet */${family}*] {
+                set name [get_name $cell]
+                if {![regexp "^[string map {. \\.} $family](\\d+)\$" $name -> other_drive]} continue
+                if {$other_drive <= $drive} continue
+                set banned 0
+                foreach pattern $dont_use {
+                    if {[string match $pattern $name]} {
+                        set banned 1
+                    }
+                }
+                if {!$banned && ($best == 0 || $other_drive < $best)} {
+                    set best $other_drive
+                    set larger $name
+                }
+            }
+        }
+        if {$larger ne ""} {
+            $inst swapMaster [$db findMaster $larger]
+            puts "Electrical: [$inst getName] $master to $larger"
+            incr resized
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [$inst getOrigin] x y
+            }
+            insert_buffer -buffer_cell $buffer_cell -net [sta::find_net $net_name] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name electrical_buffer -net_name electrical_net
+            puts "Electrical: $buffer_cell after [$inst getName] ($master) on $net_name"
+            incr buffered
+        }
+    }
+    puts "Electrical misses at the slow corner: $misses pins, [dict size $drivers] drivers; $resized resized, $buffered buffered"
+    return [expr {$resized + $buffered}]
+}
+
 # Cells that break the kit's npc.2 rule beside some neighbours keep a free site on each
 # side before every legalization: conb_1 (beside o21ai_0 and and3_1), and and2_0, which
 # gave the seven npc.2 markers of run f2, each beside an o21ai_0.

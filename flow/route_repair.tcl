@@ -85,6 +85,14 @@ lassign [dict get $routed_margins $stage] slew_margin cap_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 reread_extracted_parasitics $out/${stage}_start.spef
+# What repair_design leaves, as the extraction shows it (repair_routed_electrical in
+# flow/common.tcl)
+if {$stage in $routed_electrical_stages} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_routed_electrical $routed_electrical_buffer
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    reread_extracted_parasitics $out/${stage}_start.spef
+}
 
 # Setup repair
 # Repair times every net whose pins it changes without wires (EST-0027) until the
