@@ -63,10 +63,12 @@ if {$route_repair} {
         legalize -max_displacement $legalize_reach
         set report $out/7_congestion_repair_$round.rpt
         file delete $report
-        global_route -end_incremental -congestion_report_file $report
+        global_route -end_incremental -allow_congestion -congestion_report_file $report
 
         # The incremental route prints no totals. It writes its report only where gcells
-        # overflow, so the gate takes the overflow listed there.
+        # overflow, so the gate takes the overflow listed there. Without -allow_congestion
+        # it stops the stage at the first overflow (GRT-0116, run r1, make from a clean
+        # checkout), and the gate below never reads it.
         if {[file exists $report]} {
             set channel [open $report]
             set listed [regexp -all -inline {overflow:(\d+)} [read $channel]]
