@@ -21,14 +21,20 @@ foreach {layer reserve} $route_reserve {
 
 # The route keeps its overflow, if any, so that the congestion map and the later stages
 # can be read. The overflow is reported and checked at the stage end.
-pin_access
-utl::teeStringBegin
-global_route -congestion_iterations $route_congestion_rounds -allow_congestion \
-    -congestion_report_file $out/7_congestion.rpt -verbose
-set route_log [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$} $route_log -> route_overflow]} {
-    error "global route printed no total overflow"
+# Returns the total overflow that the route prints.
+proc route_all_nets {report} {
+    global route_congestion_rounds
+    utl::teeStringBegin
+    global_route -congestion_iterations $route_congestion_rounds -allow_congestion \
+        -congestion_report_file $report -verbose
+    set route_log [utl::teeStringEnd]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$} $route_log -> overflow]} {
+        error "global route printed no total overflow"
+    }
+    return $overflow
 }
+pin_access
+set route_overflow [route_all_nets $out/7_congestion.rpt]
 
 # Repair with route parasitics
 # The router starts tracking changes before repair moves or adds cells, so that only
@@ -63,12 +69,28 @@ if {$route_repair} {
         legalize -max_displacement $legalize_reach
         set report $out/7_congestion_repair_$round.rpt
         file delete $report
+        utl::teeStringBegin
         global_route -end_incremental -allow_congestion -congestion_report_file $report
+        set incremental_log [utl::teeStringEnd]
 
-        # The incremental route prints no totals. It writes its report only where gcells
-        # overflow, so the gate takes the overflow listed there. Without -allow_congestion
-        # it stops the stage at the first overflow (GRT-0116, run r1, make from a clean
-        # checkout), and the gate below never reads it.
+        # The incremental route prints no totals, and where it ends with congestion
+        # (GRT-0115) it leaves no route to estimate from and writes no report. Without
+        # -allow_congestion it stopped the stage there (GRT-0116, run r1, make from a
+        # clean checkout at c625ea9); with it, the next estimate failed (EST-0005). So
+        # every net is then routed again with the first route's congestion rounds, the
+        # gate takes that route's overflow, and repair stops, since it cannot time a
+        # congested route.
+        if {[string match "*GRT-0115*" $incremental_log]} {
+            puts "Repair round $round: the incremental route ends with congestion; routing every net again"
+            set route_overflow [route_all_nets $out/7_congestion_repair_$round.rpt]
+            puts "Repair round $round: overflow $route_overflow after routing every net again"
+            if {$route_overflow} {
+                break
+            }
+            continue
+        }
+        # Where gcells overflow it writes its report, and the gate takes the overflow
+        # listed there.
         if {[file exists $report]} {
             set channel [open $report]
             set listed [regexp -all -inline {overflow:(\d+)} [read $channel]]
