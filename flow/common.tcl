@@ -443,15 +443,14 @@ proc release_cells {held} {
 # then counts it repaired without a change: on run f18's closure database it found 10
 # slew and 7 capacitance violations at the slow corner, resized 1 cell and counted none
 # left (run f19's hold stage), and sign-off found 21 slew and 8 capacitance pins at ss.
-# Here the drivers of the misses that the extracted parasitics show at the slow corner
-# are sized up to the next drive of their function where the library has one, and
-# otherwise, or where the driver is on a clock net (a resized register sends its clock
-# leaf back to the router whole), drive their loads through `buffer_cell` placed at their
-# output. Returns the count of drivers changed; legalize_changed and unroute_changed
-# then take them with the stage's other changes.
+# Here each driver of a miss that the extraction shows at the slow corner drives its
+# loads through `buffer_cell` placed at its output, so that only the net of the miss goes
+# back to the router, in two parts. Sizing the driver up instead sends every net on it
+# back whole: in run f20 four o21ai_1 sized up sent a register's output net back, which
+# came back 4 fF over its limit with 8 pins over the slew limit. Returns the count of
+# drivers buffered; legalize_changed and unroute_changed then take the buffers with the
+# stage's other changes.
 proc repair_routed_electrical {buffer_cell} {
-    global dont_use
-    set db [ord::get_db]
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators -corner slow
     set text [sta::redirect_string_end]
@@ -475,55 +474,19 @@ proc repair_routed_electrical {buffer_cell} {
             }
         }
     }
-    set resized 0
-    set buffered 0
     dict for {net_name iterm} $drivers {
         set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set on_clock 0
-        foreach other [$inst getITerms] {
-            set other_net [$other getNet]
-            if {$other_net ne "NULL" && [$other_net getSigType] eq "CLOCK"} {
-                set on_clock 1
-            }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [$inst getOrigin] x y
         }
-        set larger ""
-        if {!$on_clock && [regexp {^(.*_)(\d+)$} $master -> family drive]} {
-            set best 0
-            foreach cell [get_lib_cells -quiet */${family}*] {
-                set name [get_name $cell]
-                if {![regexp "^[string map {. \\.} $family](\\d+)\$" $name -> other_drive]} continue
-                if {$other_drive <= $drive} continue
-                set banned 0
-                foreach pattern $dont_use {
-                    if {[string match $pattern $name]} {
-                        set banned 1
-                    }
-                }
-                if {!$banned && ($best == 0 || $other_drive < $best)} {
-                    set best $other_drive
-                    set larger $name
-                }
-            }
-        }
-        if {$larger ne ""} {
-            $inst swapMaster [$db findMaster $larger]
-            puts "Electrical: [$inst getName] $master to $larger"
-            incr resized
-        } else {
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} {
-                lassign [$inst getOrigin] x y
-            }
-            insert_buffer -buffer_cell $buffer_cell -net [sta::find_net $net_name] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name electrical_buffer -net_name electrical_net
-            puts "Electrical: $buffer_cell after [$inst getName] ($master) on $net_name"
-            incr buffered
-        }
+        insert_buffer -buffer_cell $buffer_cell -net [sta::find_net $net_name] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name electrical_buffer -net_name electrical_net
+        puts "Electrical: $buffer_cell after [$inst getName] ([[$inst getMaster] getName]) on $net_name"
     }
-    puts "Electrical misses at the slow corner: $misses pins, [dict size $drivers] drivers; $resized resized, $buffered buffered"
-    return [expr {$resized + $buffered}]
+    puts "Electrical misses at the slow corner: $misses pins; [dict size $drivers] drivers buffered"
+    return [dict size $drivers]
 }
 
 # Cells that break the kit's npc.2 rule beside some neighbours keep a free site on each

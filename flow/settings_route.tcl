@@ -83,8 +83,8 @@ set split_edge_stages {9_route_repair 10_timing_repair 12_closure}
 # changes few cells and sends few nets back to the router.
 set routed_setup_stages {9_route_repair 10_timing_repair 12_closure}
 
-# The stages that size up, or buffer, the drivers of the slew and capacitance misses
-# that repair_design leaves as the extraction shows them (repair_routed_electrical in
+# The stages that buffer the drivers of the slew and capacitance misses that
+# repair_design leaves as the extraction shows them (repair_routed_electrical in
 # flow/common.tcl), and the buffer they use
 set routed_electrical_stages {13_hold}
 set routed_electrical_buffer sky130_fd_sc_hd__buf_4
