@@ -314,14 +314,14 @@ check-x: $(BUILD)/synth.v $(RTL) tb/rast_x_tb.sv scripts/check_x.sh
 	WORK_DIR=build/check_x/rtl bash scripts/check_x.sh
 	NETLIST=$(BUILD)/synth.v WORK_DIR=build/check_x/synth bash scripts/check_x.sh
 
-# The function checks need no build, so they run beside the flow, and the scan flush
-# beside the early sign-off. Each job's output is printed whole when it ends.
+# The function checks need no build, so they run beside the flow, as does the four-state
+# reset check once synthesis is done, and the scan flush beside the early sign-off. Each
+# job's output is printed whole when it ends.
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci:
-	$(MAKE) --output-sync=target -j 2 ci-function ci-flow
-	$(MAKE) check-x
+	$(MAKE) --output-sync=target -j 3 ci-function ci-flow check-x
 	$(MAKE) --output-sync=target -j 2 scan-flush early
 	@echo "5 passed, 0 failed"
 
