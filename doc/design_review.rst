@@ -266,8 +266,12 @@ are named by their plusargs.
        that the route result calls for was written and reviewed, and its
        first global route failed the route gate, so it waits on branch
        ``list-change`` (run g8). Run f13 routed every net again after the
-       closure stage's repair; that route had not finished when the session
-       ended (``runs/f13.rst``), so no closure database exists.
+       closure stage's repair and did not finish (``runs/f13.rst``). With the
+       cells on clock and long nets held for its setup repair, the closure
+       stage routed clean in run f15 at -0.578 ns (``runs/f15.rst``), and
+       with the hold stage after it run f21 signed off at -0.590 ns, with
+       hold and sign-off's clock checks passing and slack and electrical
+       (one SRAM address pin) open (``runs/f19.rst``); setup stays open.
    * - G2
      - After the tree the sorter loop keeps +0.01 ns beyond its 1.5 ns. The
        route gate reads timing with the reserve constraint, so the loop can

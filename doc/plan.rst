@@ -1104,10 +1104,10 @@ What is left of setup closes in the base flow, never in the two ECOs. After
 detailed routing, repair runs with extracted parasitics (setup at ss, hold at
 ss and ff, slew and capacitance) and routes what it changed. The same stage
 then runs once more on the repaired route as the base's timing-repair stage,
-and a third time, as the closure stage, on the antenna stage's database, with
-an antenna stage of its own after it. The database is extracted in a session
-of its own, because OpenRCX reorders the wires it reads and the router then
-stops on them (DRT-1010). With the extracted parasitics loaded, repair sizes
+and a third time, as the closure stage, on the antenna stage's database,
+with a hold stage and an antenna stage of its own after it. The database is
+extracted in a session of its own, because OpenRCX reorders the wires it
+reads and the router then stops on them (DRT-1010). With the extracted parasitics loaded, repair sizes
 and clones gates but cannot buffer (RSZ-0075 on every net it tried in run
 f2).
 
@@ -1128,14 +1128,32 @@ that hold repair sees the arrivals they move.
 
 Every net of a cell that repair adds, resizes or moves loses its whole wire
 and is routed again, however far it reaches. The closure stage therefore
-changes as little as it can: no margin on slew and capacitance, the routed
-clock tree left as it is, and the cells on clock nets and on nets whose pins
-span more than 100 um held for its setup repair. Without that hold its
-sizing sent scan enables, clock leaves and long data lines back to the
-router (402 nets spanning 44,613 um in run f14), whose route stalled in the
-list region's most crowded window; with it, 261 nets routed clean in 15
-rounds (run f15). A margin of 20% had resized 357 cells and added 141
-buffers on f8's antenna stage, and 10% resized 110 and added 56.
+changes as little as it can: no margin on slew and capacitance, and the
+cells on clock nets and on nets whose pins span more than 100 um held for
+its setup repair. Without that hold its sizing sent scan enables, clock
+leaves and long data lines back to the router (402 nets spanning 44,613 um
+in run f14), whose route stalled in the list region's most crowded window;
+with it, 261 nets routed clean in 15 rounds (run f15). A margin of 20% had
+resized 357 cells and added 141 buffers on f8's antenna stage, and 10%
+resized 110 and added 56. The closure stage splits the clock leaves that
+routing slowed, as the repair stages do: that brought sign-off's clock-pin
+slew within its limit (run f18), and its hold repair, which timed the new
+leaves before their route, left hold misses of up to 0.079 ns at ss.
+
+The hold stage follows on the closure stage's route, with that route
+extracted, and repairs slew, capacitance and hold alone, so that it changes
+few cells and sends few nets back to the router. Where the route detours,
+repair_design with extracted parasitics judges a net by its own shorter
+estimate of the wire and counts it repaired without a change (on f18's
+closure database it found 10 slew and 7 capacitance violations and resized
+one cell). The stage therefore takes the drivers of the misses that the
+extraction shows at the slow corner and drives each one's loads through a
+buffer placed at its output, so that only the net of the miss goes back to
+the router. Sizing those drivers up instead (run f20) sent every net on them
+back whole, and one of those, a register's output, came back over its
+capacitance limit. In run f21 the stage left hold at +0.041 ns at worst and
+one slew miss, an SRAM address pin 12 ps over, which its own route had
+added. The antenna stage then follows the hold stage.
 
 The router on a routed base stops after 20 rounds. The nets of the
 violations left then lose their wires and are routed again, up to three

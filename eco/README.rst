@@ -232,8 +232,11 @@ of its new flops, behind the power and IR errors, and the antenna repair that
 the route lost), which ``eco_db_name`` and the antenna rounds of ``flow/eco_routed.tcl`` address. ECO 1 ran a third time on run f15's base, the first through
 the closure stage (``eco/run_f15.rst``): 5 cells, 1.711 ns on the sorter
 loop, which keeps +0.273 ns within the 1.73 ns reserve that f15 was built
-with, and SIGNOFF OPEN with only the base's open classes. ECO 2 did not run
-on f15.
+with, and SIGNOFF OPEN with only the base's open classes. ECO 1 ran a
+fourth time on run f21's base, after the hold stage (``eco/run_f15.rst``):
+the same 5 cells, 1.714 ns on the loop, which keeps +0.270 ns, and one
+capacitance miss of its own (0.7 fF on ``_073209_/Y``) beside the base's
+open classes. ECO 2 did not run on f15 or f21.
 
 Make targets
 ------------

@@ -1,5 +1,5 @@
-ECO 1 on run f15
-================
+ECO 1 on runs f15 and f21
+=========================
 
 Run f15 (``runs/f15.rst``) is the best routed base: f8's antenna database
 through the closure stage and the antenna stage, signed off at -0.578 ns
@@ -65,3 +65,54 @@ minutes and its routed stage's antenna rounds did not finish in a session
 (``eco/run_f8.rst``), more than this session had left after f15's sign-off.
 The ``rast_top_eco2`` rows of ``runs/signoff.csv`` stay those of its second
 run on f8.
+
+ECO 1 on run f21
+----------------
+
+Run f21 (``runs/f19.rst``) is f18's closure database through the hold
+stage and the antenna stage, signed off at -0.590 ns with hold and
+sign-off's clock checks passing. ECO 1 ran on its final database with the
+same commands and settings on 4 threads (``flow/eco.tcl`` and
+``flow/eco_routed.tcl`` at ``c5d4be1``, which are those of ``f32a549``;
+``flow/common.tcl`` has changed since: ``note_cells`` takes an optional
+block, ``net_pin_span`` is shared, comments, and the new
+``repair_routed_electrical``, which the ECO scripts do not call), with the patched tree made by ``make
+build/eco1/tree/.patched`` at ``c5d4be1`` and the synthesis of the same
+patched RTL and synthesis script made at ``c625ea9``. The same patch, the
+same 5 cells (2 by repair) and 2 removed cells, 7 nets routed again, the
+router's count 36, 7, 8 and 0, no ``DRT-1231`` (14.2 minutes). The routed
+stage read -0.56 ns as routed, found nothing to repair among the ECO's 5
+cells and 12 nets, and no net over the antenna rule.
+
+=====================================  ==============  ==============
+Figure (``eco/stage_slack.tcl``)       f21             ECO 1 on f21
+=====================================  ==============  ==============
+Sorter loop, to ``occupancy*``         +1.984          +0.270
+to ``m_rec*``                          +2.022          +0.305
+to ``stored*``                         +2.037          +0.324
+Alpha stage                            +3.852          +3.852
+Setup (TNS)                            -0.590 (12.57)  -0.590 (12.57)
+Hold                                   +0.041          +0.041
+=====================================  ==============  ==============
+
+ECO 1 costs 1.714 ns on the loop on f21. Sign-off (``make -o
+build/eco1/eco1.gds -o build/eco1/tree/.patched eco1-signoff`` on 4
+threads)::
+
+    SIGNOFF FAIL rast_top_eco1 (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: lock, rebuilt, levels, faults, record
+
+``frozen`` passes (2 placement changes allowed) and ``goals`` passes. The
+clocks class fails only on its pending row, which nothing fails under (this
+commit removes it). Slack is the base's. Electrical holds the base's one
+slew miss and one capacitance miss of ECO 1's own: ``_073209_/Y``
+(``o311ai_1``) at 25.41 fF against 24.73 fF at ss, the sorter gate whose
+output now also drives the ECO's ``nand3_1`` (``eco1_cell_1``). The routed
+stage repairs the ECO's own cells and nets and found nothing to change
+there, and f15's ECO 1 had no such miss; why the same patch loads that net
+more on f21 was not traced. The revision's rows of ``runs/signoff.csv`` are
+this run's.
+
+The first ECO 1 on f20 (the same commands) errored in sign-off's synthesis
+checks, because its patched tree had been made without the tree's own
+synthesis output (``build/rast_top/synth.v`` in the tree); ECO 1 was then run
+on f21 with it in place.

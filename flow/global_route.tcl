@@ -75,7 +75,7 @@ if {$route_repair} {
 
         # The incremental route prints no totals, and where it ends with congestion
         # (GRT-0115) it leaves no route to estimate from and writes no report. Without
-        # -allow_congestion it stopped the stage there (GRT-0116, run r1, make from a
+        # -allow_congestion it stopped the stage there (GRT-0116, run m1, make from a
         # clean checkout at c625ea9); with it, the next estimate failed (EST-0005). So
         # every net is then routed again with the first route's congestion rounds, the
         # gate takes that route's overflow, and repair stops, since it cannot time a

@@ -59,6 +59,10 @@ f14     1d73a82  f8 closure, changes     -0.43     -4.74   0.05      n/a       2
 f15     f76a6b0  f8 closure, signoff     -0.578    -13.0   0.040     0         0         74,579  n/a
 f17     f32a549  f8 closure, signoff     -0.520    -12.8   0.038     0         0         74,579  n/a
 f18     851aa56  f8 closure split, sign  -0.584    -13.2   -0.079    0         0         74,579  n/a
+f19     c625ea9  f18 hold, antenna       -0.56     -12.88  0.05      n/a       17        74,579  n/a
+f20     60830f8  f18 hold, signoff       -0.581    -12.4   0.042     0         0         74,579  n/a
+f21     c5d4be1  f18 hold, signoff       -0.590    -12.6   0.041     0         0         74,579  n/a
+m1      c625ea9  make, detailed route    -0.782    -98.9   0.05      0         0         74,579  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -151,6 +155,15 @@ Records:
   the same with slew and capacitance repair held too (f17) and with the clock
   leaves split (f18, ``851aa56`` with ``12_closure`` among the split stages).
   Their timing and DRC figures are sign-off's.
+* ``f19.rst``: the hold stage on f18's closure database (f19), with the
+  pass that buffers or sizes up the drivers of the extraction's slew and
+  capacitance misses (f20, which sized some up) and buffers them all (f21),
+  their sign-off runs, and run m1, ``make`` from a clean clone at
+  ``c625ea9`` with the two global-route mends it called for, through a clean
+  detailed route. f19's timing is its hold stage's extraction after the route
+  and its DRC figure the antenna stage's router count when it was stopped;
+  f20's and f21's figures are sign-off's; m1's timing is the repair stage's
+  extraction as routed, its hold the tree stage's.
 * ``eco/run_f7.rst`` and ``eco/run_f8.rst`` (beside the patches): both ECOs
   on the routed bases f7 and f8, with their sign-off runs; on f8, ECO 2 routed
   with every net routed again and signed off twice (both SIGNOFF FAIL).

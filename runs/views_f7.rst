@@ -161,3 +161,18 @@ box and 14 port paths per corner as f8's). At ss the base's arcs lie within
 setup -0.270 ns, clock to ``pix_valid`` 6.135 to 6.170 ns. These views were
 not committed, like those of f7 and f8; ECO 2's views on f15 were not made,
 since ECO 2 did not run on f15.
+
+Views of run f21 and of its ECO 1
+---------------------------------
+
+The same targets ran on run f21's final database (``runs/f19.rst``) in its
+build folder at ``c5d4be1`` (``make views THREADS=3`` and ``make
+views-check``), and ``make eco1-views`` and ``make eco1-views-check`` on
+ECO 1's database on f21 (``eco/run_f15.rst``). Each took about 4 to 5
+minutes and each check passed (``SPEF: 82913 nets at every corner`` for the
+base and 82916 for ECO 1, with the same LEF, GDS box and 14 port paths per
+corner as f8's). At ss the base's arcs lie within 10 ps of f7's:
+``seg_valid`` setup -1.998 ns and hold 2.405 ns, ``pix_ready`` setup -0.270
+ns and hold 2.517 ns, clock to ``pix_valid`` 6.136 to 6.171 ns. These views
+were not committed, like those of the earlier runs; ECO 2's views on f21
+were not made, since ECO 2 did not run on f21.
