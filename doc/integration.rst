@@ -426,9 +426,8 @@ What is still open
 The base is not signed off. Run f21, f8's antenna database after the
 closure stage with the slow clock leaves split, the hold stage and the
 antenna stage (``runs/f19.rst``), is now the best routed base. Its sign-off
-ends SIGNOFF FAIL only because the clocks class asks for its pending row to
-be removed (nothing fails under it); 25 checks pass, routing, LVS, DRC,
-antenna and hold are clean, and slack and electrical are open. Its views
+ends SIGNOFF OPEN: 26 checks pass, routing, LVS, DRC, antenna, hold and the
+clock checks are clean, and slack and electrical are open. Its views
 were made and read back (``runs/views_f7.rst``), and its port arcs at ss lie
 within 10 ps of f7's above. Each open item stands in
 ``signoff/pending`` with its figure:

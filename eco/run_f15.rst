@@ -102,8 +102,12 @@ threads)::
     SIGNOFF FAIL rast_top_eco1 (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: lock, rebuilt, levels, faults, record
 
 ``frozen`` passes (2 placement changes allowed) and ``goals`` passes. The
-clocks class fails only on its pending row, which nothing fails under (this
-commit removes it). Slack is the base's. Electrical holds the base's one
+clocks class failed only on its pending row, which nothing failed under.
+With that row removed (commit ``484d54d``), the same sign-off again on 4
+threads::
+
+    SIGNOFF OPEN rast_top_eco1 (not signed off): 27 passed; open: slack, electrical; not applicable: lock, rebuilt, levels, faults, record
+ Slack is the base's. Electrical holds the base's one
 slew miss and one capacitance miss of ECO 1's own: ``_073209_/Y``
 (``o311ai_1``) at 25.41 fF against 24.73 fF at ss, the sorter gate whose
 output now also drives the ECO's ``nand3_1`` (``eco1_cell_1``). The routed

@@ -138,8 +138,14 @@ insertion at ss       (not read)            3.86 to 4.98 ns
 sorter loop (own)     -0.12 ns              -0.12 ns
 ====================  ====================  ====================
 
-The clocks class again fails only on its pending row, which this commit
-removes. The one slew miss is the CRB address pin
+The clocks class again failed only on its pending row, which commit
+``484d54d`` removed. ``scripts/run_signoff.sh`` ran again on the same
+database at ``484d54d``, whose flow and sign-off files differ from
+``c5d4be1``'s only in that row and in ``flow/global_route.tcl``::
+
+    SIGNOFF OPEN rast_top (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+with the same figures. The one slew miss is the CRB address pin
 ``g_crb[1].u_crb.u_macro/addr0[2]`` at 1.512 ns against the SDC's 1.5 ns on
 the macro pins: the stage's extraction put it at 1.51 ns only after its own
 route, so the pass, which reads the closure route, did not see it. Routing,
