@@ -158,7 +158,7 @@ loop +1.984 ns, alpha stage +3.852 ns. f21 is the base that ECO 1 ran on
 Run m1: make from a clean clone
 -------------------------------
 
-Run m1 (called r1 in the messages of commits ``8c184da`` and ``05e7956``,
+Run m1 (called r1 in the messages of commits ``8b03392`` and ``4f57006``,
 a name that run r1 of ``runs/r1.rst`` already had) is ``make final
 THREADS=7`` in a clean clone of main at ``c625ea9``
 (the flow of f19) with its build folder empty, the first rebuild with the
@@ -172,14 +172,15 @@ after the first repair round (349 buffers added and 1,334 cells resized at
 
 * ``[ERROR GRT-0116] Global routing finished with congestion``: the
   incremental route stops the stage where it overflows, so the gate never
-  read the figure. Commit ``8c184da`` lets it keep its overflow.
+  read the figure. Commit ``8b03392`` lets it keep its overflow.
 * ``[ERROR EST-0005] Run global_route before estimating parasitics for
   global routing``: a congested incremental route leaves nothing to estimate
-  from and writes no congestion report. Commit ``05e7956`` then routes every
+  from and writes no congestion report. Commit ``4f57006`` then routes every
   net again with the first route's congestion rounds, the gate takes that
   route's overflow, and repair stops when it is not zero.
 
-With both commits taken into the clone (branch ``r1-gr``, outside main),
+With both commits cherry-picked into the clone (branch ``r1-gr``, outside
+main, where they are ``8c184da`` and ``05e7956`` with the same changes),
 ``make`` went on from the global-route stage: the route of every net again
 had no overflow, the second repair round started at -0.631 ns, and the gate
 read no overflow and -0.468 ns (TNS -5.73 ns), within -0.57 ns. The detailed
