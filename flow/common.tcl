@@ -450,10 +450,18 @@ proc release_cells {held} {
 # came back 4 fF over its limit with 8 pins over the slew limit. Returns the count of
 # drivers buffered; legalize_changed and unroute_changed then take the buffers with the
 # stage's other changes.
-proc repair_routed_electrical {buffer_cell} {
+proc repair_routed_electrical {buffer_cell {slew_margin 0}} {
+    # A margin tightens the design's slew limit for the search alone.
+    set slew_limit [design_max_transition]
+    if {$slew_margin > 0} {
+        set_max_transition [expr {$slew_limit * (1.0 - $slew_margin)}] [current_design]
+    }
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators -corner slow
     set text [sta::redirect_string_end]
+    if {$slew_margin > 0} {
+        set_max_transition $slew_limit [current_design]
+    }
     set drivers [dict create]
     set misses 0
     foreach line [split $text \n] {
@@ -485,8 +493,19 @@ proc repair_routed_electrical {buffer_cell} {
             -buffer_name electrical_buffer -net_name electrical_net
         puts "Electrical: $buffer_cell after [$inst getName] ([[$inst getMaster] getName]) on $net_name"
     }
-    puts "Electrical misses at the slow corner: $misses pins; [dict size $drivers] drivers buffered"
+    puts "Electrical misses at the slow corner, with a slew margin of $slew_margin: $misses pins; [dict size $drivers] drivers buffered"
     return [dict size $drivers]
+}
+
+# The design's slew limit, as constraints/rast_top.sdc sets it
+proc design_max_transition {} {
+    set file [open constraints/rast_top.sdc]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]\s*$} $text -> limit]} {
+        error "design_max_transition: no set_max_transition on the design in constraints/rast_top.sdc"
+    }
+    return $limit
 }
 
 # Cells that break the kit's npc.2 rule beside some neighbours keep a free site on each

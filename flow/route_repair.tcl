@@ -89,7 +89,7 @@ reread_extracted_parasitics $out/${stage}_start.spef
 # flow/common.tcl)
 if {$stage in $routed_electrical_stages} {
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_routed_electrical $routed_electrical_buffer
+    repair_routed_electrical $routed_electrical_buffer $routed_electrical_slew_margin
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     reread_extracted_parasitics $out/${stage}_start.spef
 }

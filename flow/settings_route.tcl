@@ -88,6 +88,14 @@ set routed_setup_stages {9_route_repair 10_timing_repair 12_closure}
 # flow/common.tcl), and the buffer they use
 set routed_electrical_stages {13_hold}
 set routed_electrical_buffer sky130_fd_sc_hd__buf_4
+# The pass takes the drivers of pins within this share of the design's slew limit too,
+# since the route after it lengthens some nets: in run f21 the CRB SRAM address pin
+# g_crb[1].u_crb.u_macro/addr0[2] read 1.48 ns before the hold stage and 1.512 ns
+# against 1.5 ns after its route, a rise of 2.2%. With 3%, a pin that rises as much
+# stays within the limit. On f21's closure database the search takes 31 drivers with
+# 3%, 25 with 2% and 45 with 5% on its hold database (before the stage's own
+# repair_design, which takes some of them).
+set routed_electrical_slew_margin 0.03
 
 # Detailed route of the changes on a routed base
 # The router stops after this many rounds. Where violations are left, the wires of their
