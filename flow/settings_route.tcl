@@ -92,9 +92,8 @@ set routed_electrical_buffer sky130_fd_sc_hd__buf_4
 # since the route after it lengthens some nets: in run f21 the CRB SRAM address pin
 # g_crb[1].u_crb.u_macro/addr0[2] read 1.48 ns before the hold stage and 1.512 ns
 # against 1.5 ns after its route, a rise of 2.2%. With 3%, a pin that rises as much
-# stays within the limit. On f21's closure database the search takes 31 drivers with
-# 3%, 25 with 2% and 45 with 5% on its hold database (before the stage's own
-# repair_design, which takes some of them).
+# stays within the limit. On f21's closure database, read without the stage's
+# repair_design before it, the search takes 31 drivers with 3% and 25 with 2%.
 set routed_electrical_slew_margin 0.03
 
 # Detailed route of the changes on a routed base
