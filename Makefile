@@ -25,7 +25,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PLACED := $(BUILD)/5_repair.odb
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 
-.PHONY: synth floorplan place cts global-route route route-repair antenna final signoff ci-flow ci-function ci check-floorplan check-area check-reserve check-budget check-x scan-flush early kit adopt clean FORCE
+.PHONY: synth floorplan place cts global-route route route-repair antenna final signoff ci-flow ci-function ci check-floorplan check-area check-reserve check-budget check-x check-synth-repeat scan-flush early kit adopt clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -80,7 +80,7 @@ $(KIT_VIEWS) &: $$(call stage,kit)
 	$(STAMP) end kit
 
 # Synthesis
-synth.inputs  := design.json $(RTL) flow/synth.tcl flow/abc_delay.script flow/abc_area.script flow/abc_area_depth.script flow/fa_map.v \
+synth.inputs  := design.json $(RTL) flow/synth.tcl flow/synth_map.tcl flow/synth_end.tcl flow/abc_delay.script flow/abc_area.script flow/abc_area_depth.script flow/fa_map.v \
     scripts/unit_area.tcl
 synth.outputs := $(BUILD)/synth.v $(BUILD)/synth_cells.txt $(BUILD)/synth_stat.txt $(BUILD)/synth_units.txt
 
@@ -309,21 +309,29 @@ $(BUILD)/5_repair.v: $$(call stage,5_repair_netlist)
 scan-flush: $(BUILD)/5_repair.v tb/scan_flush_tb.sv scripts/scan_flush.sh
 	NETLIST=$(BUILD)/5_repair.v CHAINS=$(BUILD)/scan_chains.rpt WORK_DIR=build/scan_flush bash scripts/scan_flush.sh
 
+# Synthesis again in a folder of its own, from the same files, and the two netlists compared:
+# they must be the same file (see hand_over in flow/synth_common.tcl)
+check-synth-repeat: $(BUILD)/synth.v
+	rm -rf build/synth_repeat
+	SYNTH_OUT=build/synth_repeat yosys -c flow/synth.tcl -l build/synth_repeat.log > /dev/null
+	bash scripts/same_file.sh $(BUILD)/synth.v build/synth_repeat/synth.v
+
 # Four-state reset check, on the RTL and on the synthesized netlist
 check-x: $(BUILD)/synth.v $(RTL) tb/rast_x_tb.sv scripts/check_x.sh
 	WORK_DIR=build/check_x/rtl bash scripts/check_x.sh
 	NETLIST=$(BUILD)/synth.v WORK_DIR=build/check_x/synth bash scripts/check_x.sh
 
-# The function checks need no build, so they run beside the flow, as does the four-state
-# reset check once synthesis is done, and the scan flush beside the early sign-off. Each
+# The function checks need no build, so they run beside the flow, as do the four-state
+# reset check and the second synthesis once synthesis is done, and the scan flush beside
+# the early sign-off. Each
 # job's output is printed whole when it ends.
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci:
-	$(MAKE) --output-sync=target -j 3 ci-function ci-flow check-x
+	$(MAKE) --output-sync=target -j 4 ci-function ci-flow check-x check-synth-repeat
 	$(MAKE) --output-sync=target -j 2 scan-flush early
-	@echo "5 passed, 0 failed"
+	@echo "6 passed, 0 failed"
 
 # Stamps for a build made before the stamps, by the flow of commit FROM
 adopt: kit

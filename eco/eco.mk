@@ -6,7 +6,8 @@
 
 # A tree is copied again only when the sources that the patches or synthesis read change
 ECO_TREE_FILES := $(shell git ls-files rtl model tb tests doc design.json) \
-                  flow/synth.tcl flow/settings.tcl flow/abc_delay.script
+                  flow/synth.tcl flow/synth_common.tcl flow/synth_map.tcl flow/synth_end.tcl \
+                  flow/settings.tcl flow/abc_delay.script
 ECO1_PATCHES   := $(sort $(wildcard eco/eco1/*.patch))
 ECO2_PATCHES   := $(sort $(wildcard eco/eco2/*.patch))
 
