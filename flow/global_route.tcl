@@ -44,8 +44,21 @@ set route_overflow [route_all_nets $out/7_congestion.rpt]
 # nets that repair had not seen as critical: on p14's placement (run g5a) one round left
 # -0.62 ns, with a nand3_1 driving 76 fF of rerouted net in 1.7 ns on the worst path.
 # A second round, sizing against the rerouted nets, runs when setup is still short.
+# A round after an incremental route starts from every net routed again: in run m2 (make
+# from a clean clone at 0628180) the second round's repair stopped the router on an edge
+# usage of 65535 (GRT-0229), the mark of a count run below zero, after the first
+# round's incremental route.
+set whole_route 1
 if {$route_repair} {
     for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+        if {!$whole_route} {
+            set route_overflow [route_all_nets $out/7_congestion_round_$round.rpt]
+            puts "Repair round $round: overflow $route_overflow after routing every net again"
+            if {$route_overflow} {
+                break
+            }
+        }
+        set whole_route 0
         global_route -start_incremental
         estimate_parasitics -global_routing
         if {$round > 1} {
@@ -87,6 +100,7 @@ if {$route_repair} {
             if {$route_overflow} {
                 break
             }
+            set whole_route 1
             continue
         }
         # Where gcells overflow it writes its report, and the gate takes the overflow
