@@ -58,7 +58,7 @@ inputs of ``c85397d``, and CI's rehearsals at ``c85397d`` and ``275da6d``)
 read -0.26, +0.02 and -0.05 ns beyond the new reserve with ideal clocks,
 within the placed allowance of 5% of the period, with placed setup -0.35,
 -0.10 and -0.08 ns. Synthesis did not repeat exactly between clean clones
-then (repeats since commit ``115c316``, README, Building and testing).
+then; it repeats since commit ``115c316`` (Building and testing, in the README).
 None of them has been routed. The worst patched path now
 starts at ``u_edge_sort.source``.
 
