@@ -222,13 +222,31 @@ $(BUILD)/13_hold.odb: $$(call stage,13_hold)
 	REPAIR_FROM=12_closure REPAIR_STAGE=13_hold $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/13_hold.log
 	$(STAMP) end 13_hold
 
-14_antenna.after   := 13_hold kit
+# The electrical stage: the drivers of what the hold stage's route left over or near the
+# slew and capacitance limits are buffered and their nets routed, in one round, and in a
+# second when the first buffered any (flow/electrical.tcl)
+13_electrical.after   := 13_hold kit
+13_electrical.inputs  := flow/electrical.tcl flow/extract.tcl $(SDC)
+13_electrical.outputs := $(BUILD)/13_electrical.odb
+
+$(BUILD)/13_electrical.odb: $$(call stage,13_electrical)
+	$(STAMP) begin 13_electrical
+	ELECTRICAL_ROUND=1 $(OPENROAD) flow/electrical.tcl 2>&1 | tee $(BUILD)/13_electrical_1.log
+	if [ "$$(cat $(BUILD)/13_electrical_1_buffered.txt)" = 0 ]; then \
+	    cp $(BUILD)/13_electrical_1.odb $@; \
+	else \
+	    ELECTRICAL_ROUND=2 $(OPENROAD) flow/electrical.tcl 2>&1 | tee $(BUILD)/13_electrical_2.log && \
+	    cp $(BUILD)/13_electrical_2.odb $@; \
+	fi
+	$(STAMP) end 13_electrical
+
+14_antenna.after   := 13_electrical kit
 14_antenna.inputs  := flow/antenna.tcl $(SDC)
 14_antenna.outputs := $(BUILD)/14_antenna.odb
 
 $(BUILD)/14_antenna.odb: $$(call stage,14_antenna)
 	$(STAMP) begin 14_antenna
-	ANTENNA_FROM=13_hold ANTENNA_STAGE=14_antenna $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/14_antenna.log
+	ANTENNA_FROM=13_electrical ANTENNA_STAGE=14_antenna $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/14_antenna.log
 	$(STAMP) end 14_antenna
 
 final.after   := 14_antenna kit

@@ -1105,7 +1105,8 @@ detailed routing, repair runs with extracted parasitics (setup at ss, hold at
 ss and ff, slew and capacitance) and routes what it changed. The same stage
 then runs once more on the repaired route as the base's timing-repair stage,
 and a third time, as the closure stage, on the antenna stage's database,
-with a hold stage and an antenna stage of its own after it. The database is
+with a hold stage, an electrical stage and an antenna stage of its own after
+it. The database is
 extracted in a session of its own, because OpenRCX reorders the wires it
 reads and the router then stops on them (DRT-1010). With the extracted parasitics loaded, repair sizes
 and clones gates but cannot buffer (RSZ-0075 on every net it tried in run
@@ -1153,7 +1154,14 @@ the router. Sizing those drivers up instead (run f20) sent every net on them
 back whole, and one of those, a register's output, came back over its
 capacitance limit. In run f21 the stage left hold at +0.041 ns at worst and
 one slew miss, an SRAM address pin 12 ps over, which its own route had
-added. The antenna stage then follows the hold stage.
+added: it had read 1.48 ns before that route. The pass therefore also takes
+the drivers of pins within 3% of the slew limit. In run f22 it then took 30
+drivers, and the route added one more miss, a nor3b_1 whose single 110 um
+net the stage had not changed, 1.4% over its slew limit. So an electrical
+stage follows the hold stage: in a session of its own it reads the route
+extracted, buffers the drivers in the same way and routes those changes,
+and runs a second round when the first buffered any driver. The antenna
+stage then follows the electrical stage.
 
 The router on a routed base stops after 20 rounds. The nets of the
 violations left then lose their wires and are routed again, up to three
