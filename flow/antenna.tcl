@@ -2,8 +2,8 @@
 source flow/common.tcl
 source flow/settings_route.tcl
 
-# The stage runs after the timing-repair stage (11_antenna) and after the electrical
-# stage (14_antenna).
+# The stage runs after the timing-repair stage (11_antenna) and after the hold stage
+# (14_antenna).
 set start_stage [expr {[info exists ::env(ANTENNA_FROM)] ? $::env(ANTENNA_FROM) : "10_timing_repair"}]
 set stage [expr {[info exists ::env(ANTENNA_STAGE)] ? $::env(ANTENNA_STAGE) : "11_antenna"}]
 read_db $out/$start_stage.odb
