@@ -1,19 +1,19 @@
 name,figure,value
 rast_top,bench_coverage_pixels_per_cycle,3.9363
 rast_top,bench_output_pixels_per_cycle,3.9586
-rast_top,cell_area_um2,777108
+rast_top,cell_area_um2,777253
 rast_top,core_area_um2,3.58878e+06
 rast_top,die_area_um2,3.68277e+06
 rast_top,excepted_endpoints,1882
 rast_top,exceptions,3
-rast_top,hold_slack_ns,0.041424
+rast_top,hold_slack_ns,0.040834
 rast_top,max_delays_ns,51.36
 rast_top,period_ns,11.36
-rast_top,power_mw,115.722
-rast_top,setup_slack_ns,-0.589917
+rast_top,power_mw,115.725
+rast_top,setup_slack_ns,-0.584125
 rast_top,synth_cells,74579
 rast_top,timed_endpoints,49733
-rast_top,wire_length_um,3.69936e+06
+rast_top,wire_length_um,3.69978e+06
 rast_top_eco2,bench_coverage_pixels_per_cycle,3.9363
 rast_top_eco2,bench_output_pixels_per_cycle,3.9586
 rast_top_eco2,cell_area_um2,778488
