@@ -271,7 +271,9 @@ are named by their plusargs.
        stage routed clean in run f15 at -0.578 ns (``runs/f15.rst``), and
        with the hold stage after it run f21 signed off at -0.590 ns, with
        hold and sign-off's clock checks passing and slack and electrical
-       (one SRAM address pin) open (``runs/f19.rst``); setup stays open.
+       (one SRAM address pin) open (``runs/f19.rst``); with the electrical
+       stage after the hold stage run f22e signed off at -0.584 ns with slack
+       alone open (``runs/f22.rst``); setup stays open.
    * - G2
      - After the tree the sorter loop keeps +0.01 ns beyond its 1.5 ns. The
        route gate reads timing with the reserve constraint, so the loop can

@@ -9,7 +9,7 @@ in its section *Floorplan*. The die measures 3,302.34 x 1,115.20 um
 at the west end and the compositor link leaves at the east end.
 
 Every figure below names the run that made it. Most are those of run f7,
-whose views were the first made; the best routed base is now run f21, which
+whose views were the first made; the best routed base is now run f22e, which
 is not signed off either, and its views and open items are given where they
 differ (see `What is still open`_).
 
@@ -390,8 +390,8 @@ so the LEF and the chip's floorplan serve both.
 ===========  ============================================================  ==========================================
 Revision     Change seen at the ports                                      Views
 ===========  ============================================================  ==========================================
-Base         none                                                          ``build/rast_top/views``, runs f7, f8, f15
-                                                                           and f21
+Base         none                                                          ``build/rast_top/views``, runs f7, f8, f15,
+                                                                           f21 and f22e
 ECO 1        at equal top y a downward edge is merged ahead of an upward   ``make eco1-views``, made on f15's and
                                                                            f21's ECO 1
              one; the beats differ only where a row needs more edges than
@@ -408,11 +408,11 @@ the arcs at the ports are expected to stay. The netlist, the SPEF and the GDS
 change with every ECO, and each revision's views must come from its own
 database, never from the base's.
 
-ECO 1 has run on the routed bases f7, f8, f15 and f21, and ECO 2 on f7 and
-f8 (``eco/run_f7.rst``, ``eco/run_f8.rst``, ``eco/run_f15.rst``). On f21,
-ECO 1 costs 1.714 ns on the sorter loop, within the 1.73 ns reserve that f21
-was built with, and the loop keeps +0.270 ns (1.711 ns on f15, 1.795 ns on
-f8). ECO 2
+ECO 1 has run on the routed bases f7, f8, f15, f21 and f22e, and ECO 2 on
+f7 and f8 (``eco/run_f7.rst``, ``eco/run_f8.rst``, ``eco/run_f15.rst``). On
+f22e, ECO 1 costs 1.672 ns on the sorter loop, within the 1.73 ns reserve
+that f22e was built with, and the loop keeps +0.312 ns (1.714 ns on f21,
+1.711 ns on f15, 1.795 ns on f8). ECO 2
 takes 318 cells, over the specification's limit of 250 cells; on f8 it was
 routed and signed off, and fails (its alpha stage misses by 2.07 ns from the
 threshold registers, with the antenna, electrical, clock-pin slew and hold
@@ -423,28 +423,25 @@ ports and arcs, not a revision that can ship.
 What is still open
 ------------------
 
-The base is not signed off. Run f21, f8's antenna database after the
-closure stage with the slow clock leaves split, the hold stage and the
-antenna stage (``runs/f19.rst``), is now the best routed base. Its sign-off
-ends SIGNOFF OPEN: 26 checks pass, routing, LVS, DRC, antenna, hold and the
-clock checks are clean, and slack and electrical are open. Its views
-were made and read back (``runs/views_f7.rst``), and its port arcs at ss lie
-within 10 ps of f7's above. Each open item stands in
-``signoff/pending`` with its figure:
+The base is not signed off. Run f22e, f8's antenna database after the
+closure stage with the slow clock leaves split, the hold stage, the
+electrical stage and the antenna stage (``runs/f22.rst``), is now the best
+routed base. Its sign-off ends SIGNOFF OPEN: 27 checks pass, routing, LVS,
+DRC, antenna, hold, the clock checks and the electrical limits are clean,
+and slack is open. Its views were made and read back
+(``runs/views_f7.rst``), and its port arcs at ss lie within 1 ps of f21's,
+which lie within 10 ps of f7's above. Each open item stands in ``signoff/pending`` with its figure:
 
-* Setup at ss is -0.590 ns on 87 endpoints (12.6 ns in all) on f21, the list
-  entries' clock-gate enables at the worst. Hold, recovery and removal pass
-  at every corner. No port path fails.
-* The clock tree has 1.124 ns of skew at ss on f21 against the bound of
+* Setup at ss is -0.584 ns on 83 endpoints (12.4 ns in all) on f22e, the
+  list entries' clock-gate enables at the worst. Hold, recovery and removal
+  pass at every corner. No port path fails.
+* The clock tree has 1.124 ns of skew at ss on f22e against the bound of
   0.50 ns and up to 4.98 ns of insertion against the aim of 3.0 ns. Every
   register clock pin is within 150 ps of slew at tt (135.5 ps at worst).
-* One CRB SRAM address pin is over its slew limit at ss on f21
-  (``g_crb[1].u_crb.u_macro/addr0[2]``, 1.512 ns against 1.5 ns).
-* ECO 1 on f21 adds one capacitance miss of its own, 0.7 fF over at the
-  sorter gate whose output it joins (``eco/run_f15.rst``). ECO 2 takes 318
-  cells, over the specification's limit of 250 cells, and its revision on
-  f8 fails sign-off; it has not run on f15 or f21, so no revision with both
-  ECOs can ship yet.
+* ECO 1 on f22e adds no electrical miss. ECO 2 takes 308 to 318 cells, over
+  the specification's limit of 250 cells, and its revision on f8 fails
+  sign-off; on f21 its route of every net was stopped unfinished
+  (``runs/f22.rst``), so no revision with both ECOs can ship yet.
 
 Until these close, the views describe the best routed base, and the chip
 should expect the block's internal timing, not its pins, outline or power

@@ -236,7 +236,12 @@ with, and SIGNOFF OPEN with only the base's open classes. ECO 1 ran a
 fourth time on run f21's base, after the hold stage (``eco/run_f15.rst``):
 the same 5 cells, 1.714 ns on the loop, which keeps +0.270 ns, and one
 capacitance miss of its own (0.7 fF on ``_073209_/Y``) beside the base's
-open classes. ECO 2 did not run on f15 or f21.
+open classes. ECO 1 ran a fifth time on run f22e's base, after the electrical
+stage (``eco/run_f15.rst``): the same 5 cells, 1.672 ns on the loop, which
+keeps +0.312 ns, no electrical miss, and SIGNOFF OPEN with the base's slack
+alone open. ECO 2 did not run on f15 or f22e; on f21 it took 308 cells, and
+with its cell stop raised its route of every net was stopped at 317
+violations after 14 rounds (``runs/f22.rst``).
 
 Make targets
 ------------

@@ -120,3 +120,40 @@ The first ECO 1 on f20 (the same commands) errored in sign-off's synthesis
 checks, because its patched tree had been made without the tree's own
 synthesis output (``build/rast_top/synth.v`` in the tree); ECO 1 was then run
 on f21 with it in place.
+
+ECO 1 on f22e
+-------------
+
+ECO 1 ran a fifth time on run f22e's base (``runs/f22.rst``), the first with
+the electrical stage, with ``flow/eco.tcl`` and ``flow/eco_routed.tcl`` as
+they stand since ``484d54d``, on 4 threads, with the patched tree and its
+synthesis of f19's run (the RTL, the patches and the synthesis script were
+unchanged then). The patch took the same 5 cells (the ``nand3_1``, the
+``o21ai_0`` and the ``inv_1`` of the tie-break and 2 of repair) and removed
+the two cells that they replace; the route of its changes was clean after 4
+rounds (``26 7 8 0``), 10 minutes; the routed stage found nothing to repair
+among the 5 cells and 12 nets and no net over the antenna rule (5 minutes).
+
+=====================================  ==============  ==============
+Figure (``eco/stage_slack.tcl``)       f22e            ECO 1 on f22e
+=====================================  ==============  ==============
+Sorter loop, to ``occupancy*``         +1.984          +0.312
+to ``m_rec*``                          +2.021          +0.347
+to ``stored*``                         +2.037          +0.366
+Alpha stage                            +3.854          +3.854
+Setup (TNS)                            -0.584 (12.37)  -0.584 (12.37)
+Hold                                   +0.041          +0.041
+=====================================  ==============  ==============
+
+ECO 1 costs 1.672 ns on the loop on f22e. Its first sign-off (``make -o
+build/eco1/eco1.gds -o build/eco1/tree/.patched eco1-signoff`` at
+``9e2aca9``) failed only on the pending row of the revision's electrical
+class, under which nothing failed: the capacitance miss that ECO 1 had on
+f21 (``_073209_/Y``) did not appear. With the row removed (``6ef1762``), the
+same sign-off on 7 threads::
+
+    SIGNOFF OPEN rast_top_eco1 (not signed off): 28 passed; open: slack; not applicable: lock, rebuilt, levels, faults, record
+
+``frozen`` and ``goals`` pass (5 cells). Slack is the base's. The
+revision's rows of ``runs/signoff.csv`` are this run's. Why the same patch
+loaded ``_073209_`` more on f21 than on f15 and f22e was not traced.

@@ -62,7 +62,11 @@ f18     851aa56  f8 closure split, sign  -0.584    -13.2   -0.079    0         0
 f19     c625ea9  f18 hold, antenna       -0.56     -12.88  0.05      n/a       17        74,579  n/a
 f20     60830f8  f18 hold, signoff       -0.581    -12.4   0.042     0         0         74,579  n/a
 f21     c5d4be1  f18 hold, signoff       -0.590    -12.6   0.041     0         0         74,579  n/a
-m1      c625ea9  make, detailed route    -0.782    -98.9   0.05      0         0         74,579  n/a
+m1      c625ea9  make, detailed route    -0.782    -98.9   0.05      0         0         74,681  n/a
+m2      0628180  make, global route      -1.192    -82.6   0.05      n/a       not run   74,587  n/a
+f22     0628180  f21 closure hold, sign  -0.584    -12.4   0.041     0         0         74,579  n/a
+f22e    a043f18  f22 electrical, signoff -0.584    -12.4   0.041     0         0         74,579  n/a
+m3      8bbb318  make, detailed route    -0.82     -35.6   -0.01     0         0         74,926  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -164,6 +168,14 @@ Records:
   and its DRC figure the antenna stage's router count when it was stopped;
   f20's and f21's figures are sign-off's; m1's timing is the repair stage's
   extraction as routed, its hold the tree stage's.
+* ``f22.rst``: the hold stage with a 3% slew margin on its pass (f22) and the
+  electrical stage after it (f22e), both on f21's closure database, with
+  their sign-off runs; run m2, ``make`` from a clean clone, which placed at
+  -0.64 ns from a synthesis that did not repeat and stopped in global route
+  (GRT-0229), how synthesis was made to repeat, and run m3, ``make`` from a
+  clean clone with that synthesis. f22's and f22e's figures are sign-off's;
+  m2's timing is its global route's at the start of the second repair round,
+  m3's the repair stage's extraction as routed.
 * ``eco/run_f7.rst`` and ``eco/run_f8.rst`` (beside the patches): both ECOs
   on the routed bases f7 and f8, with their sign-off runs; on f8, ECO 2 routed
   with every net routed again and signed off twice (both SIGNOFF FAIL).

@@ -32,17 +32,17 @@ rast_top_eco2,timed_endpoints,49937
 rast_top_eco2,wire_length_um,3.74217e+06
 rast_top_eco1,bench_coverage_pixels_per_cycle,3.9363
 rast_top_eco1,bench_output_pixels_per_cycle,3.9586
-rast_top_eco1,cell_area_um2,777127
+rast_top_eco1,cell_area_um2,777272
 rast_top_eco1,core_area_um2,3.58878e+06
 rast_top_eco1,die_area_um2,3.68277e+06
 rast_top_eco1,eco_cells,5
 rast_top_eco1,excepted_endpoints,1882
 rast_top_eco1,exceptions,3
-rast_top_eco1,hold_slack_ns,0.041424
+rast_top_eco1,hold_slack_ns,0.040834
 rast_top_eco1,max_delays_ns,51.36
 rast_top_eco1,period_ns,11.36
-rast_top_eco1,power_mw,115.722
-rast_top_eco1,setup_slack_ns,-0.589917
+rast_top_eco1,power_mw,115.726
+rast_top_eco1,setup_slack_ns,-0.584124
 rast_top_eco1,synth_cells,74559
 rast_top_eco1,timed_endpoints,49733
-rast_top_eco1,wire_length_um,3.69983e+06
+rast_top_eco1,wire_length_um,3.70024e+06

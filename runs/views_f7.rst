@@ -176,3 +176,15 @@ corner as f8's). At ss the base's arcs lie within 10 ps of f7's:
 ns and hold 2.517 ns, clock to ``pix_valid`` 6.136 to 6.171 ns. These views
 were not committed, like those of the earlier runs; ECO 2's views on f21
 were not made, since ECO 2 did not run on f21.
+
+Views of run f22e
+-----------------
+
+The same targets ran on run f22e's final database (``runs/f22.rst``) in its
+build folder at ``58bf121`` (``make views THREADS=4`` and ``make
+views-check``), 4 minutes. The check passed (``SPEF: 82933 nets at every
+corner``, the same LEF, GDS box and 14 port paths per corner as f8's). At
+ss the arcs are f21's within 1 ps: ``seg_valid`` setup -1.997 ns and hold
+2.405 ns, ``pix_ready`` setup -0.271 ns and hold 2.517 ns, clock to
+``pix_valid`` 6.136 to 6.171 ns. These views were not committed, like those
+of the earlier runs. ECO 1's views on f22e and ECO 2's were not made.
