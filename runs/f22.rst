@@ -84,6 +84,39 @@ Insertion at ss on f22e: 3.859 to 4.983 ns (mean 4.616 ns); skew 0.594 ns at
 tt and 0.372 ns at ff. Setup is unchanged in kind: the list entries'
 clock-gate enables from ``u_active_list.head_key`` at the worst.
 
+Setup paths of f22e by launch
+-----------------------------
+
+A reading of f22e's final database at ss with sign-off's extraction
+(OpenSTA in OpenROAD, the ss Liberty alone; 97 endpoints short there, 83 in
+sign-off, whose setup reading differs in its corners and pessimism removal)
+grouped the short endpoints by their launching registers and measured the
+chain of buffers and inverters from each register's output to the first
+logic gate:
+
+=======================================  =========  ===========  =================  ===================
+Launch                                   Endpoints  Worst (ns)   Buffer chain (ns)  Closed at 0.3 ns
+=======================================  =========  ===========  =================  ===================
+``u_active_list.head_key``               33         -0.584       0.49 to 1.30       31
+``u_active_list.g_entry[*].piece_q``     37         -0.431       0.00 to 0.24       0
+``u_band_walker.select``                 8          -0.246       1.44 to 1.46       8
+``u_edge_sort.source``                   10         -0.116       0.66               10
+``u_active_list.g_entry[*].edge_q``      1          -0.103       1.34               1
+``u_band_walker.find_quad``              4          -0.098       0.97               4
+``u_edge_sort.g_reader[*].stored``       4          -0.079       0.00               0
+=======================================  =========  ===========  =================  ===================
+
+The last column counts the endpoints that would meet setup if that chain
+took 0.3 ns. So 54 of the 97 are set by the fan-out of a few control
+registers (the list's head key drives every entry's compare, the walker's
+select every gather multiplexer), which copies of those registers, each
+driving a share of the loads, would shorten; the other 41 start at the list
+entries' own registers, with no buffer chain, and end at the entries' clock
+gate enables, which take the clock about 1.2 ns before their registers, so
+the entries' compare logic itself is too deep for the gate's early clock.
+With the fan-out cut, the worst would be the entries' -0.431 ns. Neither
+change was made; both change the RTL and need a rebuild.
+
 Synthesis that did not repeat (m2)
 ----------------------------------
 
