@@ -110,10 +110,12 @@ The last column counts the endpoints that would meet setup if that chain
 took 0.3 ns. So 54 of the 97 are set by the fan-out of a few control
 registers (the list's head key drives every entry's compare, the walker's
 select every gather multiplexer), which copies of those registers, each
-driving a share of the loads, would shorten; the other 41 start at the list
-entries' own registers, with no buffer chain, and end at the entries' clock
-gate enables, which take the clock about 1.2 ns before their registers, so
-the entries' compare logic itself is too deep for the gate's early clock.
+driving a share of the loads, would shorten (2 more of the head key's would
+stay short). 37 start at the list entries' own registers, with no buffer
+chain, and end at the entries' clock gate enables, which take the clock
+about 1.2 ns before their registers, so the entries' compare logic itself is
+too deep for the gate's early clock; 4 start at the sorter readers' stored
+registers (-0.079 ns).
 With the fan-out cut, the worst would be the entries' -0.431 ns. Neither
 change was made; both change the RTL and need a rebuild.
 
