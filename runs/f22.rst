@@ -170,8 +170,13 @@ one from round 21 to 26)::
     5 5 1 1 1 1 1 1 0
 
 As routed, the repair stage's extraction read -0.82 ns (TNS -35.6 ns; m1
--0.782 ns, TNS -98.9 ns) and hold -0.01 ns; the stage was routing every net
-again when this record was written. CI's placement at ``614739b`` repeated
+-0.782 ns, TNS -98.9 ns) and hold -0.01 ns. Repair changed 2,422 cells (1,456
+nets), and the stage routed all 81,160 signal nets again from their guides;
+that route was at 63 violations after its 20 rounds and in its first retry
+when m3 was stopped::
+
+    80843 57773 54851 15213 4602 2432 1582 1178 910 735 328 219 191 138 118
+    108 90 90 66 66 63 CI's placement at ``614739b`` repeated
 m3's global placement to the last figure (the same reverted iteration and
 HPWL) and read -0.13 ns, with the sorter loop +0.02 ns beyond its 2.1 ns
 reserve. The flow files that m3's stages read have not changed since, apart
