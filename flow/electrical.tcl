@@ -24,7 +24,6 @@ read_db $out/$from.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints
-set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 
 read_extracted_parasitics $out/$from.odb $out/${to}_start.spef
@@ -48,16 +47,15 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set channel [open $out/${to}_buffered.txt w]
 puts $channel $buffered
 close $channel
+set changed 0
 if {$buffered} {
     set_npc_padding
     legalize_changed $start_cells -max_displacement $legalize_reach
     set changed [unroute_changed $start_cells]
-    global_route -end_incremental
-    if {$changed} {
-        route_changes $out/${to}_drc.rpt
-    }
-} else {
-    global_route -end_incremental
+}
+global_route -end_incremental
+if {$changed} {
+    route_changes $out/${to}_drc.rpt
 }
 check_antennas -report_file $out/${to}_antennas.rpt
 global_connect
