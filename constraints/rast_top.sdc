@@ -20,9 +20,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# func holds the test controls low. shift holds them high, which opens every clock gate,
-# selects the scan inputs of the flops and bypasses the reset synchronizer.
-set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports {scan_en test_mode}]
+# test_mode is static in each mode, so it is held by case analysis: low in func, high
+# in shift, where it bypasses the reset synchronizer. scan_en is held low in func. In
+# shift it is left free, because the tester lowers it between the last shift edge and
+# the capture edge: its paths to the scan flops' SCE pins and to the clock gates' test
+# enables are timed against its port budget, as are the paths it selects.
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports test_mode]
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

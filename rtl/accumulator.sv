@@ -7,7 +7,7 @@ module accumulator
 
   // From the lanes
   input  pass_tag_t        in_tag,
-  input  logic [3:0][15:0] in_value,
+  input  logic [3:0][16:0] in_value,
 
   // Coverage row buffer, port 0
   output logic             crb_wr_en,
@@ -26,7 +26,7 @@ module accumulator
 
   logic             pass_valid;
   logic             accumulate;
-  logic [3:0][15:0] sum;
+  logic [3:0][16:0] sum;
   logic [2:0]       tag_row;
   logic [5:0]       tag_quad;
 
@@ -34,7 +34,7 @@ module accumulator
   assign pass_valid = in_tag.valid & ~(in_tag.row_end & ~in_tag.last);
   assign accumulate = pass_valid & ~in_tag.first;
 
-  // Lane sums, modulo 2^16
+  // Lane sums, modulo 2^17
   // A cycle without a pass loads the lane value instead of adding it, which
   // keeps an idle sum from counting up. This relies on the passes of a quad
   // arriving back to back.
@@ -62,8 +62,18 @@ module accumulator
   assign crb_wr_addr = {tag_row, tag_quad[5:1]};
   assign crb_wr_mask = tag_quad[0] ? 4'b1100 : 4'b0011;
 
+  // Buffer word of a sum s (modulo 2^17, 12 fraction bits): s itself where
+  // |s| < 1, otherwise the value in [1, 3) that equals s modulo 2, which is
+  // 1 + s[12:0] when s[12] is 1 and 2 + s[11:0] when it is 0. Both fill rules
+  // read the word as they would read s.
+  logic [3:0][15:0] word;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign crb_wr_data[lane] = {sum[lane], sum[lane]};
+    logic below_one;
+
+    assign below_one         = sum[lane][16:12] == 5'b00000 || sum[lane][16:12] == 5'b11111;
+    assign word[lane]        = below_one ? sum[lane][15:0] : {2'b00, ~sum[lane][12], sum[lane][12], sum[lane][11:0]};
+    assign crb_wr_data[lane] = {word[lane], word[lane]};
   end
 
   // Reports to resolve

@@ -67,7 +67,7 @@ module band_walker
     logic [6:0]             next_quad;
     logic [AEL_DEPTH-1:0]   cut;
     logic [COUNT_BITS-1:0]  count;
-    logic [GROUPS-1:0][7:0] span_part;
+    logic [GROUPS-1:0][8:0] span_part;
   } counted_t;
 
   typedef struct packed {
@@ -79,19 +79,19 @@ module band_walker
     logic [PASS_BITS-1:0] last_pass;
     logic                 has_gap;
     logic [5:0]           gap_last;
-    logic [7:0]           span;
+    logic [8:0]           span;
     logic [AEL_DEPTH-1:0] cut;
   } entry_t;
 
   typedef struct packed {
     pass_label_t          label;
-    logic [7:0]           span;
+    logic [8:0]           span;
     logic [AEL_DEPTH-1:0] cut;
   } issue_t;
 
   typedef struct packed {
     pass_label_t          label;
-    logic [7:0]           span;
+    logic [8:0]           span;
     logic [AEL_DEPTH-1:0] pick0;
     logic [AEL_DEPTH-1:0] pick1;
   } select_t;
@@ -110,7 +110,7 @@ module band_walker
 
   typedef struct packed {
     pass_label_t label;
-    logic [7:0] span;
+    logic [8:0] span;
     gathered_t  slot0;
     gathered_t  slot1;
   } gather_t;
@@ -385,7 +385,7 @@ module band_walker
     logic [AEL_DEPTH-1:0]   cut;
     logic [AEL_DEPTH-1:0]   closed;
     logic [COUNT_BITS-1:0]  count;
-    logic [GROUPS-1:0][7:0] span_part;
+    logic [GROUPS-1:0][8:0] span_part;
 
     cut    = found.cut;
     closed = found.closed;
@@ -400,7 +400,7 @@ module band_walker
       for (int member = 0; member < GROUP; member++) begin
         if (group * GROUP + member < AEL_DEPTH) begin
           span_part[group] = span_part[group]
-            + ({8{closed[group * GROUP + member]}} & 8'(outline[group * GROUP + member].height));
+            + ({9{closed[group * GROUP + member]}} & 9'(outline[group * GROUP + member].height));
         end
       end
     end
@@ -430,11 +430,11 @@ module band_walker
 
   // Queue entry
   entry_t     entry_next;
-  logic [7:0] span_sum;
+  logic [8:0] span_sum;
   logic       queue_push;
 
   always_comb begin
-    logic [GROUPS-1:0][7:0] span_part;
+    logic [GROUPS-1:0][8:0] span_part;
 
     span_part = counted.span_part;
     span_sum  = '0;
@@ -528,7 +528,7 @@ module band_walker
     issue_next.label.row      = head.row;
     issue_next.label.quad     = marker ? 6'd0 : (walk == WALK_GAP) ? gap_quad : head.quad;
     issue_next.label.path_ovf = row_finish && head.ovf;
-    issue_next.span           = (walk == WALK_GAP || (!marker && pass_index == '0)) ? head.span : 8'd0;
+    issue_next.span           = (walk == WALK_GAP || (!marker && pass_index == '0)) ? head.span : 9'd0;
     issue_next.cut            = marker ? '0 : (walk == WALK_GAP) ? '0 : head.cut;
   end
 

@@ -5,7 +5,7 @@
 // registers the walker's pass for itself. The next stage picks the case and the
 // multiplicand, then one squares it where needed, one forms gm times it in
 // carry-save form and one adds that up and shifts it for rounding. The last stage
-// sums modulo 2^16, five cycles after the pass register.
+// sums modulo 2^17, five cycles after the pass register.
 module coverage_lane
   import rast_pkg::*;
 #(
@@ -18,7 +18,7 @@ module coverage_lane
   input  pass_t       in_next,
 
   output pass_tag_t   out_tag,
-  output logic [15:0] out_value
+  output logic [16:0] out_value
 );
 
   // What is left to multiply once the case is known. A factor of zero means
@@ -217,9 +217,9 @@ module coverage_lane
   endfunction
 
   // w * round(P, s) = (q[16:1] + q[0]) with both parts inverted for w = -1
-  function automatic logic [15:0] signed_area(input shifted_t shifted);
-    return (shifted.quotient[16:1] ^ {16{shifted.negate}})
-           + 16'(shifted.quotient[0] ^ shifted.negate);
+  function automatic logic [16:0] signed_area(input shifted_t shifted);
+    return ({1'b0, shifted.quotient[16:1]} ^ {17{shifted.negate}})
+           + 17'(shifted.quotient[0] ^ shifted.negate);
   endfunction
 
   // Stage valids
@@ -262,7 +262,7 @@ module coverage_lane
 
   // Pass register, apart from the other lanes' copies by its own gate
   pass_label_t pass_label;
-  logic [15:0] pass_span;
+  logic [16:0] pass_span;
   slot_t       pass_slot0;
   slot_t       pass_slot1;
 
@@ -281,7 +281,7 @@ module coverage_lane
   // Case
   logic [7:0]  pixel;
   pass_label_t label1;
-  logic [15:0] span1;
+  logic [16:0] span1;
   cased_t      cased0;
   cased_t      cased1;
 
@@ -296,20 +296,20 @@ module coverage_lane
 
   // Square, and the span with the full strips
   pass_label_t label2;
-  logic [15:0] base2;
+  logic [16:0] base2;
   squared_t    squared0;
   squared_t    squared1;
 
   always_ff @(posedge stage_clk[2]) begin
     label2   <= label1;
-    base2    <= span1 + {8'(cased0.height) + 8'(cased1.height), 8'd0};
+    base2    <= span1 + {9'(cased0.height) + 9'(cased1.height), 8'd0};
     squared0 <= square_stage(cased0.request);
     squared1 <= square_stage(cased1.request);
   end
 
   // Product
   pass_label_t label3;
-  logic [15:0] base3;
+  logic [16:0] base3;
   product_t    product0;
   product_t    product1;
 
@@ -322,7 +322,7 @@ module coverage_lane
 
   // Rounding shift
   pass_label_t label4;
-  logic [15:0] base4;
+  logic [16:0] base4;
   shifted_t    shifted0;
   shifted_t    shifted1;
 

@@ -108,7 +108,7 @@ package rast_pkg;
   // One lane pass: the quad's span term and up to two cutting pieces
   typedef struct packed {
     pass_tag_t   tag;
-    logic [15:0] span;
+    logic [16:0] span;
     slot_t       slot0;
     slot_t       slot1;
   } pass_t;

@@ -129,7 +129,7 @@ module rast_top
 
   // Coverage lanes, lane k owns pixel 4q+k and registers each pass itself
   pass_tag_t         lane_tag [4];
-  logic [3:0][15:0]  lane_value;
+  logic [3:0][16:0]  lane_value;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     coverage_lane #(.LANE(lane)) u_lane (
