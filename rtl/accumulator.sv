@@ -63,8 +63,8 @@ module accumulator
   assign crb_wr_mask = tag_quad[0] ? 4'b1100 : 4'b0011;
 
   // Buffer word of a sum s (modulo 2^17, 12 fraction bits): s itself where
-  // |s| < 1, otherwise the value in [1, 3) that equals s modulo 2, which is
-  // 1 + s[12:0] when s[12] is 1 and 2 + s[11:0] when it is 0. Both fill rules
+  // -1 <= s < 1, otherwise the value in [1, 3) that equals s modulo 2, which
+  // is s[12:0] when s[12] is 1 and 2 + s[11:0] when it is 0. Both fill rules
   // read the word as they would read s.
   logic [3:0][15:0] word;
 
