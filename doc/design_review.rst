@@ -98,7 +98,7 @@ are named by their plusargs.
      - Nine loops in one direction over a pixel sum to 9.0, saturate at
        7.9998 and fold to alpha 0 under even-odd, where 255 is right.
      - medium
-     - No sum saturates. Every sum wraps modulo 2^16 under both rules, which
+     - No sum saturates. Every sum wraps modulo 2^17 under both rules, which
        keeps the parity for even-odd (see also S3).
      - ``test=directed``, sub-case D7
    * - D8
@@ -181,12 +181,15 @@ are named by their plusargs.
        saturates just under 8, and the other nine right edges subtract 9 and
        leave about -1, alpha 255 where 0 is right.
      - medium
-     - Handled. Sums wrap modulo 2^16 and no pass saturates. Non-zero is
-       exact for a winding of up to 15 either way. At the list depth of 16
-       the case's 22 edges overflow the list, which the path's end beat
-       flags. The wrap itself is tested in sub-case D7, whose loops at
-       windings 9 and 12 leave the tile on one side so that their edges fit.
-     - ``test=directed``, sub-cases R3 (overflow flagged) and D7
+     - Handled. Sums wrap modulo 2^17 and no pass saturates. Edge setup
+       drops the edges right of the tile, so a row that the list holds
+       without overflow can wind up to ``AEL_DEPTH`` (16) times either way,
+       and both rules give the alpha of that winding. At the list depth of
+       16 the case's 22 edges overflow the list, which the path's end beat
+       flags. Sub-case D7 winds 9 and 12 times, and sub-case W1 15 and 16
+       times in both directions, with the left edges inside and left of the
+       tile, under both rules.
+     - ``test=directed``, sub-cases R3 (overflow flagged), D7 and W1
    * - R1
      - The list, walker, lanes, resolve and accumulator can use only the list
        and CRB regions, 1,151,800 um2 of rows. Grown by the 13% that run f1

@@ -307,8 +307,10 @@ typical library), which counted 75,400 cells at a depth of 24 against the
 planned 39,000. The list alone was 28,000 cells (about 1,165 per entry), the
 four exact-area lanes 24,300 and the band walker 9,900. At a depth of 16 the
 count is 65,500, the nearest to the plan that the accepted range of 16 to 32
-allows, so the depth is 16. A closed path then winds at most eight times in a
-row, well inside the wrapping range of the accumulator.
+allows, so the depth is 16. Edge setup drops the edges right of the tile, so
+a row can hold ``AEL_DEPTH`` edges of one direction: a row that the list holds
+without overflow winds at most 16 times either way, which the sums of the walker,
+the lanes and the accumulator hold (see *Accumulator and coverage row buffer*).
 
 Size
 ----
@@ -342,7 +344,7 @@ prepare the next row while the walker issues this one. Each entry of the copy
 * cutting otherwise.
 
 The span term of quad q is ``H = sum of w * h * 256`` over the closed pieces,
-in C12 modulo 2^16, with w the piece's winding. The walker issues the quads
+in C12 modulo 2^17, with w the piece's winding. The walker issues the quads
 that have a cutting piece or a non-zero span term, in ascending order, and
 skips the others. A quad with n cutting pieces takes ``max(1, ceil(n / 2))``
 passes, one per cycle and back to back. The first pass carries H and the
@@ -392,8 +394,8 @@ Because ``gm`` and ``x1 - x0`` are both rounded down, the line never climbs
 more than h, and c always lies in [0, 256h].
 
 The lane value of a pass is ``span + sum of w * c`` over its pieces, modulo
-2^16. The coverage of pixel k' in the row is therefore, in C12 and modulo
-2^16, the sum over every piece of the row of w times
+2^17. The coverage of pixel k' in the row is therefore, in C12 and modulo
+2^17, the sum over every piece of the row of w times
 
 * ``256 * h`` if the piece is closed for quad q,
 * 0 if it is right of quad q,
@@ -408,15 +410,22 @@ The CRB is four 256x32 macros. Pixel (x, y) of the tile lives in macro
 ``x mod 4``, word ``{y[2:0], x[7:3]}``, half ``x[2]`` (bits 15:0 or 31:16).
 A quad touches the same word half in all four macros.
 
-The accumulator adds the lane values of a quad's passes and writes the sum
-once, on the last pass, with the byte mask of the half. A quad is issued once
+The accumulator adds the lane values of a quad's passes and writes the sum's
+word (below) once, on the last pass, with the byte mask of the half. A quad is issued once
 per row of a path, so the buffer is never read to accumulate, and the two
-quads of one word never interfere. Every sum wraps modulo 2^16 (a 16-bit
-two's complement value with 12 fraction bits, covering -8 to just under 8).
-Wrapping keeps the parity that the even-odd rule needs, and the non-zero rule
-reads the wrapped value correctly while the winding stays within +-15. A
-closed path never winds more than ``AEL_DEPTH / 2`` times inside one row,
-which is 8 at a depth of 16.
+quads of one word never interfere. Every sum wraps modulo 2^17 (a 17-bit
+two's complement value s with 12 fraction bits, covering -16 to just under 16).
+A row that the list holds without overflow has at most ``AEL_DEPTH`` pieces,
+so its true sum lies within +-16 pixels, and modulo 2^17 only +16 and -16 meet,
+which both rules read alike.
+
+The buffer holds a 16-bit word for each pixel, which the accumulator forms
+from s: s itself where ``-4096 <= s < 4096`` (below one pixel), and
+otherwise the value in [4096, 12288) that equals s modulo 8192 (two pixels),
+which is ``s[12:0]`` when ``s[12]`` is 1 and ``8192 + s[11:0]`` when it is 0.
+Non-zero reads every word of one pixel or more as full, and even-odd reads the
+word modulo two pixels, so both rules give the alpha of the true winding up to
+``AEL_DEPTH`` either way.
 
 Resolve
 -------
@@ -427,7 +436,7 @@ touched map of one bit per quad records, and sends the row's quads in
 ascending order. It then clears the row's touched bits and releases the row
 to the band walker.
 
-For a 16-bit value v, with ``m = |v|`` (0 to 32768):
+For the word v, with ``m = |v|`` (0 to 12287):
 
 * non-zero: ``alpha = min(255, floor((255 * m + 2048) / 4096))``;
 * even-odd: ``t = m mod 8192``, ``f = t`` when ``t <= 4096`` else
@@ -1227,7 +1236,7 @@ one. Each must close in one cycle within the stage budget.
   the tie-break ECO.
 * The band walker picks the next two cutting pieces of a quad and marks them
   issued, once per pass.
-* The accumulator adds the passes of a quad, one 16-bit add per cycle.
+* The accumulator adds the passes of a quad, one 17-bit add per cycle.
 * The handshake state of both links, of the descriptor queue and of the row
   interlock.
 

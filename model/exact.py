@@ -100,12 +100,20 @@ def exact_alpha(value, even_odd):
 
 
 def modular_difference(model_value, exact_value):
-    """Model minus exact, taken modulo 2^16 into [-32768, 32768)."""
-    return (model_value - exact_value + 32768) % 65536 - 32768
+    """Model minus exact, taken modulo 2^17 into [-65536, 65536)."""
+    return (model_value - exact_value + 65536) % 131072 - 65536
 
 
-def model_alpha(value, even_odd):
-    magnitude = abs(value - 65536 if value >= 32768 else value)
+def reading(value, even_odd):
+    """Coverage as the fill rule reads it, in C12 from 0 to one pixel."""
+    if not even_odd:
+        return min(abs(value), 4096)
+    folded = value % 8192
+    return min(folded, 8192 - folded)
+
+
+def model_alpha(word, even_odd):
+    magnitude = abs(word - 65536 if word >= 32768 else word)
     if not even_odd:
         return min(255, (255 * magnitude + 2048) // 4096)
     folded = magnitude % 8192
@@ -128,14 +136,17 @@ class PixelError:
     pixel: int
     cuts: int
     model: int
+    word: int
     exact: Fraction
     error: Fraction
+    reading_error: Fraction
     alpha_model: int
     alpha_exact: int
 
     def describe(self):
         return (f"row {self.row} pixel {self.pixel}: n={self.cuts} model {self.model} "
                 f"exact {float(self.exact):.4f} error {float(self.error):+.4f} C12, "
+                f"word {self.word:04x} read {float(self.reading_error):+.4f} C12 off, "
                 f"alpha {self.alpha_model} against {self.alpha_exact}")
 
 
@@ -159,12 +170,14 @@ class CheckResult:
                 self.worst_alpha_by_cuts[cuts] = item
 
 
-def check_path(segments, model_values, model_cuts, even_odd):
+def check_path(segments, model_sums, model_words, model_cuts, even_odd):
     """Hold every pixel of a path to the accuracy bound.
 
     model_cuts[row][pixel] is the set of segment indices whose piece takes
     lane cases 3 to 6 at that pixel. A pixel's n counts the segments that cut
-    it in the model or in the exact geometry.
+    it in the model or in the exact geometry. The 17-bit sum is held to the
+    bound modulo 2^17, and the CRB word is held to it as the fill rule reads
+    it, so a word that keeps the wrong winding fails even where the sum is right.
     """
     exact = exact_coverage(segments)
     result = CheckResult()
@@ -172,11 +185,14 @@ def check_path(segments, model_values, model_cuts, even_odd):
     for row in range(TILE_ROWS):
         for pixel in range(TILE_WIDTH):
             cuts = len(model_cuts[row][pixel] | exact.partial[row][pixel])
-            model = model_values[row][pixel]
+            model = model_sums[row][pixel]
+            word = model_words[row][pixel]
             value = exact.values[row][pixel]
             error = modular_difference(model, value)
-            item = PixelError(row, pixel, cuts, model, value, error,
-                              model_alpha(model, even_odd), exact_alpha(value, even_odd))
+            signed_word = word - 65536 if word >= 32768 else word
+            reading_error = reading(signed_word, even_odd) - reading(value, even_odd)
+            item = PixelError(row, pixel, cuts, model, word, value, error, reading_error,
+                              model_alpha(word, even_odd), exact_alpha(value, even_odd))
             result.pixels += 1
 
             worst = result.worst_by_cuts.get(cuts)
@@ -188,9 +204,10 @@ def check_path(segments, model_values, model_cuts, even_odd):
                 result.worst_alpha_by_cuts[cuts] = item
 
             if cuts == 0:
-                broken = error != 0 or alpha_error != 0
+                broken = error != 0 or reading_error != 0 or alpha_error != 0
             else:
-                broken = abs(error) > coverage_bound(cuts) or alpha_error > alpha_bound(cuts)
+                broken = (abs(error) > coverage_bound(cuts) or abs(reading_error) > coverage_bound(cuts)
+                          or alpha_error > alpha_bound(cuts))
             if broken:
                 result.violations.append(item)
     return result

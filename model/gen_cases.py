@@ -436,6 +436,43 @@ def directed(depth):
         sort_path(stream, sort_keys(16, "random", generator))
         stream.end()
 
+    # Sixteen loops of one direction sum to 16 pixels in every pixel right of
+    # their left edges, which must not wrap to 0 in the walker's span term, the
+    # lane values or the accumulator. Every path sends its own clip packet,
+    # because the clip registers sit behind a clock gate and can miss their
+    # reset in a Verilator run that starts from a random state.
+    stream.label("W1 windings of 15 and 16 under both fill rules, with fractional sums above one pixel")
+    for loops, even_odd, clockwise in ((16, False, True), (16, False, False), (15, False, True),
+                                       (15, True, True), (16, True, True)):
+        stream.tile(0, 0, even_odd)
+        stream.clip()
+        for _ in range(loops):
+            stream.polygon(rectangle(10, 0, 300, 8, clockwise))
+        stream.end(overflow=loops > depth)
+
+    stream.tile(200, 0, False)
+    stream.clip()
+    for _ in range(16):
+        stream.polygon(rectangle(-50, 0, 300, 8, clockwise=False))
+    stream.end(overflow=16 > depth)
+
+    # Half-pixel left edges sum to 8 pixels in pixel 10, and slanted ones to
+    # fractions from 0 to 16 pixels along the edge, with bit 12 both set and
+    # clear, so the word is written in each of its three forms.
+    stream.tile(0, 0, False)
+    stream.clip()
+    for _ in range(16):
+        stream.polygon(rectangle(10.5, 0, 300, 8))
+    stream.end(overflow=16 > depth)
+    for loops, even_odd, clockwise in ((16, False, True), (16, False, False), (15, True, True),
+                                       (16, True, False)):
+        stream.tile(0, 0, even_odd)
+        stream.clip()
+        for _ in range(loops):
+            points = [(10.5, 0), (300, 0), (300, 8), (50.3125, 8)]
+            stream.polygon(points if clockwise else points[::-1])
+        stream.end(overflow=loops > depth)
+
     return stream
 
 
@@ -649,7 +686,7 @@ def check_stream(name, stream, depth, summary):
                                     f"expected {stream.expected[index]}")
         if result.overflow:
             continue
-        outcome = exact.check_path(result.path.segments, result.values,
+        outcome = exact.check_path(result.path.segments, result.sums, result.words,
                                    model.cut_sources(result), result.path.even_odd)
         summary.checked += 1
         summary.check.merge(outcome)

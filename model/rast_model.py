@@ -12,6 +12,7 @@ TILE_HEIGHT = TILE_ROWS * ROW_HEIGHT
 PIXEL = 2048
 QUAD = 4 * PIXEL
 RECORD_LIMIT = 512
+SUM_MASK = (1 << 17) - 1
 DEFAULT_AEL_DEPTH = 24
 
 OP_SEGMENT = 0
@@ -511,7 +512,7 @@ def span_term(pieces, quad):
     for piece in pieces:
         if classify(piece, quad) == CLOSED:
             total += winding(piece.up) * piece.h * 256
-    return total & 0xFFFF
+    return total & SUM_MASK
 
 
 def walk_row(row, pieces):
@@ -576,19 +577,27 @@ def lane_value(step, lane):
     total = step.span
     for slot in step.slots:
         total += winding(slot.up) * piece_coverage(slot, pixel)
-    return total & 0xFFFF
+    return total & SUM_MASK
 
 
 # Accumulator
 
 def accumulate(passes):
-    """Per-pixel 16-bit sums of one row. Quads that no pass touched read as 0."""
-    values = [0] * TILE_WIDTH
+    """Per-pixel 17-bit sums of one row. Quads that no pass touched read as 0."""
+    sums = [0] * TILE_WIDTH
     for step in passes:
         for lane in range(4):
             pixel = 4 * step.quad + lane
-            values[pixel] = (values[pixel] + lane_value(step, lane)) & 0xFFFF
-    return values
+            sums[pixel] = (sums[pixel] + lane_value(step, lane)) & SUM_MASK
+    return sums
+
+
+def buffer_word(total):
+    """16-bit CRB word of a sum: the sum below one pixel, else the sum modulo two pixels in [1, 3)."""
+    value = signed(total, 17)
+    if -4096 <= value < 4096:
+        return value & 0xFFFF
+    return 4096 + (value - 4096) % 8192
 
 
 # Resolve
@@ -619,13 +628,13 @@ def end_beat(overflow):
     return (1 << 41) | (int(overflow) << 42)
 
 
-def resolve_row(values, row, even_odd, clip):
+def resolve_row(words, row, even_odd, clip):
     beats = []
     for quad in range(QUAD_COUNT):
         alphas = []
         for lane in range(4):
             pixel = 4 * quad + lane
-            alpha = alpha_of(values[pixel], even_odd) if visible(clip, pixel, row) else 0
+            alpha = alpha_of(words[pixel], even_odd) if visible(clip, pixel, row) else 0
             alphas.append(alpha)
         if any(alphas):
             beats.append(pixel_beat(alphas, quad, row))
@@ -652,7 +661,8 @@ class PathResult:
     merge_passes: int
     rows: list
     passes: list
-    values: list
+    sums: list
+    words: list
     overflow: bool
     record_overflow: bool
     list_overflow: bool
@@ -666,18 +676,21 @@ def run_path(path, depth=DEFAULT_AEL_DEPTH):
     rows, list_overflow = active_list(edges, depth)
 
     passes = []
-    values = []
+    sums = []
+    words = []
     beats = []
     for list_row in rows:
         row_passes = walk_row(list_row.row, list_row.pieces)
-        row_values = accumulate(row_passes)
+        row_sums = accumulate(row_passes)
+        row_words = [buffer_word(total) for total in row_sums]
         passes.append(row_passes)
-        values.append(row_values)
-        beats.extend(resolve_row(row_values, list_row.row, path.even_odd, path.clip))
+        sums.append(row_sums)
+        words.append(row_words)
+        beats.extend(resolve_row(row_words, list_row.row, path.even_odd, path.clip))
 
     overflow = record_overflow or list_overflow or path.op_error
     beats.append(end_beat(overflow))
-    return PathResult(path, records, ordered, merge_passes, rows, passes, values,
+    return PathResult(path, records, ordered, merge_passes, rows, passes, sums, words,
                       overflow, record_overflow, list_overflow, beats)
 
 
@@ -706,8 +719,8 @@ def output_beats(packets, depth=DEFAULT_AEL_DEPTH):
 
 
 def path_pixels(packets, index, depth=DEFAULT_AEL_DEPTH):
-    """Per-pixel 16-bit sums of path `index` of a stream, as rows of 256 values."""
-    return run_path(receive(packets)[index], depth).values
+    """Per-pixel CRB words of path `index` of a stream, as rows of 256 values."""
+    return run_path(receive(packets)[index], depth).words
 
 
 # Case files
@@ -728,7 +741,7 @@ def main():
     parser = argparse.ArgumentParser(description="Run the model on a case file.")
     parser.add_argument("case", help="NAME.in.hex")
     parser.add_argument("--depth", type=int, default=DEFAULT_AEL_DEPTH)
-    parser.add_argument("--path", type=int, help="dump the pixel sums of this path")
+    parser.add_argument("--path", type=int, help="dump the pixel sums and CRB words of this path")
     args = parser.parse_args()
 
     results = run(read_hex(args.case), args.depth)
@@ -741,12 +754,14 @@ def main():
         return 0
 
     result = results[args.path]
-    for row, row_values in enumerate(result.values):
+    for row in range(TILE_ROWS):
         for quad in range(QUAD_COUNT):
-            quad_values = row_values[4 * quad:4 * quad + 4]
-            if any(quad_values):
-                text = " ".join(f"{value:04x}" for value in quad_values)
-                print(f"row {row} quad {quad:2d}: {text}")
+            quad_sums = result.sums[row][4 * quad:4 * quad + 4]
+            quad_words = result.words[row][4 * quad:4 * quad + 4]
+            if any(quad_sums):
+                sums = " ".join(f"{value:05x}" for value in quad_sums)
+                words = " ".join(f"{value:04x}" for value in quad_words)
+                print(f"row {row} quad {quad:2d}: sums {sums}, words {words}")
     return 0
 
 

@@ -31,7 +31,7 @@ def box(x0, y0, x1, y1):
 
 
 def check(result):
-    return exact.check_path(result.path.segments, result.values,
+    return exact.check_path(result.path.segments, result.sums, result.words,
                             model.cut_sources(result), result.path.even_odd)
 
 
@@ -203,17 +203,40 @@ class Resolve(unittest.TestCase):
         self.assertEqual(model.alpha_of(2048, True), 128)
         self.assertEqual(model.alpha_of(6144, True), 128)
 
-    def test_windings_past_the_wrap(self):
-        # Nine loops wrap to -7.0 and eleven to -5.0, and both rules still read them right.
-        self.assertEqual(model.alpha_of(9 * 4096 & 0xFFFF, True), 255)
-        self.assertEqual(model.alpha_of(9 * 4096 & 0xFFFF, False), 255)
-        self.assertEqual(model.alpha_of(11 * 4096 & 0xFFFF, False), 255)
-        self.assertEqual(model.alpha_of(8 * 4096 & 0xFFFF, True), 0)
+    def test_buffer_word(self):
+        word = model.buffer_word
+        self.assertEqual(word(4095), 4095)
+        self.assertEqual(word(-4095 & model.SUM_MASK), 0xF001)
+        self.assertEqual(word(-4096 & model.SUM_MASK), 0xF000)
+        self.assertEqual(word(4096), 4096)
+        self.assertEqual(word(5120), 5120)
+        self.assertEqual(word(8192), 8192)
+        self.assertEqual(word(8 * 4096 + 2048), 10240)
+        self.assertEqual(word(-5 * 4096 - 1024 & model.SUM_MASK), 11264)
+
+        # Sixteen windings wrap to -16.0, which reads as 16.0 under both rules
+        self.assertEqual(word(16 * 4096 & model.SUM_MASK), 8192)
+        self.assertEqual(word(-16 * 4096 & model.SUM_MASK), 8192)
+
+    def test_word_reads_as_the_sum(self):
+        # Every sum, taken as a winding from -16 to just under 16, against its word
+        for total in range(1 << 17):
+            value = model.signed(total, 17)
+            word = model.buffer_word(total)
+            if -4096 <= value < 4096:
+                self.assertEqual(model.signed(word, 16), value)
+            else:
+                self.assertTrue(4096 <= word < 12288 and (word - value) % 8192 == 0, total)
+
+            magnitude = abs(value)
+            folded = min(magnitude % 8192, 8192 - magnitude % 8192)
+            self.assertEqual(model.alpha_of(word, False), min(255, (255 * magnitude + 2048) // 4096))
+            self.assertEqual(model.alpha_of(word, True), (255 * folded + 2048) // 4096)
 
     def test_rectangle_across_right_side(self):
         # A rectangle from x = 200 to 300 at origin 0 covers pixels 200 to 255 and nothing else.
         result = model.run_path(closed_path(box(3200, 0, 4800, 128)[::-1]))
-        for row in result.values:
+        for row in result.words:
             self.assertEqual(row[:200], [0] * 200)
             self.assertEqual(row[200:], [4096] * 56)
 
@@ -285,7 +308,7 @@ class ExactCheck(unittest.TestCase):
         for row in range(8):
             for pixel in range(256):
                 if len(cuts[row][pixel] | outcome.partial[row][pixel]) == cuts_wanted:
-                    result.values[row][pixel] = (result.values[row][pixel] + amount) & 0xFFFF
+                    result.sums[row][pixel] = (result.sums[row][pixel] + amount) & model.SUM_MASK
                     return check(result)
         self.fail("no pixel to perturb")
 
@@ -294,6 +317,54 @@ class ExactCheck(unittest.TestCase):
 
     def test_check_fails_past_the_bound(self):
         self.assertEqual(len(self.perturbed(1, exact.coverage_bound(1) + 16).violations), 1)
+
+    def test_check_fails_on_a_word_of_the_wrong_winding(self):
+        # Sixteen loops of the reproduction, with each word cut from the sum's low 16 bits
+        result = model.run_path(Windings.loops(16), depth=16)
+        self.assertEqual(check(result).violations, [])
+        result.words = [[total & 0xFFFF for total in row] for row in result.sums]
+        self.assertEqual(len(check(result).violations), 8 * 246)
+
+
+class Windings(unittest.TestCase):
+
+    @staticmethod
+    def loops(count, left=160, reverse=False, even_odd=False):
+        """`count` rectangles over the whole tile, from x = left (U4) to 300 pixels."""
+        shape = box(left, 0, 4800, 128)
+        return closed_path(*[shape[::-1] if reverse else shape] * count, even_odd=even_odd)
+
+    def beats(self, path):
+        return model.run_path(path, depth=16).beats
+
+    def test_fifteen_and_sixteen_loops_under_non_zero(self):
+        full = 0xFFFF_FFFF
+        expected = []
+        for row in range(8):
+            expected.append(0xFFFF_0000 | (2 << 32) | (row << 38))
+            expected.extend(full | (quad << 32) | (row << 38) for quad in range(3, 64))
+        expected.append(1 << 41)
+
+        for reverse in (False, True):
+            self.assertEqual(self.beats(self.loops(16, reverse=reverse)), expected)
+            self.assertEqual(self.beats(self.loops(15, reverse=reverse)), expected)
+
+    def test_sixteen_loops_under_even_odd(self):
+        self.assertEqual(self.beats(self.loops(16, even_odd=True)), [1 << 41])
+        self.assertEqual(len(self.beats(self.loops(15, even_odd=True))), 497)
+
+    def test_seventeen_loops_overflow(self):
+        beats = self.beats(self.loops(17))
+        self.assertEqual(len(beats), 497)
+        self.assertEqual(beats[-1], 1 << 41 | 1 << 42)
+
+    def test_half_pixel_left_edges(self):
+        # Pixel 10 sums to -8.0 or 8.0, which the word keeps as 2.0
+        for reverse in (False, True):
+            result = model.run_path(self.loops(16, left=168, reverse=reverse), depth=16)
+            self.assertEqual(abs(model.signed(result.sums[0][10], 17)), 8 * 4096)
+            self.assertEqual(result.words[0][10], 8192)
+            self.assertEqual(check(result).violations, [])
 
 
 if __name__ == "__main__":
