@@ -142,13 +142,18 @@ Edge stream         ``seg_valid``, ``seg_data``,      4.5 ns            12.0 ns 
                     ``seg_ready``
 Compositor link     ``pix_valid``, ``pix_data``,      5.7 ns            12.0 ns           25 fF
                     ``pix_ready``
-Test                ``scan_en``, ``test_mode``,       4.544 ns (40%)    12.0 ns (30%)     10 fF
-                    ``scan_in``, ``scan_out``
+Scan chains         ``scan_in``, ``scan_out``         4.544 ns (40%)    12.0 ns (30%)     10 fF
+Scan enable         ``scan_en``                       held at 0         12.0 ns (30%)     10 fF
+Test mode           ``test_mode``                     held at 0         held at 1         10 fF
 Reset               ``rst_n``                         see `Reset`_      see `Reset`_      10 fF
 ==================  ================================  ================  ================  ======
 
-In functional mode ``scan_en`` and ``test_mode`` are held at 0 by case
-analysis, so their budget matters only while they change. Sign-off of run f7
+A port held by case analysis launches no path, so the SDC's budgets on
+``scan_en`` in func and on ``test_mode`` in both modes time nothing. In shift
+mode ``scan_en`` is free, because the tester lowers it after the last shift
+edge and captures on the next one. Its paths to the scan flops' select pins
+and to the clock gates' test enables therefore get the 28 ns that its budget
+leaves of the shift period. Sign-off of run f7
 met every port budget at every corner. The tightest port paths are
 ``pix_ready`` into the output register (+0.473 ns of setup slack at ss), the
 hold of ``scan_in[0]`` (+0.21 ns at ff), the hold of ``pix_data[41]`` (+0.23 ns
@@ -199,9 +204,10 @@ Scan and test mode
 ------------------
 
 ``scan_en`` and ``test_mode`` come from the chip's test control. Both are held
-at 0 in functional mode and at 1 in shift mode. In shift mode every clock gate
-is open through its test enable, the flops take their scan inputs, and the
-reset synchronizer is bypassed.
+at 0 in functional mode. In shift mode ``test_mode`` is held at 1 and bypasses
+the reset synchronizer. ``scan_en`` is 1 while the chains shift, which opens
+every clock gate through its test enable and makes the flops take their scan
+inputs, and the tester lowers it for the capture edge.
 
 Scan is mux-D, with eight chains from ``scan_in[k]`` on the west edge to
 ``scan_out[k]`` on the east edge. In run f7 they hold 11,686 scan flops, 1,460
@@ -324,8 +330,8 @@ Constraints
 
 One SDC (``constraints/rast_top.sdc``) serves both modes, and the Tcl variable
 ``SIGNOFF_MODE`` selects ``func`` or ``shift``. It holds the clock and its
-uncertainty, the case analysis of ``scan_en`` and ``test_mode``, the drivers
-and loads above, the port budgets of the interface document counted from the
+uncertainty, the case analysis of ``test_mode`` and of ``scan_en`` in func,
+the drivers and loads above, the port budgets of the interface document counted from the
 mean clock arrival, the derates and the bound on the reset. Every exception
 carries its reason in a comment above it. The flow reads a second file,
 ``constraints/eco_reserve.sdc``, which holds slack for the two ECOs and is
