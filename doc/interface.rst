@@ -160,8 +160,8 @@ including its own. Configuration packets and reserved opcodes in between belong
 to it. For each path the block sends the quads that have any non-zero alpha, in
 row order and then in quad order within a row, and then exactly one end beat.
 Paths come out in the order of their end-of-path packets, and the beats of two
-paths never mix. A path with no segments, or one whose segments all miss the
-tile, sends only its end beat.
+paths never mix. A path with no segments, or one whose segments are all
+dropped by edge setup, sends only its end beat.
 
 As an example, take a tile packet at origin (0, 0) and a square path with
 corners (8, 2) and (16, 4) in pixels. Its left edge lies on the boundary
@@ -284,7 +284,10 @@ path, including the segments sent before it.
 **Full descriptor queue.** While the queue is full, the next end-of-path packet
 is not taken. ``seg_ready`` may fall before that packet arrives, since the
 block need not look at what comes next, and it rises again after resolve frees
-an entry. Nothing is lost, and the beats are those of a run without the stall.
+an entry. Resolve frees a path's entry when it queues the path's end beat, not
+when the compositor takes it. How many finished paths the block holds ahead of
+the compositor is free. Nothing is lost, and the beats are those of a run
+without the stall.
 
 **Sort banks.** A path that is being merged holds both banks of the edge-sort
 buffer. The records of the next path wait in edge setup until the last pass of

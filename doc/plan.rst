@@ -3,9 +3,9 @@ Felting-RAST specification
 
 Felting-RAST is the coverage rasterizer of the instrument-cluster display
 controller. It takes the path flattener's line segments, grouped by path, and
-returns the exact area that each path covers in every pixel of a 256x8-pixel
-tile, as 8-bit alpha for the compositor. It is one flat sky130hd block,
-``rast_top``, clocked at 88 MHz (11.36 ns), with eight SRAM macros.
+returns the exact winding-weighted area of each path in every pixel of a
+256x8-pixel tile, as 8-bit alpha for the compositor. It is one flat sky130hd
+block, ``rast_top``, clocked at 88 MHz (11.36 ns), with eight SRAM macros.
 
 This document is the reference for the RTL, the reference model in
 ``model/`` and the testbench. Port timing, register fields and the outcome of
@@ -239,6 +239,10 @@ sorter's output register holds the previous path's end, until the stepping
 stage takes it. W assumes that the register is free, as it is when the path
 arrives at an empty block.
 
+At the edge stream, W shows as ``seg_ready`` low for W + 2 cycles behind a path
+that enters an empty block, when the next path follows without gaps with 16 or
+more segments that each give a sort record inside the tile's rows.
+
 Stepping terms
 --------------
 
@@ -442,6 +446,10 @@ For the word v, with ``m = |v|`` (0 to 12287):
 * even-odd: ``t = m mod 8192``, ``f = t`` when ``t <= 4096`` else
   ``8192 - t``, and ``alpha = floor((255 * f + 2048) / 4096)``.
 
+The fill rule sees only the pixel's sum, so where regions of different winding
+meet inside a pixel, alpha differs from the covered area (two coincident loops,
+or two abutting loops of opposite direction).
+
 A pixel outside the path's clip rectangle gets alpha 0. A quad whose four
 alpha values are all 0 is not sent. After row 7 of a path resolve sends the
 end beat, whose alpha, quad and row fields are 0.
@@ -498,14 +506,16 @@ Throughput
 ----------
 
 The stated rate is four coverage pixels per cycle. The bench measures it on
-the sustained workload (``+test=workload``): back-to-back large filled paths,
-such as dial faces and panels, whose spans are mostly whole tile rows, with
-``pix_ready`` held high. ``coverage_pixels_per_cycle`` is the number of pixels
-with non-zero alpha in the output beats, over the cycles from the first
-accepted packet to the last output beat. Every stall inside that window
-counts, including the wait for the sorter between paths. The goal is 3.9; four
-lanes give at most 4.0. The same run prints ``output_pixels_per_cycle``, four
-pixels per beat other than end beats, over all cycles after reset.
+the sustained workload (``+test=workload``): back-to-back filled rectangles,
+circles of 32 segments, quadrilaterals and pentagons that each cover nearly
+the whole tile, with ``pix_ready`` held high. ``coverage_pixels_per_cycle``
+is the number of pixels with non-zero alpha in the output beats, over the
+cycles from the first accepted packet to the last output beat. Every stall
+inside that window counts, including the wait for the sorter between paths.
+The goal is 3.9 for these paths; four lanes give at most 4.0. Paths with more
+edges in the tile's rows, or with less of the tile covered, can give less. The
+same run prints ``output_pixels_per_cycle``, four pixels per beat other than
+end beats, over all cycles after reset.
 
 Clocks, modes and scan
 ----------------------
@@ -1232,8 +1242,8 @@ one. Each must close in one cycle within the stage budget.
   entry and shifts the entries to its right.
 * The sorter's compare and advance takes one record per cycle. The compare
   picks the run whose head goes out, and the next compare needs that run's new
-  head from the prefetch register. This loop keeps 1.5 ns of setup slack for
-  the tie-break ECO.
+  head from the prefetch register. This loop keeps setup slack for the
+  tie-break ECO (see *ECO reserves*).
 * The band walker picks the next two cutting pieces of a quad and marks them
   issued, once per pass.
 * The accumulator adds the passes of a quad, one 17-bit add per cycle.

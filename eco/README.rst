@@ -39,8 +39,8 @@ cell is needed because ABC otherwise maps the loop from the compare's inner
 nodes and leaves both kept nets without a load. On run g4 every earlier form
 of the patch rebuilt or copied the compare on the run heads and cost 1.81 ns
 on the loop (*ECO rehearsal on run g4*), which is why the base changed. The
-reserve is back at 1.5 ns until the split form is rehearsed on the rebuilt
-placement.
+reserve that the loop keeps for the patch is given in the specification's
+*ECO reserves*.
 
 The sort order shows at the ports only where a row needs more edges than the
 list holds, because the list drops the edges that find it full. The change
