@@ -14,7 +14,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/design.json b/design.jso
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -310,7 +310,10 @@
+@@ -313,7 +313,10 @@
  **An edge that finds the list full.** When a row needs more edges than the
  list holds (``AEL_DEPTH``), the edge that arrives at the full list is dropped,
  and so is every later edge of that row. Edges of later rows are inserted as
@@ -54,14 +54,14 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  While a path's last pass streams out, the next path is written into the other
  bank. Its merge starts once that last pass has ended.
  
-@@ -1185,10 +1195,11 @@
+@@ -1240,10 +1250,11 @@
    changes the whole list in one cycle. A step is an add with the remainder
    carry in every entry, and an insert compares the incoming left end with every
    entry and shifts the entries to its right.
 -* The sorter's compare and advance takes one record per cycle. The compare
 -  picks the run whose head goes out, and the next compare needs that run's new
--  head from the prefetch register. This loop keeps 1.5 ns of setup slack for
--  the tie-break ECO.
+-  head from the prefetch register. This loop keeps setup slack for the
+-  tie-break ECO (see *ECO reserves*).
 +* The sorter's compare and advance takes one record per cycle. The compare of
 +  the two heads' 8-bit keys picks the run whose head goes out, and the next
 +  compare needs that run's new head from the prefetch register. The less-than
@@ -69,7 +69,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
 +  direction bits in one last gate, so the tie-break adds one gate to the loop.
  * The band walker picks the next two cutting pieces of a quad and marks them
    issued, once per pass.
- * The accumulator adds the passes of a quad, one 16-bit add per cycle.
+ * The accumulator adds the passes of a quad, one 17-bit add per cycle.
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/README.rst b/model/README.rst
 --- a/model/README.rst
 +++ b/model/README.rst
@@ -85,7 +85,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/README.rst b/model
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -627,6 +627,100 @@
+@@ -664,6 +664,100 @@
      return stream
  
  
@@ -186,7 +186,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/mod
  # Checks and output
  
  class Summary:
-@@ -778,7 +872,7 @@
+@@ -815,7 +909,7 @@
      CASES.mkdir(parents=True, exist_ok=True)
      total = Summary()
      builders = [("directed", directed), ("random_a", random_a), ("random_b", random_b),
@@ -198,7 +198,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/mod
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/model/rast_model.py
 --- a/model/rast_model.py
 +++ b/model/rast_model.py
-@@ -207,8 +207,13 @@
+@@ -208,8 +208,13 @@
  
  # Edge sort
  
@@ -213,7 +213,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/mo
      runs = [[record] for record in records]
      passes = 0
      while len(runs) > 1:
-@@ -221,7 +226,7 @@
+@@ -222,7 +227,7 @@
              out = []
              i = j = 0
              while i < len(left) and j < len(right):
@@ -296,7 +296,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/READM
  Light gaps drop ``seg_valid`` for one to four cycles after one transfer in
  eight. Heavy gaps drop it for one to twelve cycles after one transfer in four,
  and for 100 to 599 cycles after one in 256, which lets the block run dry in
-@@ -238,6 +245,7 @@
+@@ -240,6 +247,7 @@
  ``+test=overflow +seed=4 +stall``     22,421   0.6
  ``+test=reset +seed=3``               64,490   1.6
  ``+test=workload``                    27,211   1.0

@@ -110,9 +110,9 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  inside the block. The descriptor queue holds four paths. ``seg_ready`` stays
  low for an end-of-path packet while the queue is full.
  
-@@ -443,9 +443,11 @@
- * even-odd: ``t = m mod 8192``, ``f = t`` when ``t <= 4096`` else
-   ``8192 - t``, and ``alpha = floor((255 * f + 2048) / 4096)``.
+@@ -460,9 +460,11 @@
+ meet inside a pixel, alpha differs from the covered area (two coincident loops,
+ or two abutting loops of opposite direction).
  
 -A pixel outside the path's clip rectangle gets alpha 0. A quad whose four
 -alpha values are all 0 is not sent. After row 7 of a path resolve sends the
@@ -125,7 +125,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  
  ===================  ==========  ===========================================
  Output beat          Bits        Meaning
-@@ -1206,8 +1208,12 @@
+@@ -1261,8 +1263,12 @@
  * The handshake state of both links, of the descriptor queue and of the row
    interlock.
  
@@ -167,7 +167,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/mod
  
      def clip(self, x_min=0, x_max=255, y_min=0, y_max=7):
          self.packet(model.clip_packet(x_min, x_max, y_min, y_max))
-@@ -721,6 +721,73 @@
+@@ -758,6 +758,73 @@
      return stream
  
  
@@ -241,7 +241,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/mod
  # Checks and output
  
  class Summary:
-@@ -872,7 +939,8 @@
+@@ -909,7 +976,8 @@
      CASES.mkdir(parents=True, exist_ok=True)
      total = Summary()
      builders = [("directed", directed), ("random_a", random_a), ("random_b", random_b),
@@ -254,7 +254,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/gen_cases.py b/mod
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/model/rast_model.py
 --- a/model/rast_model.py
 +++ b/model/rast_model.py
-@@ -47,6 +47,7 @@
+@@ -48,6 +48,7 @@
      origin_x: int = 0
      origin_y: int = 0
      even_odd: bool = False
@@ -262,7 +262,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/mo
      clip: tuple = FULL_CLIP
  
  
-@@ -55,6 +56,7 @@
+@@ -56,6 +57,7 @@
      """One path as accepted: segments in tile U4, and its descriptor."""
      segments: list = field(default_factory=list)
      even_odd: bool = False
@@ -270,7 +270,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/mo
      clip: tuple = FULL_CLIP
      op_error: bool = False
  
-@@ -74,6 +76,7 @@
+@@ -75,6 +77,7 @@
  
      if opcode == OP_END:
          path.even_odd = config.even_odd
@@ -278,7 +278,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/mo
          path.clip = config.clip
          return path
  
-@@ -82,6 +85,7 @@
+@@ -83,6 +86,7 @@
              config.origin_x = field_bits(packet, 60, 50)
              config.origin_y = field_bits(packet, 49, 39)
              config.even_odd = bool(field_bits(packet, 38, 38))
@@ -286,7 +286,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/mo
          else:
              config.clip = (field_bits(packet, 39, 32), field_bits(packet, 31, 24),
                             field_bits(packet, 18, 16), field_bits(packet, 10, 8))
-@@ -116,9 +120,10 @@
+@@ -117,9 +121,10 @@
      return OP_END << 62
  
  
@@ -300,36 +300,36 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/rast_model.py b/mo
  
  
  def clip_packet(x_min, x_max, y_min, y_max):
-@@ -624,13 +629,15 @@
+@@ -633,13 +638,15 @@
      return (1 << 41) | (int(overflow) << 42)
  
  
--def resolve_row(values, row, even_odd, clip):
-+def resolve_row(values, row, even_odd, clip, threshold=0):
+-def resolve_row(words, row, even_odd, clip):
++def resolve_row(words, row, even_odd, clip, threshold=0):
      beats = []
      for quad in range(QUAD_COUNT):
          alphas = []
          for lane in range(4):
              pixel = 4 * quad + lane
-             alpha = alpha_of(values[pixel], even_odd) if visible(clip, pixel, row) else 0
+             alpha = alpha_of(words[pixel], even_odd) if visible(clip, pixel, row) else 0
 +            if alpha < threshold:
 +                alpha = 0
              alphas.append(alpha)
          if any(alphas):
              beats.append(pixel_beat(alphas, quad, row))
-@@ -678,7 +685,7 @@
-         row_values = accumulate(row_passes)
+@@ -691,7 +698,7 @@
          passes.append(row_passes)
-         values.append(row_values)
--        beats.extend(resolve_row(row_values, list_row.row, path.even_odd, path.clip))
-+        beats.extend(resolve_row(row_values, list_row.row, path.even_odd, path.clip, path.threshold))
+         sums.append(row_sums)
+         words.append(row_words)
+-        beats.extend(resolve_row(row_words, list_row.row, path.even_odd, path.clip))
++        beats.extend(resolve_row(row_words, list_row.row, path.even_odd, path.clip, path.threshold))
  
      overflow = record_overflow or list_overflow or path.op_error
      beats.append(end_beat(overflow))
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -262,6 +262,31 @@
+@@ -285,6 +285,31 @@
          self.assertEqual(paths[0].clip, (1, 2, 3, 4))
          self.assertTrue(paths[0].op_error)
  
@@ -572,7 +572,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/READM
  Light gaps drop ``seg_valid`` for one to four cycles after one transfer in
  eight. Heavy gaps drop it for one to twelve cycles after one transfer in four,
  and for 100 to 599 cycles after one in 256, which lets the block run dry in
-@@ -246,6 +252,7 @@
+@@ -248,6 +254,7 @@
  ``+test=reset +seed=3``               64,490   1.6
  ``+test=workload``                    27,211   1.0
  ``+test=seam``                         2,672   0.1
