@@ -111,8 +111,8 @@ The budget is the time that the neighbour takes outside the block, counted
 from the clock edge as it arrives, on average, at the block's registers. It
 holds in both directions of an interface, and the minimum delay is 0. The block
 has the rest of the cycle, which the specification works out in its section
-*Timing budget*. In shift mode ``scan_en`` and ``test_mode`` are held at 1, and
-every other port has 30% of the shift period outside the block.
+*Timing budget*. In shift mode ``test_mode`` is held at 1, and every other
+port, ``scan_en`` included, has 30% of the shift period outside the block.
 
 Handshakes
 ----------
@@ -368,7 +368,9 @@ Scan
 ----
 
 In functional mode ``scan_en`` and ``test_mode`` must be held at 0. In shift
-mode both are held at 1 and ``clk`` runs at the shift period of the
-specification's section *Clocks, modes and scan*. The flow inserts the chains,
+mode ``test_mode`` is held at 1 and ``clk`` runs at the shift period of the
+specification's section *Clocks, modes and scan*. ``scan_en`` is 1 while the
+chains shift, and it falls for the capture edge within its budget after the
+last shift edge. The flow inserts the chains,
 each running from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the
 east edge.

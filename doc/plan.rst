@@ -522,12 +522,14 @@ Clocks, modes and scan
 
 There is one clock, ``clk``, and one reset, ``rst_n``.
 
-=========  ===========  =============  ==============
-Mode       ``scan_en``  ``test_mode``  ``clk`` period
-=========  ===========  =============  ==============
-func       0            0              11.36 ns
-shift      1            1              40 ns
-=========  ===========  =============  ==============
+=========  ================================  =============  ==============
+Mode       ``scan_en``                       ``test_mode``  ``clk`` period
+=========  ================================  =============  ==============
+func       0                                 0              11.36 ns
+shift      1 while shifting, 0 for capture   1              40 ns
+=========  ================================  =============  ==============
+
+In shift mode the SDC holds ``test_mode`` and times ``scan_en`` as a signal.
 
 Register groups with an enable (list entries, the walker's row copy, lane
 stages, sorter prefetch, configuration) are clocked through ``clock_gate`` on
