@@ -25,7 +25,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PLACED := $(BUILD)/5_repair.odb
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 
-.PHONY: synth floorplan place cts global-route route route-repair antenna final signoff ci-flow ci-function ci check-floorplan check-area check-reserve check-budget check-x check-synth-repeat scan-flush early kit adopt clean FORCE
+.PHONY: synth floorplan place cts global-route route route-repair antenna final signoff ci-flow ci-function ci check-floorplan check-area check-reserve check-scan-enable check-budget check-x check-synth-repeat scan-flush early kit adopt clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -304,6 +304,10 @@ check-area: $(BUILD)/synth.v
 check-reserve: $(PLACED)
 	$(OPENROAD) -db $(PLACED) scripts/eco_reserve.tcl
 
+# Setup and hold of scan_en in shift, which no repair of the flow times
+check-scan-enable: $(PLACED)
+	$(OPENROAD) -db $(PLACED) scripts/scan_enable.tcl
+
 # Area by region and the cut count of the list region
 check-budget: $(PLACED)
 	$(OPENROAD) -db $(PLACED) scripts/area_budget.tcl
@@ -312,7 +316,7 @@ check-budget: $(PLACED)
 early: $(PLACED)
 	signoff run signoff/$(TOP).toml --early $(PLACED)
 
-ci-flow: place check-floorplan check-reserve
+ci-flow: place check-floorplan check-reserve check-scan-enable
 
 # Scan flush on the placed netlist, whose chains are already stitched
 5_repair_netlist.after   := 5_repair

@@ -264,5 +264,11 @@ set density_stages {
 set port_buffer sky130_fd_sc_hd__buf_4
 # Each tie cell sits within 5 um of its load.
 set tie_separation 5
+# The scan enable tree: groups of at most 24 select pins under a buf_4, and at most 12
+# buffers under each buffer above them. In shift the tree must settle within 28 ns.
+set scan_enable_leaf_fanout 24
+set scan_enable_leaf_buffer sky130_fd_sc_hd__buf_4
+set scan_enable_fanout 12
+set scan_enable_buffer sky130_fd_sc_hd__buf_8
 # Repair aims at zero slack. The placed target allows -0.57 ns.
 set setup_margin 0.0
