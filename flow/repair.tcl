@@ -66,11 +66,10 @@ while {[llength $items] > $limit} {
     foreach group [split_groups $items $limit] {
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
-        set name scan_en_tree_${level}_$index
-        set inst [odb::dbInst_create $block $master $name]
+        set inst [odb::dbInst_create $block $master scan_en_tree_buffer_${level}_$index]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block scan_en_tree_${level}_$index]
         [$inst findITerm X] connect $net
         foreach item $group {
             set iterm [lindex $item 2]
