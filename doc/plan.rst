@@ -537,6 +537,16 @@ stages, sorter prefetch, configuration) are clocked through ``clock_gate`` on
 inserted by the flow after floorplanning, in 8 chains of about equal length.
 In ``test_mode`` the reset synchronizer is bypassed.
 
+``scan_en`` reaches 11,848 select pins (scan flops and clock-gate test
+enables), and in shift it must settle within the 28 ns that its 12.0 ns
+budget leaves of the period. The placement repair builds its tree before any
+other buffering: the pins are split in halves across the longer side of their
+bounding box until each group has at most 24, each group gets a ``buf_4`` at
+its centre, and the buffers are grouped the same way, at most 12 under a
+``buf_8``, level by level, up to the port buffer (512, 64 and 8 buffers).
+Buffering for slew alone gave a chain of ``buf_16`` cells with about 120 pins
+each, 34 ns long at ss.
+
 Floorplan
 ---------
 

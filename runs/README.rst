@@ -67,6 +67,8 @@ m2      0628180  make, global route      -1.192    -82.6   0.05      n/a       n
 f22     0628180  f21 closure hold, sign  -0.584    -12.4   0.041     0         0         74,579  n/a
 f22e    a043f18  f22 electrical, signoff -0.584    -12.4   0.041     0         0         74,579  n/a
 m3      8bbb318  make, detailed route    -0.82     -35.6   -0.01     0         0         74,926  n/a
+m4      f26239c  make, tree stage        -0.51     -3.26   0.04      not run   not run   75,164  n/a
+t1      62ed2f0  m4 placed, scan tree    -0.16     -1.50   not run   not run   not run   75,164  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -74,6 +76,10 @@ area after scan insertion, which sets the outline.
 
 Records:
 
+* ``m5.rst``: runs m4 and m5, ``make`` from clean clones after the sums were
+  widened for windings up to the list depth and ``scan_en`` was timed in
+  shift; the scan enable chain that m4 showed, and the tree that replaced it
+  (trial t1 on m4's global placement).
 * ``r1.rst``: the first placed runs of the whole design (r1 to r3), and how
   the list depth and the row-end flag were settled before them.
 * ``g1.rst``: the first global route, which overflows in the list region.
