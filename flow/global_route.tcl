@@ -76,8 +76,13 @@ if {$route_repair} {
             estimate_parasitics -global_routing
         }
         repair_setup
+        # Hold repair here leaves paths that are short of setup alone. Allowed to break
+        # setup, it put four dlygate4sd3_1 cells on lane 2's path from pass_slot1 to
+        # cased1 in run m5, where the stage gates' clocks differ by 0.7 ns at ff, and the
+        # stage ended at -4.19 ns. Hold is repaired again with extracted parasitics
+        # after routing.
         unset_case_analysis [get_ports {scan_en test_mode}]
-        repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+        repair_timing -hold -hold_margin $hold_margin
         set_case_analysis 0 [get_ports {scan_en test_mode}]
         legalize -max_displacement $legalize_reach
         set report $out/7_congestion_repair_$round.rpt
