@@ -313,8 +313,9 @@ four exact-area lanes 24,300 and the band walker 9,900. At a depth of 16 the
 count is 65,500, the nearest to the plan that the accepted range of 16 to 32
 allows, so the depth is 16. Edge setup drops the edges right of the tile, so
 a row can hold ``AEL_DEPTH`` edges of one direction: a row that the list holds
-without overflow winds at most 16 times either way, which the sums of the walker,
-the lanes and the accumulator hold (see *Accumulator and coverage row buffer*).
+without overflow winds at most 16 times either way, which the sums of the
+walker, the lanes and the accumulator hold (see *Accumulator and coverage row
+buffer*).
 
 Size
 ----
@@ -415,9 +416,9 @@ The CRB is four 256x32 macros. Pixel (x, y) of the tile lives in macro
 A quad touches the same word half in all four macros.
 
 The accumulator adds the lane values of a quad's passes and writes the sum's
-word (below) once, on the last pass, with the byte mask of the half. A quad is issued once
-per row of a path, so the buffer is never read to accumulate, and the two
-quads of one word never interfere. Every sum wraps modulo 2^17 (a 17-bit
+word (below) once, on the last pass, with the byte mask of the half. A quad is
+issued once per row of a path, so the buffer is never read to accumulate, and
+the two quads of one word never interfere. Every sum wraps modulo 2^17 (a 17-bit
 two's complement value s with 12 fraction bits, covering -16 to just under 16).
 A row that the list holds without overflow has at most ``AEL_DEPTH`` pieces,
 so its true sum lies within +-16 pixels, and modulo 2^17 only +16 and -16 meet,
@@ -544,8 +545,6 @@ other buffering: the pins are split in halves across the longer side of their
 bounding box until each group has at most 24, each group gets a ``buf_4`` at
 its centre, and the buffers are grouped the same way, at most 12 under a
 ``buf_8``, level by level, up to the port buffer (512, 64 and 8 buffers).
-Buffering for slew alone gave a chain of ``buf_16`` cells with about 120 pins
-each, 34 ns long at ss.
 
 Floorplan
 ---------

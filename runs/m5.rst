@@ -55,7 +55,41 @@ estimated from placement), which ``make ci`` now runs on the placed design and
 which fails on m4's placed database. Hold in shift is repaired with the other
 hold paths after the tree stage, where the test controls are freed.
 
-Run m5 (``62ed2f0``)
+Run m5 (``2afe255``)
 --------------------
 
-Not finished at this record's commit; see below.
+m5 is ``make signoff`` from a clean clone on 10 threads. At ``62ed2f0`` CI's
+rehearsal found that the tree's buffers and nets shared names, which Icarus
+refused in the placed netlist, and ``2afe255`` renamed the buffers; m5 went on
+from placement repair with it. Placed, it reads as trial t1 did (-0.16 ns, TNS
+-1.50 ns). After the tree stage, func reads -0.23 ns (TNS -3.04 ns) with hold
++0.03 ns (m4 -0.51 ns), and ``scripts/scan_enable.tcl`` with propagated clocks::
+
+    scan_enable: setup slow slack +19.539 ns at u_resolve.g_touched[3].u_gate.u_cell/SCE (propagated clock)
+    scan_enable: hold  slow slack +1.328 ns at u_edge_sort.g_reader[0].u_reader.g_slot[2].record[29]$_DFF_P_/SCE (propagated clock)
+    scan_enable: setup fast slack +24.794 ns at u_resolve.g_touched[3].u_gate.u_cell/SCE (propagated clock)
+    scan_enable: hold  fast slack +0.452 ns at u_edge_setup.record[6]$_SDFFCE_PN0P_/SCE (propagated clock)
+    scan_enable: PASS
+
+Global route failed the route gate at -4.191 ns (TNS -143.3 ns) without
+overflow. Its first repair round took setup from -1.757 ns to -0.524 ns, and
+its hold repair then put delay cells on setup paths, so the second round
+started at -2.309 ns and reached -0.589 ns before its own hold repair (189
+buffers) gave -4.191 ns. The worst path, lane 2's pass register to its case
+register, carried four ``dlygate4sd3_1`` of about 1.3 ns each at ss::
+
+    6.816 v g_lane[2].u_lane.pass_slot1[56]$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_2)
+    8.185 v hold5134/X (sky130_fd_sc_hd__dlygate4sd3_1)
+    8.541 v _077787_/Y (sky130_fd_sc_hd__xnor2_4)
+    9.902 v hold5135/X (sky130_fd_sc_hd__dlygate4sd3_1)
+    ...
+   19.459 v hold5097/X (sky130_fd_sc_hd__dlygate4sd3_1)
+   21.098 v hold5098/X (sky130_fd_sc_hd__dlygate4sd3_1)
+   21.098 v g_lane[2].u_lane.cased1[37]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_4)
+
+At ff the pass register's gated clock arrives at 2.02 ns and the case
+register's at 2.71 ns, so the short branch of the same ``xnor2_4`` to
+``cased1[40]`` needed 0.7 ns, and the repair, allowed to break setup, delayed
+the shared net. ``0944fd2`` lets the stage's hold repair leave paths that are
+short of setup alone (hold is repaired again after routing with extracted
+parasitics), and m5 went on from global route with it.

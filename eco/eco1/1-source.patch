@@ -54,7 +54,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  While a path's last pass streams out, the next path is written into the other
  bank. Its merge starts once that last pass has ended.
  
-@@ -1240,10 +1250,11 @@
+@@ -1251,10 +1261,11 @@
    changes the whole list in one cycle. A step is an add with the remainder
    carry in every entry, and an insert compares the incoming left end with every
    entry and shifts the entries to its right.
@@ -296,7 +296,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/READM
  Light gaps drop ``seg_valid`` for one to four cycles after one transfer in
  eight. Heavy gaps drop it for one to twelve cycles after one transfer in four,
  and for 100 to 599 cycles after one in 256, which lets the block run dry in
-@@ -240,6 +247,7 @@
+@@ -239,6 +246,7 @@
  ``+test=overflow +seed=4 +stall``     22,421   0.6
  ``+test=reset +seed=3``               64,490   1.6
  ``+test=workload``                    27,211   1.0

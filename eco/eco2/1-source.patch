@@ -110,7 +110,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  inside the block. The descriptor queue holds four paths. ``seg_ready`` stays
  low for an end-of-path packet while the queue is full.
  
-@@ -460,9 +460,11 @@
+@@ -461,9 +461,11 @@
  meet inside a pixel, alpha differs from the covered area (two coincident loops,
  or two abutting loops of opposite direction).
  
@@ -125,7 +125,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/doc/plan.rst b/doc/plan.
  
  ===================  ==========  ===========================================
  Output beat          Bits        Meaning
-@@ -1261,8 +1263,12 @@
+@@ -1272,8 +1274,12 @@
  * The handshake state of both links, of the descriptor queue and of the row
    interlock.
  
@@ -572,7 +572,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/READM
  Light gaps drop ``seg_valid`` for one to four cycles after one transfer in
  eight. Heavy gaps drop it for one to twelve cycles after one transfer in four,
  and for 100 to 599 cycles after one in 256, which lets the block run dry in
-@@ -248,6 +254,7 @@
+@@ -247,6 +253,7 @@
  ``+test=reset +seed=3``               64,490   1.6
  ``+test=workload``                    27,211   1.0
  ``+test=seam``                         2,672   0.1
