@@ -10,8 +10,11 @@ set route_reserve {met1 0.20 met2 0.20 met3 0.20 met4 0.20}
 set route_congestion_rounds 30
 # Repair with route parasitics, see flow/global_route.tcl
 set route_repair 1
-# Rounds of it; the second runs only while setup is still short
-set route_repair_rounds 2
+# Rounds of it; each after the first runs only while setup is still short. In run m5
+# the second round reached -0.558 ns, its incremental route ended congested, and every
+# net routed again read -1.502 ns with no round left to repair it, so a third round
+# repairs against that route.
+set route_repair_rounds 3
 # How far the legalizer may move a cell after repair at global route (um, x and y)
 set legalize_reach {1000 200}
 # Antenna repair by jumpers at global route
