@@ -93,3 +93,14 @@ register's at 2.71 ns, so the short branch of the same ``xnor2_4`` to
 the shared net. ``0944fd2`` lets the stage's hold repair leave paths that are
 short of setup alone (hold is repaired again after routing with extracted
 parasitics), and m5 went on from global route with it.
+
+With that change the global route failed the gate again, at -1.502 ns (TNS
+-107.9 ns, hold -0.12 ns), without overflow. The first round's hold repair no
+longer cost setup: the second round started at -1.477 ns (-2.309 ns before)
+and its setup repair reached -0.558 ns. Its incremental route then ended
+congested, and the stage routed every net again, as it does in that case, with
+no round left to repair against that route. The worst paths were the lanes'
+multiplier stages (lane 0's ``squared1`` to ``product1``, lane 2's ``cased0``
+to ``squared0``), then the sorter at -0.76 ns and the list at -0.72 ns.
+``dd98836`` gives the stage a third round, and m5 went on from global route
+with it.
