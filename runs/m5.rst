@@ -104,3 +104,21 @@ multiplier stages (lane 0's ``squared1`` to ``product1``, lane 2's ``cased0``
 to ``squared0``), then the sorter at -0.76 ns and the list at -0.72 ns.
 ``dd98836`` gives the stage a third round, and m5 went on from global route
 with it.
+
+With three rounds the stage read -0.704 ns (TNS -21.6 ns, hold +0.03 ns)
+without overflow, still short of the gate: the third round took the rerouted
+-1.502 ns to -0.593 ns, and its incremental route, which did not congest, left
+-0.704 ns. The worst paths were the sorter's ``pass_shift`` to a reader's
+``read_count`` (-0.70 ns), the walker's ``counted`` to ``queue_count``
+(-0.59 ns, the span sum's test for zero among its logic), the sorter's
+``source`` to ``left_second`` (-0.46 ns) and lane 0's multiplier (-0.41 ns).
+``e4de124`` gives the stage a fourth round, and m5 went on from global route
+with it.
+
+=============================  ==========  ==========  =============
+m5, global route               WNS (ns)    TNS (ns)    Hold (ns)
+=============================  ==========  ==========  =============
+2 rounds, hold may cost setup  -4.191      -143.3      +0.01
+2 rounds                       -1.502      -107.9      -0.12
+3 rounds                       -0.704      -21.6       +0.03
+=============================  ==========  ==========  =============
