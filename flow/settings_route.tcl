@@ -13,8 +13,10 @@ set route_repair 1
 # Rounds of it; each after the first runs only while setup is still short. In run m5
 # the second round reached -0.558 ns, its incremental route ended congested, and every
 # net routed again read -1.502 ns with no round left to repair it. A third round took
-# that to -0.593 ns and its incremental route to -0.704 ns, so a fourth follows.
-set route_repair_rounds 4
+# that to -0.593 ns and its incremental route to -0.704 ns. A fourth reached -0.568 ns,
+# but its incremental route overflowed four gcells by one track beside lane 3 and the
+# accumulator, and every net routed again read -1.959 ns, so the stage keeps three.
+set route_repair_rounds 3
 # How far the legalizer may move a cell after repair at global route (um, x and y)
 set legalize_reach {1000 200}
 # Antenna repair by jumpers at global route

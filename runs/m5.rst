@@ -122,3 +122,30 @@ m5, global route               WNS (ns)    TNS (ns)    Hold (ns)
 2 rounds                       -1.502      -107.9      -0.12
 3 rounds                       -0.704      -21.6       +0.03
 =============================  ==========  ==========  =============
+
+A fourth round (``e4de124``) started at -0.717 ns and its repair reached
+-0.568 ns, but its incremental route overflowed four gcells by one track each
+beside lane 3 and the accumulator (about x = 2,460 um, y = 462 to 524 um,
+nets of ``g_lane[3]`` and ``crb_wr_data`` among them). The stage then routed
+every net again and read -1.959 ns (TNS -195.5 ns, hold -0.82 ns), lane 2's
+multiplier output to its rounding stage at the worst. The flow keeps three
+rounds (``-0.704 ns``), and m5 has no detailed route.
+
+Not done
+--------
+
+m5 has not passed the route gate, so there is no detailed route, sign-off,
+ECO revision or view of the current RTL and SDC. The loss each time comes from
+the route of every net that follows a congested incremental route, which a
+one-track overflow in four gcells set off. What adds to the congestion beside
+the lanes and the accumulator (the 584 tree buffers, the wider lane and
+accumulator sums, or repair's buffers) was not read from the congestion map,
+and neither the tree's leaf size nor a route of the overflowing nets alone was
+tried. ``scan_en`` in shift has been read only by the project's estimate, not
+by sign-off's extraction.
+
+=============================  ==========  ==========  =============
+m5, global route               WNS (ns)    TNS (ns)    Hold (ns)
+=============================  ==========  ==========  =============
+4 rounds                       -1.959      -195.5      -0.82
+=============================  ==========  ==========  =============
