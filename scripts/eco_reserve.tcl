@@ -1,43 +1,14 @@
 # Slack of the two ECO stages on a placed or routed database, with their reserves held
 # [SPEF=EXTRACTED.spef] openroad -exit -no_init -db DATABASE scripts/eco_reserve.tcl
-source flow/common.tcl
-
-proc fail {message} {
-    puts "eco_reserve: FAIL $message"
-    exit 1
-}
-
-if {[ord::get_db_block] eq "NULL"} {
-    fail "no database was loaded (give it with -db)"
-}
-read_libraries
-
-# A database with its clock tree (the tree stage's trunk driver clk_trunk_0) is timed
-# with propagated clocks, as sign-off times it. With ideal clocks, run g6's global
-# route read +0.06 ns beyond the sorter loop's reserve where the propagated clock
-# gives -0.02 ns.
-set ::clock_tree_built [expr {[[ord::get_db_block] findInst clk_trunk_0] ne "NULL"}]
-read_constraints
+source scripts/timing_check.tcl
 
 # Parasitics
 # A placed database is read with wire estimates, and the placed target of the
 # specification allows 5% of the period there. On the routed base, with the extracted
 # parasitics that SPEF names, the slack beyond each reserve must be at least zero.
-if {[info exists ::env(SPEF)]} {
-    if {![file readable $::env(SPEF)]} {
-        fail "no extracted parasitics at $::env(SPEF)"
-    }
-    read_spef -corner slow $::env(SPEF)
-    read_spef -corner fast $::env(SPEF)
+if {[open_timing_check eco_reserve func]} {
     set allowance 0.0
 } else {
-    set_wire_parasitics
-    # Wires from global route where the database has it, else from placement
-    if {[grt::have_routes]} {
-        estimate_parasitics -global_routing
-    } elseif {[catch {estimate_parasitics -placement} message]} {
-        fail "no placement to estimate wires from: $message"
-    }
     set allowance [expr {-0.05 * [get_property [get_clocks clk] period]}]
 }
 # The reserves and their paths, as constraints/eco_reserve.sdc sets them

@@ -1,34 +1,7 @@
 # Setup and hold of scan_en in shift on a placed or routed database, at both corners
 # [SPEF=EXTRACTED.spef] openroad -exit -no_init -db DATABASE scripts/scan_enable.tcl
-source flow/common.tcl
-
-proc fail {message} {
-    puts "scan_enable: FAIL $message"
-    exit 1
-}
-
-if {[ord::get_db_block] eq "NULL"} {
-    fail "no database was loaded (give it with -db)"
-}
-read_libraries
-set ::clock_tree_built [expr {[[ord::get_db_block] findInst clk_trunk_0] ne "NULL"}]
-read_constraints shift
-
-# Parasitics
-if {[info exists ::env(SPEF)]} {
-    if {![file readable $::env(SPEF)]} {
-        fail "no extracted parasitics at $::env(SPEF)"
-    }
-    read_spef -corner slow $::env(SPEF)
-    read_spef -corner fast $::env(SPEF)
-} else {
-    set_wire_parasitics
-    if {[grt::have_routes]} {
-        estimate_parasitics -global_routing
-    } elseif {[catch {estimate_parasitics -placement} message]} {
-        fail "no placement to estimate wires from: $message"
-    }
-}
+source scripts/timing_check.tcl
+open_timing_check scan_enable shift
 
 # Worst path from the port at each corner
 set short {}
