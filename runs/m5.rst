@@ -149,3 +149,7 @@ m5, global route               WNS (ns)    TNS (ns)    Hold (ns)
 =============================  ==========  ==========  =============
 4 rounds                       -1.959      -195.5      -0.82
 =============================  ==========  ==========  =============
+
+``placed_m5.png`` is m5's global-route database after the fourth round, drawn
+by ``scripts/layout_picture.py`` from its DEF: rows, straps and the eight
+macros, with no detailed wires yet.
