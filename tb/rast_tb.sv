@@ -73,8 +73,8 @@ module rast_tb;
   bit          force_ready_low = 1'b0;
   bit          checking = 1'b1;
 
-  // The calling process runs on after $finish in Verilator. The bench prints only
-  // the first failure and check the flag before the pass line.
+  // A failure ends the run with $fatal, so that Verilator and Icarus both exit
+  // with a non-zero status. Only the first failure is printed.
   bit failed = 1'b0;
 
   task automatic fail(input string reason);
@@ -83,7 +83,7 @@ module rast_tb;
       $display("ERROR at cycle %0d (%0t): %s", cycle, $realtime, reason);
       $display("BENCH FAIL");
     end
-    $finish;
+    $fatal(1);
   endtask
 
   // Each process draws from its own xorshift generator. A run then repeats
