@@ -572,14 +572,14 @@ diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/README.rst b/tb/READM
  Light gaps drop ``seg_valid`` for one to four cycles after one transfer in
  eight. Heavy gaps drop it for one to twelve cycles after one transfer in four,
  and for 100 to 599 cycles after one in 256, which lets the block run dry in
-@@ -247,6 +253,7 @@
- ``+test=reset +seed=3``               64,490   1.6
- ``+test=workload``                    27,211   1.0
+@@ -257,6 +263,7 @@
+ ``+test=reset +seed=3``               64,344   1.7
+ ``+test=workload``                    26,897   0.8
  ``+test=seam``                         2,672   0.1
 +``+test=threshold``                    4,712   0.1
  ====================================  =======  =======
  
- The bench keeps to constructs that Icarus 13 also reads, so it can be run
+ The workload run prints ``FIGURE coverage_pixels_per_cycle 3.9363`` and
 diff -ruN -x __pycache__ -x '*.pyc' -x build -x cases a/tb/rast_tb.sv b/tb/rast_tb.sv
 --- a/tb/rast_tb.sv
 +++ b/tb/rast_tb.sv
