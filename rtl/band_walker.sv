@@ -431,7 +431,13 @@ module band_walker
   // Queue entry
   entry_t     entry_next;
   logic [8:0] span_sum;
+  logic       span_some;
   logic       queue_push;
+
+  // The span is the sum of the two group parts modulo 2^9. Whether it is 0
+  // decides the queue push, so it is found without the sum's carries: a + b
+  // is 0 modulo 2^n exactly when a ^ b equals (a | b) << 1 modulo 2^n, since
+  // a + b = (a ^ b) + ((a & b) << 1). Any other number of groups tests the sum.
 
   always_comb begin
     logic [GROUPS-1:0][8:0] span_part;
@@ -441,14 +447,19 @@ module band_walker
     for (int group = 0; group < GROUPS; group++) begin
       span_sum = span_sum + span_part[group];
     end
+    if (GROUPS == 2) begin
+      span_some = (span_part[0] ^ span_part[1]) != 9'((span_part[0] | span_part[1]) << 1);
+    end else begin
+      span_some = span_sum != '0;
+    end
 
     entry_next.row       = counted.row;
     entry_next.ovf       = counted.ovf;
     entry_next.row_last  = counted.next_quad[6];
     entry_next.quad      = counted.quad;
-    entry_next.has_pass  = counted.count != '0 || span_sum != '0;
+    entry_next.has_pass  = counted.count != '0 || span_some;
     entry_next.last_pass = (counted.count == '0) ? '0 : PASS_BITS'((counted.count - 1'b1) >> 1);
-    entry_next.has_gap   = span_sum != '0 && counted.next_quad > 7'(counted.quad) + 7'd1;
+    entry_next.has_gap   = span_some && counted.next_quad > 7'(counted.quad) + 7'd1;
     entry_next.gap_last  = 6'(counted.next_quad - 7'd1);
     entry_next.span      = span_sum;
     entry_next.cut       = counted.cut;

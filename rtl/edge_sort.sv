@@ -32,6 +32,8 @@ module edge_sort
   logic         last_pass;
   logic         source;
   logic [3:0]   pass_shift;
+  logic [9:0]   pass_run;
+  logic [9:0]   pass_mask;
   logic [9:0]   path_total;
   logic         path_ovf;
 
@@ -76,6 +78,7 @@ module edge_sort
   logic        begin_pass;
   logic        begin_source;
   logic [3:0]  begin_shift;
+  logic [9:0]  begin_run;
   logic        begin_last;
   logic        emit_end;
 
@@ -94,6 +97,11 @@ module edge_sort
     end
   end
 
+  // The run length and the mask of the bits below it are decoded as the pass
+  // begins and registered with its shift, so that the readers' addresses and
+  // the pair counts take them from registers, not through a shifter.
+  assign begin_run = 10'd1 << begin_shift;
+
   // The pass whose runs are at least half the path is the last
   assign begin_last = (11'd2 << begin_shift) >= 11'(take_path ? load_count : path_total);
 
@@ -103,6 +111,8 @@ module edge_sort
       last_pass  <= 1'b0;
       source     <= 1'b0;
       pass_shift <= '0;
+      pass_run   <= 10'd1;
+      pass_mask  <= '0;
       path_total <= '0;
       path_ovf   <= 1'b0;
       load_bank  <= 1'b0;
@@ -116,6 +126,8 @@ module edge_sort
         state      <= MERGE_PASS;
         source     <= begin_source;
         pass_shift <= begin_shift;
+        pass_run   <= begin_run;
+        pass_mask  <= begin_run - 10'd1;
         last_pass  <= begin_last;
         if (begin_last) begin
           load_bank <= !begin_source;
@@ -166,7 +178,8 @@ module edge_sort
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .start       (begin_pass),
-      .shift       (pass_shift),
+      .run         (pass_run),
+      .mask        (pass_mask),
       .side        (1'(side)),
       .total       (path_total),
       .want        (want[side]),
@@ -193,7 +206,7 @@ module edge_sort
   logic [8:0] left_first_less;
   logic [8:0] left_second_less;
 
-  assign run_length       = 10'd1 << pass_shift;
+  assign run_length       = pass_run;
   assign room_first       = 11'(path_total) > pair_base ? path_total - pair_base[9:0] : 10'd0;
   assign room_second      = room_first > run_length ? room_first - run_length : 10'd0;
   assign next_first       = room_first > run_length ? run_length[8:0] : room_first[8:0];

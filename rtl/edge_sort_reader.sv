@@ -9,9 +9,11 @@ module edge_sort_reader
   input  logic       rst_n,
   input  logic       scan_en,
 
-  // Pass set-up: run length 2^shift, this reader's run parity, path length
+  // Pass set-up: run length 2^shift as a one-hot word, the mask of the bits
+  // below it, this reader's run parity, path length
   input  logic       start,
-  input  logic [3:0] shift,
+  input  logic [9:0] run,
+  input  logic [9:0] mask,
   input  logic       side,
   input  logic [9:0] total,
 
@@ -33,13 +35,11 @@ module edge_sort_reader
 
   // Address: the read count with this reader's run parity put in at bit shift
   logic [8:0] read_count;
-  logic [9:0] low_mask;
   logic [9:0] full_address;
 
-  assign low_mask     = (10'd1 << shift) - 10'd1;
-  assign full_address = ({1'b0, read_count} & low_mask)
-                      | (({1'b0, read_count} & ~low_mask) << 1)
-                      | (10'(side) << shift);
+  assign full_address = ({1'b0, read_count} & mask)
+                      | (({1'b0, read_count} & ~mask) << 1)
+                      | ({10{side}} & run);
   assign address      = full_address[8:0];
 
   // Occupancy counts slots in use and reads in flight
