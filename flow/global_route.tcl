@@ -52,7 +52,8 @@ set route_overflow [route_all_nets $out/7_congestion.rpt]
 # route_repair_rounds_max, so that the stage never ends on a route of every net that no
 # repair has seen: in run m5 the fourth and last round reached -0.568 ns, its incremental
 # route overflowed four gcells by one track, and every net routed again read -1.959 ns.
-# No run has taken the extra round yet: with three rounds m5's last one did not congest.
+# A round whose incremental route leaves setup short of the route gate is followed by
+# one more as well (below).
 set whole_route 1
 set rounds $route_repair_rounds
 if {$route_repair} {
@@ -131,6 +132,22 @@ if {$route_repair} {
             set route_overflow [expr {max($round_overflow, 1)}]
         } else {
             set route_overflow 0
+        }
+
+        # A last round whose incremental route leaves setup short of the route gate is
+        # followed by one more, up to route_repair_rounds_max. In run m6 the third
+        # round's repair reached -0.316 ns, and its incremental route gave one net of
+        # the list's broadcast, from an o311ai_4 at y = 816 um to its two loads at
+        # y = 550 um, 0.178 pF and 2.85 ns of slew, so that the stage ended at
+        # -1.719 ns on 160 list endpoints behind it.
+        if {!$route_overflow} {
+            estimate_parasitics -global_routing
+            set wns [sta::worst_slack -max]
+            puts [format "Repair round %d: %.3f ns of setup after its incremental route" $round $wns]
+            if {$wns < $route_gate_setup && $round == $rounds && $rounds < $route_repair_rounds_max} {
+                incr rounds
+                puts "Repair round $round: short of the route gate; one more round, $rounds in all"
+            }
         }
     }
 }

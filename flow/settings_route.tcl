@@ -17,8 +17,9 @@ set route_repair 1
 # but its incremental route overflowed four gcells by one track beside lane 3 and the
 # accumulator, and every net routed again read -1.959 ns, so the stage keeps three.
 set route_repair_rounds 3
-# A round whose incremental route ends congested, with every net routed again after it,
-# is followed by one more round, up to this many in all (flow/global_route.tcl).
+# A last round whose incremental route ends congested, with every net routed again after
+# it, or leaves setup short of the route gate, is followed by one more round, up to this
+# many in all (flow/global_route.tcl).
 set route_repair_rounds_max 5
 # How far the legalizer may move a cell after repair at global route (um, x and y)
 set legalize_reach {1000 200}
