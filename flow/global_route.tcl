@@ -52,8 +52,8 @@ set route_overflow [route_all_nets $out/7_congestion.rpt]
 # route_repair_rounds_max, so that the stage never ends on a route of every net that no
 # repair has seen: in run m5 the fourth and last round reached -0.568 ns, its incremental
 # route overflowed four gcells by one track, and every net routed again read -1.959 ns.
-# A round whose incremental route leaves setup short of the route gate is followed by
-# one more as well (below).
+# A round whose incremental route meets the route gate ends the repair, and a last round
+# that leaves setup short of it is followed by one more as well (below).
 set whole_route 1
 set rounds $route_repair_rounds
 if {$route_repair} {
@@ -134,17 +134,25 @@ if {$route_repair} {
             set route_overflow 0
         }
 
-        # A last round whose incremental route leaves setup short of the route gate is
-        # followed by one more, up to route_repair_rounds_max. In run m6 the third
-        # round's repair reached -0.316 ns, and its incremental route gave one net of
+        # A round whose incremental route meets the route gate ends the repair, and a
+        # last round that leaves setup short of it is followed by one more, up to
+        # route_repair_rounds_max. Every round after the first starts from a route of
+        # every net, which moves the list region's nets (m5: -1.502 and -1.959 ns, m6:
+        # -1.684 and -1.379 ns at the starts of its rounds), so a further round can lose
+        # what a round gained. In run m6 the second round ended at -0.349 ns; the third
+        # round's repair reached -0.316 ns, but its incremental route gave one net of
         # the list's broadcast, from an o311ai_4 at y = 816 um to its two loads at
-        # y = 550 um, 0.178 pF and 2.85 ns of slew, so that the stage ended at
-        # -1.719 ns on 160 list endpoints behind it.
+        # y = 550 um, a detour of about 800 um, 0.178 pF and 2.85 ns of slew, and the
+        # stage ended at -1.719 ns on 160 list endpoints behind it.
         if {!$route_overflow} {
             estimate_parasitics -global_routing
             set wns [sta::worst_slack -max]
             puts [format "Repair round %d: %.3f ns of setup after its incremental route" $round $wns]
-            if {$wns < $route_gate_setup && $round == $rounds && $rounds < $route_repair_rounds_max} {
+            if {$wns >= $route_gate_setup} {
+                puts "Repair round $round: within the route gate; repair ends"
+                break
+            }
+            if {$round == $rounds && $rounds < $route_repair_rounds_max} {
                 incr rounds
                 puts "Repair round $round: short of the route gate; one more round, $rounds in all"
             }

@@ -10,16 +10,18 @@ set route_reserve {met1 0.20 met2 0.20 met3 0.20 met4 0.20}
 set route_congestion_rounds 30
 # Repair with route parasitics, see flow/global_route.tcl
 set route_repair 1
-# Rounds of it; each after the first runs only while setup is still short. In run m5
+# Rounds of it; each after the first runs only while setup is still short, and none
+# after one whose incremental route meets the route gate. In run m5
 # the second round reached -0.558 ns, its incremental route ended congested, and every
 # net routed again read -1.502 ns with no round left to repair it. A third round took
 # that to -0.593 ns and its incremental route to -0.704 ns. A fourth reached -0.568 ns,
 # but its incremental route overflowed four gcells by one track beside lane 3 and the
 # accumulator, and every net routed again read -1.959 ns, so the stage keeps three.
 set route_repair_rounds 3
-# A last round whose incremental route ends congested, with every net routed again after
-# it, or leaves setup short of the route gate, is followed by one more round, up to this
-# many in all (flow/global_route.tcl).
+# A round whose incremental route meets the route gate ends the repair. A last round
+# whose incremental route ends congested, with every net routed again after it, or
+# leaves setup short of the route gate, is followed by one more round, up to this many
+# in all (flow/global_route.tcl).
 set route_repair_rounds_max 5
 # How far the legalizer may move a cell after repair at global route (um, x and y)
 set legalize_reach {1000 200}
