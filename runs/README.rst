@@ -65,12 +65,15 @@ f21     c5d4be1  f18 hold, signoff       -0.590    -12.6   0.041     0         0
 m1      c625ea9  make, detailed route    -0.782    -98.9   0.05      0         0         74,681  n/a
 m2      0628180  make, global route      -1.192    -82.6   0.05      n/a       not run   74,587  n/a
 f22     0628180  f21 closure hold, sign  -0.584    -12.4   0.041     0         0         74,579  n/a
-f22e    a043f18  f22 electrical, signoff -0.584    -12.4   0.041     0         0         74,579  n/a
+f22e    a043f18  f22 electrical, sign    -0.584    -12.4   0.041     0         0         74,579  n/a
 m3      8bbb318  make, detailed route    -0.82     -35.6   -0.01     0         0         74,926  n/a
 m4      f26239c  make, tree stage        -0.51     -3.26   0.04      not run   not run   75,164  n/a
 t1      62ed2f0  m4 placed, scan tree    -0.16     -1.50   not run   not run   not run   75,164  n/a
 m5      dd98836  make, global route      -0.704    -21.6   0.03      0         not run   75,164  n/a
 m5r     bb5436c  m5 routed, gate off     not read  n/a     not read  0         not run   75,164  n/a
+m6a     7169439  make, global route      -1.719    -112.3  0.05      0         not run   74,952  n/a
+m6      dee35ba  m6a's tree, 5 rounds    -1.031    n/a     n/a       0         not run   74,952  n/a
+m6b     2cefad9  m6's tree, route        -0.349    -3.82   0.05      0         not run   74,952  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -78,6 +81,10 @@ area after scan insertion, which sets the outline.
 
 Records:
 
+* ``m6.rst``: run m6, ``make`` from a clean clone after the sorter's and the
+  walker's deepest paths were shortened (m6a, global route failed), the
+  global-route rounds read one by one (m6), and m6b, whose repair ends at the
+  first round that meets the route gate, through the gate.
 * ``m5.rst``: runs m4 and m5, ``make`` from clean clones after the sums were
   widened for windings up to the list depth and ``scan_en`` was timed in
   shift; the scan enable chain that m4 showed, and the tree that replaced it

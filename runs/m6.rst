@@ -1,0 +1,98 @@
+Run m6: the sorter's and the walker's deep paths shortened for the route gate
+=============================================================================
+
+Run m5's global route ended at -0.704 ns after three repair rounds, short of
+the route gate's -0.57 ns on two paths deeper than the rest (``runs/m5.rst``):
+
+* the sorter's ``pass_shift`` to a reader's ``read_count`` (-0.704 ns, 40
+  cells): the reader decoded its run's low mask and parity bit from the pass
+  shift, made the bank address from them, compared it with the path length
+  for its request, and the grant then stepped the count;
+* the walker's ``counted`` to ``queue_count`` (-0.59 ns): the queue push
+  waits on the test for zero of the span, a sum of the two group parts.
+
+Commit ``7169439`` changes both without changing a cycle:
+
+* The sorter registers the run length (a one-hot word) and the mask of the
+  bits below it with the pass shift, as the pass begins, and the readers and
+  the pair counts take them from those registers (20 flops). The shift no
+  longer passes a shifter on its way to the address.
+* The walker finds whether the span is 0 without the sum's carries: for two
+  parts, a + b is 0 modulo 2^9 exactly when a ^ b equals (a | b) << 1 modulo
+  2^9, since a + b = (a ^ b) + ((a & b) << 1). The identity was checked on
+  all 2^18 pairs of 9-bit parts with a one-line Python loop, which is not a
+  project check. The sum itself still goes into the queue entry.
+
+At ``7169439`` the function checks (``make ci-function``: bench, coverage and
+mutants) passed, with the coverage rate at 3.9363 pixels a cycle, as before.
+
+Run m6 is ``make route`` from a clean clone of ``7169439`` on 12 threads.
+Synthesis gave 74,952 cells (75,164 in m5), 11,742 flops (11,723).
+Placement read -0.05 ns (TNS -0.07 ns; m5 -0.16 ns) and the tree stage
+-0.59 ns (TNS -4.07 ns, hold +0.05 ns), the list's ``head_key`` to an
+entry's edge-gate enable at the worst (m5 -0.23 ns).
+
+Global route
+------------
+
+m6a, the global route of ``7169439``'s flow (three repair rounds), failed the
+route gate at -1.719 ns (TNS -112.3 ns, hold +0.05 ns) without overflow. The
+sorter read 0.00 ns and the walker -0.02 ns at their worst, where m5 read
+-0.70 and -0.59 ns, so the two changes did what they were for; lane 0 read
+-0.20 ns. The loss was the list's, on 160 endpoints: the third round's repair
+had reached -0.316 ns, and its incremental route gave one net of the list's
+broadcast, ``_016507_`` from the ``o311ai_4`` ``_080022_`` at y = 816 um to
+its two loads at y = 550 and 560 um, a route out to x = 1,435 um and back,
+about 800 um of wire in the written guides, 0.178 pF and 2.85 ns of slew::
+
+    1.008  ...  10.699 v _080016_/Y (sky130_fd_sc_hd__nand3_2)
+    2.472  13.171 ^ _080022_/Y (sky130_fd_sc_hd__o311ai_4)   0.178 pF, slew 2.849 ns
+    0.790  13.961 v _081820_/Y (sky130_fd_sc_hd__a21oi_4)
+    ...    16.398 ^ wire498/X (sky130_fd_sc_hd__clkbuf_16)    fanout 58
+           17.265 ^ u_active_list.g_entry[9].piece_q[36]$_DFF_P_/D   slack -1.620 ns
+
+The stage printed setup after each round's incremental route only from
+``dee35ba`` on. Run again with it (m6, the same clone, ``make route``, which
+redid global route alone), rounds 1 to 3 gave the same figures as in m6a,
+and the stage ended after five rounds at -1.031 ns:
+
+=======  ========================================  ==================================
+Round    Start, after every net routed again       End, after its incremental route
+=======  ========================================  ==================================
+1        -2.021 ns (first route, slew repaired)    -2.634 ns
+2        -1.684 ns                                 -0.349 ns
+3        -1.379 ns                                 -1.719 ns
+4        -2.089 ns                                 -0.603 ns
+5        -1.080 ns                                 -1.031 ns
+=======  ========================================  ==================================
+
+Each round after the first starts from a route of every net, which moves the
+list region's nets, so a further round can lose what the one before gained.
+``2cefad9`` ends the repair at the first round whose incremental route meets
+the route gate, and a last round that is short of it is followed by one more,
+up to five.
+
+Run m6b
+-------
+
+m6b is ``make route`` on 12 threads from a clean clone of ``2cefad9``, with
+m6's synthesis, placement and tree stage copied into its build folder;
+``make`` found their stamps current and ran global route first. Its first two
+rounds repeated m6's, and the second round's incremental route met the gate,
+so the repair ended there: -0.349 ns (TNS -3.82 ns, hold +0.05 ns) without
+overflow, after the antenna jumpers. By unit, at the worst:
+
+====================================  ==========  ========
+Units                                  WNS (ns)   Failing
+====================================  ==========  ========
+lane 3                                 -0.350      3
+lane 2                                 -0.250      4
+walker                                 -0.220      22
+list                                   -0.130      11
+lane 1                                 -0.070      4
+sorter                                 -0.040      1
+lane 0                                 -0.010      1
+====================================  ==========  ========
+
+(of the 1,000 worst endpoints, ``7_global_route_paths.rpt``). Detailed
+routing started from it.
