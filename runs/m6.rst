@@ -94,5 +94,51 @@ sorter                                 -0.040      1
 lane 0                                 -0.010      1
 ====================================  ==========  ========
 
-(of the 1,000 worst endpoints, ``7_global_route_paths.rpt``). Detailed
-routing started from it.
+(of the 1,000 worst endpoints, ``7_global_route_paths.rpt``).
+
+Detailed route
+--------------
+
+``make route`` then routed it in detail on 12 threads: clean after 20 rounds
+in 1 h 30 min 35 s, 3,905,218 um of wire and 675,532 vias, 415 nets over the
+antenna ratio (the antenna stages come later). Violations by round, as
+``scripts/route_rounds.py`` logged them (``8_route_rounds.txt``):
+
+=====  ========  =========  ======  ======  ======  ======
+Round  Printed   In report  Sort    List    Lanes   CRB
+=====  ========  =========  ======  ======  ======  ======
+0      86,311    n/a        n/a     n/a     n/a     n/a
+1      64,625    20,215     4,138   12,254  2,500   1,323
+3      16,846    16,292     1,876   11,030  1,616   1,770
+5      3,087     3,087      172     2,689   48      178
+10     315       315        2       313     0       0
+15     29        29         0       29      0       0
+20     0         0          0       0       0       0
+=====  ========  =========  ======  ======  ======  ======
+
+The router printed the first column; the others count the markers of the
+round's report, by region. The script marked rounds 1 to 3 as capped: their
+reports hold fewer markers than the router printed. No marker lay outside
+the four regions in any round.
+
+The repair stage (``make route-repair``, 12 threads) read the route with the
+kit's OpenRCX rules at ss, before changing anything:
+
+====================================  ==========
+Units, as routed                       WNS (ns)
+====================================  ==========
+list to walker                         -0.690
+list                                   -0.630
+walker                                 -0.610
+lane 3                                 -0.340
+lane 0                                 0.000
+lane 1                                 +0.020
+sorter                                 +0.110
+====================================  ==========
+
+Setup -0.69 ns (TNS -74.8 ns), hold +0.02 ns, where m1 read -0.782 ns and m3
+-0.82 ns as routed. Its first setup repair round, with the extraction read
+again, read -0.64 ns (TNS -29.6 ns).
+
+``route_m6b.png`` is the routed database, drawn by
+``scripts/layout_picture.py`` from its DEF.
