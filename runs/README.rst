@@ -74,6 +74,7 @@ m5r     bb5436c  m5 routed, gate off     not read  n/a     not read  0         n
 m6a     7169439  make, global route      -1.719    -112.3  0.05      0         not run   74,952  n/a
 m6      dee35ba  m6a's tree, 5 rounds    -1.031    n/a     n/a       0         not run   74,952  n/a
 m6b     2cefad9  m6's tree, route        -0.349    -3.82   0.05      0         not run   74,952  n/a
+m6b     2cefad9  routed, as routed       -0.69     -74.8   0.02      0         0         74,952  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell

@@ -137,8 +137,17 @@ sorter                                 +0.110
 ====================================  ==========
 
 Setup -0.69 ns (TNS -74.8 ns), hold +0.02 ns, where m1 read -0.782 ns and m3
--0.82 ns as routed. Its first setup repair round, with the extraction read
-again, read -0.64 ns (TNS -29.6 ns).
+-0.82 ns as routed. The stage then put 2,134 antenna diodes in, repaired 332
+slew misses (276 cells resized, 70 buffers on 172 nets), resized 269 cells
+for setup and added 39 hold buffers. Its first setup repair round, with the
+extraction read again, read -0.64 ns (TNS -29.6 ns); the second changed
+nothing, and after repair it read -0.64 ns, hold +0.05 ns (new nets without
+wires). It then routed all 81,662 signal nets again from their guides, as
+the stage does. That route had 88,062 violations after its first round,
+5,777 after the fifth and 702 after the eleventh, falling more slowly than
+the detailed route (315 after its eleventh), and it was stopped in its
+twelfth round after 1 h 22 min, for time. So m6b has
+no database after its detailed route that a stage finished, and no sign-off.
 
 ``route_m6b.png`` is the routed database, drawn by
 ``scripts/layout_picture.py`` from its DEF.
