@@ -45,7 +45,7 @@ broadcast, ``_016507_`` from the ``o311ai_4`` ``_080022_`` at y = 816 um to
 its two loads at y = 550 and 560 um, a route out to x = 1,435 um and back,
 about 800 um of wire in the written guides, 0.178 pF and 2.85 ns of slew::
 
-    1.008  ...  10.699 v _080016_/Y (sky130_fd_sc_hd__nand3_2)
+    0.233  10.699 v _080016_/Y (sky130_fd_sc_hd__nand3_2)
     2.472  13.171 ^ _080022_/Y (sky130_fd_sc_hd__o311ai_4)   0.178 pF, slew 2.849 ns
     0.790  13.961 v _081820_/Y (sky130_fd_sc_hd__a21oi_4)
     ...    16.398 ^ wire498/X (sky130_fd_sc_hd__clkbuf_16)    fanout 58
@@ -53,8 +53,9 @@ about 800 um of wire in the written guides, 0.178 pF and 2.85 ns of slew::
 
 The stage printed setup after each round's incremental route only from
 ``dee35ba`` on. Run again with it (m6, the same clone, ``make route``, which
-redid global route alone), rounds 1 to 3 gave the same figures as in m6a,
-and the stage ended after five rounds at -1.031 ns:
+redid global route alone), rounds 2 and 3 started at m6a's figures and
+round 3 ended at m6a's -1.719 ns, and the stage ended after five rounds at
+-1.031 ns:
 
 =======  ========================================  ==================================
 Round    Start, after every net routed again       End, after its incremental route
