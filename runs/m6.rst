@@ -146,9 +146,10 @@ nothing, and after repair it read -0.64 ns, hold +0.05 ns (new nets without
 wires). It then routed all 81,662 signal nets again from their guides, as
 the stage does. That route had 88,062 violations after its first round,
 5,777 after the fifth and 702 after the eleventh, falling more slowly than
-the detailed route (315 after its eleventh), and it was stopped in its
-twelfth round after 1 h 22 min, for time. So m6b has
-no database after its detailed route that a stage finished, and no sign-off.
+the detailed route had at the same round (315, round 10 in the table above,
+which counts from 0), and it was stopped in its twelfth round after
+1 h 22 min, for time. So m6b has no database after its detailed route that a
+stage finished, and no sign-off.
 
 ``route_m6b.png`` is the routed database, drawn by
 ``scripts/layout_picture.py`` from its DEF.
