@@ -63,8 +63,8 @@ reason = "Reserved bits [47:43] of the output beat, 0 by the specification (Outp
 [frozen]
 start = "build/base/final.odb"
 keep = ["clock_tree", "placement", "pins", "outline"]
-except = ["u_edge_sort.u_compare.u_join", "_073211_"]
-reason = "The tie-break's nand3 takes the place of the kit or2 u_join, which joined the less-than and the equality, and of the less-than's last nand2 _073211_, whose two inputs it reads, so both are removed. The ECO adds no flop and moves no start cell."
+except = ["u_edge_sort.u_compare.u_join", "_073491_", "_073492_", "_073494_"]
+reason = "The tie-break's cells take the place of the kit or2 u_join, which joined the less-than and the equality, and of the less-than's last three gates, the o21ai_0 _073491_ and _073492_ and the a21oi_1 _073494_ that drives top_less, whose inputs they read, so all four are removed. The ECO adds no flop and moves no start cell."
 
 [[goal]]
 figure = "eco_cells"
