@@ -53,7 +53,7 @@ global_route -start_incremental
 # 1,760 um, y 640 to 760 um, and 974 without it, 18 there. Routed again with the
 # antenna stage's commands (trials s8 and x1, runs/m6.rst), the nets of the 2,134 were
 # left at 38 violations after the 20 rounds of route_end_iter, 37 of them in that
-# window, and those of the 974 were clean after 19 rounds, with 54 nets still over the
+# window, and those of the 974 were clean after 18 rounds, with 54 nets still over the
 # ratio. This stage's own route of every net after the 2,134 was left at 167, 156 in
 # the window.
 set stage_antenna_margin [expr {$stage in $reroute_all_stages ? 0 : $antenna_margin}]
@@ -160,10 +160,10 @@ global_route -end_incremental
 # rounds in g7, 19 in m1, 27 in m3 and 20 in m6b. This stage's routes of every net with
 # 20 rounds were left at the cap: m3 at 63 violations, and m6b at 167, 156 of them in
 # the walker's window of x 1,650 to 1,760 um, y 640 to 760 um, most on met1, where the
-# stage had put 31 antenna diodes. The retry that followed routes the nets of the violations
-# left from the router's first round: in trial s8 (runs/m6.rst) it took 38 violations
-# in that window to 210, and in m6b it took the stage's 167 to 803 in its first round
-# and 790 in its second, where m6b was stopped. The setting lives here, not in
+# stage had put 31 antenna diodes. The retry that followed routes the nets of the
+# violations left from the router's first round: in trial s8 (runs/m6.rst) it took 38
+# violations in that window to 210, and in m6b it took the stage's 167 to 803 in its
+# first round and 790 in its second, where m6b was stopped. The setting lives here, not in
 # flow/settings_route.tcl, whose change would make the global and detailed route stages
 # run again.
 if {$changed && $stage in $reroute_all_stages} {

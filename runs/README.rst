@@ -75,6 +75,10 @@ m6a     7169439  make, global route      -1.719    -112.3  0.05      0         n
 m6      dee35ba  m6a's tree, 5 rounds    -1.031    n/a     n/a       0         not run   74,952  n/a
 m6b     2cefad9  m6's tree, route        -0.349    -3.82   0.05      0         not run   74,952  n/a
 m6b     2cefad9  routed, as routed       -0.69     -74.8   0.02      0         0         74,952  n/a
+m6b     c24f7cf  repair again, stopped   -0.64     -29.63  0.05      n/a       790       74,952  n/a
+s8      9596015  m6b antenna, stopped    not read  n/a     not read  n/a       394       74,952  n/a
+x1      9596015  m6b diodes, no margin   not read  n/a     not read  n/a       0         74,952  n/a
+x2      9596015  m6b diodes, stopped     not read  n/a     not read  n/a       215       74,952  n/a
 ======  =======  ======================  ========  ======  ========  ========  ========  ======  ==========
 
 Cells of r1 are those of the synthesized netlist; its area is the standard-cell
@@ -85,7 +89,13 @@ Records:
 * ``m6.rst``: run m6, ``make`` from a clean clone after the sorter's and the
   walker's deepest paths were shortened (m6a, global route failed), the
   global-route rounds read one by one (m6), and m6b, whose repair ends at the
-  first round that meets the route gate, through the gate.
+  first round that meets the route gate, through the gate, its detailed
+  route and its repair stage, whose route of every net stalled in one
+  walker window; trials s8, x1 and x2 route m6b's antenna nets with diodes
+  by hand, and e1 runs ECO 1's patch on m6b's route. m6b's second row is
+  the repair stage's estimate before its route and that route's count when
+  it was stopped in its retry; the trials' DRC figure is the router's last
+  count.
 * ``m5.rst``: runs m4 and m5, ``make`` from clean clones after the sums were
   widened for windings up to the list depth and ``scan_en`` was timed in
   shift; the scan enable chain that m4 showed, and the tree that replaced it

@@ -153,3 +153,87 @@ stage finished, and no sign-off.
 
 ``route_m6b.png`` is the routed database, drawn by
 ``scripts/layout_picture.py`` from its DEF.
+
+The repair stage again, and trials s8, d0, x1, x2 and e1
+--------------------------------------------------------
+
+``make final`` on 12 threads, in m6b's clone brought to ``c24f7cf`` (its flow
+files are those of ``2cefad9``), ran the repair stage again from the start.
+Its repair repeated the first run's figures to the last digit: 415 nets over
+the antenna ratio and 2,134 diodes, 45 buffers on the 11 leaves of 97
+registers on slow edges, 276 cells resized and 70 buffers on 172 nets for slew
+and capacitance, 269 cells resized for setup, -0.64 ns (TNS -29.63 ns), 39
+hold buffers and hold +0.05 ns. Its route of all 81,662 signal nets ran
+rounds 0 to 20, the cap that ``route_end_iter`` sets, in 3 h 38 min, the
+rounds from the eleventh on 3 to 23 minutes each, and ended at 167
+violations::
+
+    88062 65074 62289 18352 5777 3312 2350 1695 1393 1282 702 490 352 247 237
+    206 202 202 180 179 167
+
+156 of the 167 lay in one window of the walker, x 1,650 to 1,760 um and
+y 640 to 760 um (145 on met1), and 55 of them named one of the walker's
+``outline`` nets. The stage had put 31 of its diodes in that window, 20 of
+them on 19 ``outline`` nets; the detailed route stage had left none there.
+The retry then routed the 69 nets of the violations again, and its first two
+rounds read 803 and 790. The run was stopped there, so m6b still has no
+database from a finished stage after routing.
+
+The trials below ran by hand outside ``make``, each from m6b's
+``8_route.odb``, in clones of ``9596015`` (s8, d0, x1, x2) and ``c24f7cf``
+(e1), whose flow files are those of ``2cefad9``. d0, x1 and x2 ran two
+scratch scripts, whose commands ``scripts/antenna_trial.tcl`` now holds in
+one; that script was run for d0's count without a margin (d1), and gave
+the same 974 diodes, 18 in the window. Its first run ended with an error
+on a ``return`` outside a procedure after the count; the script was mended
+and run again, clean.
+
+* s8 (3 threads): the antenna stage's commands (``flow/antenna.tcl`` with
+  ``ANTENNA_FROM=8_route``), meant to go on through the final stage to a
+  sign-off of the route as it stands. The same 2,134 diodes went in, and the
+  route of their nets ran rounds 0 to 20 to 38 violations, 37 of them in the
+  same window::
+
+      13662 4146 3463 1792 1354 1097 928 792 700 676 601 273 215 198 174 86
+      80 80 43 38 38
+
+  The first retry (17 nets) ended at 210 and the second (40 nets) was at 394
+  after 8 rounds when s8 was stopped, with no database and no sign-off.
+* d0 (2 threads): the diodes that ``repair_antennas`` puts on the same 415
+  nets, legalized as the stage does: 2,134 with the ratio margin of 30%, 31
+  of them in the window, and 974 without a margin, 18 there.
+* x1 (7 threads): the 974 diodes without a margin, their nets routed with up
+  to 64 rounds and no retry. Clean after 18 rounds in 41 minutes, with 54
+  nets still over the ratio::
+
+      7668 1680 1461 680 439 389 356 329 305 260 155 152 137 66 23 7 7 7 0
+
+  In the report of round 10, 154 of the 155 violations lay in the window.
+* x2 (7 threads): the 2,134 diodes with the margin, routed with up to 64
+  rounds and no retry, to see whether the rounds past s8's cap clear the
+  window. Its counts repeated s8's to round 12 (215), and it was stopped
+  there for time, about 10 minutes a round, before the cap, so it shows
+  nothing of the rounds past it.
+* e1 (3 threads): ECO 1's ``flow/eco.tcl`` with ``eco/eco.mk``'s settings on
+  the routed database. The search rewired ``u_edge_sort.first_wins`` to a
+  copy of the target's net and removed ``u_join`` and the less-than's last
+  three gates (``_073491_``, ``_073492_``, ``_073494_``); ABC proved the
+  patched netlist equal to the target at 13,304 endpoints. 6 cells were
+  added by the patch and 2 by repair, no start cell moved, and the route was
+  clean after three rounds (counts 75, 64, 48 and 0; 16.3 minutes in all). ``flow/eco_routed.tcl`` and
+  a sign-off were not run, since the base has no repair stage.
+  ``signoff/rast_top_eco1.toml`` names the four removed cells from this run.
+
+Commit ``14b0df4`` changes the repair stage for the next run, in
+``flow/route_repair.tcl`` alone, so that the stages through the detailed
+route stay current:
+
+* Its route of every net runs the router's whole schedule of 64 rounds, as
+  the detailed route stage does. The detailed route stage's routes of every
+  net ended clean after 20 rounds in g7, 19 in m1, 27 in m3 and 20 in m6b,
+  while this stage's routes with 20 rounds were left at the cap in m3 (63)
+  and m6b (167), and the retry made both s8's and m6b's counts larger.
+* Its diodes go in without the margin, as in x1; what its route leaves over
+  the ratio goes to the antenna stage, which keeps the margin.
+
+Neither change has been run in the stage itself.
